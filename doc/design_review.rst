@@ -1,0 +1,157 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete cases through it and
+recomputing its budgets. Each finding below held for the plan as it then stood. R1 to R15 come from the
+first review and S1 to S6 from the second. The fixes are part of ``doc/plan.rst`` and
+``doc/interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Trim counted in write-clock cycles. Trims 0 and 15 through a switch from A to B shift one track
+       against the other by 40.9 ns, and a ramp from 0.5 to 1.0 halves a trim in cells.
+     - serious
+     - Trim counts bit cells (0 to 31). The aligner delays cells, never positions, and pauses during a
+       drain.
+     - band switch A to B to A under sustained load with trims 0, 7 and 31. Ramp 0.5 to 1.0 with unequal
+       trims
+   * - R2
+     - At ratio 1.0 from phase 0 every cell sits at position 0 and loses any negative offset, and at 0.75
+       and 1.3 many cells lie near an edge.
+     - serious
+     - A shifted transition joins the neighbouring cycle when that cycle then holds at most two, and
+       saturates only otherwise, which needs ratio below 0.742. Reset phase 16/64.
+     - directed runs at ratios 0.5, 0.75, 1.0 and 1.3 with offsets -16 and +15, checked against the model
+   * - R3
+     - A start sent right after track 15's first beat reaches the grid before the beat reaches the bit
+       buffer, and an empty track stalls only its own partition. The last bits of a record wait for
+       lookahead.
+     - serious
+     - Start waits for every ``track_primed``, any ``track_low`` stalls all 16 tracks, and a stop pads and
+       drains before it is reported.
+     - start right after the last track's first beat. One track starved in mid-stream. End of a record
+   * - R4
+     - A host reset alone clears tables and trim while the write pipeline reads them, and resets the
+       parser's view of band and run while the sequencer runs on.
+     - serious
+     - A host reset resets the whole block, and the parser takes the band from a synchronized
+       ``seq_band``.
+     - host reset alone in mid-traffic, with an access in the first cycle after it
+   * - R5
+     - A write-domain reset after one speed-change command clears only the sequencer's end of the toggle,
+       which then repeats the command. After two commands nothing happens.
+     - serious
+     - Both resets clear both ends of every toggle crossing.
+     - write-domain reset alone after one and after two commands
+   * - R6
+     - The stop was reported about 5.5 cycles after ``seq_run`` fell, with cells still in the pipeline. A
+       trim write then skipped or repeated up to 12 cycles of cells.
+     - serious
+     - Running lasts until the drain has ended and the stop is reported.
+     - trim write in the first cycle after ``stop_done``. Table write in the cycle a change starts
+   * - R7
+     - Ingress stalled with the return stream. A stall longer than 29.8 us underflows every track, and a
+       reader that waits for ``TLAST`` of a two-read packet deadlocks the block.
+     - serious
+     - Return FIFO of 8 words, at most 8 reads per packet, ingress held only when it is full, and
+       ``m_axis_tready`` never waits on ``s_axis``.
+     - return stream held off during sustained load
+   * - R8
+     - The SRAM column with halos is 743 um wide, against a west half of 625 um.
+     - serious
+     - 743 um SRAM column, 507 um east zone, 302 um middle zone.
+     - first floorplan and its density map. Floorplan check in CI
+   * - R9
+     - Lead and trail of the forwarded-clock window were swapped, so data trailing by 2.5 ns looked legal.
+     - minor
+     - Trail at most 1.82 ns and lead at most 2.79 ns in band A, 3.10 and 4.15 ns in band B.
+     - output-delay checks in both bands at sign-off. Flat timing across the hierarchy
+   * - R10
+     - After reset band A is in use, and a write to its tables was refused though no track ran.
+     - minor
+     - The band-in-use refusal applies only while running.
+     - reset, then write and read back both table sets
+   * - R11
+     - A path from ``s_axis_tdest`` to ``s_axis_tready`` has 0.56 ns, and the ``in_ready`` threshold of
+       four beats had no margin over the pipeline.
+     - minor
+     - Registered ``s_axis_tready`` with a skid buffer, and a threshold derived from the final stage
+       count.
+     - assertion that no word is written to a full FIFO. Single-track burst during a band switch
+   * - R12
+     - A switch toward a stopped ``wclk_b`` stops the muxed clock, and with it the sequencer that waits
+       for the mux.
+     - minor
+     - Host-clock watchdog returns the select to the old side, and the change is reported failed.
+     - band switch with ``wclk_b`` stopped
+   * - R13
+     - The gap of a band switch moves by a few cycles, so a lost or repeated cell cannot be told by timing.
+     - minor
+     - The plan bounds the gap, and the testbench checks cells by content across the switch.
+     - band switch under sustained load, gap checked against its bound
+   * - R14
+     - Counting valid slots gives about 16 cells a cycle on random data.
+     - minor
+     - ``bit_cell_rate`` counts every checked cell, cells without a transition included.
+     - sustained workload
+   * - R15
+     - A word waits in the bit buffer for a ratio-dependent time (about 45 cycles at 1.3), so latency from
+       the SRAM read is not fixed.
+     - minor
+     - Latency counts from the cycle in which the re-timer takes a cell from the bit buffer.
+     - per-track latency assertion
+   * - S1
+     - All tracks run and the host sends 300 beats to track 0 before serving track 1. Track 0 fills and
+       holds the stream, track 1 goes low and stalls the grid, and nothing drains again. Before a start,
+       too many beats to one track hang the same way.
+     - serious
+     - ``LEAD_LIMIT`` of 118 beats between any two tracks, and at most 125 beats per track before the
+       start, derived from FIFO depth, start and low levels and the ingress pipeline.
+     - one track led by 118 beats, before the start and while running
+   * - S2
+     - The watchdog returns the select to A just after side B's first stage has captured it. Side B still
+       turns on and overlaps side A at the OR, or does so later when ``wclk_b`` restarts.
+     - serious
+     - On time-out the target side's synchronizer and enable are cleared asynchronously, the clear is held
+       until the next change request, and the old side is reselected only after 2 host cycles (16 ns).
+     - switch to a late-starting ``wclk_b`` with the time-out placed after side B's first stage. Clock
+       overlap assertion on the muxed clock
+   * - S3
+     - A stall lowers ``seq_run``, and a parser deciding from a synchronized ``seq_run`` accepts a trim
+       write in mid-write. The track then repeats two cells. The gap of a band change and the time
+       before the first grid cycle open the trims too.
+     - serious
+     - Host-domain running flag, set when a start is accepted and cleared when the stop is reported or by
+       either reset, decides the refusals.
+     - trim and table writes during a stall, a band-change gap and a start waiting for priming, all
+       refused. Static-crossing assertion
+   * - S4
+     - Beats for the next record sent after a stop are written during the drain, after old data on one
+       track and after padding on another, and a host that keeps loading stops the stop from ending.
+     - serious
+     - Data beats are held at the ingress from the acceptance of a stop until it is reported.
+     - next record's beats sent right after the stop, checked by content and alignment
+   * - S5
+     - A ramp through 0.625 ending at 0.5 leaves cells at 8/64 and 40/64. An offset of -16 on a first cell
+       after a full cycle then saturates for the whole write.
+     - serious
+     - A change ending at 0.5 steers the phase into [16/64, 17/64) with ratio 0.5 + 1/256 before it is
+       reported done.
+     - every offset from -16 to +15 after ramps ending at 0.5 from several phases
+   * - S6
+     - Counted from the ``host_clk`` pin, a west output keeps 4.16 ns for insertion, flop and buffer,
+       against an insertion budget of 4.3 ns.
+     - serious
+     - West and partition port budgets are counted from the mean clock arrival at the port registers, so
+       insertion cancels with the buffer manager's own.
+     - port budgets through the mean arrival in the constraints. West ports timed with the built tree at
+       sign-off
