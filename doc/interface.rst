@@ -106,12 +106,14 @@ Top-level ports
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 18
+     - 21
      - ``scan_clk``
      - scan chains
 
-``scan_in[4k+i]`` and ``scan_out[4k+i]`` (k and i from 0 to 3) are chain i of partition k, and bits 17 and
-16 are the top's own two chains. In the RTL every ``scan_out`` bit is tied to 0, because the chains are
+``scan_in[4k+i]`` and ``scan_out[4k+i]`` (k and i from 0 to 3) are chain i of partition k, and bits 16 to
+20 are the top's own five chains: two on the host clock tree, one on the muxed write-clock tree and one on
+each source-clock side of the glitch-free mux. Each chain stays on one clock tree, so no chain needs a
+lockup latch. In the RTL every ``scan_out`` bit is tied to 0, because the chains are
 stitched after synthesis.
 
 Slot format
