@@ -1,0 +1,79 @@
+include = "signoff/track_partition.limits.toml"
+design = "designs/track_partition.json"
+
+[files]
+synth = "build/track_partition/synth.v"
+def = "build/track_partition/final.def"
+gds = "build/track_partition/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# One SDC for each mode, read from the project's root.
+[[mode]]
+name = "band_a"
+sdc = ["constraints/track_partition/band_a.sdc"]
+
+[[mode]]
+name = "band_b"
+sdc = ["constraints/track_partition/band_b.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/track_partition/scan_shift.sdc"]
+
+# Port budgets, derived from the top's register stages and wiring in doc/constraints.rst
+[[timing.port]]
+name = ["in_valid", "in_track*", "in_data*", "cfg_valid", "cfg_write", "cfg_track*", "cfg_address*", "cfg_wdata*", "in_ready*", "cfg_rdata*"]
+input_ns = [-0.35, 2.0]
+output_ns = [-0.35, 2.0]
+
+[[timing.port]]
+name = ["seq_ratio*", "seq_band", "seq_run", "track_primed*", "track_low*"]
+input_ns = [-0.35, 3.0]
+output_ns = [-0.35, 3.0]
+
+[[timing.port]]
+name = ["phy_slot*"]
+output_ns = [-1.0, 1.8]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["scan_shift"]
+input_ns = [0.4, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Crossings, by the synthesized names
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_track*.u_write.write_gray_q", "g_track*.u_read.read_gray_q", "g_track*.u_write.write_count_q[8]", "g_track*.u_read.read_count_q[8]"]
+reason = "FIFO pointers in Gray code, each taken by a two-flop synchronizer on the other clock (synthesis shares each pointer's top bit with its binary count)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_reset.stage2_q"]
+reason = "release of the write-domain reset, which the host side synchronizes before it accepts beats after a flush"
+
+[[crossing]]
+scheme = "static"
+from = ["u_registers.g_track*.g_band*.g_entry*.entry_q", "u_registers.g_track*.trim_q"]
+reason = "precompensation tables and trims, written only while the tracks do not use them (the parser refuses other writes and the testbench asserts it)"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n", "wclk_rst_n"]
+modes = ["band_a", "band_b"]
+reason = "raw asynchronous resets, each taken by a reset synchronizer on every clock that it resets"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the scan ports and the flops' scan inputs are joined only in the layout"

@@ -1,0 +1,101 @@
+include = "signoff/write_formatter.limits.toml"
+design = "designs/write_formatter.json"
+
+[files]
+synth = "build/write_formatter/synth.v"
+def = "build/write_formatter/final.def"
+gds = "build/write_formatter/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "track_partition"
+lef = "build/track_partition/track_partition.lef"
+gds = "build/track_partition/final.gds"
+lib = { slow = "build/track_partition/track_partition_slow.lib", typical = "build/track_partition/track_partition_typ.lib", fast = "build/track_partition/track_partition_fast.lib" }
+
+# One SDC for each mode, read from the project's root.
+[[mode]]
+name = "band_a"
+sdc = ["constraints/write_formatter/band_a.sdc"]
+
+[[mode]]
+name = "band_b"
+sdc = ["constraints/write_formatter/band_b.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/write_formatter/scan_shift.sdc"]
+
+# Scan shift holds the west ports to the host streams' budgets, against the scan clock
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "scan_in*", "scan_out*"]
+modes = ["scan_shift"]
+input_ns = [0.4, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["phy*_slot*"]
+modes = ["scan_shift"]
+output_ns = [-0.8, 1.6]
+against = "pin"
+
+# Crossings, by the synthesized names
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_interface.u_registers.cmd_toggle"]
+reason = "speed-change command toggle, taken by a two-flop synchronizer in the sequencer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_interface.u_registers.cmd_op", "u_host_interface.u_registers.cmd_target", "u_host_interface.u_registers.cmd_step", "u_host_interface.u_registers.cmd_interval", "u_host_interface.u_registers.cmd_switch", "u_host_interface.u_registers.cmd_first", "u_host_interface.u_registers.cmd_band"]
+reason = "command data, held from its toggle until the next one and read only after the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.event_toggles_q", "u_sequencer.seq_band_q"]
+reason = "sequencer events as toggles and the band in use as a level, each taken by a two-flop synchronizer on the host clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_watchdog.done_toggle_q", "u_watchdog.failed_toggle_q"]
+reason = "the watchdog's verdict on a switch as toggles, taken by a two-flop synchronizer in the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.select_q", "u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+to = ["u_watchdog.u_sync.stage1_q"]
+reason = "the mux select and the side that is on, taken by the watchdog's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.select_q", "u_watchdog.reselect_q", "u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+to = ["u_clock_mux.u_select_sync_a.stage1_q", "u_clock_mux.u_select_sync_b.stage1_q"]
+gated_by = ["u_sequencer.select_q", "u_watchdog.reselect_q", "u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+reason = "each side's request of the glitch-free mux (the select or the watchdog's reselect, while the other side's enable is low), taken by that side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_watchdog.clear_q"]
+reason = "the watchdog's clear of a failed side, which resets that side's synchronizer and enable at once and is released only at the next change request"
+
+[[crossing]]
+scheme = "other"
+from = ["host_rst_n", "wclk_rst_n"]
+to = ["u_partition_*.host_rst_n", "u_partition_*.wclk_rst_n"]
+modes = ["band_a", "band_b"]
+reason = "raw asynchronous resets passed to the partitions, which synchronize them to each of their clocks and are checked so at their own sign-off"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n", "wclk_rst_n"]
+modes = ["band_a", "band_b"]
+reason = "raw asynchronous resets, each taken by a reset synchronizer on every clock of the top that it resets"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so the scan ports and the flops' scan inputs are joined only in the layout"
