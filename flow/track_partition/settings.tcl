@@ -1,0 +1,54 @@
+# CELLS
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+
+# FLOORPLAN
+set utilization 0.53
+set core_margin {3.78 3.78 4.8 4.8}   ;# bottom top left right
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_count 4
+set sram_halo 20.0
+set band_height 90.0                  ;# between the pin edges of a facing pair
+set east_zone_width 507.0
+set least_middle_zone 150.0
+set least_east_zone 300.0
+
+# PINS
+set west_pin_layers {Metal3 Metal5}
+set east_pin_layer Metal3
+set east_pin_pitch 8.4
+set band_port_patterns {in_ready track_primed track_low}   ;# bit t sits in the band of track t
+set forwarded_clock_port phy_fwd_clk
+set slot_port phy_slot
+set slot_bits_per_track 14
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# POWER
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_bits {0 1 2 3}              ;# bits of the scan ports that carry this level's own chains
+set scan_chain_limit 1000
+set synchronizer_first_stage *stage1_q*   ;# never the last flip-flop of a chain
+set scan_lockup_cell ""                  ;# chains never leave their clock tree

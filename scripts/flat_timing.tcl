@@ -1,0 +1,284 @@
+# INPUTS
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out_dir $::env(OUT_DIR)
+set partition_count 4
+set session "${mode}_$corner"
+file mkdir $out_dir
+set summary_file [file join $out_dir $session.tsv]
+file delete -force $summary_file
+
+proc fail {message} {
+  puts "FLAT TIMING FAIL $::session: $message"
+  exit 1
+}
+
+proc require_file {path} {
+  if {$path eq "" || ![file readable $path]} {
+    fail "cannot read '$path'"
+  }
+  return $path
+}
+
+proc capture {command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    fail "$command: $message"
+  }
+  return $text
+}
+
+proc figure {command pattern} {
+  set text [capture $command]
+  if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
+    fail "no figure in the output of '$command': [string trim $text]"
+  }
+  return $value
+}
+
+switch $corner {
+  slow {
+    set cell_liberty $::env(SLOW_LIB)
+    set sram_liberty $::env(SRAM_SLOW_LIB)
+  }
+  fast {
+    set cell_liberty $::env(FAST_LIB)
+    set sram_liberty $::env(SRAM_FAST_LIB)
+  }
+  default {
+    fail "unknown corner $corner"
+  }
+}
+set sdc [require_file constraints/write_formatter/$mode.sdc]
+set top_netlist [require_file $::env(TOP_NETLIST)]
+set partition_netlist [require_file $::env(PARTITION_NETLIST)]
+set top_spef [require_file $::env(TOP_SPEF)]
+set partition_spef [require_file $::env(PARTITION_SPEF)]
+
+# DESIGN
+read_lef [require_file $::env(TECH_LEF)]
+read_lef [require_file $::env(CELL_LEF)]
+read_lef [require_file $::env(SRAM_LEF)]
+read_liberty [require_file $cell_liberty]
+read_liberty [require_file $sram_liberty]
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design -hier write_formatter
+
+set partitions {}
+for {set k 0} {$k < $partition_count} {incr k} {
+  set instance [get_cells -quiet u_partition_$k]
+  # Linking by hierarchy gives each copy a module of its own, named after it.
+  if {[llength $instance] != 1 || ![string match track_partition* [get_property $instance ref_name]]} {
+    fail "no instance u_partition_$k of track_partition"
+  }
+  lappend partitions u_partition_$k
+}
+
+# PARASITICS
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path $partition $partition_spef
+}
+
+# Tie cells and pins that drive nothing carry no parasitics, and are left
+# out of the count.
+set unannotated 0
+foreach line [split [capture {report_parasitic_annotation -report_unannotated}] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] == 0} {
+    fail "unannotated driver $name is neither pin nor port"
+  }
+  if {[string match */L_HI $name] || [string match */L_LO $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    incr unannotated
+    if {$unannotated <= 10} {
+      puts "no parasitics on the net of $name"
+    }
+  }
+}
+
+# CONSTRAINTS
+# The top's constraints create the forwarded clocks once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# SLACK
+set setup_wns [figure {report_worst_slack -max -digits 4} {worst slack max (\S+)}]
+set setup_tns [figure {report_tns -max -digits 4} {tns max (\S+)}]
+set hold_wns [figure {report_worst_slack -min -digits 4} {worst slack min (\S+)}]
+set hold_tns [figure {report_tns -min -digits 4} {tns min (\S+)}]
+
+# CLOCK EDGES AT THE PINS
+# Each clock's latency is counted from its own edge at its source port, so
+# that the waveform and any source latency drop out.
+proc arrivals {pin} {
+  set result {}
+  foreach line [split [capture [list report_arrival -digits 4 $pin]] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge rise_min rise_max fall_min fall_max]} {
+      fail "unparsed arrival at [get_full_name $pin]: $line"
+    }
+    lappend result [list $clock $edge $rise_max $fall_max]
+  }
+  return $result
+}
+
+set edge_time [dict create]
+set clocks {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated] || [get_property $clock is_virtual]} {
+    continue
+  }
+  set name [get_name $clock]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    fail "clock $name has [llength $sources] sources"
+  }
+  foreach entry [arrivals $sources] {
+    lassign $entry source edge rise_max fall_max
+    if {$source eq $name} {
+      dict set edge_time $name $edge [expr {$edge eq "^" ? $rise_max : $fall_max}]
+    }
+  }
+  if {![dict exists $edge_time $name ^] || ![dict exists $edge_time $name v]} {
+    fail "no edges of $name at its source"
+  }
+  lappend clocks $name
+}
+
+# LATENCY AT EVERY REGISTER AND SRAM CLOCK PIN
+# Every sink in this kit, flip-flop, latch or SRAM, acts on its rising input,
+# so that transition gives its latency.
+set latency [dict create]
+set sink_count 0
+foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+  set name [get_full_name $pin]
+  foreach entry [arrivals $pin] {
+    lassign $entry clock edge rise_max fall_max
+    if {$rise_max eq "---" || ![dict exists $edge_time $clock]} {
+      continue
+    }
+    set value [expr {$rise_max - [dict get $edge_time $clock $edge]}]
+    if {![dict exists $latency $clock $name] || $value > [dict get $latency $clock $name]} {
+      dict set latency $clock $name $value
+    }
+  }
+  incr sink_count
+}
+
+set report [open [file join $out_dir $session.rpt] w]
+puts $report "Flat timing of write_formatter, mode $mode, corner $corner"
+puts $report ""
+puts $report [format "%-28s %10s %10s" "" "WNS (ns)" "TNS (ns)"]
+puts $report [format "%-28s %10.4f %10.4f" setup $setup_wns $setup_tns]
+puts $report [format "%-28s %10.4f %10.4f" hold $hold_wns $hold_tns]
+puts $report [format "%-28s %10d" "unannotated drivers" $unannotated]
+puts $report ""
+puts $report [format "%-12s %8s %12s %12s %10s  %s" clock sinks "latest (ns)" "earliest (ns)" "skew (ns)" "latest sink"]
+
+set worst_insertion 0.0
+set worst_insertion_clock ""
+set worst_skew 0.0
+set worst_skew_clock ""
+foreach clock $clocks {
+  if {![dict exists $latency $clock]} {
+    continue
+  }
+  set latest -1e9
+  set earliest 1e9
+  set latest_sink ""
+  dict for {name value} [dict get $latency $clock] {
+    if {$value > $latest} {
+      set latest $value
+      set latest_sink $name
+    }
+    if {$value < $earliest} {
+      set earliest $value
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  puts $report [format "%-12s %8d %12.4f %12.4f %10.4f  %s" $clock [dict size [dict get $latency $clock]] $latest $earliest $skew $latest_sink]
+  if {$worst_insertion_clock eq "" || $latest > $worst_insertion} {
+    set worst_insertion $latest
+    set worst_insertion_clock $clock
+  }
+  if {$worst_skew_clock eq "" || $skew > $worst_skew} {
+    set worst_skew $skew
+    set worst_skew_clock $clock
+  }
+}
+if {$worst_insertion_clock eq ""} {
+  fail "no clock reaches a register"
+}
+
+# OUTPUT REGISTERS OF THE 16 TRACKS
+# They are the registers behind each partition's phy_slot pins, and all must
+# be on the band's write clock.
+set write_clock [dict get {band_a wclk_a band_b wclk_b} $mode]
+set track_latest -1e9
+set track_earliest 1e9
+set track_registers 0
+puts $report ""
+puts $report [format "%-14s %10s %12s %12s" partition registers "latest (ns)" "earliest (ns)"]
+foreach partition $partitions {
+  set latest -1e9
+  set earliest 1e9
+  set count 0
+  foreach pin [get_fanin -to [get_pins $partition/phy_slot*] -startpoints_only] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {![dict exists $latency $write_clock $name]} {
+      fail "$name, behind $partition/phy_slot, is not on $write_clock"
+    }
+    set value [dict get $latency $write_clock $name]
+    set latest [expr {max($latest, $value)}]
+    set earliest [expr {min($earliest, $value)}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no register drives $partition/phy_slot"
+  }
+  puts $report [format "%-14s %10d %12.4f %12.4f" $partition $count $latest $earliest]
+  set track_latest [expr {max($track_latest, $latest)}]
+  set track_earliest [expr {min($track_earliest, $earliest)}]
+  incr track_registers $count
+}
+set track_skew [expr {$track_latest - $track_earliest}]
+puts $report [format "%-14s %10d %12.4f %12.4f   skew %.4f ns" all $track_registers $track_latest $track_earliest $track_skew]
+close $report
+
+# SUMMARY
+set summary [open $summary_file.new w]
+foreach {key value} [list \
+    session $session setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns \
+    unannotated $unannotated sinks $sink_count \
+    insertion $worst_insertion insertion_clock $worst_insertion_clock \
+    skew $worst_skew skew_clock $worst_skew_clock \
+    track_skew $track_skew track_registers $track_registers track_clock $write_clock] {
+  puts $summary "$key\t$value"
+}
+close $summary
+file rename -force $summary_file.new $summary_file
+puts [format "flat timing %s: setup WNS %.3f ns, hold WNS %.3f ns, insertion %.3f ns (%s), skew %.3f ns (%s), track skew %.3f ns" \
+  $session $setup_wns $hold_wns $worst_insertion $worst_insertion_clock $worst_skew $worst_skew_clock $track_skew]
