@@ -1,7 +1,4 @@
 # PROJECT CHECKS
-# Command lines of the project's own checks that name the simulator or the
-# router. Each macro leaves the check's verdict line on the terminal and fails
-# unless that line says PASS.
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
 CHECK_SEED ?= 1
@@ -47,8 +44,8 @@ run_flat_timing = rm -f $(3)/$(1)_$(2).tsv; \
 run_utilization = LEVEL=$(1) DATABASE=$(2) MACRO_LEFS="$(3)" $(run_check_session) scripts/utilization.tcl > $(4) 2>&1; \
 	$(call check_verdict,UTILIZATION,$(4))
 
-# $(call run_placed_parasitics,LEVEL,DATABASE,MACRO_LEFS,OUT_DIR): netlist and
-# estimated SPEF of a placed database, for flat timing before routing.
-run_placed_parasitics = LEVEL=$(1) DATABASE=$(2) MACRO_LEFS="$(3)" OUT_DIR=$(4) RC_SETTINGS=$(RC_SETTINGS) \
-	$(run_check_session) scripts/placed_parasitics.tcl > $(4)/$(1).log 2>&1 \
+# $(call run_parasitics,LEVEL,DATABASE,MACRO_LEFS,OUT_DIR): netlist and SPEF
+# of one database of the flow, for flat timing without a sign-off run.
+run_parasitics = LEVEL=$(1) DATABASE=$(2) MACRO_LEFS="$(3)" OUT_DIR=$(4) RC_SETTINGS=$(RC_SETTINGS) \
+	$(run_check_session) scripts/parasitics.tcl > $(4)/$(1).log 2>&1 \
 	|| { tail -5 $(4)/$(1).log; exit 1; }
