@@ -6,7 +6,7 @@ set partition_count 4
 set session "${mode}_$corner"
 file mkdir $out_dir
 set summary_file [file join $out_dir $session.tsv]
-file delete -force $summary_file
+file delete -force $summary_file [file join $out_dir $session.rpt]
 
 proc fail {message} {
   puts "FLAT TIMING FAIL $::session: $message"
@@ -165,13 +165,91 @@ foreach clock [all_clocks] {
   lappend clocks $name
 }
 
+# CLOCK DOMAINS
+# A domain is one clock behind one tree root: the first cell, walking back from
+# a sink, that is neither a buffer, an inverter, a delay cell nor a clock gate.
+# The glitch-free mux and the test muxes so split the write clock into the
+# registers of each mux side and those behind the muxed clock.
+set tree_cells {
+  sg13g2_buf_* A
+  sg13g2_inv_* A
+  sg13g2_dlygate* A
+  sg13g2_slgcp_* CLK
+  sg13g2_lgcp_* CLK
+}
+set root_of_net [dict create]
+
+proc driver_of {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    if {![get_property $pin is_hierarchical]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc tree_root {pin} {
+  set walked {}
+  set net [get_nets -of_objects $pin]
+  set root ""
+  while {$root eq ""} {
+    set name [get_full_name $net]
+    if {[dict exists $::root_of_net $name]} {
+      set root [dict get $::root_of_net $name]
+      break
+    }
+    lappend walked $name
+    if {[llength $walked] > 500} {
+      fail "no root behind [get_full_name $pin]"
+    }
+    set port [get_ports -quiet -of_objects $net]
+    if {[llength $port] == 1} {
+      set root [get_full_name $port]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      # Inside a partition a port's net bears the port's name, and the
+      # walk goes on with the net outside that port.
+      set boundary [get_pins -quiet $name]
+      if {[llength $boundary] != 1 || ![get_property $boundary is_hierarchical]} {
+        fail "clock net $name has no driver"
+      }
+      set net [get_nets -of_objects $boundary]
+      continue
+    }
+    set instance [get_property $driver instance]
+    set input ""
+    foreach {pattern pin_name} $::tree_cells {
+      if {[string match $pattern [get_property $instance ref_name]]} {
+        set input $pin_name
+        break
+      }
+    }
+    if {$input eq ""} {
+      set root [get_full_name $instance]
+      break
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name $instance]/$input]]
+  }
+  foreach name $walked {
+    dict set ::root_of_net $name $root
+  }
+  return $root
+}
+
 # LATENCY AT EVERY REGISTER AND SRAM CLOCK PIN
 # Every sink in this kit, flip-flop, latch or SRAM, acts on its rising input,
 # so that transition gives its latency.
 set latency [dict create]
+set domain_latency [dict create]
 set sink_count 0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
   set name [get_full_name $pin]
+  set root [tree_root $pin]
   foreach entry [arrivals $pin] {
     lassign $entry clock edge rise_max fall_max
     if {$rise_max eq "---" || ![dict exists $edge_time $clock]} {
@@ -180,6 +258,7 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
     set value [expr {$rise_max - [dict get $edge_time $clock $edge]}]
     if {![dict exists $latency $clock $name] || $value > [dict get $latency $clock $name]} {
       dict set latency $clock $name $value
+      dict set domain_latency [list $clock $root] $name $value
     }
   }
   incr sink_count
@@ -193,20 +272,18 @@ puts $report [format "%-28s %10.4f %10.4f" setup $setup_wns $setup_tns]
 puts $report [format "%-28s %10.4f %10.4f" hold $hold_wns $hold_tns]
 puts $report [format "%-28s %10d" "unannotated drivers" $unannotated]
 puts $report ""
-puts $report [format "%-12s %8s %12s %12s %10s  %s" clock sinks "latest (ns)" "earliest (ns)" "skew (ns)" "latest sink"]
+puts $report [format "%-10s %-28s %7s %12s %13s %10s  %s" clock root sinks "latest (ns)" "earliest (ns)" "skew (ns)" "latest sink"]
 
 set worst_insertion 0.0
 set worst_insertion_clock ""
 set worst_skew 0.0
-set worst_skew_clock ""
-foreach clock $clocks {
-  if {![dict exists $latency $clock]} {
-    continue
-  }
+set worst_skew_domain ""
+foreach domain [lsort [dict keys $domain_latency]] {
+  lassign $domain clock root
   set latest -1e9
   set earliest 1e9
   set latest_sink ""
-  dict for {name value} [dict get $latency $clock] {
+  dict for {name value} [dict get $domain_latency $domain] {
     if {$value > $latest} {
       set latest $value
       set latest_sink $name
@@ -216,14 +293,15 @@ foreach clock $clocks {
     }
   }
   set skew [expr {$latest - $earliest}]
-  puts $report [format "%-12s %8d %12.4f %12.4f %10.4f  %s" $clock [dict size [dict get $latency $clock]] $latest $earliest $skew $latest_sink]
+  puts $report [format "%-10s %-28s %7d %12.4f %13.4f %10.4f  %s" $clock $root [dict size [dict get $domain_latency $domain]] \
+    $latest $earliest $skew $latest_sink]
   if {$worst_insertion_clock eq "" || $latest > $worst_insertion} {
     set worst_insertion $latest
     set worst_insertion_clock $clock
   }
-  if {$worst_skew_clock eq "" || $skew > $worst_skew} {
+  if {$worst_skew_domain eq "" || $skew > $worst_skew} {
     set worst_skew $skew
-    set worst_skew_clock $clock
+    set worst_skew_domain "$clock behind $root"
   }
 }
 if {$worst_insertion_clock eq ""} {
@@ -274,11 +352,11 @@ foreach {key value} [list \
     session $session setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns \
     unannotated $unannotated sinks $sink_count \
     insertion $worst_insertion insertion_clock $worst_insertion_clock \
-    skew $worst_skew skew_clock $worst_skew_clock \
+    skew $worst_skew skew_clock $worst_skew_domain \
     track_skew $track_skew track_registers $track_registers track_clock $write_clock] {
   puts $summary "$key\t$value"
 }
 close $summary
 file rename -force $summary_file.new $summary_file
 puts [format "flat timing %s: setup WNS %.3f ns, hold WNS %.3f ns, insertion %.3f ns (%s), skew %.3f ns (%s), track skew %.3f ns" \
-  $session $setup_wns $hold_wns $worst_insertion $worst_insertion_clock $worst_skew $worst_skew_clock $track_skew]
+  $session $setup_wns $hold_wns $worst_insertion $worst_insertion_clock $worst_skew $worst_skew_domain $track_skew]

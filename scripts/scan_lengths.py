@@ -4,7 +4,6 @@ import re
 import sys
 
 PARTITION = "track_partition"
-PARTITION_CHAINS = 4
 LIMIT = 1000
 SCAN_CELL = re.compile(r"^\s*(sg13g2_sdf\w+)\s+\S+\s*\(", re.MULTILINE)
 MODULE = re.compile(r"^\s*module\s+(\w+)\b(.*?)^\s*endmodule\b", re.MULTILINE | re.DOTALL)
@@ -25,17 +24,20 @@ def read(path):
 
 def read_report(path):
     lines = read(path).splitlines()
-    if not lines or lines[0].split("\t")[:3] != ["chain", "clock_tree", "length"]:
+    header = lines[0].split("\t") if lines else []
+    if "chain" not in header or "length" not in header:
         fail(f"{path} has no chain table")
+    chain_column = header.index("chain")
+    length_column = header.index("length")
     chains = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+        if len(fields) != len(header) or not fields[chain_column].isdigit() or not fields[length_column].isdigit():
             fail(f"{path}:{number} is not a chain row")
-        chain = int(fields[0])
+        chain = int(fields[chain_column])
         if chain in chains:
             fail(f"{path}:{number} repeats chain {chain}")
-        chains[chain] = int(fields[2])
+        chains[chain] = int(fields[length_column])
     if not chains:
         fail(f"{path} lists no chain")
     return chains
@@ -78,11 +80,9 @@ def main():
 
     modules = read_modules(arguments.netlist)
     partition_chains = read_report(arguments.partition_report)
-    if sorted(partition_chains) != list(range(PARTITION_CHAINS)):
-        fail(f"{arguments.partition_report} lists chains {sorted(partition_chains)}")
     width, partition_flops = check_module(modules, PARTITION)
-    if width != PARTITION_CHAINS:
-        fail(f"{PARTITION} has {width} scan ports")
+    if sorted(partition_chains) != list(range(width)):
+        fail(f"{arguments.partition_report} lists chains {sorted(partition_chains)} for {width} scan ports")
     if sum(partition_chains.values()) != partition_flops:
         fail(f"{PARTITION} chains hold {sum(partition_chains.values())} flip-flops, the netlist {partition_flops}")
 
@@ -100,7 +100,7 @@ def main():
         lengths = {}
         for k in range(copies):
             for i, length in partition_chains.items():
-                lengths[PARTITION_CHAINS * k + i] = length
+                lengths[len(partition_chains) * k + i] = length
         for chain, length in top_chains.items():
             if chain in lengths:
                 fail(f"top chain {chain} is also a partition chain")

@@ -1,0 +1,131 @@
+# PROJECT CHECKS
+CHECK_DIR := $(BUILD)/checks
+CHECK_CORNERS := slow fast
+CHECK_BANDS := band_a band_b
+RESET_NETLIST_STAGE ?= synth
+SCAN_STAGE ?= final
+UTILIZATION_STAGE ?= final
+
+.PHONY: checks check-reset check-reset-netlist check-scan check-timing check-utilization check-cases \
+	$(foreach level,$(LEVELS),check-scan-$(level))
+
+checks: check-reset check-reset-netlist check-scan check-timing check-utilization
+
+# FOUR-STATE RESET
+check-reset:
+	@mkdir -p $(CHECK_DIR)/reset_rtl
+	@$(call sim_reset_state,$(RTL_FILES),$(CHECK_DIR)/reset_rtl/sim.log)
+
+check-reset-netlist:
+	@mkdir -p $(CHECK_DIR)/reset_netlist
+	@$(call sim_reset_state,rtl/wf_pkg.sv $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(RESET_NETLIST_STAGE).v),$(CHECK_DIR)/reset_netlist/sim.log)
+
+# SCAN SHIFT
+# Chain lengths come from the stitch reports and are held against the netlists.
+SCAN_NETLISTS_$(PARTITION) = $(BUILD)/$(PARTITION)/$(SCAN_STAGE).v
+SCAN_NETLISTS_$(TOP) = $(SCAN_NETLISTS_$(PARTITION)) $(BUILD)/$(TOP)/$(SCAN_STAGE).v
+SCAN_REPORTS_$(PARTITION) = --partition-report $(BUILD)/$(PARTITION)/reports/scan_chains.tsv
+SCAN_REPORTS_$(TOP) = $(SCAN_REPORTS_$(PARTITION)) --top-report $(BUILD)/$(TOP)/reports/scan_chains.tsv
+
+check-scan: $(foreach level,$(LEVELS),check-scan-$(level))
+
+define scan_rule
+check-scan-$(1):
+	@mkdir -p $(CHECK_DIR)/scan_$(1)
+	@python3 scripts/scan_lengths.py --level $(1) $$(SCAN_REPORTS_$(1)) $$(addprefix --netlist ,$$(SCAN_NETLISTS_$(1))) \
+		--out $(CHECK_DIR)/scan_$(1)/lengths.f
+	@$$(call sim_scan_shift,$(1),$$(SCAN_NETLISTS_$(1)),$(CHECK_DIR)/scan_$(1)/lengths.f,$(CHECK_DIR)/scan_$(1)/sim.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
+
+# FLAT TIMING AND CLOCK TARGETS
+# By default the netlists and parasitics of the sign-off runs of both levels;
+# FLAT_FROM=STAGE takes a database of the flow instead, extracted when routed
+# and estimated when placed.
+FLAT_FROM ?= signoff
+SIGNOFF_DIR ?= $(BUILD)/signoff
+ifeq ($(FLAT_FROM),signoff)
+flat_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
+flat_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+else
+flat_netlist = $(CHECK_DIR)/parasitics/$(1).v
+flat_spef = $(CHECK_DIR)/parasitics/$(1).spef
+endif
+
+check-timing:
+	@mkdir -p $(CHECK_DIR)/timing $(CHECK_DIR)/parasitics
+ifneq ($(FLAT_FROM),signoff)
+	@$(foreach level,$(LEVELS),$(call run_parasitics,$(level),$(BUILD)/$(level)/$(FLAT_FROM).odb,$(MACRO_LEFS_$(level)),$(CHECK_DIR)/parasitics) &&) true
+endif
+	@failed=0; \
+	$(foreach band,$(CHECK_BANDS),$(foreach corner,$(CHECK_CORNERS),( $(call run_flat_timing,$(band),$(corner),$(CHECK_DIR)/timing,\
+		$(call flat_netlist,$(TOP)),$(call flat_netlist,$(PARTITION)),\
+		$(call flat_spef,$(TOP),$(corner)),$(call flat_spef,$(PARTITION),$(corner))) ) || failed=1;)) \
+	python3 scripts/timing_summary.py $(CHECK_DIR)/timing && test $$failed = 0
+
+# UTILIZATION
+# The partition's floorplan against its starting figure, then both levels as built.
+check-utilization:
+	@mkdir -p $(CHECK_DIR)/utilization
+	@failed=0; \
+	( $(call run_utilization,$(PARTITION),$(BUILD)/$(PARTITION)/floorplan.odb,$(MACRO_LEFS_$(PARTITION)),$(CHECK_DIR)/utilization/$(PARTITION)_floorplan.log) ) || failed=1; \
+	$(foreach level,$(LEVELS),( $(call run_utilization,$(level),$(BUILD)/$(level)/$(UTILIZATION_STAGE).odb,$(MACRO_LEFS_$(level)),$(CHECK_DIR)/utilization/$(level)_$(UTILIZATION_STAGE).log) ) || failed=1;) \
+	test $$failed = 0
+
+# BAD INPUTS
+# Each check must fail on its own case in tests/cases, with its own verdict.
+CASE_DIR = $(CHECK_DIR)/cases
+CASE_ROOT = $(CASE_DIR)/utilization/root
+
+.PHONY: check-cases check-reset-case check-scan-case check-timing-case check-utilization-case
+
+check-cases: check-reset-case check-scan-case check-timing-case check-utilization-case
+
+check-reset-case:
+	@rm -rf $(CASE_DIR)/reset
+	@mkdir -p $(CASE_DIR)/reset
+	@cp -r rtl $(CASE_DIR)/reset/
+	@patch -s -p1 -d $(CASE_DIR)/reset < tests/cases/reset_state/unreset_count.patch
+	@! ( $(call sim_reset_state,$(addprefix $(CASE_DIR)/reset/,$(RTL_FILES)),$(CASE_DIR)/reset/sim.log) ) \
+		&& grep -q '^RESET STATE FAIL: [1-9]' $(CASE_DIR)/reset/sim.log
+	@echo "tests/cases/reset_state/unreset_count.patch fails as it must"
+
+check-scan-case:
+	@mkdir -p $(CASE_DIR)/scan
+	@python3 scripts/scan_lengths.py --level $(PARTITION) --partition-report tests/cases/scan_shift/broken_chain.tsv \
+		--netlist tests/cases/scan_shift/broken_chain.v --out $(CASE_DIR)/scan/lengths.f
+	@! ( $(call sim_scan_shift,$(PARTITION),tests/cases/scan_shift/broken_chain.v,$(CASE_DIR)/scan/lengths.f,$(CASE_DIR)/scan/sim.log) ) \
+		&& grep -q '^SCAN SHIFT FAIL: 1 of' $(CASE_DIR)/scan/sim.log
+	@echo "tests/cases/scan_shift/broken_chain.v fails as it must"
+
+# The partition's netlist is edited in place of its clock tree, and keeps the
+# parasitics of the netlist before the edit.
+check-timing-case:
+	@mkdir -p $(CASE_DIR)/timing
+ifneq ($(FLAT_FROM),signoff)
+	@$(foreach level,$(LEVELS),$(call run_parasitics,$(level),$(BUILD)/$(level)/$(FLAT_FROM).odb,$(MACRO_LEFS_$(level)),$(CHECK_DIR)/parasitics) &&) true
+endif
+	@sed -f tests/cases/flat_timing/sink_delayed.sed $(call flat_netlist,$(PARTITION)) > $(CASE_DIR)/timing/$(PARTITION).v
+	@grep -q delayed_clock_8 $(CASE_DIR)/timing/$(PARTITION).v
+	@$(foreach band,$(CHECK_BANDS),$(foreach corner,$(CHECK_CORNERS),( $(call run_flat_timing,$(band),$(corner),$(CASE_DIR)/timing,\
+		$(call flat_netlist,$(TOP)),$(CASE_DIR)/timing/$(PARTITION).v,\
+		$(call flat_spef,$(TOP),$(corner)),$(call flat_spef,$(PARTITION),$(corner))) ) &&)) true
+	@! python3 scripts/timing_summary.py $(CASE_DIR)/timing > $(CASE_DIR)/timing/summary.txt; cat $(CASE_DIR)/timing/summary.txt
+	@grep -q '^CLOCK INSERTION FAIL' $(CASE_DIR)/timing/summary.txt
+	@grep -q '^CLOCK SKEW FAIL' $(CASE_DIR)/timing/summary.txt
+	@grep -q '^TRACK SKEW FAIL' $(CASE_DIR)/timing/summary.txt
+	@echo "tests/cases/flat_timing/sink_delayed.sed fails as it must"
+
+# The partition's floorplan is rebuilt by the flow in a copy of the project,
+# from the synthesized netlist at hand, with the patched settings.
+check-utilization-case:
+	@rm -rf $(CASE_DIR)/utilization
+	@mkdir -p $(CASE_ROOT)/build/$(PARTITION)
+	@cp -r Makefile tools flow constraints rtl signoff $(CASE_ROOT)/
+	@patch -s -p1 -d $(CASE_ROOT) < tests/cases/utilization/start.patch
+	@cp -p $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(PARTITION)/synth.sum $(CASE_ROOT)/build/$(PARTITION)/
+	@$(MAKE) -s -C $(CASE_ROOT) BUILD=build THREADS=$(CHECK_THREADS) $(PARTITION)-floorplan > $(CASE_DIR)/utilization/flow.log 2>&1 \
+		|| { tail -5 $(CASE_DIR)/utilization/flow.log; exit 1; }
+	@! ( $(call run_utilization,$(PARTITION),$(CASE_ROOT)/build/$(PARTITION)/floorplan.odb,$(MACRO_LEFS_$(PARTITION)),$(CASE_DIR)/utilization/check.log) ) \
+		&& grep -q '^UTILIZATION FAIL $(PARTITION) floorplan:' $(CASE_DIR)/utilization/check.log
+	@echo "tests/cases/utilization/start.patch fails as it must"
