@@ -12,7 +12,7 @@ package wf_pkg;
   localparam int OFFSET_BITS = 5;            // signed precompensation offset
   localparam int TRIM_BITS = 5;              // output aligner delay in bit cells
   localparam int SLOT_BITS = 7;              // {valid, position}
-  localparam int PARTITION_SCAN_CHAINS = 4;
+  localparam int PARTITION_SCAN_CHAINS = 5;
   localparam int TOP_SCAN_CHAINS = 5;
   localparam int SCAN_CHAINS = PARTITIONS * PARTITION_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -315,8 +315,8 @@ module write_formatter (
     .wclk_rst_n   (wclk_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     (scan_out[3:0])
+    .scan_in      (scan_in[0*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out     (scan_out[0*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS])
   );
 
   partition_stage u_partition_stage_1 (
@@ -379,8 +379,8 @@ module write_formatter (
     .wclk_rst_n   (wclk_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     (scan_out[7:4])
+    .scan_in      (scan_in[1*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out     (scan_out[1*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS])
   );
 
   partition_stage u_partition_stage_2 (
@@ -443,8 +443,8 @@ module write_formatter (
     .wclk_rst_n   (wclk_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
-    .scan_out     (scan_out[11:8])
+    .scan_in      (scan_in[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out     (scan_out[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS])
   );
 
   partition_stage u_partition_stage_3 (
@@ -507,8 +507,8 @@ module write_formatter (
     .wclk_rst_n   (wclk_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
-    .scan_out     (scan_out[15:12])
+    .scan_in      (scan_in[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out     (scan_out[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS])
   );
 
   // EAST PORTS
