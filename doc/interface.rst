@@ -106,12 +106,12 @@ Top-level ports
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 21
+     - 25
      - ``scan_clk``
      - scan chains
 
-``scan_in[4k+i]`` and ``scan_out[4k+i]`` (k and i from 0 to 3) are chain i of partition k, and bits 16 to
-20 are the top's own five chains: two on the host clock tree, one on the muxed write-clock tree and one on
+``scan_in[5k+i]`` and ``scan_out[5k+i]`` (k from 0 to 3, i from 0 to 4) are chain i of partition k, and
+bits 20 to 24 are the top's own five chains: two on the host clock tree, one on the muxed write-clock tree and one on
 each source-clock side of the glitch-free mux. Each chain stays on one clock tree, so no chain needs a
 lockup latch. In the RTL every ``scan_out`` bit is tied to 0, because the chains are
 stitched after synthesis.
@@ -129,7 +129,7 @@ pins 6 write-clock cycles later plus its track's trim, on every track alike.
 Partition ports
 ===============
 
-``track_partition`` has the parameter ``PRECOMP_ENTRIES`` (default 32, a power of two from 16 to 64), which
+``track_partition`` has the parameter ``PRECOMP_ENTRIES`` (default 64, a power of two from 16 to 64), which
 the top never overrides. Its ports are on the west edge unless noted.
 
 .. list-table::
@@ -243,7 +243,7 @@ the top never overrides. Its ports are on the west edge unless noted.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 5
      - ``scan_clk``
      - scan chains
 
