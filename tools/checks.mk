@@ -49,3 +49,9 @@ run_utilization = LEVEL=$(1) DATABASE=$(2) MACRO_LEFS="$(3)" $(run_check_session
 run_parasitics = LEVEL=$(1) DATABASE=$(2) MACRO_LEFS="$(3)" OUT_DIR=$(4) RC_SETTINGS=$(RC_SETTINGS) \
 	$(run_check_session) scripts/parasitics.tcl > $(4)/$(1).log 2>&1 \
 	|| { tail -5 $(4)/$(1).log; exit 1; }
+
+# TOOLS PRESENT
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

@@ -17,11 +17,18 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+EXTRACTION_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
 SRAM_SLOW_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_FAST_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-export PDK_ROOT TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM SRAM_LEF SRAM_SLOW_LIB SRAM_FAST_LIB
+SRAM_TYP_LIB := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_GDS := $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+export PDK_ROOT TECH_LEF CELL_LEF SLOW_LIB FAST_LIB TYP_LIB SRAM SRAM_LEF SRAM_SLOW_LIB SRAM_FAST_LIB SRAM_TYP_LIB \
+	EXTRACTION_RULES
 
 # Scan flops are left to the scan swap after the floorplan, and the clock
 # gate is only used through its wrapper.
