@@ -12,26 +12,59 @@ RC_SETTINGS ?= $(PLATFORM_DIR)/setRC.tcl
 RTL_FILES ?= rtl/wf_pkg.sv $(filter-out rtl/wf_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_$(PARTITION) ?= constraints/$(PARTITION)/$(MODE).sdc
 SDC_$(TOP) ?= constraints/$(TOP)/$(MODE).sdc
+SHIFT_SDC_$(PARTITION) := constraints/$(PARTITION)/scan_shift.sdc
+SHIFT_SDC_$(TOP) := constraints/$(TOP)/scan_shift.sdc
 
-STAGES := floorplan scan_swap power_grid global_place scan_stitch detail_place
+# Everything that a level's constraints source, for the content stamps
+SDC_HELPER := /opt/signoff/sdc.tcl
+SDC_FILES_$(PARTITION) := $(sort $(wildcard constraints/$(PARTITION)/*.sdc)) $(SDC_HELPER)
+SDC_FILES_$(TOP) := $(sort $(wildcard constraints/$(TOP)/*.sdc)) $(SDC_HELPER)
+
+STAGES := floorplan scan_swap power_grid global_place scan_stitch detail_place clock_tree shift_hold global_route detail_route final
 STAGE_INPUT_floorplan := synth.v
 STAGE_INPUT_scan_swap := floorplan.odb
 STAGE_INPUT_power_grid := scan_swap.odb
 STAGE_INPUT_global_place := power_grid.odb
 STAGE_INPUT_scan_stitch := global_place.odb
 STAGE_INPUT_detail_place := scan_stitch.odb
+STAGE_INPUT_clock_tree := detail_place.odb
+STAGE_INPUT_shift_hold := clock_tree.odb
+STAGE_INPUT_global_route := shift_hold.odb
+STAGE_INPUT_detail_route := global_route.odb
+STAGE_INPUT_final := detail_route.odb
 
 # Macros seen by each level: the partition holds the SRAMs, the top holds the
-# partition's abstract from its own placed database.
+# partition through its hand-off views.
+CORNERS := slow typ fast
+VIEW_DIR := $(BUILD)/$(PARTITION)
+PARTITION_LEF := $(VIEW_DIR)/$(PARTITION).lef
+PARTITION_GDS := $(VIEW_DIR)/final.gds
 MACRO_LEFS_$(PARTITION) := $(SRAM_LEF)
-MACRO_LIBS_$(PARTITION) := $(SRAM_SLOW_LIB)
-MACRO_LEFS_$(TOP) := $(BUILD)/$(PARTITION)/abstract.lef
-MACRO_LIBS_$(TOP) := $(BUILD)/$(PARTITION)/abstract_slow.lib
+MACRO_LIBS_$(PARTITION)_slow := $(SRAM_SLOW_LIB)
+MACRO_LIBS_$(PARTITION)_typ := $(SRAM_TYP_LIB)
+MACRO_LIBS_$(PARTITION)_fast := $(SRAM_FAST_LIB)
+MACRO_GDS_$(PARTITION) := $(SRAM_GDS)
+MACRO_LEFS_$(TOP) := $(PARTITION_LEF)
+$(foreach c,$(CORNERS),$(eval MACRO_LIBS_$(TOP)_$(c) := $(VIEW_DIR)/$(PARTITION)_$(c).lib))
+MACRO_GDS_$(TOP) := $(PARTITION_GDS) $(SRAM_GDS)
 BLACKBOXES_$(TOP) := $(PARTITION)
+MACRO_LIBS_$(PARTITION) := $(foreach c,$(CORNERS),$(MACRO_LIBS_$(PARTITION)_$(c)))
+MACRO_LIBS_$(TOP) := $(foreach c,$(CORNERS),$(MACRO_LIBS_$(TOP)_$(c)))
+
+# $(call macro_env,LEVEL)
+macro_env = MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_SLOW_LIBS="$(MACRO_LIBS_$(1)_slow)" \
+	MACRO_TYP_LIBS="$(MACRO_LIBS_$(1)_typ)" MACRO_FAST_LIBS="$(MACRO_LIBS_$(1)_fast)" RC_SETTINGS=$(RC_SETTINGS)
 
 FLOW_COMMON := flow/common.tcl flow/kit.tcl $(RC_SETTINGS)
 
-.PHONY: help all synth place pictures ci-place check check-case equivalence clean FORCE $(foreach l,$(LEVELS),$(l) $(foreach s,synth $(STAGES),$(l)-$(s)))
+# The GDS is streamed with KLayout's Python module.
+PYTHON_EXE ?= python3
+# $(call run_gds,DEF,GDS,LEFS,CELL_GDS,LOG)
+run_gds = $(PYTHON_EXE) flow/gds.py --def $(1) --out $(2) --map $(LAYER_MAP) --lef $(TECH_LEF) $(3) --gds $(4) > $(5) 2>&1 \
+	|| { tail -20 $(5); exit 1; }
+
+.PHONY: help all synth place route views gds pictures ci-place check check-case equivalence clean FORCE \
+	$(foreach l,$(LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -39,21 +72,26 @@ help:
 	@echo "Targets:"
 	@echo "  synth                     synthesize both levels"
 	@echo "  place                     both levels through detailed placement"
+	@echo "  route                     both levels to their final database and GDS"
+	@echo "  views                     the partition's abstract and timing views for the top"
 	@echo "  LEVEL-STAGE               one level up to one stage, for LEVEL in $(LEVELS)"
-	@echo "                            and STAGE in synth $(STAGES)"
+	@echo "                            and STAGE in synth $(STAGES) gds"
 	@echo "  ci-place                  $(PARTITION) through detailed placement, then the floorplan and"
 	@echo "                            scan check and check-case"
 	@echo "  check                     floorplan and scan check of both placed levels"
 	@echo "  check-case                the check must fail on the bad layout in tests/cases"
-	@echo "  pictures                  layout pictures of both placed levels"
+	@echo "  pictures                  layout pictures of both routed levels"
 	@echo "  equivalence               the placed partition netlist against its RTL"
 	@echo "  clean                     remove $(BUILD)/$(PARTITION) and $(BUILD)/$(TOP)"
-	@echo "Variables: MODE=$(MODE), THREADS=$(THREADS), RTL_FILES, SDC_<level>, SYNTH_PARAMETERS_<level>, BUILD"
+	@echo "Variables: MODE=$(MODE), THREADS=$(THREADS), VIEW_STAGE=$(VIEW_STAGE), RTL_FILES, SDC_<level>,"
+	@echo "  SYNTH_PARAMETERS_<level>, BUILD"
 	@echo "Every stage writes $(BUILD)/<level>/<stage>.odb and reruns only when the content of its inputs changes."
 
-all: place
+all: route
 synth: $(PARTITION)-synth $(TOP)-synth
 place: $(PARTITION)-detail_place $(TOP)-detail_place
+route: $(PARTITION)-gds $(TOP)-gds
+views: $(PARTITION_LEF) $(MACRO_LIBS_$(TOP))
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs change, so targets
@@ -67,14 +105,14 @@ endef
 
 # SYNTHESIS
 define synth_rules
-$(BUILD)/$(1)/synth.sum: $(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk FORCE
-	$$(call stamp,$(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(BLACKBOXES_$(1)) $(SYNTH_PARAMETERS_$(1)))
+$(BUILD)/$(1)/synth.sum: $(RTL_FILES) $(SDC_FILES_$(1)) tools/synth.tcl tools/tools.mk FORCE
+	$$(call stamp,$(RTL_FILES) $(SDC_FILES_$(1)) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(BLACKBOXES_$(1)) $(SYNTH_PARAMETERS_$(1)) $$(SDC_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis of $(1)"
 	@SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS_$(1))" SYNTH_SDC=$$(SDC_$(1)) SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
-		MACRO_SLOW_LIBS="$(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1)))" \
+		MACRO_SLOW_LIBS="$(filter-out $(BUILD)/%,$(MACRO_LIBS_$(1)_slow))" \
 		MACRO_LEFS="$(filter-out $(BUILD)/%,$(MACRO_LEFS_$(1)))" \
 		$$(call run_synth,$(1),$(BUILD)/$(1)/synth)
 	@cp $(BUILD)/$(1)/synth/netlist.v $$@
@@ -86,44 +124,60 @@ $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 
 # LAYOUT STAGES
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(STAGE_INPUT_$(2)) flow/$(2).tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_COMMON) $$(SDC_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^))
+$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(STAGE_INPUT_$(2)) flow/$(2).tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_COMMON) $(SDC_FILES_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(SDC_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "$(2) of $(1)"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$$(SDC_$(1)) \
-		MACRO_LEFS="$(MACRO_LEFS_$(1))" MACRO_SLOW_LIBS="$(MACRO_LIBS_$(1))" RC_SETTINGS=$(RC_SETTINGS) \
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
+		$(call macro_env,$(1)) \
 		$$(call run_stage,flow/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef
 $(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call stage_rules,$(l),$(s)))))
 
-# PARTITION VIEWS
-# The top sees the partition through its abstract and timing view, written
-# from the partition's latest stage.
-ABSTRACT_STAGE ?= detail_place
-$(BUILD)/$(PARTITION)/abstract.sum: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(FLOW_COMMON) $(SDC_$(PARTITION)) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+# GDS
+# The routed DEF is streamed with the cells' and macros' layouts merged in.
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(MACRO_GDS_$(1))
+	@echo "gds of $(1)"
+	@$$(call run_gds,$(BUILD)/$(1)/final.def,$$@,$(CELL_LEF) $(MACRO_LEFS_$(1)),$(CELL_GDS) $(MACRO_GDS_$(1)),$(BUILD)/$(1)/gds.log)
 
-$(BUILD)/$(PARTITION)/abstract.lef $(BUILD)/$(PARTITION)/abstract_slow.lib &: $(BUILD)/$(PARTITION)/abstract.sum
+$(1)-gds: $(BUILD)/$(1)/final.gds
+endef
+$(foreach l,$(LEVELS),$(eval $(call gds_rules,$(l))))
+
+# PARTITION VIEWS
+# The top sees the partition through its abstract and one timing view for
+# each corner, each written in a session of its own with that corner alone.
+VIEW_STAGE ?= final
+$(BUILD)/$(PARTITION)/views.sum: $(BUILD)/$(PARTITION)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES_$(PARTITION)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VIEW_STAGE))
+
+$(PARTITION_LEF): $(BUILD)/$(PARTITION)/views.sum
 	@echo "abstract of $(PARTITION)"
-	@LEVEL=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) SDC=$(SDC_$(PARTITION)) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
-		MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" MACRO_SLOW_LIBS="$(MACRO_LIBS_$(PARTITION))" RC_SETTINGS=$(RC_SETTINGS) \
-		$(call run_stage,flow/abstract.tcl,$(BUILD)/$(PARTITION)/abstract.log)
+	@LEVEL=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) SDC=$(SDC_$(PARTITION)) VIEW_STAGE=$(VIEW_STAGE) VIEW=lef \
+		VIEW_FILE=$@ $(call macro_env,$(PARTITION)) $(call run_stage,flow/views.tcl,$(BUILD)/$(PARTITION)/view_lef.log)
+
+$(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.sum
+	@echo "$* timing view of $(PARTITION)"
+	@LEVEL=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) SDC=$(SDC_$(PARTITION)) VIEW_STAGE=$(VIEW_STAGE) VIEW=$* \
+		VIEW_FILE=$@ $(call macro_env,$(PARTITION)) $(call run_stage,flow/views.tcl,$(BUILD)/$(PARTITION)/view_$*.log)
 
 # PICTURES
 PICTURE_WIDTH ?= 1200
-$(BUILD)/%/detail_place.png: $(BUILD)/%/detail_place.odb flow/picture.tcl
+PICTURE_STAGE ?= final
+$(BUILD)/%/$(PICTURE_STAGE).png: $(BUILD)/%/$(PICTURE_STAGE).odb flow/picture.tcl
 	@echo "picture of $*"
-	@MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/detail_place.def PICTURE_PNG=$@ \
+	@MACRO_LEFS="$(MACRO_LEFS_$*)" PICTURE_DEF=$(BUILD)/$*/$(PICTURE_STAGE).def PICTURE_PNG=$@ \
 		PICTURE_WIDTH=$(PICTURE_WIDTH) $(call run_picture,flow/picture.tcl,$(BUILD)/$*/picture.log)
 
-pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/detail_place.png)
+pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png)
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_$(PARTITION) := $(CELL_LEF) $(SRAM_LEF)
-CHECK_LEFS_$(TOP) := $(CELL_LEF) $(BUILD)/$(PARTITION)/abstract.lef
+CHECK_LEFS_$(TOP) := $(CELL_LEF) $(PARTITION_LEF)
 CHECK_STAGE ?= detail_place
 check_layout = tclsh scripts/check_layout.tcl $(1) $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/$(2).def $(CHECK_LEFS_$(1))
 
@@ -156,10 +210,14 @@ equivalence: $(PARTITION)-detail_place
 	@echo "equivalence of $(PARTITION)"
 	@$(call run_equivalence,$(PARTITION),$(BUILD)/$(PARTITION)/detail_place.v,$(realpath $(BUILD))/$(PARTITION)/equivalence,$(EQUIVALENCE_CLOCKS_$(PARTITION)),$(BUILD)/$(PARTITION)/synth/stages)
 
-$(PARTITION): $(PARTITION)-detail_place
-$(TOP): $(TOP)-detail_place
+$(PARTITION): $(PARTITION)-gds
+$(TOP): $(TOP)-gds
 
 clean:
 	rm -rf $(BUILD)/$(PARTITION) $(BUILD)/$(TOP)
 
 FORCE:
+
+# PROJECT CHECKS
+include tools/checks.mk
+include scripts/checks.mk

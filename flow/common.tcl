@@ -6,26 +6,47 @@ set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
 # LOADING AND SAVING
-proc read_libraries {} {
+# Stages before the tree repair at the slow corner alone. From the tree on,
+# the fast corner is loaded too, so that hold is repaired where it is worst.
+proc read_libraries {{corners slow}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  read_liberty $::env(SLOW_LIB)
-  foreach lib $::env(MACRO_SLOW_LIBS) {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    read_liberty $::env([string toupper $corners]_LIB)
+    foreach lib $::env(MACRO_[string toupper $corners]_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::env([string toupper $corner]_LIB)
+    foreach lib $::env(MACRO_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
+# Behind the tree the constraints count port budgets from the tree's mean
+# arrival and create the forwarded clocks. The modes hold the scan enable and
+# the chain inputs constant, and behind the tree the flow frees them, so that
+# repair pads the hold of the shift paths on the functional clocks and a
+# partition's timing view keeps its scan pins.
 proc read_constraints {} {
   read_sdc $::env(SDC)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports [list $::scan_enable_port $::scan_in_port*]]
+  }
   source $::env(RC_SETTINGS)
   set_dont_use $::dont_use_cells
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db [file join $::build_dir $stage.odb]
   read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -36,10 +57,68 @@ proc save_stage {stage} {
   write_def [file join $::build_dir $stage.def]
 }
 
+# REPORTS
+# Worst paths and a summary of slack and size, for each corner that is loaded.
+proc report_stage {stage} {
+  set prefix [file join $::report_dir $stage]
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > ${prefix}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > ${prefix}_hold.rpt
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $::fill_cells [$master getName]]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  set figures [list \
+    wns [format %.3f [worst_slack -max]] \
+    tns [format %.3f [total_negative_slack -max]] \
+    hold_wns [format %.3f [worst_slack -min]] \
+    hold_tns [format %.3f [total_negative_slack -min]] \
+    cells $cells \
+    cell_area_um2 [format %.0f $cell_area] \
+    macro_area_um2 [format %.0f $macro_area] \
+    utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]]
+  set summary [open ${prefix}_summary.txt w]
+  foreach {name value} $figures {
+    puts $summary "$name $value"
+  }
+  close $summary
+  puts "$stage: $figures"
+}
+
 # HELPERS
 proc require {condition message} {
   if {![uplevel 1 [list expr $condition]]} {
     error "$::level: $message"
+  }
+}
+
+# A cell put in by script joins the region that holds its place, since the
+# legalizer keeps other cells out of a region.
+proc join_region {inst} {
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+        [[ord::get_db_block] findGroup [$region getName]] addInst $inst
+        return
+      }
+    }
   }
 }
 
@@ -49,6 +128,7 @@ proc snap {value step} {
 
 # KIT
 source flow/kit.tcl
+set extraction_rules $::env(EXTRACTION_RULES)
 
 # LEVEL SETTINGS
 source [file join $level_dir settings.tcl]

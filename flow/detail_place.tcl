@@ -2,7 +2,49 @@ source flow/common.tcl
 load_stage scan_stitch
 
 # PORT BUFFERS
+# The modes hold the scan inputs constant, and inputs under case analysis get
+# no port buffer, so the constants are lifted for this step.
+unset_case_analysis [get_ports $scan_in_port*]
 buffer_ports
+
+# TIED OUTPUTS
+# Synthesis ties constant outputs to one tie cell, whose drive the timing view
+# would share out among all of them. Each such port gets a tie cell of its own.
+set block [ord::get_db_block]
+set tied 0
+foreach net [$block getNets] {
+  set ports [$net getBTerms]
+  if {[llength $ports] == 0} {
+    continue
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $tie_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+      set tie $iterm
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  set master [[$tie getInst] getMaster]
+  foreach port $ports {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set inst [odb::dbInst_create $block $master "[$port getName]_tie"]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "[$port getName]_tied"]
+    $port disconnect
+    $port connect $port_net
+    [$inst findITerm [[$tie getMTerm] getName]] connect $port_net
+    incr tied
+  }
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "ties: $tied tied outputs with a tie cell of their own"
+global_connect
 
 # REPAIR
 estimate_parasitics -placement
@@ -13,36 +55,9 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-# TIMING
+# REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > [file join $report_dir detail_place_setup.rpt]
-report_checks -path_delay min -group_path_count 5 > [file join $report_dir detail_place_hold.rpt]
-set summary [open [file join $report_dir detail_place_summary.txt] w]
-puts $summary "wns [format %.3f [worst_slack -max]]"
-puts $summary "tns [format %.3f [total_negative_slack -max]]"
-puts $summary "hold_wns [format %.3f [worst_slack -min]]"
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-puts $summary "cells $cells"
-puts $summary "cell_area_um2 [format %.0f $cell_area]"
-puts $summary "macro_area_um2 [format %.0f $macro_area]"
-puts $summary "utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]"
-close $summary
+report_stage detail_place
 report_design_area
 
 save_stage detail_place

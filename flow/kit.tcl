@@ -13,14 +13,25 @@ set scan_output_pin Q
 # pins it enters and leaves by and whether it inverts.
 set clock_path_cells {
   sg13g2_buf_* A X 0
+  sg13g2_dlygate* A X 0
   sg13g2_inv_* A Y 1
   sg13g2_slgcp_* CLK GCLK 0
   sg13g2_lgcp_* CLK GCLK 0
 }
 
-# Lockup latch (cell, data, active-low enable, output, reset) and tie-high cell.
-set lockup_cell_pins {sg13g2_dllrq_1 D GATE_N Q RESET_B}
-set tie_high_cell {sg13g2_tiehi L_HI}
+
+# Constant drivers
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
 
 # Output pins of the kit's cells, which a DEF does not mark.
 set cell_output_pins {X Y Q Q_N GCLK L_HI L_LO}
+
+# Fill without decap, whose layout breaks the Metal1 spacing rule beside some
+# cells, and the antenna diode.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells sg13g2_fill_*
+set antenna_cell {sg13g2_antennanp A}
+
+# Capacitance of routed wires at each corner against the kit's nominal
+# extraction rules, as far apart as the kit's other rule sets
+set spef_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -5,11 +5,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Cells and macros, without the wiring
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

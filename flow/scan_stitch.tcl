@@ -30,17 +30,18 @@ proc driver_of {net} {
 }
 
 # The clock tree of a flip-flop is named by the port or cell that starts it,
-# followed back through buffers, inverters and clock gates, and its polarity.
+# followed back through buffers, inverters and clock gates. The second element
+# is 1 for a flip-flop that takes the falling edge.
 proc clock_tree {flop} {
   set net [[$flop findITerm CLK] getNet]
   set inverted 0
   while {$net ne "NULL"} {
     lassign [driver_of $net] kind driver
     if {$kind eq "port"} {
-      return "$driver/$inverted"
+      return [list $driver $inverted]
     }
     if {$kind eq "none"} {
-      return "[$net getName]/$inverted"
+      return [list [$net getName] $inverted]
     }
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
@@ -53,11 +54,11 @@ proc clock_tree {flop} {
       }
     }
     if {$input eq ""} {
-      return "[$inst getName]/$inverted"
+      return [list [$inst getName] $inverted]
     }
     set net [[$inst findITerm $input] getNet]
   }
-  return "unclocked/$inverted"
+  return [list unclocked $inverted]
 }
 
 proc output_net {flop} {
@@ -70,38 +71,18 @@ proc output_net {flop} {
   return $net
 }
 
-# The latch is open while the clock of the flip-flop before it is low, so the
-# next tree takes the bit half a cycle later whatever its own delay.
-proc lockup_latch {previous net} {
-  lassign $::scan_lockup_cell master_name data_pin gate_pin output_pin reset_pin
-  set name "[$previous getName]_lockup"
-  set latch [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
-  lassign [$previous getLocation] x y
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
-  [$latch findITerm $data_pin] connect $net
-  [$latch findITerm $gate_pin] connect [[$previous findITerm CLK] getNet]
-  lassign $::tie_high_cell tie_master tie_pin
-  set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $tie_master] "${name}_tie"]
-  $tie setLocation $x $y
-  $tie setPlacementStatus PLACED
-  set tie_net [odb::dbNet_create $::block "${name}_reset"]
-  [$tie findITerm $tie_pin] connect $tie_net
-  [$latch findITerm $reset_pin] connect $tie_net
-  set out [odb::dbNet_create $::block "${name}_q"]
-  [$latch findITerm $output_pin] connect $out
-  return $out
-}
-
 # FLIP-FLOPS BY CLOCK TREE
 set trees [dict create]
+set falling [dict create]
 set location [dict create]
 set first_stages {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm $scan_data_pin] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
-  dict lappend trees [clock_tree $inst] $inst
+  lassign [clock_tree $inst] tree inverted
+  dict lappend trees $tree $inst
+  dict set falling $inst $inverted
   lassign [$inst getLocation] x y
   dict set location $inst [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   if {[string match $synchronizer_first_stage [$inst getName]]} {
@@ -130,17 +111,23 @@ foreach inst $first_stages {
 # ORDER BY LOCATION
 # Flip-flops are cut into horizontal slabs, and each slab is walked in
 # columns, up one and down the next. A synchronizer's first stage brings its
-# follower along.
+# follower along. Flip-flops on the falling edge head the tree's first chain:
+# each takes its bit half a cycle ahead of the rising edge that shifts it on,
+# so the chain needs no lockup latch and keeps its length in shift cycles.
 proc walk {tree slab_count} {
   set column_width 40.0
   set flops {}
+  set falling_flops {}
   foreach inst [dict get $::trees $tree] {
-    if {[lsearch -exact $::followers $inst] < 0} {
+    if {[dict get $::falling $inst]} {
+      lappend falling_flops $inst
+    } elseif {[lsearch -exact $::followers $inst] < 0} {
       lappend flops [list $inst {*}[dict get $::location $inst]]
     }
   }
+  set rising_count [expr {[llength [dict get $::trees $tree]] - [llength $falling_flops]}]
   set flops [lsort -real -index 2 $flops]
-  set per_slab [expr {int(ceil(double([llength [dict get $::trees $tree]]) / $slab_count))}]
+  set per_slab [expr {int(ceil(double($rising_count) / $slab_count))}]
   set slabs {}
   set slab {}
   set size 0
@@ -167,83 +154,65 @@ proc walk {tree slab_count} {
     foreach entry $keyed {
       set inst [lindex $entry 0]
       lappend walk $inst
-      if {[dict exists $::follower $inst]} {
+      if {[dict exists $::follower $inst] && ![dict get $::falling [dict get $::follower $inst]]} {
         lappend walk [dict get $::follower $inst]
       }
     }
     lappend walks $walk
   }
+  lset walks 0 [concat $falling_flops [lindex $walks 0]]
   return $walks
 }
 
+# CHAINS PER TREE
+# Every tree gets the chains that its length needs, and the others go to the
+# trees with the longest chains. No chain mixes trees.
 set chain_count [llength $scan_chain_bits]
 set tree_names [lsort [dict keys $trees]]
-foreach tree $tree_names {
-  puts "scan: clock tree $tree reaches [llength [dict get $trees $tree]] flip-flops"
-}
+set chains_of [dict create]
 set chains_needed 0
 foreach tree $tree_names {
-  incr chains_needed [expr {int(ceil(double([llength [dict get $trees $tree]]) / $scan_chain_limit))}]
+  set length [llength [dict get $trees $tree]]
+  set needed [expr {int(ceil(double($length) / $scan_chain_limit))}]
+  dict set chains_of $tree $needed
+  incr chains_needed $needed
+  puts "scan: clock tree $tree reaches $length flip-flops"
+}
+require {$chains_needed <= $chain_count} \
+  "[llength $tree_names] clock trees ([join $tree_names {, }]) need $chains_needed chains, there are $chain_count"
+for {set spare [expr {$chain_count - $chains_needed}]} {$spare > 0} {incr spare -1} {
+  set longest ""
+  set longest_length 0
+  foreach tree $tree_names {
+    set length [expr {double([llength [dict get $trees $tree]]) / [dict get $chains_of $tree]}]
+    if {$length > $longest_length} {
+      set longest $tree
+      set longest_length $length
+    }
+  }
+  dict incr chains_of $longest
 }
 set chains {}
-if {$chains_needed <= $chain_count} {
-
-  # CHAINS PER TREE
-  # Every tree gets the chains that its length needs, and the others go to the
-  # trees with the longest chains. No chain mixes trees, so none needs a
-  # lockup latch.
-  set chains_of [dict create]
-  foreach tree $tree_names {
-    dict set chains_of $tree [expr {int(ceil(double([llength [dict get $trees $tree]]) / $scan_chain_limit))}]
+set chain_trees {}
+foreach tree $tree_names {
+  foreach walk [walk $tree [dict get $chains_of $tree]] {
+    lappend chains $walk
+    lappend chain_trees $tree
   }
-  for {set spare [expr {$chain_count - $chains_needed}]} {$spare > 0} {incr spare -1} {
-    set longest ""
-    set longest_length 0
-    foreach tree $tree_names {
-      set length [expr {double([llength [dict get $trees $tree]]) / [dict get $chains_of $tree]}]
-      if {$length > $longest_length} {
-        set longest $tree
-        set longest_length $length
-      }
-    }
-    dict incr chains_of $longest
-  }
-  foreach tree $tree_names {
-    lappend chains {*}[walk $tree [dict get $chains_of $tree]]
-  }
-} else {
-
-  # CHAINS ACROSS TREES
-  # Where the trees need more chains than there are, they follow each other,
-  # those clocked on the inverted edge last, and the sequence is cut into equal
-  # chains. A lockup latch is put in wherever a chain passes from one tree to
-  # the next.
-  require {$scan_lockup_cell ne ""} \
-    "[llength $tree_names] clock trees ([join $tree_names {, }]) need $chains_needed chains, there are $chain_count"
-  set sequence {}
-  foreach polarity {0 1} {
-    foreach tree $tree_names {
-      if {[string match */$polarity $tree]} {
-        lappend sequence {*}[lindex [walk $tree 1] 0]
-      }
-    }
-  }
-  set per_chain [expr {int(ceil(double([llength $sequence]) / $chain_count))}]
-  set chain {}
-  foreach inst $sequence {
-    lappend chain $inst
-    if {[llength $chain] >= $per_chain && ![dict exists $follower $inst] && [llength $chains] < $chain_count - 1} {
-      lappend chains $chain
-      set chain {}
-    }
-  }
-  lappend chains $chain
 }
 
+# A chain that would end on a synchronizer's first stage takes it in right
+# behind its falling-edge head.
 set ordered {}
 foreach chain $chains {
-  if {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
-    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+  set last [lindex $chain end]
+  if {[string match $synchronizer_first_stage [$last getName]]} {
+    require {![dict get $falling $last]} "the falling-edge synchronizer stage [$last getName] would end a chain"
+    set head 0
+    while {[dict get $falling [lindex $chain $head]]} {
+      incr head
+    }
+    set chain [linsert [lrange $chain 0 end-1] $head $last]
   }
   lappend ordered $chain
 }
@@ -251,29 +220,17 @@ set chains $ordered
 
 # STITCH
 set report [open [file join $report_dir scan_chains.tsv] w]
-puts $report "chain\tclock_tree\tlength\tfirst\tlast"
-set lockups 0
-foreach chain $chains index $scan_chain_bits {
+puts $report "chain\tclock_tree\tlength\tfalling_edge\tfirst\tlast"
+foreach chain $chains index $scan_chain_bits tree $chain_trees {
   require {[llength $chain] <= $scan_chain_limit} "chain $index holds [llength $chain] flip-flops"
   set net [port_net "$scan_in_port\[$index\]"]
-  set tree ""
-  set chain_trees {}
-  set previous ""
+  set falling_count 0
   foreach inst $chain {
-    set inst_tree [clock_tree $inst]
-    if {$previous ne "" && $inst_tree ne $tree} {
-      set net [lockup_latch $previous $net]
-      incr lockups
-    }
-    if {$inst_tree ne $tree} {
-      lappend chain_trees $inst_tree
-      set tree $inst_tree
-    }
+    incr falling_count [dict get $falling $inst]
     set scan_data [$inst findITerm $scan_data_pin]
     $scan_data disconnect
     $scan_data connect $net
     set net [output_net $inst]
-    set previous $inst
   }
 
   # The RTL ties the scan output low, and its tie cell goes once nothing reads it.
@@ -296,10 +253,9 @@ foreach chain $chains index $scan_chain_bits {
       odb::dbNet_destroy $old_net
     }
   }
-  puts $report "$index\t[join $chain_trees ,]\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
-  puts "scan: chain $index on [join $chain_trees {, }] holds [llength $chain] flip-flops"
+  puts $report "$index\t$tree\t[llength $chain]\t$falling_count\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
+  puts "scan: chain $index on $tree holds [llength $chain] flip-flops, $falling_count on the falling edge"
 }
-puts "scan: $lockups lockup latches"
 close $report
 
 save_stage scan_stitch

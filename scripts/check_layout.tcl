@@ -415,7 +415,6 @@ dict for {name component} [dict get $placed components] {
     lappend scan_flops $name
   }
 }
-set lockup_master [lindex $scan_lockup_cell 0]
 
 # The clock tree of a flip-flop is named by the port or cell that starts it,
 # followed back through buffers, inverters and clock gates, and its polarity.
@@ -451,8 +450,8 @@ proc clock_tree {inst} {
   return "$net/$inverted"
 }
 
-# The next element of a chain on a net: a scan output port, a scan flip-flop
-# or a lockup latch, also behind buffers and inverter pairs that repair put in.
+# The next element of a chain on a net: a scan output port or a scan
+# flip-flop, also behind buffers and inverter pairs that repair put in.
 proc next_in_chain {net out_port} {
   set queue [list $net]
   set visited [dict create]
@@ -471,7 +470,7 @@ proc next_in_chain {net out_port} {
         continue
       }
       set master [lindex [dict get $::placed components $inst] 0]
-      if {$pin eq $::scan_data_pin || ($master eq $::lockup_master && $pin eq [lindex $::scan_lockup_cell 1])} {
+      if {$pin eq $::scan_data_pin} {
         return [list inst $inst]
       }
       foreach {pattern input output inverts} $::clock_path_cells {
@@ -495,7 +494,7 @@ foreach bit $scan_chain_bits {
   set net [dict get $terminals "PIN $in_port"]
   set chain {}
   set trees {}
-  set lockup_before 0
+  set rising_seen 0
   set seen [dict create]
   while {1} {
     lassign [next_in_chain $net $out_port] kind next
@@ -508,23 +507,25 @@ foreach bit $scan_chain_bits {
     }
     dict set seen $next 1
     set master [lindex [dict get $placed components $next] 0]
-    if {$master eq $lockup_master} {
-      set lockup_before 1
-      set net [dict get $terminals "$next [lindex $scan_lockup_cell 3]"]
-      continue
-    }
     if {$master eq $macro_master} {
       fail "scan: chain $bit enters $next"
       break
     }
-    set tree [clock_tree $next]
-    if {[llength $trees] > 0 && $tree ne [lindex $trees end] && !$lockup_before} {
-      fail "scan: chain $bit passes from [lindex $trees end] to $tree without a lockup latch"
-    }
-    if {[llength $trees] == 0 || $tree ne [lindex $trees end]} {
+
+    # A chain stays on one tree, and its falling-edge flip-flops stand first.
+    lassign [split [clock_tree $next] /] tree inverted
+    if {[llength $trees] == 0} {
+      lappend trees $tree
+    } elseif {$tree ne [lindex $trees end]} {
+      fail "scan: chain $bit passes from [lindex $trees end] to $tree"
       lappend trees $tree
     }
-    set lockup_before 0
+    if {!$inverted} {
+      set rising_seen 1
+    } elseif {$rising_seen} {
+      fail "scan: chain $bit has $next on the falling edge after a rising-edge flip-flop"
+      set rising_seen 0
+    }
     lappend chain $next
     set net [dict get $terminals "$next $scan_output_pin"]
   }
@@ -532,9 +533,6 @@ foreach bit $scan_chain_bits {
   puts "scan: chain $bit holds [llength $chain] flip-flops on [join $trees {, }]"
   if {[llength $chain] > $scan_chain_limit} {
     fail "scan: chain $bit holds [llength $chain] flip-flops, over $scan_chain_limit"
-  }
-  if {[llength $trees] > 1 && $scan_lockup_cell eq ""} {
-    fail "scan: chain $bit crosses clock trees [join $trees {, }]"
   }
   if {[llength $chain] > 0 && [string match $synchronizer_first_stage [lindex $chain end]]} {
     fail "scan: chain $bit ends on the synchronizer stage [lindex $chain end]"

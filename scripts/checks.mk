@@ -129,3 +129,8 @@ check-utilization-case:
 	@! ( $(call run_utilization,$(PARTITION),$(CASE_ROOT)/build/$(PARTITION)/floorplan.odb,$(MACRO_LEFS_$(PARTITION)),$(CASE_DIR)/utilization/check.log) ) \
 		&& grep -q '^UTILIZATION FAIL $(PARTITION) floorplan:' $(CASE_DIR)/utilization/check.log
 	@echo "tests/cases/utilization/start.patch fails as it must"
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	@scripts/ci.sh

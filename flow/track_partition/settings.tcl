@@ -48,7 +48,29 @@ set place_density 0.62
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_chain_bits {0 1 2 3}              ;# bits of the scan ports that carry this level's own chains
+set scan_chain_bits {0 1 2 3 4}            ;# bits of the scan ports that carry this level's own chains
 set scan_chain_limit 1000
 set synchronizer_first_stage *stage1_q*   ;# never the last flip-flop of a chain
-set scan_lockup_cell ""                  ;# chains never leave their clock tree
+
+# CLOCK TREE
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_size 8
+set tree_cluster_diameter 60.0
+set tree_max_skew 0.15
+set sram_read_clock_pin B_CLK
+set sram_read_data_pins B_DOUT*
+set capture_root_buffer sg13g2_buf_8
+set capture_leaf_buffer sg13g2_buf_4
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.1                   ;# SRAM hold pins lose this much between the flow and sign-off
+set shift_hold_margin 0.1
+
+# ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set antenna_margin 10
+
+# VIEWS
+set raw_reset_ports {host_rst_n wclk_rst_n}

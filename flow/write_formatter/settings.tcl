@@ -46,8 +46,35 @@ set place_density 0.55
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_chain_bits {16 17}              ;# bits of the scan ports that carry this level's own chains
+set scan_chain_bits {20 21 22 23 24}     ;# bits of the scan ports that carry this level's own chains
 set scan_chain_limit 1000
 set synchronizer_first_stage *stage1_q*   ;# never the last flip-flop of a chain
-# Two chains cannot hold the top's trees apart, so chains cross trees through lockup latches.
-set scan_lockup_cell $lockup_cell_pins
+
+# CLOCK TREE
+set trunk_clocks {
+  host u_host_clock_mux.u_cell host_clk host_clk
+  write u_write_clock_mux.u_cell wclk wclk_a
+}                                     ;# name, root cell, partition pin, clock in band A
+set source_clock_cells {u_source_a_clock_mux.u_cell u_source_b_clock_mux.u_cell}
+set source_scan_clock_pin A1          ;# the scan clock's input of a source test mux
+set root_output_pin X
+set trunk_buffer_cell sg13g2_buf_16
+set trunk_spacing 12.0                ;# between the two clocks' trunks
+set spine_delay_cell sg13g2_dlygate4sd3_1
+set spine_delay_limit 8
+set branch_inset 20.0                 ;# branch buffers from the spine's east edge
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_size 8
+set tree_cluster_diameter 60.0
+set tree_max_skew 0.15
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.1
+set shift_hold_margin 0.1
+
+# ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set antenna_margin 10
+set diode_offset 4.0                  ;# from a partition's edge

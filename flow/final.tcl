@@ -1,0 +1,34 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage detail_route {slow fast}
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_antennas -report_file [file join $report_dir final_antennas.rpt]
+
+# DATABASE
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage final
+write_verilog [file join $build_dir final.v]
+
+# EXTRACTED TIMING
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage final
+report_clock_skew > [file join $report_dir final_skew.rpt]
+
+# PARASITICS
+# One extraction at nominal wires, written once for each corner with its
+# capacitance scaled by the spread of the kit's other rule sets.
+set nominal [file join $build_dir final_nominal.spef]
+write_spef $nominal
+set channel [open $nominal]
+set text [read $channel]
+close $channel
+foreach {corner scale} $spef_capacitance_scale {
+  set channel [open [file join $build_dir final_$corner.spef] w]
+  puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $channel
+}
+file delete $nominal

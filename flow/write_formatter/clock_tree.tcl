@@ -1,0 +1,168 @@
+# TRUNKS
+# The host and the write clock each leave their test mux at mid-height and
+# reach the partitions through a trunk of equal halves: a root buffer, one
+# repeater each way, a tap in the channel between partitions 0 and 1 and one
+# between 2 and 3, and from each tap two branches of equal length, one to each
+# partition's clock pin. Each branch also clocks its partition's register
+# stages in the spine, and a buffer at the root clocks the rest of the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc to_microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc trunk_buffer {name x y input_net} {
+  set master [$::db findMaster $::trunk_buffer_cell]
+  set inst [odb::dbInst_create $::block $master $name]
+  set x [expr {round([snap $x $::site_width] * $::dbu)}]
+  set y [expr {round([snap $y $::row_height] * $::dbu)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  join_region $inst
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $::block ${name}_clock]
+  $output_net setSigType CLOCK
+  [$inst findITerm X] connect $output_net
+  return $output_net
+}
+
+proc region_of {inst} {
+  set region [$inst getRegion]
+  if {$region eq "NULL"} {
+    return ""
+  }
+  return [$region getName]
+}
+
+# PARTITION PINS
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set core [$block getCoreArea]
+set middle_y [expr {([to_microns [$core yMin]] + [to_microns [$core yMax]]) / 2.0}]
+set spine_east [expr {[to_microns [[[$block findInst [lindex $partitions 0]] getBBox] xMin]] - $partition_halo}]
+
+set tree_nets {}
+set offset 0.0
+foreach {clock root_cell partition_pin sdc_clock} $trunk_clocks {
+  set root [$block findInst $root_cell]
+  require {$root ne "NULL"} "no clock root $root_cell"
+  set root_net [[$root findITerm $root_output_pin] getNet]
+  lassign [$root getLocation] root_x root_y
+  set trunk_x [expr {[to_microns $root_x] + $offset}]
+
+  # Sinks of the root net by where they go: a partition's pin or stage, or the spine
+  set sinks [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set index [lsearch -exact $partitions [$inst getName]]
+    if {$index < 0} {
+      regexp {^stage_([0-9]+)$} [region_of $inst] -> index
+    }
+    if {$index < 0 || $index eq ""} {
+      set index spine
+    }
+    dict lappend sinks $index $iterm
+  }
+  require {[llength [dict keys $sinks]] == [llength $partitions] + 1} \
+    "$clock: the root $root_cell does not reach every partition and the spine"
+
+  # Pin height of each partition
+  set pin_y {}
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    set pin [[$inst getMaster] findMTerm $partition_pin]
+    set box [$pin getBBox]
+    lassign [$inst getLocation] x y
+    lappend pin_y [expr {[to_microns $y] + ([to_microns [$box yMin]] + [to_microns [$box yMax]]) / 2.0}]
+  }
+
+  # Trunk
+  set trunk_net [trunk_buffer ${clock}_trunk_root $trunk_x $middle_y $root_net]
+  set spine_net [trunk_buffer ${clock}_trunk_spine $trunk_x $middle_y $trunk_net]
+  set branch_nets {}
+  foreach {half first second} {north 0 1 south 2 3} {
+    set tap_y [expr {([lindex $pin_y $first] + [lindex $pin_y $second]) / 2.0}]
+    set repeater_net [trunk_buffer ${clock}_trunk_$half $trunk_x [expr {($middle_y + $tap_y) / 2.0}] $trunk_net]
+    set tap_net [trunk_buffer ${clock}_tap_$half $trunk_x $tap_y $repeater_net]
+    foreach index [list $first $second] {
+      dict set branch_nets $index \
+        [trunk_buffer ${clock}_branch_$index [expr {$spine_east - $branch_inset - $offset}] [lindex $pin_y $index] $tap_net]
+    }
+  }
+
+  # Sinks move to their branch
+  dict for {index iterms} $sinks {
+    set net [expr {$index eq "spine" ? $spine_net : [dict get $branch_nets $index]}]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  lappend tree_nets [$spine_net getName]
+  foreach index [lsort [dict keys $branch_nets]] {
+    lappend tree_nets [[dict get $branch_nets $index] getName]
+  }
+  puts "trunk: $clock from $root_cell, taps at [format %.1f [expr {([lindex $pin_y 0] + [lindex $pin_y 1]) / 2.0}]] and [format %.1f [expr {([lindex $pin_y 2] + [lindex $pin_y 3]) / 2.0}]] um"
+  set offset [expr {$offset + $trunk_spacing}]
+}
+
+# The source clocks of the glitch-free mux reach only its own registers.
+foreach cell $source_clock_cells {
+  lappend tree_nets [[[[$block findInst $cell] findITerm $root_output_pin] getNet] getName]
+}
+detailed_placement
+
+# LEAVES
+# The branch trees allow for the partition's own insertion delay at its pin.
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tree_root_buffer \
+  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+  -max_skew $tree_max_skew -apply_ndr none
+
+# SPINE DELAY
+# The branch trees match each partition's stage to the partition's own
+# insertion delay, which the spine's shorter tree falls short of. Delay cells
+# ahead of the spine's tree bring its registers to the mean arrival of the
+# stages, so that each domain keeps its skew across both levels.
+set ::clock_tree_built 1
+proc spine_lag {clock} {
+  set spine {}
+  set stages {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
+    if {[string match stage_* [region_of [$::block findInst [get_full_name [$pin instance]]]]]} {
+      lappend stages $latency
+    } else {
+      lappend spine $latency
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$stages] / [llength $stages] - [tcl::mathop::+ {*}$spine] / [llength $spine]}]
+}
+
+estimate_parasitics -placement
+foreach {clock root_cell partition_pin sdc_clock} $trunk_clocks {
+  set spine_buffer [$block findInst ${clock}_trunk_spine]
+  lassign [$spine_buffer getLocation] x y
+  set count 0
+  set lag [spine_lag $sdc_clock]
+  set step 0.0
+  while {$count < $spine_delay_limit && $lag > $step / 2} {
+    set before $lag
+    insert_buffer -buffer_cell $spine_delay_cell -load_pins [get_pins ${clock}_trunk_spine/A] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name ${clock}_spine_delay -net_name ${clock}_spine_delay
+    estimate_parasitics -placement
+    set lag [spine_lag $sdc_clock]
+    set step [expr {$before - $lag}]
+    incr count
+  }
+  puts [format "trunk: %s spine delayed by %d cells, %.3f ns behind the partitions' stages" $clock $count $lag]
+}
+detailed_placement

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Steps of continuous integration, each judged by its exit status.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "$out/$name.log"
+  fi
+}
+
+# The sign-off command prints its verdict last; PARTIAL is the best that --only and --early can give.
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  tail -40 "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)'
+}
+
+# SOURCES AND BENCH
+for level in track_partition write_formatter; do
+  step "function_$level" signoff_step "$out/function_$level.txt" "signoff/$level.toml" \
+    --only lock,design,bench,mutants --out "$out/signoff_$level"
+done
+
+# DOCUMENTS
+step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+step partition_place make -s ci-place
+step equivalence make -s equivalence
+
+# CONSTRAINTS BEFORE ROUTING
+step early_track_partition signoff_step "$out/early_track_partition.txt" signoff/track_partition.toml \
+  --early build/track_partition/detail_place.def --out "$out/early_track_partition"
+step top_synthesis make -s write_formatter-synth
+step early_write_formatter signoff_step "$out/early_write_formatter.txt" signoff/write_formatter.toml \
+  --early build/write_formatter/synth.v --out "$out/early_write_formatter"
+
+# OWN CHECKS ON THE RTL
+step reset_state make -s check-reset
+
+echo "ci: $passed passed, $failed failed"
+for name in "${failures[@]}"; do
+  echo "failed: $name (log in $out/$name.log)"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
