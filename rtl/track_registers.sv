@@ -38,27 +38,28 @@ module track_registers #(
   assign trim_hit = cfg_address == wf_pkg::TRACK_TRIM;
 
   // TABLE ENTRIES
-  // Each entry has its own clock gate, which replaces the hold multiplexer of an enabled register.
+  // One clock gate for each track's table of a band; the entry select is a plain enable behind it.
   for (genvar t = 0; t < TRACKS; t++) begin : g_track
     for (genvar b = 0; b < 2; b++) begin : g_band
+      logic write_band;
+      logic band_clk;
+
+      assign write_band = cfg_valid & cfg_write & (cfg_track == t) & (b ? table_b_hit : table_a_hit);
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_band),
+        .scan_en   (scan_en),
+        .gated_clk (band_clk)
+      );
+
       for (genvar i = 0; i < PRECOMP_ENTRIES; i++) begin : g_entry
-        logic                  write_entry;
-        logic                  entry_clk;
         logic [VALUE_BITS-1:0] entry_q;
 
-        assign write_entry = cfg_valid & cfg_write & (cfg_track == t) & (b ? table_b_hit : table_a_hit) & (entry_index == i);
-
-        clock_gate u_gate (
-          .clk       (clk),
-          .enable    (write_entry),
-          .scan_en   (scan_en),
-          .gated_clk (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk or negedge rst_n) begin
+        always_ff @(posedge band_clk or negedge rst_n) begin
           if (!rst_n) begin
             entry_q <= '0;
-          end else begin
+          end else if (entry_index == i) begin
             entry_q <= cfg_wdata[VALUE_BITS-1:0];
           end
         end
@@ -66,25 +67,28 @@ module track_registers #(
         assign tables[((t*2+b)*PRECOMP_ENTRIES+i)*VALUE_BITS +: VALUE_BITS] = entry_q;
       end
     end
+  end
 
-    // TRIM
-    logic                  write_trim;
-    logic                  trim_clk;
+  // TRIMS
+  logic write_trim;
+  logic trim_clk;
+
+  assign write_trim = cfg_valid & cfg_write & trim_hit;
+
+  clock_gate u_trim_gate (
+    .clk       (clk),
+    .enable    (write_trim),
+    .scan_en   (scan_en),
+    .gated_clk (trim_clk)
+  );
+
+  for (genvar t = 0; t < TRACKS; t++) begin : g_trim
     logic [VALUE_BITS-1:0] trim_q;
-
-    assign write_trim = cfg_valid & cfg_write & (cfg_track == t) & trim_hit;
-
-    clock_gate u_trim_gate (
-      .clk       (clk),
-      .enable    (write_trim),
-      .scan_en   (scan_en),
-      .gated_clk (trim_clk)
-    );
 
     always_ff @(posedge trim_clk or negedge rst_n) begin
       if (!rst_n) begin
         trim_q <= '0;
-      end else begin
+      end else if (cfg_track == t) begin
         trim_q <= cfg_wdata[VALUE_BITS-1:0];
       end
     end

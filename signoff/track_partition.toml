@@ -52,8 +52,8 @@ load_ff = 20
 # Crossings, by the synthesized names
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_track*.u_write.write_gray_q", "g_track*.u_read.read_gray_q", "g_track*.u_write.write_count_q[8]", "g_track*.u_read.read_count_q[8]"]
-reason = "FIFO pointers in Gray code, each taken by a two-flop synchronizer on the other clock (synthesis shares each pointer's top bit with its binary count)"
+from = ["g_track*.u_write.write_gray_q", "g_track*.u_read.read_gray_q"]
+reason = "FIFO pointers in Gray code, each taken by a two-flop synchronizer on the other clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,7 +62,7 @@ reason = "release of the write-domain reset, which the host side synchronizes be
 
 [[crossing]]
 scheme = "static"
-from = ["u_registers.g_track*.g_band*.g_entry*.entry_q", "u_registers.g_track*.trim_q"]
+from = ["u_registers.g_track*.g_band*.g_entry*.entry_q", "u_registers.g_trim*.trim_q"]
 reason = "precompensation tables and trims, written only while the tracks do not use them (the parser refuses other writes and the testbench asserts it)"
 
 [[crossing]]
@@ -77,3 +77,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the scan ports and the flops' scan inputs are joined only in the layout"
+
+# Configuration bus wider than the track registers
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[5]", "cfg_rdata[6]", "cfg_rdata[7]", "cfg_rdata[8]", "cfg_rdata[9]", "cfg_rdata[10]", "cfg_rdata[11]", "cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "tables and trims hold 5 bits, so the upper bits of the 32-bit configuration read bus are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "tables and trims hold 5 bits, so the upper bits of the 32-bit configuration write bus are ignored"
