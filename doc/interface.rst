@@ -417,8 +417,9 @@ Commands
 ========
 
 A command is judged against the flags as they stand when the parser takes its beat, after every earlier
-beat has taken effect. Every command is also refused within 8 host cycles of the last accepted command,
-because a start has no completion event and the previous command may not yet have reached the sequencer.
+beat has taken effect. A command beat that comes within 8 host cycles of the last accepted command waits
+at the ingress until those 8 cycles have passed, because a start has no completion event and the previous
+command may not yet have reached the sequencer. It is then judged as usual.
 A command of 0 does nothing and is never refused.
 
 .. list-table::
@@ -477,7 +478,7 @@ Host rules
   ``doc/plan.rst``, section Run control. A stream that breaks either rule can hang the ingress until a
   reset.
 * A track is primed once it has been sent 8 beats since its FIFO was last empty.
-* Commands are spaced at least 8 host cycles apart.
+* Commands may follow each other in consecutive beats; the ingress spaces them 8 host cycles apart.
 * A configuration packet carries at most 8 reads, and ``m_axis_tready`` never waits on ``s_axis``.
 * Data for the next record may follow a stop in the stream. It waits at the ingress until the stop is
   reported.
@@ -524,7 +525,7 @@ Requests that meet
    * - a stop while a start waits for priming
      - accepted, and every beat sent before the stop is written and drained
    * - two commands within 8 host cycles
-     - the second is refused and sets ``command_refused``
+     - the second waits at the ingress until 8 cycles after the first, and is then judged
    * - a sticky bit set by an event as the host clears it
      - the bit stays set
    * - a data beat for a track whose FIFO is full

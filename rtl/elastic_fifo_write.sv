@@ -70,4 +70,8 @@ module elastic_fifo_write
   assign ready = ready_q;
   assign write_pointer_gray = write_gray_q;
 
+  // CHECKS
+  no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+    write_enable |-> ((write_count_q - read_count) < POINTER_BITS'(wf_pkg::FIFO_DEPTH)));
+
 endmodule

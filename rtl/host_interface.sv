@@ -111,6 +111,7 @@ module host_interface (
   // BEAT ACCEPTANCE
   // A data beat waits while a stop drains, until its track has room, and for one cycle after
   // a beat to the same track, because a partition takes one beat per track every second cycle.
+  // A command waits until the sequencer has surely seen the previous one.
   logic        return_full;
   logic [3:0]  part_in_valid_q;
   logic [3:0]  part_cfg_valid_q;
@@ -122,10 +123,13 @@ module host_interface (
   logic        send_config;
   logic        global_write;
   logic        read_issue;
+  logic        command_settling;
+  logic        command_wait;
 
+  assign command_wait = is_global && (address == REG_COMMAND) && command_settling;
   assign repeat_track = part_in_valid_q[head_partition] && (track_q == head_track);
   assign data_go = !stopping && part_in_ready[head_dest] && !repeat_track;
-  assign head_take = head_valid && (head_user ? (is_write || !return_full) : data_go);
+  assign head_take = head_valid && (head_user ? (is_write ? !command_wait : !return_full) : data_go);
 
   assign send_data = head_take && !head_user;
   assign send_config = head_take && head_user && !is_global && !track_refused;
@@ -179,6 +183,7 @@ module host_interface (
     .changing(changing),
     .stopping(stopping),
     .band_in_use(band_in_use),
+    .command_settling(command_settling),
     .cmd_toggle(cmd_toggle),
     .cmd_op(cmd_op),
     .cmd_target(cmd_target),
@@ -246,5 +251,11 @@ module host_interface (
   );
 
   assign m_axis_tdata = {{(32 - REPLY_BITS){1'b0}}, reply_tdata};
+
+  // CHECKS
+  // The tables and trims cross to the write clock as static values, which rests on this rule.
+  no_write_in_use : assert property (@(posedge host_clk) disable iff (!host_any_reset_n)
+    (send_config && is_write) |-> !((running && (trim_address || (table_address && (address[6] == band_in_use))))
+                                    || (changing && table_address)));
 
 endmodule

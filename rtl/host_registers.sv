@@ -13,6 +13,7 @@ module host_registers (
   output logic                          changing,
   output logic                          stopping,
   output logic                          band_in_use,
+  output logic                          command_settling,
   output logic                          cmd_toggle,
   output logic [1:0]                    cmd_op,
   output logic [19:0]                   cmd_target,
@@ -27,8 +28,8 @@ module host_registers (
 
   import wf_pkg::*;
 
-  // A start reports no completion, so a command within this many cycles of the previous toggle
-  // is refused. The sequencer then has seen the toggle and its data even at 100 MHz.
+  // A start reports no completion, so the parser holds a command for this many cycles after
+  // the previous toggle. The sequencer then has seen the toggle and its data even at 100 MHz.
   localparam int SETTLE_CYCLES = 8;
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES);
 
@@ -126,7 +127,8 @@ module host_registers (
 
   assign op = write_data[1:0];
   assign command_write = write_valid && (write_address == REG_COMMAND);
-  assign busy = changing || stopping || (settle_q != '0);
+  assign busy = changing || stopping || command_settling;
+  assign command_settling = settle_q != '0;
   assign ratios_valid = (target_q >= RATIO_HALF) && (switch_q >= RATIO_HALF) && (first_q >= RATIO_HALF);
   assign start_ok = (op == COMMAND_START) && !running && !busy;
   assign stop_ok = (op == COMMAND_STOP) && running && !busy;
