@@ -58,6 +58,7 @@
       "rtl/sequencer_stage.sv",
       "rtl/write_formatter.sv",
       "tb/wf_model.sv",
+      "tb/wf_bench.sv",
       "tb/write_formatter_tb.sv"
     ],
     "inc": [],
@@ -65,7 +66,20 @@
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=band_switch +seed=1",
+      "+test=ramp +seed=1",
+      "+test=precompensation +seed=1",
+      "+test=run_control +seed=1",
+      "+test=configuration +seed=1",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=1",
+      "+test=clock_failure +seed=1",
+      "+test=burst_switch +seed=1"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "macros": [
@@ -90,5 +104,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "FUNCTIONAL"
+  ]
 }

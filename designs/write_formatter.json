@@ -68,13 +68,27 @@
     "top": "write_formatter_tb",
     "files": [
       "tb/wf_model.sv",
+      "tb/wf_bench.sv",
       "tb/write_formatter_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=band_switch +seed=1",
+      "+test=ramp +seed=1",
+      "+test=precompensation +seed=1",
+      "+test=run_control +seed=1",
+      "+test=configuration +seed=1",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=1",
+      "+test=clock_failure +seed=1",
+      "+test=burst_switch +seed=1"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "macros": [
@@ -100,5 +114,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "FUNCTIONAL"
+  ]
 }
