@@ -134,3 +134,18 @@ check-utilization-case:
 .PHONY: ci
 ci:
 	@scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from a clean build to GDS, the sign-off command at each level, then the
+# project's own checks. The top's feed points follow its routed straps, so the committed
+# list must equal the one written from this build.
+.PHONY: signoff signoff-power
+signoff-power: $(BUILD)/$(TOP)/final.def
+	@python3 scripts/power_sources.py $< $(BUILD)/$(TOP)/power.toml
+	@cmp -s $(BUILD)/$(TOP)/power.toml signoff/$(TOP).power.toml || \
+		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
+
+signoff: route views signoff-power
+	signoff run signoff/$(PARTITION).toml
+	signoff run signoff/$(TOP).toml
+	$(MAKE) -s checks check-cases

@@ -1,4 +1,4 @@
-include = "signoff/write_formatter.limits.toml"
+include = ["signoff/write_formatter.limits.toml", "signoff/write_formatter.power.toml"]
 design = "designs/write_formatter.json"
 
 [files]
