@@ -3,16 +3,19 @@ package wf_bench;
   import wf_model::*;
 
   // FIGURES OF THE SPECIFICATION
-  localparam int LEAD_LIMIT = 117;              // beats
+  localparam int LEAD_LIMIT = 118;              // beats
   localparam int PRIMED_BEATS = 10;
   localparam int RETURN_DEPTH = 8;
   localparam int WATCHDOG_CYCLES = 1024;        // host cycles
   localparam real RESET_MIN_NS = 30.0;
-  localparam int BROADCAST_REGISTERS = 1;
   localparam real PERIOD_A = 7.272;
   localparam real PERIOD_B = 10.0;
   localparam real PERIOD_SCAN = 40.0;
-  localparam real GAP_TOLERANCE_NS = 0.5;
+  localparam real GAP_A_TO_B_SHORTEST_NS = 159.2;
+  localparam real GAP_A_TO_B_LONGEST_NS = 222.5;
+  localparam real GAP_B_TO_A_SHORTEST_NS = 131.9;
+  localparam real GAP_B_TO_A_LONGEST_NS = 187.0;
+  localparam real GAP_ROUNDING_NS = 0.05;       // the bounds are given to 0.1 ns
 
   // REGISTERS
   localparam int REG_STATUS = 8'h00;
@@ -61,6 +64,7 @@ package wf_bench;
     bit host_reset_n;
     bit wclk_reset_n;
     bit wclk_b_on;
+    bit test_mode;
     string test_name;
     int seed;
     real host_period;
@@ -93,6 +97,7 @@ package wf_bench;
       host_reset_n = 0;
       wclk_reset_n = 0;
       wclk_b_on = 1;
+      test_mode = 0;
       model = new("model");
     endfunction
 
@@ -382,9 +387,13 @@ package wf_bench;
       wait_ingress_empty();
     endtask
 
+    // Trims go out in a random order, so that a write reaching the wrong track is not hidden by a later one.
     task set_trims(int trims[TRACKS]);
       bit refused_write;
-      for (int t = 0; t < TRACKS; t++) write_track(t, REG_TRIM, trims[t], refused_write);
+      int order[TRACKS];
+      foreach (order[t]) order[t] = t;
+      order.shuffle();
+      foreach (order[t]) write_track(order[t], REG_TRIM, trims[order[t]], refused_write);
       wait_ingress_empty();
     endtask
 
@@ -675,11 +684,11 @@ package wf_bench;
       old_period = band ? PERIOD_A : PERIOD_B;
       new_period = band ? PERIOD_B : PERIOD_A;
       gap = model.switch_gap() - old_period / 2.0 - new_period / 2.0;
-      shortest = 2.5 * old_period + (11 + BROADCAST_REGISTERS) * new_period;
-      longest = 2.5 * old_period + (13 + BROADCAST_REGISTERS) * new_period;
+      shortest = band ? GAP_A_TO_B_SHORTEST_NS : GAP_B_TO_A_SHORTEST_NS;
+      longest = band ? GAP_A_TO_B_LONGEST_NS : GAP_B_TO_A_LONGEST_NS;
       $display("band %s to %s: gap %0.1f ns after the cycle sampled at %0.1f ns, specified %0.1f to %0.1f ns",
                band ? "A" : "B", band ? "B" : "A", gap, model.switch_gap_start(), shortest, longest);
-      if (gap < shortest - GAP_TOLERANCE_NS || gap > longest + GAP_TOLERANCE_NS) begin
+      if (gap < shortest - GAP_ROUNDING_NS || gap > longest + GAP_ROUNDING_NS) begin
         fail($sformatf("band switch gap %0.1f ns outside %0.1f to %0.1f ns", gap, shortest, longest));
       end
     endtask
@@ -829,7 +838,7 @@ package wf_bench;
           plan_track.push_back(t % TRACKS);
           plan_beat.push_back(t == TRACKS ? i + LEAD_LIMIT : i);
         end
-        if (i == 7) begin
+        if (i == 6) begin
           wait_plan_sent();
           start_run();
         end
@@ -863,25 +872,31 @@ package wf_bench;
       expect_register(1, 0, REG_FIRST, RATIO_HALF, "CHANGE_FIRST after reset");
       expect_register(1, 0, REG_BAND, 0, "CHANGE_BAND after reset");
 
-      // both table sets written and read back: every entry of three tracks, eight of each other track and band
-      begin
+      // both table sets and the trims written and read back twice, every entry of every track, the second time
+      // with every value bit inverted
+      for (int pass = 0; pass < 2; pass++) begin
         int tracks_read[$];
         int addresses_read[$];
+        int order[TRACKS];
         bit ok;
         for (int t = 0; t < TRACKS; t++) begin
           for (int b = 0; b < 2; b++) begin
-            int first;
-            int count;
-            first = (t == 0 || t == 7 || t == 12) ? 0 : RETURN_DEPTH * $urandom_range(entries / RETURN_DEPTH - 1);
-            count = (t == 0 || t == 7 || t == 12) ? entries : RETURN_DEPTH;
-            for (int i = first; i < first + count; i++) begin
-              write_track(t, b * TABLE_B + i, $urandom, refused_write);
+            for (int i = 0; i < entries; i++) begin
+              int value;
+              value = pass == 0 ? $urandom_range(30, 1) : table_code(shadow_table[t][b][i]) ^ 31;
+              write_track(t, b * TABLE_B + i, value | ($urandom << 5), refused_write);
               tracks_read.push_back(t);
               addresses_read.push_back(b * TABLE_B + i);
             end
           end
-          write_track(t, REG_TRIM, $urandom, refused_write);
-          tracks_read.push_back(t);
+        end
+        foreach (order[t]) order[t] = t;
+        order.shuffle();
+        foreach (order[t]) begin
+          int value;
+          value = pass == 0 ? $urandom_range(30, 1) : shadow_trim[order[t]] ^ 31;
+          write_track(order[t], REG_TRIM, value | ($urandom << 5), refused_write);
+          tracks_read.push_back(order[t]);
           addresses_read.push_back(REG_TRIM);
         end
 
@@ -1213,6 +1228,8 @@ package wf_bench;
       wait_plan_sent();
       stop_run();
       wait_stopped();
+
+      scan_clock_check();
     endtask
 
     task test_burst_switch();
@@ -1242,6 +1259,44 @@ package wf_bench;
           plan_beat.push_back(i);
         end
       end
+      wait_changed();
+      wait_plan_sent();
+      stop_run();
+      wait_stopped();
+    endtask
+
+    // Test mode with the shift enable low: the scan clock alone runs the host side, the write domain and the
+    // mux's own registers, and a band switch still completes. Both resets are held while the clocks change.
+    task scan_clock_check();
+      record data;
+      int trims[TRACKS];
+      drive_resets(0, 0);
+      #(100.0);
+      test_mode = 1;
+      host_period = PERIOD_SCAN;
+      -> controls;
+      #(200.0);
+      apply_reset(1, 1, 100.0);
+      host_wait(4);
+      random_tables(1);
+      foreach (trims[t]) trims[t] = $urandom_range(31);
+      set_trims(trims);
+
+      // band B while idle, then a record in it
+      speed_change(RATIO_HALF, 32'h00800, 1, 1, 32'h0a000, RATIO_HALF);
+      wait_changed();
+      run_record(make_record(16));
+
+      // back to band A under load
+      data = make_record(40);
+      model.new_record(data);
+      feeding = data;
+      plan_round_robin(0, PRIMED_BEATS);
+      start_run();
+      plan_round_robin(PRIMED_BEATS, 40);
+      wait_cells();
+      fwd_wait(20);
+      speed_change(RATIO_HALF, 32'h00800, 1, 0, 32'h0a000, 32'h0824e);
       wait_changed();
       wait_plan_sent();
       stop_run();

@@ -33,12 +33,14 @@ module write_formatter_tb;
   logic phy1_fwd_clk;
   logic phy2_fwd_clk;
   logic phy3_fwd_clk;
-  logic [17:0] scan_in = '0;
-  logic [17:0] scan_out;
+  logic [wf_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [wf_pkg::SCAN_CHAINS-1:0] scan_out;
 
   string test_name = "workload";
   int seed = 1;
   real host_period = 8.0;
+  bit scan_mode = 0;
+  logic scan_clk_port;
 
   initial begin
     real value;
@@ -50,13 +52,15 @@ module write_formatter_tb;
     void'($urandom(seed));
     bench = new(test_name, seed, host_period, $test$plusargs("debug"));
 
-    // resets and the second write clock as the tests set them
+    // resets, the second write clock and test mode as the tests set them
     fork
       forever begin
         @(bench.controls);
         host_rst_n = bench.host_reset_n;
         wclk_rst_n = bench.wclk_reset_n;
         wclk_b_enable = bench.wclk_b_on;
+        scan_mode = bench.test_mode;
+        host_period = bench.host_period;
       end
     join_none
   end
@@ -87,6 +91,9 @@ module write_formatter_tb;
 
   initial forever #(PERIOD_SCAN / 2.0) scan_clk = ~scan_clk;
 
+  // In test mode the host clock doubles as the scan clock, so that the ingress keeps to its edges.
+  assign scan_clk_port = scan_mode ? host_clk : scan_clk;
+
   // DESIGN
   write_formatter dut (
     .s_axis_tdata(s_axis_tdata),
@@ -110,10 +117,10 @@ module write_formatter_tb;
     .host_clk(host_clk),
     .wclk_a(wclk_a),
     .wclk_b(wclk_b),
-    .scan_clk(scan_clk),
+    .scan_clk(scan_clk_port),
     .host_rst_n(host_rst_n),
     .wclk_rst_n(wclk_rst_n),
-    .test_mode(1'b0),
+    .test_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(scan_in),
     .scan_out(scan_out)
