@@ -37,7 +37,7 @@ signoff_step() {
 # SOURCES AND BENCH
 for level in track_partition write_formatter; do
   step "function_$level" signoff_step "$out/function_$level.txt" "signoff/$level.toml" \
-    --only lock,design,bench,mutants --out "$out/signoff_$level"
+    --only lock,design,bench,mutants,coverage --out "$out/signoff_$level"
 done
 
 # DOCUMENTS

@@ -35,6 +35,11 @@ modes = ["scan_shift"]
 input_ns = [0.4, 3.6]
 output_ns = [0.0, 3.6]
 
+[[timing.port]]
+name = ["phy*_slot*"]
+modes = ["scan_shift"]
+output_ns = [-0.8, 1.6]
+
 
 # Crossings, by the synthesized names
 [[crossing]]

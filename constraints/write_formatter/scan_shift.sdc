@@ -52,13 +52,7 @@ set_output_delay {*}$scan_side -max 3.6 $stream_outputs
 set_output_delay {*}$scan_side -min 0.0 $stream_outputs
 
 # PHY SLOTS
-foreach partition {0 1 2 3} {
-    set slots [get_ports phy${partition}_slot*]
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_output_delay -clock phy${partition}_fwd_clk -max 1.6 $slots
-        set_output_delay -clock phy${partition}_fwd_clk -min -0.8 $slots
-    } else {
-        set_output_delay -clock scan_clk -clock_fall -max 1.6 $slots
-        set_output_delay -clock scan_clk -clock_fall -min -0.8 $slots
-    }
-}
+# In shift the slots carry scan data that no PHY samples, so they keep the window's figures against the
+# scan clock's mean arrival rather than against the forwarded clocks.
+set_output_delay {*}$scan_side -max 1.6 [get_ports phy*_slot*]
+set_output_delay {*}$scan_side -min -0.8 [get_ports phy*_slot*]
