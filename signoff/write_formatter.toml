@@ -28,17 +28,12 @@ sdc = ["constraints/write_formatter/band_b.sdc"]
 name = "scan_shift"
 sdc = ["constraints/write_formatter/scan_shift.sdc"]
 
-# Scan shift holds the west ports to the host streams' budgets, against the scan clock
+# Scan shift holds the scan ports, the host streams and the PHY slots to the tester's budget, against the scan clock
 [[timing.port]]
-name = ["s_axis_*", "m_axis_*", "scan_in*", "scan_out*"]
+name = ["s_axis_*", "m_axis_*", "scan_in*", "scan_out*", "phy*_slot*"]
 modes = ["scan_shift"]
 input_ns = [0.4, 3.6]
 output_ns = [0.0, 3.6]
-
-[[timing.port]]
-name = ["phy*_slot*"]
-modes = ["scan_shift"]
-output_ns = [-0.8, 1.6]
 
 
 # Crossings, by the synthesized names

@@ -52,7 +52,7 @@ set_output_delay {*}$scan_side -max 3.6 $stream_outputs
 set_output_delay {*}$scan_side -min 0.0 $stream_outputs
 
 # PHY SLOTS
-# In shift the slots carry scan data that no PHY samples, so they keep the window's figures against the
-# scan clock's mean arrival rather than against the forwarded clocks.
-set_output_delay {*}$scan_side -max 1.6 [get_ports phy*_slot*]
-set_output_delay {*}$scan_side -min -0.8 [get_ports phy*_slot*]
+# In shift the slots carry scan data that no PHY samples, so the tester's budget of the other scan
+# outputs applies to them, against the scan clock's mean arrival.
+set_output_delay {*}$scan_side -max 3.6 [get_ports phy*_slot*]
+set_output_delay {*}$scan_side -min 0.0 [get_ports phy*_slot*]
