@@ -122,6 +122,29 @@ proc join_region {inst} {
   }
 }
 
+# Delay cells go ahead of the pins one at a time, coarse ones first, while
+# each brings the lag that the command measures closer to zero.
+proc close_lag {pins name measure} {
+  set lag [uplevel #0 $measure]
+  set count 0
+  foreach cell $::delay_cells {
+    while {$count < $::delay_limit && $lag > 0} {
+      begin_trial
+      insert_buffer -buffer_cell $cell -load_pins $pins -load_pins_on_diff_nets -buffer_name $name -net_name $name
+      estimate_parasitics -placement
+      set next [uplevel #0 $measure]
+      if {abs($next) >= abs($lag)} {
+        end_trial -undo
+        break
+      }
+      end_trial -keep
+      set lag $next
+      incr count
+    }
+  }
+  return [list $count $lag]
+}
+
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }

@@ -29,10 +29,12 @@ foreach net [$block getNets] {
   set master [[$tie getInst] getMaster]
   foreach port $ports {
     set box [[lindex [$port getBPins] 0] getBBox]
-    set inst [odb::dbInst_create $block $master "[$port getName]_tie"]
+    # Bus brackets would need escaping in the parasitics, so the new names drop them.
+    set name [string map {[ _ ] {}} [$port getName]]
+    set inst [odb::dbInst_create $block $master "${name}_tie"]
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block "[$port getName]_tied"]
+    set port_net [odb::dbNet_create $block "${name}_tied"]
     $port disconnect
     $port connect $port_net
     [$inst findITerm [[$tie getMTerm] getName]] connect $port_net

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 load_stage global_route {slow fast}
 
 # GUIDES
+# The guides come from a global route on the settings of its own stage.
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }

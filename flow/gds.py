@@ -51,5 +51,9 @@ if missing:
 if len(layout.top_cells()) != 1:
     sys.exit(f"{len(layout.top_cells())} top cells after the merge")
 
-layout.write(arguments.out)
+# Without time stamps the same layout always gives the same file, which a
+# sign-off run of the partition is matched against at the top.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments.out, save_options)
 print(f"gds: {design} with {len(used)} cells written to {arguments.out}")

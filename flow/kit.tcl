@@ -20,6 +20,12 @@ set clock_path_cells {
 }
 
 
+# Buffers and inverters that repair puts on a wire, with their pins
+set repeater_cells {
+  sg13g2_buf_* A X 0
+  sg13g2_inv_* A Y 1
+}
+
 # Constant drivers
 set tie_masters {sg13g2_tiehi sg13g2_tielo}
 

@@ -7,9 +7,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
 
 
 # CAPTURE REGISTERS
-# The registers that take an SRAM's read data straight from its pins may be
-# clocked later than the SRAM but never earlier. They leave the tree's leaves
-# for a small tree of their own that starts on the SRAM's clock net.
+# The registers that take an SRAM's read data from its pins, with no more than
+# the buffers and inverter pairs of repair between, may be clocked later than
+# the SRAM but never earlier. They leave the tree's leaves for a small tree of
+# their own that starts on the SRAM's clock net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -49,8 +50,12 @@ foreach sram [$block getInsts] {
         if {[lsearch -exact $flops $inst] < 0} {
           lappend flops $inst
         }
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend waiting [[$inst findITerm X] getNet]
+      } else {
+        foreach {pattern input output inverts} $repeater_cells {
+          if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend waiting [[$inst findITerm $output] getNet]
+          }
+        }
       }
     }
   }
@@ -58,10 +63,18 @@ foreach sram [$block getInsts] {
   set clock_y [[$clock_iterm getBBox] yMin]
   set root_net [capture_buffer ${name}_capture_root $capture_root_buffer $clock_x $clock_y [$clock_iterm getNet]]
   set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
-  for {set first 0} {$first < [llength $ordered]} {incr first $tree_cluster_size} {
-    set group [lrange $ordered $first [expr {$first + $tree_cluster_size - 1}]]
-    lassign [[lindex $group 0] getLocation] x y
-    set net [capture_buffer ${name}_capture_[expr {$first / $tree_cluster_size}] $capture_leaf_buffer $x $y $root_net]
+  for {set first 0} {$first < [llength $ordered]} {incr first $capture_group_size} {
+    set group [lrange $ordered $first [expr {$first + $capture_group_size - 1}]]
+    set x 0
+    set y 0
+    foreach flop $group {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set net [capture_buffer ${name}_capture_[expr {$first / $capture_group_size}] $capture_leaf_buffer $x $y $root_net]
     foreach flop $group {
       set clock_pin [$flop findITerm CLK]
       $clock_pin disconnect

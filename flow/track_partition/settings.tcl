@@ -60,8 +60,9 @@ set tree_cluster_diameter 60.0
 set tree_max_skew 0.15
 set sram_read_clock_pin B_CLK
 set sram_read_data_pins B_DOUT*
-set capture_root_buffer sg13g2_buf_8
+set capture_root_buffer sg13g2_buf_16
 set capture_leaf_buffer sg13g2_buf_4
+set capture_group_size 4               ;# capture registers spread along an SRAM's pin edge
 
 # REPAIR
 set setup_margin 0.05

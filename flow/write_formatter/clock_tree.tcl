@@ -149,20 +149,7 @@ proc spine_lag {clock} {
 
 estimate_parasitics -placement
 foreach {clock root_cell partition_pin sdc_clock} $trunk_clocks {
-  set spine_buffer [$block findInst ${clock}_trunk_spine]
-  lassign [$spine_buffer getLocation] x y
-  set count 0
-  set lag [spine_lag $sdc_clock]
-  set step 0.0
-  while {$count < $spine_delay_limit && $lag > $step / 2} {
-    set before $lag
-    insert_buffer -buffer_cell $spine_delay_cell -load_pins [get_pins ${clock}_trunk_spine/A] \
-      -location [list [to_microns $x] [to_microns $y]] -buffer_name ${clock}_spine_delay -net_name ${clock}_spine_delay
-    estimate_parasitics -placement
-    set lag [spine_lag $sdc_clock]
-    set step [expr {$before - $lag}]
-    incr count
-  }
-  puts [format "trunk: %s spine delayed by %d cells, %.3f ns behind the partitions' stages" $clock $count $lag]
+  lassign [close_lag [get_pins ${clock}_trunk_spine/A] ${clock}_spine_delay [list spine_lag $sdc_clock]] count lag
+  puts [format "trunk: %s spine delayed by %d cells, %.3f ns ahead of the partitions' stages" $clock $count $lag]
 }
 detailed_placement

@@ -60,8 +60,8 @@ set source_scan_clock_pin A1          ;# the scan clock's input of a source test
 set root_output_pin X
 set trunk_buffer_cell sg13g2_buf_16
 set trunk_spacing 12.0                ;# between the two clocks' trunks
-set spine_delay_cell sg13g2_dlygate4sd3_1
-set spine_delay_limit 8
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}   ;# coarse, fine
+set delay_limit 8
 set branch_inset 20.0                 ;# branch buffers from the spine's east edge
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16

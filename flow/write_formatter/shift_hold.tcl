@@ -54,17 +54,9 @@ foreach {clock root_cell partition_pin sdc_clock} $trunk_clocks {
   lappend other_pins {*}[clock_sinks [[[$block findInst $root_cell] findITerm $root_output_pin] getNet]]
 }
 
-set count 0
-set lag [expr {[mean_arrival $other_pins] - [mean_arrival $source_pins]}]
-set step 0.0
-while {$count < $spine_delay_limit && $lag > $step / 2} {
-  set before $lag
-  insert_buffer -buffer_cell $spine_delay_cell -load_pins $source_inputs -load_pins_on_diff_nets \
-    -buffer_name scan_source_delay -net_name scan_source_delay
-  estimate_parasitics -placement
-  set lag [expr {[mean_arrival $other_pins] - [mean_arrival $source_pins]}]
-  set step [expr {$before - $lag}]
-  incr count
+proc source_lag {} {
+  return [expr {[mean_arrival $::other_pins] - [mean_arrival $::source_pins]}]
 }
+lassign [close_lag $source_inputs scan_source_delay source_lag] count lag
 puts [format "shift: source registers delayed by %d cells, %.3f ns ahead of the mean" $count $lag]
 detailed_placement
