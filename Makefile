@@ -63,7 +63,7 @@ PYTHON_EXE ?= python3
 run_gds = $(PYTHON_EXE) flow/gds.py --def $(1) --out $(2) --map $(LAYER_MAP) --lef $(TECH_LEF) $(3) --gds $(4) > $(5) 2>&1 \
 	|| { tail -20 $(5); exit 1; }
 
-.PHONY: help all synth place route views gds pictures ci-place check check-case equivalence clean FORCE \
+.PHONY: help all synth place route views handoff gds pictures ci-place check check-case equivalence clean FORCE \
 	$(foreach l,$(LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -74,6 +74,7 @@ help:
 	@echo "  place                     both levels through detailed placement"
 	@echo "  route                     both levels to their final database and GDS"
 	@echo "  views                     the partition's abstract and timing views for the top"
+	@echo "  handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in $(BUILD)/handoff"
 	@echo "  LEVEL-STAGE               one level up to one stage, for LEVEL in $(LEVELS)"
 	@echo "                            and STAGE in synth $(STAGES) gds"
 	@echo "  ci-place                  $(PARTITION) through detailed placement, then the floorplan and"
@@ -164,6 +165,42 @@ $(VIEW_DIR)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/views.sum
 	@echo "$* timing view of $(PARTITION)"
 	@LEVEL=$(PARTITION) BUILD_DIR=$(BUILD)/$(PARTITION) SDC=$(SDC_$(PARTITION)) VIEW_STAGE=$(VIEW_STAGE) VIEW=$* \
 		VIEW_FILE=$@ $(call macro_env,$(PARTITION)) $(call run_stage,flow/views.tcl,$(BUILD)/$(PARTITION)/view_$*.log)
+
+# TOP VIEWS
+# The top's own abstract and timing views for chip integration, written like
+# the partition's, one corner a session.
+TOP_LEF := $(BUILD)/$(TOP)/$(TOP).lef
+TOP_LIBS := $(foreach c,$(CORNERS),$(BUILD)/$(TOP)/$(TOP)_$(c).lib)
+$(BUILD)/$(TOP)/views.sum: $(BUILD)/$(TOP)/$(VIEW_STAGE).odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES_$(TOP)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(VIEW_STAGE))
+
+$(TOP_LEF): $(BUILD)/$(TOP)/views.sum
+	@echo "abstract of $(TOP)"
+	@LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) SDC=$(SDC_$(TOP)) VIEW_STAGE=$(VIEW_STAGE) VIEW=lef \
+		VIEW_FILE=$@ $(call macro_env,$(TOP)) $(call run_stage,flow/views.tcl,$(BUILD)/$(TOP)/view_lef.log)
+
+$(BUILD)/$(TOP)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.sum
+	@echo "$* timing view of $(TOP)"
+	@LEVEL=$(TOP) BUILD_DIR=$(BUILD)/$(TOP) SDC=$(SDC_$(TOP)) VIEW_STAGE=$(VIEW_STAGE) VIEW=$* \
+		VIEW_FILE=$@ $(call macro_env,$(TOP)) $(call run_stage,flow/views.tcl,$(BUILD)/$(TOP)/view_$*.log)
+
+# HAND-OFF
+# GDS, LEF, Liberty, netlist, parasitics and constraints of both levels.
+HANDOFF := $(BUILD)/handoff
+handoff: route views $(TOP_LEF) $(TOP_LIBS)
+	@rm -rf $(HANDOFF)
+	@for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF)/$$level/constraints; \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
+		for corner in $(CORNERS); do \
+			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+			cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+		done; \
+		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/; \
+	done
+	@echo "hand-off views in $(HANDOFF)"
 
 # PICTURES
 PICTURE_WIDTH ?= 1200

@@ -94,3 +94,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the scan ports and the flops' scan inputs are joined only in the layout"
+
+# Return stream wider than any register
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[20]", "m_axis_tdata[21]", "m_axis_tdata[22]", "m_axis_tdata[23]", "m_axis_tdata[24]", "m_axis_tdata[25]", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "the widest register that reads back holds 20 bits (the ratios), so the upper bits of the 32-bit return stream are 0"

@@ -78,3 +78,6 @@ set shift_hold_margin 0.1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
 set antenna_margin 10
 set diode_offset 4.0                  ;# from a partition's edge
+
+# VIEWS
+set raw_reset_ports {host_rst_n wclk_rst_n}   ;# hand-off views state their checks as recovery and removal
