@@ -122,8 +122,8 @@ chip's own budget.
 Scan
 ====
 
-Scan is full, with clock gating, in 18 chains of at most 1,000 flops each. ``scan_in[4k+i]`` and
-``scan_out[4k+i]`` are chain i of partition k, and bits 16 and 17 are the top's chains. Every chain stays
+Scan is full, with clock gating, in 25 chains of at most 1,000 flops each. ``scan_in[5k+i]`` and
+``scan_out[5k+i]`` are chain i of partition k (i from 0 to 4), and bits 20 to 24 are the top's chains. Every chain stays
 on one clock tree and within one partition.
 
 * Shift: ``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at up to 25 MHz. In test mode ``scan_clk``

@@ -1,0 +1,316 @@
+Runs
+====
+
+Each run that decided something has a record. A run at both levels has a row for each level. WNS and
+hold are the flow's own figures for a layout run, timed on extracted parasitics with setup at the slow
+corner and hold at the slow and fast corners. For a sign-off run they are the sign-off command's worst
+slack over all modes and corners. Overflow is the global router's overflow against the real capacity of
+the gcell edges, and DRC is the detailed router's count, or the sign-off deck's where the stage says so.
+Area is the standard-cell area. "n/r" marks a figure that the run did not record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 10 13 7 5 8 6 7 9 5
+
+   * - Run
+     - Name
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R1
+     - first synthesis, 64 table entries
+     - partition
+     - detailed placement, ideal clocks
+     - +0.927
+     - 0
+     - n/r
+     - not routed
+     - not routed
+     - n/r
+     - 001
+   * - R2
+     - first partition route
+     - partition
+     - GDS
+     - +0.969
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 441,126
+     - 002
+   * - R3
+     - slack and electrical on R2
+     - partition
+     - sign-off subset
+     - n/r
+     - n/r
+     - -0.015
+     - as R2
+     - as R2
+     - as R2
+     - 003
+   * - R4
+     - shift_hold stage
+     - partition
+     - GDS, sign-off subset
+     - n/r
+     - n/r
+     - -0.014
+     - n/r
+     - n/r
+     - 445,477 (R6)
+     - 003
+   * - R5
+     - first top route
+     - top
+     - GDS
+     - +0.741
+     - 0
+     - +0.148
+     - n/r
+     - 0
+     - 150,833 (R6)
+     - 004
+   * - R6
+     - project checks on R4 and R5
+     - flat
+     - flat timing, scan, reset, utilization
+     - +0.741
+     - 0
+     - +0.096
+     - as R4, R5
+     - as R4, R5
+     - as R4, R5
+     - 005
+   * - R7
+     - partition reset pins at the top
+     - top
+     - timing check
+     - n/r
+     - n/r
+     - n/r
+     - as R5
+     - as R5
+     - as R5
+     - 006
+   * - R8
+     - slack and electrical, routed views
+     - partition
+     - sign-off subset
+     - +0.889
+     - 0
+     - +0.013
+     - n/r
+     - n/r
+     - n/r
+     - 007
+   * - R8
+     - slack and electrical, routed views
+     - top
+     - sign-off subset
+     - +0.595
+     - 0
+     - +0.134
+     - n/r
+     - n/r
+     - n/r
+     - 007
+   * - R9
+     - tie cells and port buffers
+     - partition
+     - sign-off subset
+     - +0.652
+     - 0
+     - +0.045
+     - n/r
+     - n/r
+     - n/r
+     - 007
+   * - R9
+     - tie cells and port buffers
+     - top
+     - sign-off subset
+     - +0.811
+     - 0
+     - +0.137
+     - n/r
+     - n/r
+     - n/r
+     - 007, 008
+   * - R10
+     - scan clock delay, coarse cells
+     - top
+     - sign-off subset
+     - +0.456
+     - 0
+     - +0.105
+     - n/r
+     - n/r
+     - n/r
+     - 008
+   * - R11
+     - SRAM capture trees
+     - partition
+     - GDS
+     - +0.979
+     - 0
+     - +0.039
+     - n/r
+     - 0 (sign-off, R12)
+     - n/r
+     - 009
+   * - R12
+     - capture leaves of 4 registers
+     - partition
+     - GDS, sign-off subset
+     - +1.126
+     - 0
+     - +0.069
+     - n/r
+     - 0 (sign-off, R13)
+     - 444,300 (R14)
+     - 009
+   * - R13
+     - delay cells one at a time
+     - top
+     - GDS, sign-off subset
+     - +1.226
+     - 0
+     - +0.147
+     - n/r
+     - n/r
+     - n/r
+     - 008
+   * - R14
+     - first whole sign-off of the partition
+     - partition
+     - whole sign-off, FAIL
+     - +1.124
+     - 0
+     - +0.059
+     - as R12
+     - 0 (sign-off)
+     - 444,300
+     - 012
+   * - R15
+     - table entries as flip-flops, GDS without time stamps
+     - partition
+     - GDS
+     - +0.876
+     - 0
+     - +0.043
+     - n/r
+     - 0
+     - 462,661
+     - 009, 010
+   * - R15
+     - table entries as flip-flops, GDS without time stamps
+     - top
+     - GDS
+     - +0.884
+     - 0
+     - +0.137
+     - n/r
+     - 0
+     - 143,726
+     - 010
+   * - R16
+     - subsets on R15
+     - partition
+     - sign-off subset
+     - +0.687
+     - 0
+     - +0.009
+     - as R15
+     - 0 (sign-off)
+     - as R15
+     - 011
+   * - R16
+     - subsets on R15
+     - top
+     - sign-off subset, FAIL
+     - +0.787
+     - 0
+     - -0.902
+     - as R15
+     - 0 (sign-off)
+     - as R15
+     - 011
+   * - R17
+     - second whole sign-off of the partition
+     - partition
+     - whole sign-off, FAIL
+     - +0.687
+     - 0
+     - +0.009
+     - as R15
+     - 0 (sign-off)
+     - as R15
+     - 012
+   * - R18
+     - tie cells without brackets
+     - partition
+     - GDS, parasitics, power, IR drop
+     - +0.876
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 462,661
+     - 012
+   * - R18
+     - tie cells without brackets
+     - top
+     - GDS
+     - +0.822
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 146,805
+     - 011
+   * - R19
+     - first broad sign-off of the top
+     - top
+     - sign-off, all but coverage, mutants and gate-level simulation (in progress)
+     - +0.814
+     - 0
+     - +0.080
+     - as R18
+     - TBD
+     - as R18
+     - 011
+
+Sources
+-------
+
+A run's layout follows the RTL and constraints named below, with the flow as it stood in the working
+tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those of R11 to R18 in
+``29b313e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - RTL and constraints
+   * - R1
+     - the RTL of record 001, before ``aeba381``
+   * - R2 to R10
+     - the working tree before ``1857c8e``
+   * - R11 to R13
+     - ``1857c8e``
+   * - R14
+     - between ``1857c8e`` and ``499d385``, before the bench landed
+   * - R15
+     - ``bf93cdd`` (the partition's RTL is the same up to ``7a111a4``)
+   * - R16, R17
+     - ``bc3d162`` (R17 ran a bench that was never committed)
+   * - R18, R19
+     - ``7a111a4`` (constraints of ``26a1dae``)
