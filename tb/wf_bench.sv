@@ -8,6 +8,7 @@ package wf_bench;
   localparam int RETURN_DEPTH = 8;
   localparam int WATCHDOG_CYCLES = 1024;        // host cycles
   localparam real RESET_MIN_NS = 30.0;
+  localparam real POWER_ON_SETTLE_NS = 300.0;   // the mux's longest start from any state, with margin
   localparam real PERIOD_A = 7.272;
   localparam real PERIOD_B = 10.0;
   localparam real PERIOD_SCAN = 40.0;
@@ -94,8 +95,8 @@ package wf_bench;
       beats_taken = 0;
       ready_mode = 0;
       observing = 0;
-      host_reset_n = 0;
-      wclk_reset_n = 0;
+      host_reset_n = 1;
+      wclk_reset_n = 1;
       wclk_b_on = 1;
       test_mode = 0;
       model = new("model");
@@ -429,14 +430,26 @@ package wf_bench;
       returned.delete();
     endtask
 
+    // The simulator clears an asynchronous register only on a falling edge of its reset or on a clock edge,
+    // where silicon clears it by level. A reset synchronizer that starts at 0 behind a clock that the reset
+    // stops (the muxed write clock, a gated table clock) therefore leaves its registers at their start
+    // values through the first pulse. The resets start released and fall before the first clock edge, so
+    // that every raw reset gives an edge, and a second pulse follows once the mux has settled and every
+    // synchronizer holds ones. The design is judged from the second pulse on.
     task power_on();
       clear_shadow();
       drive_resets(0, 0);
+      #(RESET_MIN_NS);
+      drive_resets(1, 1);
+      #(POWER_ON_SETTLE_NS);
+
+      drive_resets(0, 0);
       #(1.0);
       observing = 1;
-      #(100.0);
+      #(RESET_MIN_NS - 1.0);
       drive_resets(1, 1);
       host_wait(20);
+      returned.delete();
       find_entries();
     endtask
 

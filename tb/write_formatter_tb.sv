@@ -12,8 +12,8 @@ module write_formatter_tb;
   logic wclk_a = 0;
   logic wclk_b = 0;
   logic scan_clk = 0;
-  logic host_rst_n = 0;
-  logic wclk_rst_n = 0;
+  logic host_rst_n = 1;
+  logic wclk_rst_n = 1;
   bit wclk_b_enable = 1;
   logic [63:0] s_axis_tdata = '0;
   logic [3:0] s_axis_tdest = '0;
@@ -177,7 +177,7 @@ module write_formatter_tb;
     end
 
     // a word offered and not taken stays
-    if (!reset_seen && return_valid_q && !return_ready_q) begin
+    if (bench.observing && !reset_seen && return_valid_q && !return_ready_q) begin
       if (!m_axis_tvalid) bench.fail("m_axis_tvalid fell before the word was taken");
       else if ({m_axis_tlast, m_axis_tdata} != return_word_q) bench.fail("m_axis word changed while held");
     end
@@ -194,10 +194,11 @@ module write_formatter_tb;
   end
 
   // PORTS DURING RESET
-  // Sampled just after the edge, so that a reset falling at the edge itself has taken effect.
+  // Sampled just after the edge, so that a reset falling at the edge itself has taken effect. Nothing is
+  // judged before the power-on reset has acted.
   always @(posedge host_clk) begin
     #(0.1);
-    if (!host_rst_n || !wclk_rst_n) begin
+    if (bench.observing && (!host_rst_n || !wclk_rst_n)) begin
       string kind;
       kind = !host_rst_n && !wclk_rst_n ? "both resets" : !host_rst_n ? "host reset" : "write-clock reset";
       if (s_axis_tready) bench.fail($sformatf("s_axis_tready high during a %s", kind));
