@@ -124,6 +124,8 @@ set setup_wns [figure {report_worst_slack -max -digits 4} {worst slack max (\S+)
 set setup_tns [figure {report_tns -max -digits 4} {tns max (\S+)}]
 set hold_wns [figure {report_worst_slack -min -digits 4} {worst slack min (\S+)}]
 set hold_tns [figure {report_tns -min -digits 4} {tns min (\S+)}]
+set worst_paths [capture {report_checks -path_delay max -digits 3}]
+append worst_paths [capture {report_checks -path_delay min -digits 3}]
 
 # CLOCK EDGES AT THE PINS
 # Each clock's latency is counted from its own edge at its source port, so
@@ -272,6 +274,8 @@ puts $report [format "%-28s %10.4f %10.4f" setup $setup_wns $setup_tns]
 puts $report [format "%-28s %10.4f %10.4f" hold $hold_wns $hold_tns]
 puts $report [format "%-28s %10d" "unannotated drivers" $unannotated]
 puts $report ""
+puts $report $worst_paths
+puts $report ""
 puts $report [format "%-10s %-28s %7s %12s %13s %10s  %s" clock root sinks "latest (ns)" "earliest (ns)" "skew (ns)" "latest sink"]
 
 set worst_insertion 0.0
@@ -306,6 +310,30 @@ foreach domain [lsort [dict keys $domain_latency]] {
 }
 if {$worst_insertion_clock eq ""} {
   fail "no clock reaches a register"
+}
+
+# LATENCY BY BLOCK
+# Each domain's sinks grouped by the top-level instance that holds them, so a
+# skew shows where it comes from.
+puts $report ""
+puts $report [format "%-10s %-28s %-24s %7s %12s %13s" clock root block sinks "latest (ns)" "earliest (ns)"]
+foreach domain [lsort [dict keys $domain_latency]] {
+  lassign $domain clock root
+  set groups [dict create]
+  dict for {name value} [dict get $domain_latency $domain] {
+    # Partitions are instances (u_partition_0/...); the top's own registers
+    # keep their module path in the name (u_sequencer.switch_q...).
+    set block [lindex [split $name /.] 0]
+    if {![dict exists $groups $block]} {
+      dict set groups $block [list 0 -1e9 1e9]
+    }
+    lassign [dict get $groups $block] count latest earliest
+    dict set groups $block [list [incr count] [expr {max($latest, $value)}] [expr {min($earliest, $value)}]]
+  }
+  foreach block [lsort [dict keys $groups]] {
+    lassign [dict get $groups $block] count latest earliest
+    puts $report [format "%-10s %-28s %-24s %7d %12.4f %13.4f" $clock $root $block $count $latest $earliest]
+  }
 }
 
 # OUTPUT REGISTERS OF THE 16 TRACKS

@@ -132,9 +132,12 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf $tre
 # The branch trees match each partition's stage to the partition's own
 # insertion delay, which the spine's shorter tree falls short of. Delay cells
 # ahead of the spine's tree bring its registers to the mean arrival of the
-# stages, so that each domain keeps its skew across both levels.
+# stages, less a lead for each clock, so that each domain keeps its skew
+# across both levels. The write clock's lead allows for the delay cells'
+# routed wires, which placement's estimate leaves out: its spine came 0.44 ns
+# behind the stages when the target was the stages' mean itself.
 set ::clock_tree_built 1
-proc spine_lag {clock} {
+proc spine_lag {clock lead} {
   set spine {}
   set stages {}
   dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
@@ -144,12 +147,12 @@ proc spine_lag {clock} {
       lappend spine $latency
     }
   }
-  return [expr {[tcl::mathop::+ {*}$stages] / [llength $stages] - [tcl::mathop::+ {*}$spine] / [llength $spine]}]
+  return [expr {[tcl::mathop::+ {*}$stages] / [llength $stages] - [tcl::mathop::+ {*}$spine] / [llength $spine] - $lead}]
 }
 
 estimate_parasitics -placement
 foreach {clock root_cell partition_pin sdc_clock} $trunk_clocks {
-  lassign [close_lag [get_pins ${clock}_trunk_spine/A] ${clock}_spine_delay [list spine_lag $sdc_clock]] count lag
+  lassign [close_lag [get_pins ${clock}_trunk_spine/A] ${clock}_spine_delay [list spine_lag $sdc_clock [dict get $spine_lead $clock]]] count lag
   puts [format "trunk: %s spine delayed by %d cells, %.3f ns ahead of the partitions' stages" $clock $count $lag]
 }
 detailed_placement

@@ -1,0 +1,17 @@
+name,figure,value
+track_partition,bench_bit_cell_rate,32
+track_partition,bench_window_end_ns,22822
+track_partition,bench_window_start_ns,8278
+track_partition,cell_area_um2,462661
+track_partition,core_area_um2,1.38434e+06
+track_partition,die_area_um2,1.40449e+06
+track_partition,excepted_endpoints,1058
+track_partition,exceptions,15
+track_partition,hold_slack_ns,0.00896
+track_partition,max_delays_ns,7
+track_partition,period_ns,8
+track_partition,power_mw,16.2281
+track_partition,setup_slack_ns,0.687483
+track_partition,synth_cells,20962
+track_partition,timed_endpoints,32087
+track_partition,wire_length_um,1.86106e+06
