@@ -7,6 +7,27 @@ load_stage scan_stitch
 unset_case_analysis [get_ports $scan_in_port*]
 buffer_ports
 
+# HOLD PADDING AT PORTS
+# Where a level's settings name ports and a delay cell, the cell goes ahead of
+# each such port's buffer. The top's PHY slots need it in scan shift, where
+# they leave on the same edge as the scan clock's mean arrival.
+if {[info exists padded_ports]} {
+  lassign $padded_ports pattern cell
+  set padded 0
+  foreach port [get_ports $pattern] {
+    set port_net [get_nets -of_objects $port]
+    foreach pin [get_pins -of_objects $port_net] {
+      if {[get_property $pin direction] eq "output"} {
+        set buffer_input [get_pins [get_full_name [get_property $pin instance]]/A]
+        set name "[string map {[ _ ] {}} [get_full_name $port]]_hold"
+        insert_buffer -buffer_cell $cell -load_pins $buffer_input -buffer_name $name -net_name $name
+        incr padded
+      }
+    }
+  }
+  puts "hold padding: $padded ports behind $cell"
+}
+
 # TIED OUTPUTS
 # Synthesis ties constant outputs to one tie cell, whose drive the timing view
 # would share out among all of them. Each such port gets a tie cell of its own.

@@ -62,6 +62,7 @@ set trunk_buffer_cell sg13g2_buf_16
 set trunk_spacing 12.0                ;# between the two clocks' trunks
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}   ;# coarse, fine
 set delay_limit 8
+set padded_ports {phy*_slot* sg13g2_dlygate4sd1_1}   ;# 0.03 ns short of hold in scan shift at the typical corner
 set spine_lead {host 0.0 write 0.45}  ;# ns the spine's registers stay ahead of the stages' mean, before routing
 set branch_inset 20.0                 ;# branch buffers from the spine's east edge
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
