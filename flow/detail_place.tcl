@@ -21,6 +21,14 @@ if {[info exists padded_ports]} {
         set buffer_input [get_pins [get_full_name [get_property $pin instance]]/A]
         set name "[string map {[ _ ] {}} [get_full_name $port]]_hold"
         insert_buffer -buffer_cell $cell -load_pins $buffer_input -buffer_name $name -net_name $name
+        # Repair would take the cell out again as a buffer that no setup path
+        # needs. The new cell drives the port buffer, and its name carries a
+        # number after the one given.
+        foreach driver [get_pins -of_objects [get_nets -of_objects $buffer_input]] {
+          if {[get_property $driver direction] eq "output"} {
+            set_dont_touch [get_property $driver instance]
+          }
+        }
         incr padded
       }
     }
