@@ -279,14 +279,102 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
    * - R19
      - first broad sign-off of the top
      - top
-     - sign-off, all but coverage, mutants and gate-level simulation (in progress)
+     - sign-off subset, stopped
      - +0.814
      - 0
      - +0.080
      - as R18
-     - TBD
+     - stopped (partition checked flat)
      - as R18
      - 011
+   * - R20
+     - power-on with two reset pulses
+     - partition
+     - whole sign-off, FAIL (record only)
+     - +0.687
+     - 0
+     - +0.009
+     - as R18
+     - 0 (sign-off)
+     - 462,661
+     - 013
+   * - R21
+     - flat timing on R18
+     - flat
+     - flat timing, FAIL (write-clock skew 1.082 ns)
+     - +0.879
+     - 0
+     - +0.046
+     - as R18
+     - as R18
+     - as R18
+     - 014
+   * - R22
+     - spine lead on both clocks
+     - top
+     - GDS, flat timing, FAIL (hold)
+     - +0.766
+     - 0
+     - -0.010
+     - n/r
+     - 0
+     - n/r
+     - 014
+   * - R23
+     - spine lead on the write clock
+     - top
+     - GDS, flat timing
+     - +0.977
+     - 0
+     - +0.046
+     - n/r
+     - 0
+     - n/r
+     - 014
+   * - R24
+     - partition sign-off
+     - partition
+     - whole sign-off, PASS
+     - +0.687
+     - 0
+     - +0.009
+     - as R18
+     - 0 (sign-off)
+     - 462,661
+     - 015
+   * - R25
+     - first whole sign-off of the top
+     - top
+     - whole sign-off, FAIL (scan-shift output hold)
+     - n/r
+     - 0
+     - -0.029
+     - as R23
+     - n/r
+     - as R23
+     - 016
+   * - R26
+     - PHY slot padding
+     - top
+     - GDS, sign-off subset, FAIL (hold)
+     - n/r
+     - 0
+     - -0.009
+     - n/r
+     - 0
+     - n/r
+     - 016
+   * - R27
+     - PHY slot padding held
+     - top
+     - whole sign-off, PASS
+     - +0.649
+     - 0
+     - +0.079
+     - n/r
+     - 0 (sign-off)
+     - 147,171
+     - 016
 
 Sources
 -------
@@ -314,3 +402,11 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``bc3d162`` (R17 ran a bench that was never committed)
    * - R18, R19
      - ``7a111a4`` (constraints of ``26a1dae``)
+   * - R20, R24
+     - ``372befb`` (partition layout of R18)
+   * - R21 to R23
+     - ``d50152c``
+   * - R25, R26
+     - ``c04994a``
+   * - R27
+     - ``8c2ffe8``
