@@ -51,4 +51,4 @@ set for each clock, none on the host clock.
      - -0.010 ns
      - +0.046 ns
 
-The host clock's skew in its domain stayed at 0.508 ns.
+The host clock's skew in its domain was 0.508 ns in R21 and 0.357 ns on the layout of R27.

@@ -44,4 +44,4 @@ their own views. The top's static drop is 0.161% against its 1.5%, fed at the en
 Power on the workload is 79.1 mW at the typical corner, all four partitions included, and all levels hold
 83,450 placed cells. The sign-off command's clock skew figure (2.93 ns) spans the top's own registers over
 all clocks, including the mux's source-side registers; the skew within each domain is the project's flat
-figure, 0.642 ns (record 014, measured again on this layout).
+figure, 0.642 ns on the write clock and 0.357 ns on the host clock (record 014, measured again on this layout).

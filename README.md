@@ -12,52 +12,51 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Targets and results
 
-The design is not signed off. Figures come from the runs in [runs/index.rst](runs/index.rst), where
-each run names the commit of its RTL and constraints. Setup and hold are the sign-off command's worst
-slack over the three modes and the slow, typical and fast corners, on extracted parasitics. Where a row
-names two runs, the first is the partition's and the second the top's. The top times each partition
-through the partition's own timing views.
+Both levels give SIGNOFF PASS from the sign-off command in all three modes (`band_a`, `band_b`,
+`scan_shift`): the partition in run R24 at commit `372befb` and the top in run R27 at commit `8c2ffe8`
+(the partition's layout is the same in both). The runs are in [runs/index.rst](runs/index.rst), with a
+record of each. Setup and hold are the sign-off command's worst slack over the three modes and the slow,
+typical and fast corners, on extracted parasitics. The top times each partition through the partition's
+own timing views. The clock figures come from the project's flat timing across the hierarchy
+(`make check-timing`, run R27's layout), worst over both bands and both corners.
 
-| Target | Specification | Partition | Top | Run | Commit |
-|---|---|---|---|---|---|
-| Setup slack, slow corner with 5% OCV | at least 0 | +0.687 ns | +0.814 ns | R17 / R19 | `bc3d162` / `7a111a4` |
-| Hold slack, slow and fast corners | at least 0 | +0.009 ns | +0.080 ns | R17 / R19 | `bc3d162` / `7a111a4` |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.456 ns (write), 2.726 ns (host), flat | R6 | before `1857c8e` |
-| Skew within each clock domain | at most 0.7 ns | | 0.478 ns (host), flat | R6 | before `1857c8e` |
-| Write-clock skew across the 16 tracks' output registers, both bands, slow and fast | at most 0.5 ns | | 0.040 ns, flat | R6 | before `1857c8e` |
-| Scan chain length | at most 1,000 flops | 925 | 520 | R18 | `7a111a4` |
-| Static IR drop per rail, estimate | 3% in all, 1.5% per level | 0.084% (VDD), 0.078% (VSS) | 0.14% on each rail | R18 / R19 | `7a111a4` |
-| DRC and LVS, no waiver | clean | PASS | TBD | R17 | `bc3d162` |
-| Throughput at 137.5 MHz | 4.4 Gb/s | 32 cells a cycle, 4.4 Gb/s (RTL bench) | | R17 | `bc3d162` |
-| Band switch under sustained load | no cell lost, repeated or shifted | PASS on RTL, FAIL on netlists | | R17 | `bc3d162` |
-| Placed cells (estimate, not a limit) | about 18,000 and 11,000 | 26,780 | 7,813 | R18 | `7a111a4` |
+| Target | Specification | Partition | Top | Run |
+|---|---|---|---|---|
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.687 ns | +0.649 ns | R24 / R27 |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.009 ns | +0.079 ns | R24 / R27 |
+| Flat setup and hold across the hierarchy | at least 0 | | +0.724 ns, +0.046 ns | R27 |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.65 ns (write clock) | R27 |
+| Skew within each clock domain | at most 0.7 ns | | 0.64 ns (write), 0.36 ns (host) | R27 |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.045 ns | R27 |
+| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all | R27 |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.084% | 0.161% | R24 / R27 |
+| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R24 / R27 |
+| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | | 32.0 cells a cycle | R27 bench |
+| Band switch under sustained load | no cell lost, repeated or shifted | | passes, gap inside the bound | R27 bench |
+| Placed cells (estimate, not a limit) | about 18,000 and 11,000, 83,000 in all | 26,780 | 7,746; 83,450 in all | R24 / R27 |
+| Starting utilization of a partition | 53% | 52.3% | | R27 |
 
-The clock figures of R6 were measured by the project's flat timing script on older layouts and have not
-been measured on the current ones. The partition's SRAM is a black box in DRC and LVS, and power and IR
-drop rest on its Liberty figures, so they are estimates.
+Figures that rest on the SRAM's Liberty alone (power, IR drop) are estimates, and DRC and LVS treat the
+SRAM as a black box.
 
 ## Status
 
 Closed:
 
-- Both levels are routed to GDS with no router DRC or antenna violation (R18).
-- The top passes setup and hold in all three modes at every corner (R19), after the PHY slots in scan
-  shift were given the tester's budget (record 011).
-- The partition passes 24 checks of the sign-off command in all three modes (R17), among them DRC, LVS,
-  slack, clocks, electrical, crossings, equivalence, 100% line and branch coverage and 29 of 30 mutants.
-  Parasitics, power and IR drop pass on the current layout (R18).
+- Both levels are signed off (R24, R27), and the project's own checks pass on the same layouts: the
+  four-state reset simulation on RTL and netlists, the scan shift through all 25 chains, flat timing with
+  the clock targets, and utilization. Each of these checks fails on its bad input in `tests/cases/`.
+- RTL freeze holds from `fd9ed98` ([doc/plan.rst](doc/plan.rst), RTL freeze).
 
-Open:
+Open and known weaknesses:
 
-- Gate-level simulation of the partition fails in 8 of 10 tests on both netlists, while the same tests
-  pass on RTL (R17). It has not been diagnosed.
-- The top's sign-off run R19, which leaves out coverage, mutants and gate-level simulation, is in
-  progress. Slack, clocks, electrical, crossings, equivalence, the bench, power and IR drop pass. Its
-  structure check fails on 12 constant `m_axis_tdata` outputs that are not listed, and LVS cannot take the partition as clean until the
-  partition's current GDS has its own passing run.
-- The scan shift simulation has not been run since the stitch put falling-edge registers first
-  (record 005), and the flat timing and clock targets have not been measured on the current layouts.
-- The sign-off record `runs/signoff.csv` has no row yet, and RTL freeze has not been declared.
+- The partition's hold margin is 9 ps, on a scan-shift path at the fast corner.
+- Four mutants survive at the top, exactly at the bar of 26 of 30, and one at the partition; each has its
+  reason in [tb/README.rst](tb/README.rst).
+- The hand-off SDC files source the sign-off command's helper (`/opt/signoff/sdc.tcl`) for the port
+  budgets counted from the mean clock arrival.
+- The top's own cell count is well under the planned 11,000, because the stages toward the partitions
+  carry only the beat, its track and a valid bit. Nothing was added to reach a size.
 
 ## Use
 
