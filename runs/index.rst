@@ -375,6 +375,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 147,171
      - 016
+   * - R28
+     - make signoff, clean checkout
+     - both
+     - whole sign-off of both levels and own checks, PASS
+     - +0.649
+     - 0
+     - +0.009
+     - n/r
+     - 0 (sign-off)
+     - as R24, R27
+     - 017
 
 Sources
 -------
@@ -410,3 +421,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``c04994a``
    * - R27
      - ``8c2ffe8``
+   * - R28
+     - ``de221bf``, with the parasitics names of the flat timing mapped

@@ -46,7 +46,10 @@ FLAT_FROM ?= signoff
 SIGNOFF_DIR ?= $(BUILD)/signoff
 ifeq ($(FLAT_FROM),signoff)
 flat_netlist = $(SIGNOFF_DIR)/$(1)/layout/final.v
-flat_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+# The sign-off command names its parasitics by the kit's corner.
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+flat_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 else
 flat_netlist = $(CHECK_DIR)/parasitics/$(1).v
 flat_spef = $(CHECK_DIR)/parasitics/$(1).spef

@@ -13,28 +13,29 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 ## Targets and results
 
 Both levels give SIGNOFF PASS from the sign-off command in all three modes (`band_a`, `band_b`,
-`scan_shift`): the partition in run R24 at commit `372befb` and the top in run R27 at commit `8c2ffe8`
-(the partition's layout is the same in both). The runs are in [runs/index.rst](runs/index.rst), with a
+`scan_shift`). Run R28 is `make signoff` from a clean checkout of commit `de221bf`: it rebuilt both
+levels, signed off each, and passed the project's own checks. The same layouts had passed before as
+R24 (partition) and R27 (top). The runs are in [runs/index.rst](runs/index.rst), with a
 record of each. Setup and hold are the sign-off command's worst slack over the three modes and the slow,
 typical and fast corners, on extracted parasitics. The top times each partition through the partition's
-own timing views. The clock figures come from the project's flat timing across the hierarchy
-(`make check-timing`, run R27's layout), worst over both bands and both corners.
+own timing views. The clock figures come from the project's flat timing across the hierarchy on the sign-off command's
+netlists and extraction (`make check-timing`, run R28), worst over both bands and both corners.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.687 ns | +0.649 ns | R24 / R27 |
-| Hold slack, 50 ps uncertainty | at least 0 | +0.009 ns | +0.079 ns | R24 / R27 |
-| Flat setup and hold across the hierarchy | at least 0 | | +0.724 ns, +0.046 ns | R27 |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.65 ns (write clock) | R27 |
-| Skew within each clock domain | at most 0.7 ns | | 0.64 ns (write), 0.36 ns (host) | R27 |
-| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.045 ns | R27 |
-| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all | R27 |
-| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.084% | 0.161% | R24 / R27 |
-| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R24 / R27 |
-| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | | 32.0 cells a cycle | R27 bench |
-| Band switch under sustained load | no cell lost, repeated or shifted | | passes, gap inside the bound | R27 bench |
-| Placed cells (estimate, not a limit) | about 18,000 and 11,000, 83,000 in all | 26,780 | 7,746; 83,450 in all | R24 / R27 |
-| Starting utilization of a partition | 53% | 52.3% | | R27 |
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.687 ns | +0.649 ns | R28 |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.009 ns | +0.079 ns | R28 |
+| Flat setup and hold across the hierarchy | at least 0 | | +0.648 ns, +0.039 ns | R28 |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.84 ns (write clock) | R28 |
+| Skew within each clock domain | at most 0.7 ns | | 0.68 ns (write) | R28 |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.056 ns | R28 |
+| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all | R28 |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.084% | 0.161% | R28 |
+| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R28 |
+| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | | 32.0 cells a cycle | R28 bench |
+| Band switch under sustained load | no cell lost, repeated or shifted | | passes, gap inside the bound | R28 bench |
+| Placed cells (estimate, not a limit) | about 18,000 and 11,000, 83,000 in all | 26,780 | 7,746; 83,450 in all | R28 |
+| Starting utilization of a partition | 53% | 52.3% | | R28 |
 
 Figures that rest on the SRAM's Liberty alone (power, IR drop) are estimates, and DRC and LVS treat the
 SRAM as a black box.
@@ -43,14 +44,15 @@ SRAM as a black box.
 
 Closed:
 
-- Both levels are signed off (R24, R27), and the project's own checks pass on the same layouts: the
+- Both levels are signed off (R28, from a clean checkout), and the project's own checks pass on the same layouts: the
   four-state reset simulation on RTL and netlists, the scan shift through all 25 chains, flat timing with
   the clock targets, and utilization. Each of these checks fails on its bad input in `tests/cases/`.
 - RTL freeze holds from `fd9ed98` ([doc/plan.rst](doc/plan.rst), RTL freeze).
 
 Open and known weaknesses:
 
-- The partition's hold margin is 9 ps, on a scan-shift path at the fast corner.
+- The partition's hold margin is 9 ps, on a scan-shift path at the fast corner, and the write-clock
+  skew within its domain keeps 17 ps against the 0.7 ns limit on the sign-off command's extraction.
 - Four mutants survive at the top, exactly at the bar of 26 of 30, and one at the partition; each has its
   reason in [tb/README.rst](tb/README.rst).
 - The hand-off SDC files source the sign-off command's helper (`/opt/signoff/sdc.tcl`) for the port
