@@ -52,3 +52,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 53% starting utilization of the frozen netlist's cells and four SRAMs (1,259.5 x 1,115.1 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 1405000

@@ -94,3 +94,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_bit_cell_rate"
 min = 32
+
+# Outline at RTL freeze: four partitions in a column with 40 um channels, the west spine and the east port strip
+[[goal]]
+figure = "die_area_um2"
+max = 6620000
