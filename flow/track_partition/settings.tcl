@@ -62,7 +62,7 @@ set sram_read_clock_pin B_CLK
 set sram_read_data_pins B_DOUT*
 set capture_root_buffer sg13g2_buf_16
 set capture_leaf_buffer sg13g2_buf_4
-set capture_group_size 4               ;# capture registers spread along an SRAM's pin edge
+set capture_group_size 5               ;# a root drives its read clock pin and seven leaves, within the fanout limit of 8
 
 # REPAIR
 set setup_margin 0.05
