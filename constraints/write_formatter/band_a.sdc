@@ -57,7 +57,10 @@ foreach partition {0 1 2 3} {
         set_output_delay -clock phy${partition}_fwd_clk -max 1.6 $slots
         set_output_delay -clock phy${partition}_fwd_clk -min -0.8 $slots
     } else {
-        set_output_delay -clock wclk_a -clock_fall -max 1.6 $slots
+        # Before the tree no forwarded clock exists, and the partition's timing view already counts
+        # its write-tree insertion (1.2 ns at the slow corner) into the slots' clock-to-output. The
+        # forwarded clock cancels that insertion once it exists, so the stand-in allows 1.0 ns of it.
+        set_output_delay -clock wclk_a -clock_fall -max 0.6 $slots
         set_output_delay -clock wclk_a -clock_fall -min -0.8 $slots
     }
 }

@@ -68,6 +68,20 @@ foreach name $partitions {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# CHANNELS
+# The channels between the partitions carry wires only. Placement would fill
+# their rows with the spine's logic at mid-height, where the cells then block
+# the wires along the channel and into the partitions' pins.
+set column [lsort -real -index 1 [lmap name $partitions {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+for {set index 1} {$index < [llength $column]} {incr index} {
+  lassign [lindex $column [expr {$index - 1}]] x0 - x1 y0
+  set y1 [lindex $column $index 1]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}
+
 # SPINE REGIONS
 # Each partition's register stages stand at the spine's east side next to the
 # partition's middle zone, where its ingress and configuration pins are. The
