@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 CHECK_DIR := $(BUILD)/checks
 CHECK_CORNERS := slow fast
-CHECK_BANDS := band_a band_b
+CHECK_MODES := band_a band_b scan_shift
 RESET_NETLIST_STAGE ?= synth
 SCAN_STAGE ?= final
 UTILIZATION_STAGE ?= final
@@ -61,10 +61,10 @@ ifneq ($(FLAT_FROM),signoff)
 	@$(foreach level,$(LEVELS),$(call run_parasitics,$(level),$(BUILD)/$(level)/$(FLAT_FROM).odb,$(MACRO_LEFS_$(level)),$(CHECK_DIR)/parasitics) &&) true
 endif
 	@failed=0; \
-	$(foreach band,$(CHECK_BANDS),$(foreach corner,$(CHECK_CORNERS),( $(call run_flat_timing,$(band),$(corner),$(CHECK_DIR)/timing,\
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),( $(call run_flat_timing,$(mode),$(corner),$(CHECK_DIR)/timing,\
 		$(call flat_netlist,$(TOP)),$(call flat_netlist,$(PARTITION)),\
 		$(call flat_spef,$(TOP),$(corner)),$(call flat_spef,$(PARTITION),$(corner))) ) || failed=1;)) \
-	python3 scripts/timing_summary.py $(CHECK_DIR)/timing && test $$failed = 0
+	python3 scripts/timing_summary.py $(CHECK_DIR)/timing --report $(CHECK_DIR)/timing/skew_report.txt && test $$failed = 0
 
 # UTILIZATION
 # The partition's floorplan against its starting figure, then both levels as built.
@@ -101,23 +101,34 @@ check-scan-case:
 		&& grep -q '^SCAN SHIFT FAIL: 1 of' $(CASE_DIR)/scan/sim.log
 	@echo "tests/cases/scan_shift/broken_chain.v fails as it must"
 
-# The partition's netlist is edited in place of its clock tree, and keeps the
-# parasitics of the netlist before the edit.
+# The netlists are edited in place of their clock trees, and keep the
+# parasitics of the netlists before the edit. The delayed sink must break the
+# scan-shift trees as well as the bands' domains. The register clocked ahead
+# of its test mux loses its clock in scan shift alone, so one session shows it.
 check-timing-case:
-	@mkdir -p $(CASE_DIR)/timing
+	@rm -rf $(CASE_DIR)/timing $(CASE_DIR)/timing_chain
+	@mkdir -p $(CASE_DIR)/timing $(CASE_DIR)/timing_chain
 ifneq ($(FLAT_FROM),signoff)
 	@$(foreach level,$(LEVELS),$(call run_parasitics,$(level),$(BUILD)/$(level)/$(FLAT_FROM).odb,$(MACRO_LEFS_$(level)),$(CHECK_DIR)/parasitics) &&) true
 endif
 	@sed -f tests/cases/flat_timing/sink_delayed.sed $(call flat_netlist,$(PARTITION)) > $(CASE_DIR)/timing/$(PARTITION).v
 	@grep -q delayed_clock_8 $(CASE_DIR)/timing/$(PARTITION).v
-	@$(foreach band,$(CHECK_BANDS),$(foreach corner,$(CHECK_CORNERS),( $(call run_flat_timing,$(band),$(corner),$(CASE_DIR)/timing,\
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),( $(call run_flat_timing,$(mode),$(corner),$(CASE_DIR)/timing,\
 		$(call flat_netlist,$(TOP)),$(CASE_DIR)/timing/$(PARTITION).v,\
 		$(call flat_spef,$(TOP),$(corner)),$(call flat_spef,$(PARTITION),$(corner))) ) &&)) true
 	@! python3 scripts/timing_summary.py $(CASE_DIR)/timing > $(CASE_DIR)/timing/summary.txt; cat $(CASE_DIR)/timing/summary.txt
-	@grep -q '^CLOCK INSERTION FAIL' $(CASE_DIR)/timing/summary.txt
-	@grep -q '^CLOCK SKEW FAIL' $(CASE_DIR)/timing/summary.txt
-	@grep -q '^TRACK SKEW FAIL' $(CASE_DIR)/timing/summary.txt
+	@grep -q '^CLOCK INSERTION FAIL: [0-9.]* ns on' $(CASE_DIR)/timing/summary.txt
+	@grep -q '^CLOCK SKEW FAIL: [0-9.]* ns on .*over the limit in .*scan_shift_slow, scan_shift_fast$$' $(CASE_DIR)/timing/summary.txt
+	@grep -q '^TRACK SKEW FAIL: [0-9.]* ns across' $(CASE_DIR)/timing/summary.txt
 	@echo "tests/cases/flat_timing/sink_delayed.sed fails as it must"
+	@sed -f tests/cases/flat_timing/register_before_test_mux.sed $(call flat_netlist,$(TOP)) > $(CASE_DIR)/timing_chain/$(TOP).v
+	@grep -q '\.CLK(wclk_a)' $(CASE_DIR)/timing_chain/$(TOP).v
+	@! ( $(call run_flat_timing,scan_shift,slow,$(CASE_DIR)/timing_chain,\
+		$(CASE_DIR)/timing_chain/$(TOP).v,$(call flat_netlist,$(PARTITION)),\
+		$(call flat_spef,$(TOP),slow),$(call flat_spef,$(PARTITION),slow)) )
+	@grep -q '^FLAT TIMING FAIL scan_shift_slow: no clock reaches u_side_a_reset_sync\.stage2_q\S*/CLK$$' \
+		$(CASE_DIR)/timing_chain/scan_shift_slow.log
+	@echo "tests/cases/flat_timing/register_before_test_mux.sed fails as it must"
 
 # The partition's floorplan is rebuilt by the flow in a copy of the project,
 # from the synthesized netlist at hand, with the patched settings.

@@ -6,7 +6,7 @@ set partition_count 4
 set session "${mode}_$corner"
 file mkdir $out_dir
 set summary_file [file join $out_dir $session.tsv]
-file delete -force $summary_file [file join $out_dir $session.rpt]
+file delete -force $summary_file [file join $out_dir $session.rpt] [file join $out_dir $session.clocks.tsv]
 
 proc fail {message} {
   puts "FLAT TIMING FAIL $::session: $message"
@@ -136,10 +136,14 @@ proc arrivals {pin} {
     if {[string trim $line] eq ""} {
       continue
     }
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge rise_min rise_max fall_min fall_max]} {
+    # Data arrivals from a port without an input delay carry no clock and
+    # are passed over.
+    if {![regexp {^(?:\((\S+) ([\^v])\) )?r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge rise_min rise_max fall_min fall_max]} {
       fail "unparsed arrival at [get_full_name $pin]: $line"
     }
-    lappend result [list $clock $edge $rise_max $fall_max]
+    if {$clock ne ""} {
+      lappend result [list $clock $edge $rise_max $fall_max]
+    }
   }
   return $result
 }
@@ -245,13 +249,17 @@ proc tree_root {pin} {
 
 # LATENCY AT EVERY REGISTER AND SRAM CLOCK PIN
 # Every sink in this kit, flip-flop, latch or SRAM, acts on its rising input,
-# so that transition gives its latency.
+# so that transition gives its latency. A sink that no clock reaches would
+# drop out of its domain unseen, and fails.
 set latency [dict create]
-set domain_latency [dict create]
+set sink_root [dict create]
+set sink_cell [dict create]
 set sink_count 0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
   set name [get_full_name $pin]
-  set root [tree_root $pin]
+  dict set sink_root $name [tree_root $pin]
+  dict set sink_cell $name [get_property [get_property $pin instance] ref_name]
+  set clocked 0
   foreach entry [arrivals $pin] {
     lassign $entry clock edge rise_max fall_max
     if {$rise_max eq "---" || ![dict exists $edge_time $clock]} {
@@ -260,10 +268,56 @@ foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
     set value [expr {$rise_max - [dict get $edge_time $clock $edge]}]
     if {![dict exists $latency $clock $name] || $value > [dict get $latency $clock $name]} {
       dict set latency $clock $name $value
-      dict set domain_latency [list $clock $root] $name $value
     }
+    set clocked 1
+  }
+  if {!$clocked} {
+    fail "no clock reaches $name"
   }
   incr sink_count
+}
+if {$sink_count == 0} {
+  fail "no register clock pin in the design"
+}
+
+proc spread {values} {
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] $earliest $mean $latest]
+}
+
+proc block_of {name} {
+  foreach partition $::partitions {
+    if {[string match $partition/* $name]} {
+      return $partition
+    }
+  }
+  return top
+}
+
+# DOMAINS
+# In the bands a domain is one clock behind one root, over all its sinks. In
+# scan shift all registers run on scan_clk, and the domains are the trees that
+# the chains keep to: each root at the top, and each root in every partition
+# apart, over the scan flops alone (every flop is on a chain).
+set scan_cell sg13g2_sdf*
+set domains [dict create]
+if {$mode eq "scan_shift"} {
+  dict for {name cell} $sink_cell {
+    if {[string match $scan_cell $cell]} {
+      dict set domains [list scan_clk [dict get $sink_root $name] [block_of $name]] $name [dict get $latency scan_clk $name]
+    }
+  }
+  if {[dict size $domains] == 0} {
+    fail "no scan flop among the registers"
+  }
+} else {
+  dict for {clock sinks} $latency {
+    dict for {name value} $sinks {
+      dict set domains [list $clock [dict get $sink_root $name] all] $name $value
+    }
+  }
 }
 
 set report [open [file join $out_dir $session.rpt] w]
@@ -276,40 +330,41 @@ puts $report [format "%-28s %10d" "unannotated drivers" $unannotated]
 puts $report ""
 puts $report $worst_paths
 puts $report ""
-puts $report [format "%-10s %-28s %7s %12s %13s %10s  %s" clock root sinks "latest (ns)" "earliest (ns)" "skew (ns)" "latest sink"]
 
-set worst_insertion 0.0
+# INSERTION BY CLOCK
+set clock_rows {}
 set worst_insertion_clock ""
-set worst_skew 0.0
-set worst_skew_domain ""
-foreach domain [lsort [dict keys $domain_latency]] {
-  lassign $domain clock root
-  set latest -1e9
-  set earliest 1e9
-  set latest_sink ""
-  dict for {name value} [dict get $domain_latency $domain] {
-    if {$value > $latest} {
-      set latest $value
-      set latest_sink $name
-    }
-    if {$value < $earliest} {
-      set earliest $value
-    }
-  }
-  set skew [expr {$latest - $earliest}]
-  puts $report [format "%-10s %-28s %7d %12.4f %13.4f %10.4f  %s" $clock $root [dict size [dict get $domain_latency $domain]] \
-    $latest $earliest $skew $latest_sink]
+puts $report [format "%-10s %7s %13s %10s %12s" clock sinks "earliest (ns)" "mean (ns)" "latest (ns)"]
+foreach clock [lsort [dict keys $latency]] {
+  lassign [spread [dict values [dict get $latency $clock]]] count earliest mean latest
+  puts $report [format "%-10s %7d %13.4f %10.4f %12.4f" $clock $count $earliest $mean $latest]
+  lappend clock_rows [list insertion $clock - - $count $earliest $mean $latest]
   if {$worst_insertion_clock eq "" || $latest > $worst_insertion} {
     set worst_insertion $latest
     set worst_insertion_clock $clock
   }
+}
+puts $report ""
+
+# SKEW BY DOMAIN
+puts $report [format "%-10s %-28s %-14s %7s %12s %13s %10s  %s" clock root block sinks "latest (ns)" "earliest (ns)" "skew (ns)" "latest sink"]
+set worst_skew_domain ""
+foreach domain [lsort [dict keys $domains]] {
+  lassign $domain clock root block
+  set sinks [dict get $domains $domain]
+  lassign [spread [dict values $sinks]] count earliest mean latest
+  set latest_sink [lindex [lsort -stride 2 -index 1 -real -decreasing $sinks] 0]
+  set skew [expr {$latest - $earliest}]
+  puts $report [format "%-10s %-28s %-14s %7d %12.4f %13.4f %10.4f  %s" $clock $root $block $count \
+    $latest $earliest $skew $latest_sink]
+  lappend clock_rows [list domain $clock $root $block $count $earliest $mean $latest]
   if {$worst_skew_domain eq "" || $skew > $worst_skew} {
     set worst_skew $skew
     set worst_skew_domain "$clock behind $root"
+    if {$block ne "all"} {
+      append worst_skew_domain " in $block"
+    }
   }
-}
-if {$worst_insertion_clock eq ""} {
-  fail "no clock reaches a register"
 }
 
 # LATENCY BY BLOCK
@@ -317,38 +372,29 @@ if {$worst_insertion_clock eq ""} {
 # skew shows where it comes from.
 puts $report ""
 puts $report [format "%-10s %-28s %-24s %7s %12s %13s" clock root block sinks "latest (ns)" "earliest (ns)"]
-foreach domain [lsort [dict keys $domain_latency]] {
+foreach domain [lsort [dict keys $domains]] {
   lassign $domain clock root
   set groups [dict create]
-  dict for {name value} [dict get $domain_latency $domain] {
+  dict for {name value} [dict get $domains $domain] {
     # Partitions are instances (u_partition_0/...); the top's own registers
     # keep their module path in the name (u_sequencer.switch_q...).
-    set block [lindex [split $name /.] 0]
-    if {![dict exists $groups $block]} {
-      dict set groups $block [list 0 -1e9 1e9]
-    }
-    lassign [dict get $groups $block] count latest earliest
-    dict set groups $block [list [incr count] [expr {max($latest, $value)}] [expr {min($earliest, $value)}]]
+    dict lappend groups [lindex [split $name /.] 0] $value
   }
   foreach block [lsort [dict keys $groups]] {
-    lassign [dict get $groups $block] count latest earliest
+    lassign [spread [dict get $groups $block]] count earliest mean latest
     puts $report [format "%-10s %-28s %-24s %7d %12.4f %13.4f" $clock $root $block $count $latest $earliest]
   }
 }
 
 # OUTPUT REGISTERS OF THE 16 TRACKS
 # They are the registers behind each partition's phy_slot pins, and all must
-# be on the band's write clock.
-set write_clock [dict get {band_a wclk_a band_b wclk_b} $mode]
-set track_latest -1e9
-set track_earliest 1e9
-set track_registers 0
+# be on the mode's write clock, which in scan shift is scan_clk.
+set write_clock [dict get {band_a wclk_a band_b wclk_b scan_shift scan_clk} $mode]
+set track_values {}
 puts $report ""
 puts $report [format "%-14s %10s %12s %12s" partition registers "latest (ns)" "earliest (ns)"]
 foreach partition $partitions {
-  set latest -1e9
-  set earliest 1e9
-  set count 0
+  set values {}
   foreach pin [get_fanin -to [get_pins $partition/phy_slot*] -startpoints_only] {
     if {![get_property $pin is_register_clock]} {
       continue
@@ -357,31 +403,43 @@ foreach partition $partitions {
     if {![dict exists $latency $write_clock $name]} {
       fail "$name, behind $partition/phy_slot, is not on $write_clock"
     }
-    set value [dict get $latency $write_clock $name]
-    set latest [expr {max($latest, $value)}]
-    set earliest [expr {min($earliest, $value)}]
-    incr count
+    lappend values [dict get $latency $write_clock $name]
   }
-  if {$count == 0} {
+  if {[llength $values] == 0} {
     fail "no register drives $partition/phy_slot"
   }
+  lassign [spread $values] count earliest mean latest
   puts $report [format "%-14s %10d %12.4f %12.4f" $partition $count $latest $earliest]
-  set track_latest [expr {max($track_latest, $latest)}]
-  set track_earliest [expr {min($track_earliest, $earliest)}]
-  incr track_registers $count
+  lappend track_values {*}$values
 }
-set track_skew [expr {$track_latest - $track_earliest}]
-puts $report [format "%-14s %10d %12.4f %12.4f   skew %.4f ns" all $track_registers $track_latest $track_earliest $track_skew]
+lassign [spread $track_values] track_registers earliest mean latest
+set track_skew [expr {$latest - $earliest}]
+lappend clock_rows [list tracks $write_clock - - $track_registers $earliest $mean $latest]
+puts $report [format "%-14s %10d %12.4f %12.4f   skew %.4f ns" all $track_registers $latest $earliest $track_skew]
 close $report
 
 # SUMMARY
+# The summary is written after the rows of the skew report, so that it never
+# stands beside a clocks file left incomplete.
+set clocks_file [file join $out_dir $session.clocks.tsv]
+set table [open $clocks_file.new w]
+puts $table [join {kind clock root block sinks earliest mean latest} \t]
+foreach row $clock_rows {
+  lassign $row kind clock root block count earliest mean latest
+  puts $table [join [list $kind $clock $root $block $count [format %.4f $earliest] [format %.4f $mean] [format %.4f $latest]] \t]
+}
+close $table
+file rename -force $clocks_file.new $clocks_file
+
 set summary [open $summary_file.new w]
 foreach {key value} [list \
     session $session setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns \
     unannotated $unannotated sinks $sink_count \
     insertion $worst_insertion insertion_clock $worst_insertion_clock \
     skew $worst_skew skew_clock $worst_skew_domain \
-    track_skew $track_skew track_registers $track_registers track_clock $write_clock] {
+    track_skew $track_skew track_registers $track_registers track_clock $write_clock \
+    top_netlist [file normalize $top_netlist] partition_netlist [file normalize $partition_netlist] \
+    top_spef [file normalize $top_spef] partition_spef [file normalize $partition_spef]] {
   puts $summary "$key\t$value"
 }
 close $summary
