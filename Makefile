@@ -83,6 +83,7 @@ help:
 	@echo "  check-case                the check must fail on the bad layout in tests/cases"
 	@echo "  pictures                  layout pictures of both routed levels"
 	@echo "  equivalence               the placed partition netlist against its RTL"
+	@echo "  cell-count                placed cells of each level by class, and of the whole design"
 	@echo "  clean                     remove $(BUILD)/$(PARTITION) and $(BUILD)/$(TOP)"
 	@echo "Variables: MODE=$(MODE), THREADS=$(THREADS), VIEW_STAGE=$(VIEW_STAGE), RTL_FILES, SDC_<level>,"
 	@echo "  SYNTH_PARAMETERS_<level>, BUILD"
@@ -258,3 +259,4 @@ FORCE:
 # PROJECT CHECKS
 include tools/checks.mk
 include scripts/checks.mk
+include scripts/cells.mk
