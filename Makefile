@@ -186,22 +186,7 @@ $(BUILD)/$(TOP)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.sum
 		VIEW_FILE=$@ $(call macro_env,$(TOP)) $(call run_stage,flow/views.tcl,$(BUILD)/$(TOP)/view_$*.log)
 
 # HAND-OFF
-# GDS, LEF, Liberty, netlist, parasitics and constraints of both levels.
-HANDOFF := $(BUILD)/handoff
-handoff: route views $(TOP_LEF) $(TOP_LIBS)
-	@rm -rf $(HANDOFF)
-	@for level in $(LEVELS); do \
-		mkdir -p $(HANDOFF)/$$level/constraints; \
-		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/; \
-		for corner in $(CORNERS); do \
-			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
-			cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-		done; \
-		cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/; \
-	done
-	@echo "hand-off views in $(HANDOFF)"
+include scripts/handoff.mk
 
 # PICTURES
 PICTURE_WIDTH ?= 1200

@@ -1,0 +1,141 @@
+# HAND-OFF
+# GDS, LEF, Liberty, netlist, parasitics and stand-alone constraints of both
+# levels, their IR reports and the skew report. The views are taken from
+# HANDOFF_FROM and the sign-off outputs from HANDOFF_SIGNOFF, so that a stored
+# copy of a signed-off build can stand in for the build.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_MODES := band_a band_b scan_shift
+HANDOFF_SKEW_REPORT = $(CHECK_DIR)/timing/skew_report.txt
+
+.PHONY: handoff handoff-views handoff-constraints check-handoff check-handoff-case
+
+# LIBERTY OF EACH CORNER
+HANDOFF_KIT_slow := SLOW
+HANDOFF_KIT_typ := TYP
+HANDOFF_KIT_fast := FAST
+$(foreach corner,$(CORNERS),\
+	$(eval HANDOFF_LIBS_$(PARTITION)_$(corner) = $$($(HANDOFF_KIT_$(corner))_LIB) $$(SRAM_$(HANDOFF_KIT_$(corner))_LIB))\
+	$(eval HANDOFF_LIBS_$(TOP)_$(corner) = $$($(HANDOFF_KIT_$(corner))_LIB) $$(HANDOFF_FROM)/$(PARTITION)/$(PARTITION)_$(corner).lib))
+
+# STAND-ALONE CONSTRAINTS
+# One file for each level, mode and corner, with the port budgets that the
+# committed SDC counts from the mean clock arrival given as numbers.
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	$(HANDOFF_WORK)/$(level)/$(mode)_$(corner).sdc)))
+
+define handoff_sdc_rule
+$(HANDOFF_WORK)/$(1)/$(2)_$(3).sdc: $(HANDOFF_FROM)/$(1)/final.odb $(SDC_FILES_$(1)) scripts/handoff_sdc.tcl \
+		$(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
+	@mkdir -p $$(@D)
+	@echo "hand-off constraints of $(1), $(2), $(3) corner"
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1)/$(2).sdc SDC_HELPER=$(SDC_HELPER) HANDOFF_SDC=$$@ \
+		LIBERTY="$(HANDOFF_LIBS_$(1)_$(3))" DATABASE=$(HANDOFF_FROM)/$(1)/final.odb SPEF=$(HANDOFF_FROM)/$(1)/final_$(3).spef \
+		$$(run_check_session) scripts/handoff_sdc.tcl > $$@.log 2>&1 \
+		|| { grep -h '^HANDOFF SDC FAIL' $$@.log || tail -5 $$@.log; exit 1; }
+	@if grep $(foreach code,$(UNMATCHED_CODES),-e $(code)) $$@.log; then \
+		echo "$$@.log: the constraints name something that is not there"; rm -f $$@; exit 1; fi
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+
+handoff-constraints: $(HANDOFF_SDCS)
+
+# IR REPORTS
+# A summary of the sign-off run's static analysis of both rails, with the feed
+# points that it took: the top's power configuration, the partition's own
+# TopMetal1 pins.
+HANDOFF_FEED_POINTS_$(TOP) := signoff/$(TOP).power.toml
+
+define handoff_ir_rule
+$(HANDOFF_WORK)/$(1)/ir_report.txt: scripts/handoff_ir.py signoff/$(1).limits.toml $(HANDOFF_FEED_POINTS_$(1)) \
+		$$(wildcard $(HANDOFF_SIGNOFF)/$(1)/ir/*)
+	@mkdir -p $$(@D)
+	@python3 scripts/handoff_ir.py --level $(1) --ir-dir $(HANDOFF_SIGNOFF)/$(1)/ir \
+		--def $(HANDOFF_SIGNOFF)/$(1)/layout/final.def --limits signoff/$(1).limits.toml \
+		$(addprefix --feed-points ,$(HANDOFF_FEED_POINTS_$(1))) --out $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_ir_rule,$(level))))
+
+# COLLECTION
+# With the default HANDOFF_FROM the flow first brings both levels and their
+# views up to date.
+handoff-views: $(if $(filter $(BUILD),$(HANDOFF_FROM)),route views $(TOP_LEF) $(TOP_LIBS)) \
+		$(HANDOFF_SDCS) $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/ir_report.txt)
+	@for level in $(LEVELS); do \
+		rm -rf $(HANDOFF)/$$level; \
+		mkdir -p $(HANDOFF)/$$level/constraints || exit 1; \
+		cp $(HANDOFF_FROM)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+		cp $(HANDOFF_FROM)/$$level/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+		cp $(HANDOFF_FROM)/$$level/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
+		for corner in $(CORNERS); do \
+			cp $(HANDOFF_FROM)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+			cp $(HANDOFF_FROM)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+		done; \
+		cp $(HANDOFF_WORK)/$$level/*.sdc $(HANDOFF)/$$level/constraints/ || exit 1; \
+		cp $(HANDOFF_WORK)/$$level/ir_report.txt $(HANDOFF)/$$level/ || exit 1; \
+	done
+
+handoff: handoff-views
+	@test -f $(HANDOFF_SKEW_REPORT) || { echo "no skew report $(HANDOFF_SKEW_REPORT): run make check-timing"; exit 1; }
+	@cp $(HANDOFF_SKEW_REPORT) $(HANDOFF)/
+	@echo "hand-off views in $(HANDOFF)"
+
+# HAND-OFF TIMING
+# Each level, mode and corner is timed in a session of the plain open timer
+# that reads only the hand-off's netlist, Liberty, parasitics and constraints,
+# and its worst port slacks are held against the sign-off run's, within half
+# the spread of the clock arrival that each file states plus
+# HANDOFF_TOLERANCE. That allows for the hand-off's parasitics, which are the
+# router's: the sign-off extraction has 5% less capacitance on average, and a
+# port path crosses up to 1.4 ns of wire in the spine.
+HANDOFF_TIMER ?= sta
+HANDOFF_TOLERANCE ?= 0.1
+HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
+run_handoff_timer = timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) -no_init -no_splash -exit
+
+handoff_view_libs_$(PARTITION) = $(HANDOFF_LIBS_$(PARTITION)_$(1))
+handoff_view_libs_$(TOP) = $($(HANDOFF_KIT_$(1))_LIB) $(HANDOFF)/$(PARTITION)/$(PARTITION)_$(1).lib
+
+# $(call run_handoff_timing,LEVEL,MODE,CORNER,SDC,OUT_STEM)
+run_handoff_timing = LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBERTY="$(call handoff_view_libs_$(1),$(3))" \
+	NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(strip $(4)) \
+	SIGNOFF_DIR=$(HANDOFF_SIGNOFF) TOLERANCE_NS=$(HANDOFF_TOLERANCE) OUT_FILE=$(strip $(5)).tsv \
+	$(run_handoff_timer) scripts/handoff_timing.tcl > $(strip $(5)).log 2>&1
+
+HANDOFF_TABLE_HEADER := level\tmode\tcorner\tfigure\thand-off\tsign-off\thand-off_on_sign-off_path\tdifference\tallowed\tcompared\tverdict
+
+check-handoff: handoff-views
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=0; \
+	$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+		( $(call run_handoff_timing,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/constraints/$(mode)_$(corner).sdc,\
+			$(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner)) ) \
+		|| { grep -h '^HANDOFF TIMING FAIL' $(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner).log \
+			|| echo "HANDOFF TIMING FAIL $(level) $(mode) $(corner): see $(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner).log"; \
+			failed=1; };))) \
+	{ printf '$(HANDOFF_TABLE_HEADER)\n'; cat $(HANDOFF_CHECK_DIR)/*.tsv; } | column -t > $(HANDOFF_CHECK_DIR)/summary.txt; \
+	cat $(HANDOFF_CHECK_DIR)/summary.txt; \
+	if [ $$failed = 0 ]; then echo "HANDOFF TIMING PASS"; else echo "HANDOFF TIMING FAIL"; exit 1; fi
+
+# The check must fail on each edited copy of the top's band A file at the slow
+# corner: one names a port that the top does not have, the other gives an
+# input budget from the clock pin instead of from the mean arrival.
+HANDOFF_CASE_DIR = $(CHECK_DIR)/cases/handoff
+HANDOFF_CASE_SDC = $(HANDOFF)/$(TOP)/constraints/band_a_slow.sdc
+HANDOFF_CASE_unknown_port := does not read cleanly
+HANDOFF_CASE_budget_from_pin := differ from the sign-off run
+
+check-handoff-case: handoff-views
+	@rm -rf $(HANDOFF_CASE_DIR)
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@$(foreach case,unknown_port budget_from_pin,\
+		( sed -f tests/cases/handoff/$(case).sed $(HANDOFF_CASE_SDC) > $(HANDOFF_CASE_DIR)/$(case).sdc \
+			&& ! cmp -s $(HANDOFF_CASE_SDC) $(HANDOFF_CASE_DIR)/$(case).sdc \
+			&& ! ( $(call run_handoff_timing,$(TOP),band_a,slow,$(HANDOFF_CASE_DIR)/$(case).sdc,$(HANDOFF_CASE_DIR)/$(case)) ) \
+			&& grep -h '^HANDOFF TIMING FAIL .*$(HANDOFF_CASE_$(case))' $(HANDOFF_CASE_DIR)/$(case).log ) \
+		|| { echo "tests/cases/handoff/$(case).sed does not fail as it must"; exit 1; }; \
+		echo "tests/cases/handoff/$(case).sed fails as it must";)
