@@ -37,6 +37,9 @@ set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
+set core_strap_width 1.0
+set core_strap_pitch 151.2
+set core_strap_offset 1.68            ;# a Metal5 track near the middle of a row
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
