@@ -20,7 +20,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 SDC_FILES_$(PARTITION) := $(sort $(wildcard constraints/$(PARTITION)/*.sdc)) $(SDC_HELPER)
 SDC_FILES_$(TOP) := $(sort $(wildcard constraints/$(TOP)/*.sdc)) $(SDC_HELPER)
 
-STAGES := floorplan scan_swap power_grid global_place scan_stitch detail_place clock_tree shift_hold global_route detail_route final
+STAGES := floorplan scan_swap power_grid global_place scan_stitch detail_place clock_tree shift_hold global_route detail_route eco final
 STAGE_INPUT_floorplan := synth.v
 STAGE_INPUT_scan_swap := floorplan.odb
 STAGE_INPUT_power_grid := scan_swap.odb
@@ -31,7 +31,8 @@ STAGE_INPUT_clock_tree := detail_place.odb
 STAGE_INPUT_shift_hold := clock_tree.odb
 STAGE_INPUT_global_route := shift_hold.odb
 STAGE_INPUT_detail_route := global_route.odb
-STAGE_INPUT_final := detail_route.odb
+STAGE_INPUT_eco := detail_route.odb
+STAGE_INPUT_final := eco.odb
 
 # Macros seen by each level: the partition holds the SRAMs, the top holds the
 # partition through its hand-off views.

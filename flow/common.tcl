@@ -45,6 +45,71 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Wire estimates at each corner's capacitance, scaled from the platform's
+# nominal values as the extracted parasitics are, for scenes and corners in
+# pairs
+proc read_rc_settings {scenes} {
+  set channel [open $::env(RC_SETTINGS)]
+  set commands [split [read $channel] \n]
+  close $channel
+  foreach {scene corner} $scenes {
+    set scale [dict get $::spef_capacitance_scale $corner]
+    foreach command $commands {
+      if {[lindex $command 0] ni {set_layer_rc set_wire_rc}} {
+        continue
+      }
+      set at [lsearch -exact $command -capacitance]
+      if {$at >= 0} {
+        lset command $at+1 [expr {[lindex $command $at+1] * $scale}]
+      }
+      {*}$command -corner $scene
+    }
+  }
+}
+
+# SCENES
+# Several modes at several corners in one session, each pair a scene of its
+# own, as sign-off times them one session each. Every corner's libraries are
+# read plainly, and each scene takes its own by name.
+proc read_scene_libraries {corners} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    set ::scene_libraries($corner) [concat $::env([string toupper $corner]_LIB) $::env(MACRO_[string toupper $corner]_LIBS)]
+    foreach library $::scene_libraries($corner) {
+      read_liberty $library
+    }
+  }
+}
+
+# Modes come as names and constraint files. The scenes are all made before the
+# first constraints are read, since the first mode named takes over the
+# session's default one and its constraints. With parasitics, each scene times
+# the file that read_spef -name read under its corner's name. Returns scenes
+# and corners in pairs.
+proc define_scenes {modes corners {parasitics 0}} {
+  set scenes {}
+  foreach {mode file} $modes {
+    set_mode $mode
+    foreach corner $corners {
+      set spef [expr {$parasitics ? [list -spef $corner] : {}}]
+      define_scene ${mode}_$corner -mode $mode -liberty $::scene_libraries($corner) {*}$spef
+      lappend scenes ${mode}_$corner $corner
+    }
+  }
+  foreach {mode file} $modes {
+    set_mode $mode
+    read_sdc $file
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
+  set_dont_use $::dont_use_cells
+  return $scenes
+}
+
 proc load_stage {stage {corners slow}} {
   read_libraries $corners
   read_db [file join $::build_dir $stage.odb]

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage detail_route {slow fast}
+load_stage eco {slow fast}
 
 # CHECKS
 global_connect
@@ -13,14 +13,10 @@ check_antennas -report_file [file join $report_dir final_antennas.rpt]
 save_stage final
 write_verilog [file join $build_dir final.v]
 
-# EXTRACTED TIMING
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-report_stage final
-report_clock_skew > [file join $report_dir final_skew.rpt]
-
 # PARASITICS
 # One extraction at nominal wires, written once for each corner with its
 # capacitance scaled by the spread of the kit's other rule sets.
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 set nominal [file join $build_dir final_nominal.spef]
 write_spef $nominal
 set channel [open $nominal]
@@ -32,3 +28,11 @@ foreach {corner scale} $spef_capacitance_scale {
   close $channel
 }
 file delete $nominal
+
+# EXTRACTED TIMING
+# Each corner is timed on its own scaled parasitics, as at sign-off.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir final_$corner.spef]
+}
+report_stage final
+report_clock_skew > [file join $report_dir final_skew.rpt]

@@ -69,7 +69,7 @@ set capture_group_size 5               ;# a root drives its read clock pin and s
 
 # REPAIR
 set setup_margin 0.05
-set hold_margin 0.1                   ;# SRAM hold pins lose this much between the flow and sign-off
+set hold_margin 0.1                   ;# the routed estimate before the ECO; the ECO repairs to sign-off's extraction
 set shift_hold_margin 0.1
 
 # ROUTE
@@ -78,3 +78,15 @@ set antenna_margin 10
 
 # VIEWS
 set raw_reset_ports {host_rst_n wclk_rst_n}
+
+# ECO
+# The router's extraction reads hold at single ends up to 30 ps better than
+# sign-off's, so a hold margin of 0.05 keeps 0.02 at sign-off.
+set eco_modes {band_a band_b scan_shift}
+set eco_corners {slow typ fast}
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_slew_margin 10                 ;# percent
+set eco_cap_margin 10                  ;# percent
+set eco_coupling_threshold 0.1         ;# fF, as sign-off's extraction
+set eco_kept_ports {phy_fwd_clk}

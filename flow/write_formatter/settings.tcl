@@ -83,3 +83,18 @@ set diode_offset 4.0                  ;# from a partition's edge
 
 # VIEWS
 set raw_reset_ports {host_rst_n wclk_rst_n}   ;# hand-off views state their checks as recovery and removal
+
+# ECO
+# The router's extraction reads hold at single ends up to 30 ps better than
+# sign-off's, so a hold margin of 0.05 keeps 0.02 at sign-off.
+set eco_modes {band_a band_b scan_shift}
+set eco_corners {slow typ fast}
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_slew_margin 10                 ;# percent
+set eco_cap_margin 10                  ;# percent
+set eco_coupling_threshold 0.1         ;# fF, as sign-off's extraction
+# The router times a port's hold against the late arrival of its reference
+# register, sign-off against the early one. That reads the PHY slots 0.1 to
+# 0.2 ns short in scan shift, so their padded way out is kept as it is.
+set eco_kept_ports {phy*_fwd_clk phy*_slot*}
