@@ -9,7 +9,7 @@ UTILIZATION_STAGE ?= final
 .PHONY: checks check-reset check-reset-netlist check-scan check-timing check-utilization check-cases \
 	$(foreach level,$(LEVELS),check-scan-$(level))
 
-checks: check-reset check-reset-netlist check-scan check-timing check-utilization
+checks: check-reset check-reset-netlist check-scan check-timing check-utilization cell-count check-handoff
 
 # FOUR-STATE RESET
 check-reset:
@@ -82,7 +82,8 @@ CASE_ROOT = $(CASE_DIR)/utilization/root
 
 .PHONY: check-cases check-reset-case check-scan-case check-timing-case check-utilization-case
 
-check-cases: check-reset-case check-scan-case check-timing-case check-utilization-case
+check-cases: check-reset-case check-scan-case check-timing-case check-utilization-case check-cells-case \
+	check-handoff-case
 
 check-reset-case:
 	@rm -rf $(CASE_DIR)/reset
@@ -159,7 +160,10 @@ signoff-power: $(BUILD)/$(TOP)/final.def
 	@cmp -s $(BUILD)/$(TOP)/power.toml signoff/$(TOP).power.toml || \
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
 
+# Every check runs, and the target fails at the end if any of them failed.
 signoff: route views signoff-power
-	signoff run signoff/$(PARTITION).toml
-	signoff run signoff/$(TOP).toml
-	$(MAKE) -s checks check-cases
+	@status=0; \
+	signoff run signoff/$(PARTITION).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -s -k checks check-cases handoff pictures || status=1; \
+	exit $$status
