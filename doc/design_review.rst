@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed twice against the requirements, by working concrete cases through it and
 recomputing its budgets. Each finding below held for the plan as it then stood. R1 to R15 come from the
-first review and S1 to S6 from the second. The fixes are part of ``doc/plan.rst`` and
-``doc/interface.rst``.
+first review and S1 to S6 from the second. C1 to C5 come from a reading of the routed design at
+``b13b601``, against its reports. The fixes are part of ``doc/plan.rst`` and ``doc/interface.rst``, and
+for C1 to C5 of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,45 @@ first review and S1 to S6 from the second. The fixes are part of ``doc/plan.rst`
        insertion cancels with the buffer manager's own.
      - port budgets through the mean arrival in the constraints. West ports timed with the built tree at
        sign-off
+   * - C1
+     - The write-clock domain keeps 17 ps of its 0.7 ns skew limit on the sign-off extraction (run R28).
+       The capture registers hang from the SRAMs' clock nets 0.3 to 0.6 ns behind the other leaves, so the
+       partition's tree takes 0.62 ns of the domain, and any metal change at either level can break it.
+     - serious
+     - Capture trees built ahead of the main tree, with each SRAM's read clock pin behind the root, so the
+       tree builder drives the roots early. Capture registers placed at their own data pins. The domain's
+       budget is derived in the plan (Clock trees).
+     - flat timing at both corners in both bands: 0.442 ns at the slow corner, 0.258 ns of margin (runs
+       R29 and R32)
+   * - C2
+     - The flow reads setup 0.19 ns and hold up to 0.03 ns better than sign-off on the same layout, never
+       times band_b, scan_shift or the typical corner after routing, and pads hold to 0.1 ns where
+       sign-off then keeps 9 ps.
+     - serious
+     - An ECO stage on the routed database repairs every mode at every corner on parasitics scaled per
+       corner as sign-off scales them. The final report reads each corner's own parasitics.
+     - ECO report against sign-off's figures at each mode and corner (run R32). Partition hold at
+       sign-off +0.076 ns
+   * - C3
+     - The flat timing across the hierarchy leaves scan_shift out, so the shift paths between the trees
+       and the skew of each scan-clock tree are judged at neither level as a whole.
+     - moderate
+     - Scan shift timed flat at both corners, with each tree's skew over the chains' registers. A clock pin
+       that no clock reaches now fails.
+     - flat timing, scan_shift sessions (runs R32 and R34). Bad input of a register clocked ahead of its
+       test mux
+   * - C4
+     - The README's cell figures do not add up: 26,780 placed cells a partition and 83,450 in all, against
+       4 x 26,780 + 7,746 = 114,866.
+     - minor
+     - One count by class at every level, fill and macros left out. The plan's estimates are corrected to
+       the measured counts. Nothing was added or removed.
+     - make cell-count, with a bad input that no class takes (run R34)
+   * - C5
+     - The plan and the specification put the partition's grid on Metal5 and TopMetal1, but its core had
+       Metal1 rails joined straight to TopMetal1, with Metal5 only over the SRAMs.
+     - moderate
+     - Metal5 straps in the core join the TopMetal1 straps, and the plan (Power) derives widths and
+       pitches from the drawn current, the 1.5% share and the tracks that they take.
+     - static IR analysis at sign-off (runs R31 and R34)
+

@@ -2,32 +2,32 @@ name,figure,value
 track_partition,bench_bit_cell_rate,32
 track_partition,bench_window_end_ns,22822
 track_partition,bench_window_start_ns,8278
-track_partition,cell_area_um2,462661
+track_partition,cell_area_um2,462977
 track_partition,core_area_um2,1.38434e+06
 track_partition,die_area_um2,1.40449e+06
 track_partition,excepted_endpoints,1058
 track_partition,exceptions,15
-track_partition,hold_slack_ns,0.00896
+track_partition,hold_slack_ns,0.075914
 track_partition,max_delays_ns,7
 track_partition,period_ns,8
-track_partition,power_mw,16.2281
-track_partition,setup_slack_ns,0.687483
+track_partition,power_mw,16.2606
+track_partition,setup_slack_ns,0.893475
 track_partition,synth_cells,20962
 track_partition,timed_endpoints,32087
-track_partition,wire_length_um,1.86106e+06
+track_partition,wire_length_um,1.86855e+06
 write_formatter,bench_bit_cell_rate,32
 write_formatter,bench_window_end_ns,22822
 write_formatter,bench_window_start_ns,8278
-write_formatter,cell_area_um2,147171
+write_formatter,cell_area_um2,149525
 write_formatter,core_area_um2,6.56315e+06
 write_formatter,die_area_um2,6.61801e+06
 write_formatter,excepted_endpoints,846
 write_formatter,exceptions,29
-write_formatter,hold_slack_ns,0.078501
+write_formatter,hold_slack_ns,0.132819
 write_formatter,max_delays_ns,7
 write_formatter,period_ns,8
-write_formatter,power_mw,79.0521
-write_formatter,setup_slack_ns,0.648722
-write_formatter,synth_cells,4600
+write_formatter,power_mw,79.6905
+write_formatter,setup_slack_ns,0.704652
+write_formatter,synth_cells,4623
 write_formatter,timed_endpoints,11833
-write_formatter,wire_length_um,972047
+write_formatter,wire_length_um,1.04972e+06
