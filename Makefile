@@ -64,7 +64,7 @@ PYTHON_EXE ?= python3
 run_gds = $(PYTHON_EXE) flow/gds.py --def $(1) --out $(2) --map $(LAYER_MAP) --lef $(TECH_LEF) $(3) --gds $(4) > $(5) 2>&1 \
 	|| { tail -20 $(5); exit 1; }
 
-.PHONY: help all synth place route views handoff gds pictures ci-place check check-case equivalence clean FORCE \
+.PHONY: help all synth place route views handoff gds pictures doc-picture ci-place check check-case equivalence clean FORCE \
 	$(foreach l,$(LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -84,6 +84,7 @@ help:
 	@echo "  check                     floorplan and scan check of both placed levels"
 	@echo "  check-case                the check must fail on the bad layout in tests/cases"
 	@echo "  pictures                  layout pictures of both routed levels"
+	@echo "  doc-picture               doc/layout.png from the pictures of both levels"
 	@echo "  equivalence               the placed partition netlist against its RTL"
 	@echo "  cell-count                placed cells of each level by class, and of the whole design"
 	@echo "  checks, check-cases       the project's own checks, and each on its bad input"
@@ -202,6 +203,11 @@ $(BUILD)/%/$(PICTURE_STAGE).png: $(BUILD)/%/$(PICTURE_STAGE).odb flow/picture.tc
 		PICTURE_WIDTH=$(PICTURE_WIDTH) $(call run_picture,flow/picture.tcl,$(BUILD)/$*/picture.log)
 
 pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png)
+
+# The README's picture: the routed top beside one routed partition
+doc-picture: pictures
+	@python3 scripts/layout_picture.py --out doc/layout.png $(BUILD)/$(TOP)/$(PICTURE_STAGE).png \
+		$(BUILD)/$(PARTITION)/$(PICTURE_STAGE).png
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_$(PARTITION) := $(CELL_LEF) $(SRAM_LEF)

@@ -76,8 +76,11 @@ The forwarded clocks are created only once the clock tree is built, when ``::clo
 because the tree builder stops where two generated clocks share a pin. Each mode's file has one clock on
 each forwarded-clock port, but a file that merged both bands would have two. Until the tree is built the
 PHY slots are timed against the falling edge of the write clock, which is where the forwarded clock rises
-with ideal clocks. The flow reads the SDC again after clock tree synthesis with the variable set, as
-sign-off does.
+with ideal clocks. At the top that stand-in allows 1.0 ns of the partition's write-tree insertion (1.2 ns
+at the slow corner), which the partition's timing view counts into the slots' clock-to-output and which
+the forwarded clock cancels once it exists. Without the allowance the slots led timing-driven placement
+(run R30). The flow reads the SDC again after clock tree synthesis with the variable set, as sign-off
+does.
 
 Modes
 -----
@@ -402,7 +405,9 @@ Flow notes
   partition's Liberty views are written that way, one corner per session, so that the top does not count
   a port driver twice.
 - ``band_a.sdc`` and ``band_b.sdc`` source a shared file, and every file sources ``/opt/signoff/sdc.tcl``,
-  so a rebuild rule that hashes the SDC must hash those files too.
+  so a rebuild rule that hashes the SDC must hash those files too. The hand-off constraints do not: they
+  are written from the routed database with the budgets as numbers, one file for each mode and corner
+  (``make handoff``).
 - The timer lists each forwarded-clock port as an unconstrained endpoint, before the tree and after it,
   since the port is the end of a clock path. Sign-off passes over clock sources, and a check of the flow
   for unconstrained endpoints must pass over ``phy_fwd_clk`` and ``phyK_fwd_clk`` in the same way.

@@ -2,11 +2,62 @@
 Write formatter: integration notes
 ==================================
 
-The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2, about 1,430 x 4,600 um with its
-host interface on the west edge and the PHY interface on the east edge. It holds four partitions of four
-tracks each, stacked north to south. The hand-off holds the GDS, LEF, Liberty for the slow, typical and
-fast corners, the netlist, SPEF and one constraint file for each mode (``band_a``, ``band_b`` and
-``scan_shift``). Ports and registers are specified in ``doc/interface.rst``.
+The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its host interface is on the
+west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
+``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
+them. Every figure below comes from the hand-off views of release 1.0 (``make handoff`` in run R34) unless
+it names another run. Ports and registers are specified in ``doc/interface.rst``.
+
+Outline and layers
+==================
+
+The die is 1,443.36 x 4,585.14 um (6,618,008 um2), with its origin at the lower left corner. The core is
+inset by 4.8 um on the west and east edges and by 3.78 um on the south and north edges.
+
+The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power alone. Its LEF obstructs
+Metal1 to TopMetal2 over the whole outline, pins aside, so the chip must not route over the block on any of
+these layers.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 10 26
+
+   * - Edge, height
+     - Ports
+     - Count
+     - Layer
+   * - west, 1,992.8 to 2,591.7 um
+     - ``s_axis_*``, ``m_axis_*``, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 165
+     - Metal3 (104) and Metal5 (61)
+   * - east, 3,553.9 to 4,493.5 um
+     - ``phy0_slot[55:0]``, ``phy0_fwd_clk``
+     - 57
+     - Metal3
+   * - east, 2,401.0 to 3,340.6 um
+     - ``phy1_slot[55:0]``, ``phy1_fwd_clk``
+     - 57
+     - Metal3
+   * - east, 1,248.1 to 2,187.7 um
+     - ``phy2_slot[55:0]``, ``phy2_fwd_clk``
+     - 57
+     - Metal3
+   * - east, 95.2 to 1,034.8 um
+     - ``phy3_slot[55:0]``, ``phy3_fwd_clk``
+     - 57
+     - Metal3
+   * - whole outline
+     - ``VDD``, ``VSS``
+     - 78 and 77 straps
+     - TopMetal2
+
+Each partition's east pins are in track order, slot bit 55 at the south end, with the forwarded clock in
+the middle of its 56 data pins. Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with 10 fF
+(20 fF on the PHY pins).
 
 Clocks
 ======
@@ -42,55 +93,46 @@ chip needs no clock switch of its own. Both may run at once. A switch toward a w
 run ends after about 8 us with the block still on the old clock and ``change_failed`` set, and is safe to
 retry once the clock runs.
 
-Insertion delay inside the block is at most 5.1 ns from each clock pin, and the Liberty view gives the
-figure for each corner. The west port budgets are counted from the mean arrival of ``host_clk`` at the
-port registers, and assume that the buffer manager's registers see the same arrival. The chip's host clock
-tree must therefore deliver ``host_clk`` to the buffer manager with the delay that the Liberty view gives
-for the block, within the chip's own skew budget.
-
-Resets
-======
-
-``host_rst_n`` and ``wclk_rst_n`` are asynchronous, active low, and synchronized inside the block. Either
-can be asserted alone, at any time, and they may be released in either order.
-
-* Each reset must be held low for at least 30 ns. A shorter pulse, a glitch included, is not allowed.
-* ``host_rst_n`` resets the whole block. ``wclk_rst_n`` alone resets the write path and keeps the
-  precompensation tables, trims and change registers.
-* The host domain leaves reset two ``host_clk`` edges after release, and the write domain about 47 ns after
-  release, once the muxed clock runs again on ``wclk_a``. The host waits for ``s_axis_tready`` before the
-  first beat.
-* Every slot's valid bit is low during a reset, and the forwarded clocks may lose one pulse.
-* In test mode the reset synchronizers are bypassed.
-
-Pins
-====
+The port budgets count from the mean arrival of each clock at the registers on the port paths. The west
+budgets assume that the buffer manager's registers see ``host_clk`` at the same time, so the chip's host
+clock tree must deliver ``host_clk`` to the buffer manager later than to the block's pin by the mean
+arrival below, within the chip's own skew budget. The hand-off constraints state these arrivals as
+numbers, one file for each mode and corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 12 28
+   :widths: 28 24 16 16 16
 
-   * - Edge
-     - Ports
-     - Count
-     - Load
-   * - west, mid-height
-     - ``s_axis_*``, ``m_axis_*``
-     - 107
-     - 10 fF, driven by ``sg13g2_buf_4``
-   * - west, mid-height
-     - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 44
-     - 10 fF, driven by ``sg13g2_buf_4``
-   * - east, level with partition k
-     - ``phyK_slot[55:0]``, ``phyK_fwd_clk``
-     - 4 x 57
-     - 20 fF
+   * - Mean arrival at the port registers
+     - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - ``host_clk``
+     - ``band_a``, ``band_b``
+     - 2.782 ns
+     - 1.747 ns
+     - 1.170 ns
+   * - ``wclk_a``
+     - ``band_a``
+     - 3.117 ns
+     - 1.947 ns
+     - 1.292 ns
+   * - ``wclk_b``
+     - ``band_b``
+     - 3.091 ns
+     - 1.933 ns
+     - 1.284 ns
+   * - ``scan_clk``
+     - ``scan_shift``
+     - 2.966 ns
+     - 1.847 ns
+     - 1.223 ns
 
-The west streams use input delays of 0.4 ns minimum and 3.6 ns maximum and an output delay of 3.6 ns,
-so the buffer manager must sit close to the west edge. The east pins of each partition are in track order,
-with the forwarded clock in the middle of its 56 data pins. Signals reach the pins on the block's own
-layers, up to TopMetal1.
+Insertion inside the block is at most 3.60 ns from any clock pin (``wclk_a``, slow corner), against the
+specification's 5.1 ns. Skew within each domain is at most 0.44 ns (write clock, slow corner) and across
+the 16 tracks' output registers 0.07 ns. The skew report in the hand-off gives every clock, domain and
+scan tree in each mode at both corners.
 
 PHY interface
 =============
@@ -108,23 +150,27 @@ corners. The PHY captures on that rising edge.
   frequency within that gap without a short pulse. It stays high for the mux's dead time, because the
   muxed clock stops low.
 
-Power
-=====
+Resets
+======
 
-The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs' array supply is joined to ``VDD``
-inside the block. The top's grid runs TopMetal2 straps north and south over the whole block, and the chip
-grid must join those straps at their ends, north and south. TopMetal2 carries only power.
+``host_rst_n`` and ``wclk_rst_n`` are asynchronous, active low, and synchronized inside the block. Either
+can be asserted alone, at any time, and they may be released in either order.
 
-The static drop limit of 3% per rail is taken inside the block, 1.5% in each partition and 1.5% in the top,
-counted from the ends of the TopMetal2 straps. The drop of the chip grid up to those points belongs to the
-chip's own budget.
+* Each reset must be held low for at least 30 ns. A shorter pulse, a glitch included, is not allowed.
+* ``host_rst_n`` resets the whole block. ``wclk_rst_n`` alone resets the write path and keeps the
+  precompensation tables, trims and change registers.
+* The host domain leaves reset two ``host_clk`` edges after release, and the write domain about 47 ns after
+  release, once the muxed clock runs again on ``wclk_a``. The host waits for ``s_axis_tready`` before the
+  first beat.
+* Every slot's valid bit is low during a reset, and the forwarded clocks may lose one pulse.
+* In test mode the reset synchronizers are bypassed.
 
 Scan
 ====
 
 Scan is full, with clock gating, in 25 chains of at most 1,000 flops each. ``scan_in[5k+i]`` and
-``scan_out[5k+i]`` are chain i of partition k (i from 0 to 4), and bits 20 to 24 are the top's chains. Every chain stays
-on one clock tree and within one partition.
+``scan_out[5k+i]`` are chain i of partition k (i from 0 to 4), and bits 20 to 24 are the top's chains.
+Every chain stays on one clock tree and within one partition.
 
 * Shift: ``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at up to 25 MHz. In test mode ``scan_clk``
   replaces every clock, the mux's own clocks included, and the resets are bypassed.
@@ -133,3 +179,67 @@ on one clock tree and within one partition.
 
 The SRAMs are not in the chains, and their BIST inputs are tied off inside the block, so their arrays are
 not covered by scan and the chip cannot run their BIST.
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V. The SRAMs' array supply is joined to ``VDD``
+inside the block. The supply pins are TopMetal2 straps, 5.0 um wide, that run east to west across the
+block at a pitch of 60 um for each net. The lower edges of the ``VDD`` straps lie at 51.28 + 60n um and
+those of ``VSS`` at 21.28 + 60n um. Most straps span x = 4.80 to 1,438.56 um. Near the west pins, two
+``VDD`` straps start at x = 130.70 um and one ``VSS`` strap at x = 92.90 um.
+
+The chip grid must join every strap at both of its ends, on the west and the east edge: 156 points on
+``VDD`` and 154 on ``VSS``. The sign-off analysis feeds the block at exactly these points, and the same
+list is the hand-off's IR report.
+
+The static drop limit of 3% per rail is shared inside the block, 1.5% to each partition and 1.5% to the
+top, counted from those points. The drop of the chip grid up to them belongs to the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Static drop, run R34
+     - Top
+     - Partition
+     - Share of each
+   * - ``VDD`` and ``VSS``, worst
+     - 2.00 mV (0.17%)
+     - 1.02 mV (0.09%)
+     - 18 mV (1.5%)
+
+On the sustained workload at the signed-off periods the block draws 79.7 mW at the typical corner: 65.0 mW
+in the four partitions (16.3 mW each) and 14.6 mW in the top's own cells. The SRAMs have a typical view
+only, so the power and the drop are estimates.
+
+Hand-off files
+==============
+
+``make handoff`` writes ``build/handoff/``. Release 1.0 was built from commit ``171f7e7``. Later commits
+change documents and the README's picture, not the design or the flow. For each level, ``write_formatter`` and ``track_partition``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, with the cells and SRAMs merged
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views, each written with its own corner alone
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of each corner
+   * - ``constraints/MODE_CORNER.sdc``
+     - stand-alone constraints of each mode at each corner, with the port budgets as numbers
+   * - ``ir_report.txt``
+     - worst static drop per rail, where it lies, and the feed points assumed
+
+``skew_report.txt`` holds the flat insertion delay and skew of both levels together. ``make
+check-handoff`` reads only these files in a plain timer session and matches the sign-off run's worst port
+slacks within half the clock's arrival spread plus 0.1 ns.

@@ -386,6 +386,72 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - as R24, R27
      - 017
+   * - R29
+     - capture trees ahead of the tree
+     - partition
+     - whole sign-off, FAIL on hold
+     - +0.931
+     - 0
+     - -0.030
+     - 0
+     - 0 (sign-off)
+     - 461,807
+     - 018
+   * - R30
+     - top channels and slots before the tree
+     - top
+     - GDS
+     - +1.072
+     - 0
+     - +0.135
+     - 22, then 0
+     - 0
+     - 147,627
+     - 019
+   * - R31
+     - Metal5 straps in the core
+     - partition
+     - GDS, sign-off ir, grid, slack
+     - +1.064
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - n/r
+     - 020
+   * - R32
+     - ECO stage
+     - both
+     - sign-off slack, clocks, electrical
+     - +0.893, +0.705
+     - 0
+     - +0.076, +0.133
+     - 0
+     - 0
+     - 462,977; 149,525
+     - 021
+   * - R33
+     - whole sign-off with --record
+     - both
+     - whole sign-off, PASS
+     - +0.893, +0.705
+     - 0
+     - +0.076, +0.133
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525
+     - 021
+   * - R34
+     - release 1.0, make signoff, clean checkout
+     - both
+     - whole sign-off of both levels and own checks, PASS
+     - +0.893, +0.705
+     - 0
+     - +0.076, +0.133
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525
+     - 022
 
 Sources
 -------
@@ -423,3 +489,13 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``8c2ffe8``
    * - R28
      - ``de221bf``, with the parasitics names of the flat timing mapped
+   * - R29
+     - ``4827705``
+   * - R30
+     - ``052fb11``
+   * - R31
+     - the straps of ``9a377b3`` on the flows of ``b223789`` and ``ca60d34``
+   * - R32, R33
+     - ``90d7bb9``
+   * - R34
+     - ``171f7e7``

@@ -1,0 +1,118 @@
+=========================
+Release notes, version 1.0
+=========================
+
+Release 1.0 of the write formatter is the design at commit ``171f7e7``, signed off by run R34: ``make
+signoff`` from a clean checkout, which rebuilt both levels from the frozen RTL to GDS and gave SIGNOFF PASS
+at the partition and at the top in ``band_a``, ``band_b`` and ``scan_shift`` against the specification's
+limits and the outline goals. Every check of the project's own passed on the same layouts.
+
+Contents
+========
+
+* The RTL of ``write_formatter`` and ``track_partition``, frozen at ``fd9ed98``, with its testbench and
+  reference model.
+* Constraints of both levels for the three modes, and stand-alone hand-off constraints of each mode and
+  corner written from the routed databases.
+* The flow from synthesis through floorplan, scan, power grid, placement, clock trees, routing and the ECO
+  stage to GDS, and the hand-off views of both levels (``make handoff``), described for the chip in
+  ``doc/integration.rst``.
+* The sign-off configuration of both levels with the locked limits, and the project's own checks with a
+  bad input for each.
+
+Figures
+=======
+
+All figures are from run R34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, worst of three modes and three corners
+     - +0.893 ns
+     - +0.705 ns
+   * - hold slack, worst of three modes and three corners
+     - +0.076 ns
+     - +0.133 ns
+   * - flat setup and hold across the hierarchy
+     -
+     - +0.705 ns, +0.011 ns
+   * - clock insertion, worst clock and corner
+     -
+     - 3.60 ns, against 5.1 ns
+   * - skew within the write-clock domain, slow and fast corner
+     -
+     - 0.442 ns and 0.274 ns, against 0.7 ns
+   * - skew across the 16 tracks' output registers
+     -
+     - 0.073 ns, against 0.5 ns
+   * - static IR drop, worst rail (estimate)
+     - 0.085%
+     - 0.166%
+   * - power on the sustained workload, typical corner (estimate)
+     - 16.3 mW
+     - 79.7 mW with the four partitions
+   * - throughput, write clock at 137.5 MHz
+     - 32 cells a cycle
+     - 32 cells a cycle
+   * - placed cells, fill and macros left out
+     - 26,839
+     - 8,145, and 115,501 in all
+   * - die area
+     - 1,404,491 um2
+     - 6,618,008 um2
+   * - DRC and LVS
+     - clean
+     - clean
+
+The band switch under sustained load (no bit cell lost or repeated, no track shifted against another)
+and the throughput run pass in the sign-off command's bench on the RTL and in its gate-level simulation of
+the synthesized and the final netlists at both levels.
+
+Changes since run R28
+=====================
+
+* The partition's capture trees are built ahead of its write-clock tree, which takes the write-clock
+  domain's skew from 0.683 to 0.442 ns (runs R29, R32).
+* Placement blockages keep the channels between the partitions clear, and the PHY slots' stand-in before
+  the tree no longer charges the partition's insertion (run R30).
+* The partition's core grid has Metal5 straps, derived in the plan (run R31).
+* An ECO stage on the routed database repairs every mode at every corner on parasitics scaled as sign-off
+  scales them. Partition hold at sign-off rose from +0.009 to +0.076 ns (run R32).
+* Scan shift joins the flat timing, and the hand-off gains stand-alone constraints, a skew report and IR
+  reports, with a check of the constraints in a plain timer.
+
+Known weaknesses
+================
+
+* Flat hold in scan shift keeps 11 ps at the fast corner, at a PHY slot port against the tester's budget
+  counted from the mean scan-clock arrival over both levels. The slot registers sit on the partitions'
+  write trees, 0.27 ns ahead of that mean. The top's own sign-off gives those ports 0.133 ns.
+* The top's spine registers set the early end of the write-clock domain. Their lead of 0.45 ns ahead of
+  the partition stages was set while the capture registers were late, and was kept.
+* The ECO stage's hold margin of 0.05 ns rests on the spread between the router's and sign-off's
+  extraction measured on these layouts. Its electrical repair and antenna round found nothing to do and
+  have not met a real fault.
+* The router reads the top's PHY slot ports in scan shift about 0.13 ns worse than sign-off, because it
+  counts a port's reference register at its late arrival. The ECO stage keeps those paths as they are.
+* The hand-off check allows half the clock's arrival spread plus 0.1 ns, up to 0.26 ns at the top's slow
+  corner, because the hand-off SPEF is the router's extraction and the files count from the mean arrival.
+* Four mutants survive at the top, exactly at the bar of 26 of 30.
+* The testbench powers up with two reset pulses, because Verilator clears an asynchronous register only
+  on a reset edge. A single pulse from a random state is judged by the four-state reset simulation.
+* A partition holds 26,839 placed cells against the planned 18,000, and the whole design 115,501 against
+  the specification's estimate of about 83,000, which its synthesized logic (83,505 cells) meets.
+
+Not checked
+===========
+
+* The SRAMs' insides: DRC and LVS treat them as black boxes, and power and IR drop rest on their typical
+  view alone.
+* Metal density: the sign-off deck ran without its density rules.
+* The stricter antenna deck for nets that cross a partition's edge.
+* The release bars of the sign-off command (``--release``).
+* Silicon, and any corner beyond the kit's slow, typical and fast ones.

@@ -10,55 +10,68 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![The routed top with its four partitions (left) and one routed partition (right)](doc/layout.png)
 
+The picture is written by `make doc-picture` from the layouts of run R34.
+
 ## Targets and results
 
-Both levels give SIGNOFF PASS from the sign-off command in all three modes (`band_a`, `band_b`,
-`scan_shift`). Run R28 is `make signoff` from a clean checkout of commit `de221bf`: it rebuilt both
-levels, signed off each, and passed the project's own checks. The same layouts had passed before as
-R24 (partition) and R27 (top). The runs are in [runs/index.rst](runs/index.rst), with a
-record of each. Setup and hold are the sign-off command's worst slack over the three modes and the slow,
-typical and fast corners, on extracted parasitics. The top times each partition through the partition's
-own timing views. The clock figures come from the project's flat timing across the hierarchy on the sign-off command's
-netlists and extraction (`make check-timing`, run R28), worst over both bands and both corners.
+Release 1.0 is run R34: `make signoff` from a clean checkout of commit `171f7e7`. It rebuilt both levels
+from synthesis to GDS, with the ECO stage, gave SIGNOFF PASS from the sign-off command at both levels in
+all three modes (`band_a`, `band_b`, `scan_shift`) against the specification's limits and the outline
+goals, and passed every check of the project's own. Setup and hold are the sign-off command's worst
+slack over the three modes and the slow, typical and fast corners, on extracted parasitics. The top
+times each partition through the partition's own timing views. The clock figures come from the
+project's flat timing across the hierarchy on the sign-off command's netlists and extraction (`make
+check-timing`), worst over the three modes and both corners. The runs are in
+[runs/index.rst](runs/index.rst), with a record of each, and the release in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.687 ns | +0.649 ns | R28 |
-| Hold slack, 50 ps uncertainty | at least 0 | +0.009 ns | +0.079 ns | R28 |
-| Flat setup and hold across the hierarchy | at least 0 | | +0.648 ns, +0.039 ns | R28 |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.84 ns (write clock) | R28 |
-| Skew within each clock domain | at most 0.7 ns | | 0.68 ns (write) | R28 |
-| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.056 ns | R28 |
-| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all | R28 |
-| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.084% | 0.161% | R28 |
-| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R28 |
-| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | | 32.0 cells a cycle | R28 bench |
-| Band switch under sustained load | no cell lost, repeated or shifted | | passes, gap inside the bound | R28 bench |
-| Placed cells (estimate, not a limit) | about 18,000 and 11,000, 83,000 in all | 26,780 | 7,746; 83,450 in all | R28 |
-| Starting utilization of a partition | 53% | 52.3% | | R28 |
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.893 ns | +0.705 ns | R34 |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.076 ns | +0.133 ns | R34 |
+| Flat setup and hold across the hierarchy | at least 0 | | +0.705 ns, +0.011 ns | R34 |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.60 ns (write clock) | R34 |
+| Skew within each clock domain | at most 0.7 ns | | 0.44 ns (write clock) | R34 |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.073 ns | R34 |
+| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all | R34 |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.085% | 0.166% | R34 |
+| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R34 |
+| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 um2 | 6,618,008 um2 | R34 |
+| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | 32.0 cells a cycle | 32.0 cells a cycle | R34 bench |
+| Band switch under sustained load | no cell lost, repeated or shifted | | passes on RTL and netlists | R34 bench |
+| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 26,839 | 8,145; 115,501 in all | R34 |
+| Starting utilization of a partition | 53% | 52.3% | | R34 |
 
-Figures that rest on the SRAM's Liberty alone (power, IR drop) are estimates, and DRC and LVS treat the
-SRAM as a black box.
+Figures that rest on the SRAM's typical Liberty alone (power, IR drop) are estimates, and DRC and LVS
+treat the SRAM as a black box. Placed cells count the logic from synthesis, cells rebuilt by repair, the
+clock trees, the repair, hold and port buffers, tie cells and antenna diodes (`make cell-count`).
 
 ## Status
 
 Closed:
 
-- Both levels are signed off (R28, from a clean checkout), and the project's own checks pass on the same layouts: the
-  four-state reset simulation on RTL and netlists, the scan shift through all 25 chains, flat timing with
-  the clock targets, and utilization. Each of these checks fails on its bad input in `tests/cases/`.
+- Both levels are signed off in release 1.0 (R34, from a clean checkout), and the project's own checks
+  pass on the same layouts: the four-state reset simulation on RTL and netlists, the scan shift through
+  all 25 chains, flat timing in all three modes, the cell count, utilization, and the hand-off
+  constraints timed in a plain timer against sign-off. Each of these checks fails on its bad input in
+  `tests/cases/`.
+- The write-clock domain keeps 0.26 ns of its skew limit, since the capture registers meet the other
+  leaves (doc/plan.rst, Clock trees). An ECO stage repairs every mode at every corner on the routed
+  database, so that the flow and sign-off agree within 0.05 ns.
 - RTL freeze holds from `fd9ed98` ([doc/plan.rst](doc/plan.rst), RTL freeze).
 
 Open and known weaknesses:
 
-- The partition's hold margin is 9 ps, on a scan-shift path at the fast corner, and the write-clock
-  skew within its domain keeps 17 ps against the 0.7 ns limit on the sign-off command's extraction.
+- Flat hold in scan shift keeps 11 ps at the fast corner, at a PHY slot port against the tester's budget
+  counted from the mean scan-clock arrival over both levels. The top's own sign-off, which counts the
+  mean over the top's registers, gives those ports 0.133 ns.
 - Four mutants survive at the top, exactly at the bar of 26 of 30, and one at the partition; each has its
   reason in [tb/README.rst](tb/README.rst).
-- The hand-off SDC files source the sign-off command's helper (`/opt/signoff/sdc.tcl`) for the port
-  budgets counted from the mean clock arrival.
-- The top's own cell count is well under the planned 11,000, because the stages toward the partitions
-  carry only the beat, its track and a valid bit. Nothing was added to reach a size.
+- The top's spine registers are now the early end of the write-clock domain; their lead of 0.45 ns was
+  set while the capture registers were late.
+- A partition holds 26,839 placed cells against the planned 18,000, and the whole design 115,501 against
+  the specification's estimate of about 83,000, which its synthesized logic (83,505 cells) meets. Repair,
+  hold, tie, clock and port cells make the difference. Nothing was added or removed to reach a size.
 
 ## Use
 
@@ -74,15 +87,17 @@ reset simulation.
     make signoff
 
 builds both levels from synthesis to GDS, rerunning only the stages whose inputs changed, writes the
-partition's views, checks the top's feed points
-against its routed straps, runs the sign-off command on each level and then the project's own checks.
-It is not part of CI.
+partition's views, checks the top's feed points against its routed straps, runs the sign-off command on
+each level and then every check of the project's own, collects the hand-off and draws the layout
+pictures. It fails at the end if any step failed, and is not part of CI.
 
     make handoff
 
-routes both levels if needed and collects the views for chip integration in `build/handoff/`: for each
-level the GDS, LEF, Liberty at the slow, typical and fast corners, the final netlist, SPEF at each corner
-and the SDC of each mode. `make help` lists the single steps.
+collects the views for chip integration in `build/handoff/`: for each level the GDS, LEF, Liberty at the
+slow, typical and fast corners, the final netlist, SPEF at each corner, stand-alone constraints of each
+mode and corner, and the IR report, with the skew report of the flat timing. It needs a sign-off run and
+`make check-timing` first. [doc/integration.rst](doc/integration.rst) describes the block for the chip.
+`make help` lists the single steps.
 
 ## Tools
 
@@ -99,10 +114,10 @@ and the GDS is streamed with KLayout's Python module.
 | `tb/` | the self-checking testbench and reference model ([tb/README.rst](tb/README.rst)) |
 | `tests/` | the project's own checks (reset state, scan shift) and their bad inputs in `tests/cases/` |
 | `constraints/` | SDC of each level for `band_a`, `band_b` and `scan_shift` |
-| `flow/` | layout scripts, one per stage, and each level's floorplan, power grid and clock tree settings |
-| `scripts/` | floorplan and scan check, flat timing, utilization, CI steps and the make include of the checks |
+| `flow/` | layout scripts, one per stage from the floorplan to the ECO and the final database, and each level's floorplan, power grid and clock tree settings |
+| `scripts/` | floorplan and scan check, flat timing and skew report, utilization, cell count, hand-off constraints and their check, IR report, CI steps and the make includes of the checks |
 | `signoff/` | sign-off configuration and limits of each level, and the top's feed points |
 | `designs/` | the design descriptions that the sign-off configuration reads |
-| `doc/` | the plan, interface, constraints, integration notes and design review |
+| `doc/` | the plan, interface, constraints, integration notes, design review and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the flow's tools |
