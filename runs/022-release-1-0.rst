@@ -89,4 +89,4 @@ Not run
 -------
 
 The sign-off command's release bars (``--release``) were not applied. The stricter antenna deck for nets
-that cross a partition's edge was run apart from this run, on the same GDS (record 023).
+that cross a partition's edge ran apart from this run, on the same GDS (run R35, record 023).

@@ -452,6 +452,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525
      - 022
+   * - R35
+     - stricter antenna deck on the top's GDS
+     - top
+     - antenna deck, no item
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0 (antenna deck)
+     - n/r
+     - 023
 
 Sources
 -------
@@ -499,3 +510,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``90d7bb9``
    * - R34
      - ``171f7e7``
+   * - R35
+     - the GDS of R32
