@@ -1,6 +1,6 @@
-=========================
+==========================
 Release notes, version 1.0
-=========================
+==========================
 
 Release 1.0 of the write formatter is the design at commit ``171f7e7``, signed off by run R34: ``make
 signoff`` from a clean checkout, which rebuilt both levels from the frozen RTL to GDS and gave SIGNOFF PASS
