@@ -96,7 +96,8 @@ Known weaknesses
   counted from the mean scan-clock arrival over both levels. The slot registers sit on the partitions'
   write trees, 0.27 ns ahead of that mean. The top's own sign-off gives those ports 0.133 ns.
 * The top's spine registers set the early end of the write-clock domain. Their lead of 0.45 ns ahead of
-  the partition stages was set while the capture registers were late, and was kept.
+  the partition stages was set while the capture registers were late. A lead of 0.15 ns did not lower the
+  slow corner's skew and broke the flat scan-shift hold (run R36), so 0.45 ns was kept.
 * The ECO stage's hold margin of 0.05 ns rests on the spread between the router's and sign-off's
   extraction measured on these layouts. Its electrical repair and antenna round found nothing to do and
   have not met a real fault.

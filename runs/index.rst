@@ -463,6 +463,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (antenna deck)
      - n/r
      - 023
+   * - R36
+     - write spine lead of 0.15 ns, not kept
+     - top
+     - sign-off slack, clocks, electrical; flat timing FAIL
+     - +0.581
+     - 0
+     - +0.092
+     - n/r
+     - n/r
+     - n/r
+     - 024
 
 Sources
 -------
@@ -512,3 +523,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``171f7e7``
    * - R35
      - the GDS of R32
+   * - R36
+     - ``50469b8`` with the write spine lead at 0.15 ns

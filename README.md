@@ -67,8 +67,9 @@ Open and known weaknesses:
   mean over the top's registers, gives those ports 0.133 ns.
 - Four mutants survive at the top, exactly at the bar of 26 of 30, and one at the partition; each has its
   reason in [tb/README.rst](tb/README.rst).
-- The top's spine registers are now the early end of the write-clock domain; their lead of 0.45 ns was
-  set while the capture registers were late.
+- The top's spine registers are now the early end of the write-clock domain. Their lead of 0.45 ns was
+  set while the capture registers were late, and a lead of 0.15 ns lowered neither the slow corner's skew
+  nor kept the flat scan-shift hold (run R36).
 - A partition holds 26,839 placed cells against the planned 18,000, and the whole design 115,501 against
   the specification's estimate of about 83,000, which its synthesized logic (83,505 cells) meets. Repair,
   hold, tie, clock and port cells make the difference. Nothing was added or removed to reach a size.
