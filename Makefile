@@ -88,6 +88,8 @@ help:
 	@echo "  equivalence               the placed partition netlist against its RTL"
 	@echo "  cell-count                placed cells of each level by class, and of the whole design"
 	@echo "  checks, check-cases       the project's own checks, and each on its bad input"
+	@echo "  check-timing              flat timing and clock targets across both levels, on the sign-off run"
+	@echo "  ci                        the checks of continuous integration"
 	@echo "  check-handoff             the hand-off constraints in a plain timer against sign-off"
 	@echo "  signoff                   both levels to GDS, the sign-off command at each, every own check"
 	@echo "  clean                     remove $(BUILD)/$(PARTITION) and $(BUILD)/$(TOP)"

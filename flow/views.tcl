@@ -19,7 +19,7 @@ if {$view eq "lef"} {
   read_libraries $view
   read_db $database
   read_constraints
-  if {$::env(VIEW_STAGE) in {detail_route final}} {
+  if {$::env(VIEW_STAGE) in {detail_route eco final}} {
     extract_parasitics -for_timing -ext_model_file $extraction_rules
   } else {
     estimate_parasitics -placement

@@ -155,8 +155,8 @@ ci:
 # project's own checks. The top's feed points follow its routed straps, so the committed
 # list must equal the one written from this build.
 .PHONY: signoff signoff-power
-signoff-power: $(BUILD)/$(TOP)/final.def
-	@python3 scripts/power_sources.py $< $(BUILD)/$(TOP)/power.toml
+signoff-power: $(BUILD)/$(TOP)/final.odb
+	@python3 scripts/power_sources.py $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/power.toml
 	@cmp -s $(BUILD)/$(TOP)/power.toml signoff/$(TOP).power.toml || \
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
 

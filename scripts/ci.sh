@@ -43,7 +43,7 @@ done
 # DOCUMENTS
 step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
-# PARTITION THROUGH GLOBAL PLACEMENT
+# PARTITION THROUGH DETAILED PLACEMENT
 step partition_place make -s ci-place
 step equivalence make -s equivalence
 
