@@ -2,10 +2,10 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete cases through it and
+The plan was reviewed twice against the specification, by working concrete cases through it and
 recomputing its budgets. Each finding below held for the plan as it then stood. R1 to R15 come from the
 first review and S1 to S6 from the second. C1 to C5 come from a reading of the routed design at
-``b13b601``, against its reports. The fixes are part of ``doc/plan.rst`` and ``doc/interface.rst``, and
+``b13b601``, against its reports. The fixes are part of the plan and of the ports and registers, and
 for C1 to C5 of the flow.
 
 .. list-table::

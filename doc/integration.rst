@@ -6,7 +6,7 @@ The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its h
 west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
 ``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
 them. Every figure below comes from the hand-off views of release 1.0 (``make handoff`` in run R34) unless
-it names another run. Ports and registers are specified in ``doc/interface.rst``.
+it names another run. Ports and registers are specified in the ports and registers document.
 
 Outline and layers
 ==================
@@ -205,19 +205,19 @@ top, counted from those points. The drop of the chip grid up to them belongs to 
      - Partition
      - Share of each
    * - ``VDD`` and ``VSS``, worst
-     - 2.00 mV (0.17%)
+     - 1.99 mV (0.17%)
      - 1.02 mV (0.09%)
      - 18 mV (1.5%)
 
 On the sustained workload at the signed-off periods the block draws 79.7 mW at the typical corner: 65.0 mW
-in the four partitions (16.3 mW each) and 14.6 mW in the top's own cells. The SRAMs have a typical view
+in the four partitions (16.26 mW each) and 14.65 mW in the top's own cells. The SRAMs have a typical view
 only, so the power and the drop are estimates.
 
 Hand-off files
 ==============
 
-``make handoff`` writes ``build/handoff/``. Release 1.0 was built from commit ``171f7e7``. Later commits
-change documents and the README's picture, not the design or the flow. For each level, ``write_formatter`` and ``track_partition``:
+``make handoff`` writes ``build/handoff/``. Release 1.0 was built from commit ``171f7e7``. Later commits add
+the picture target and change documents and one view script's list of stages, not the design or its layouts. For each level, ``write_formatter`` and ``track_partition``:
 
 .. list-table::
    :header-rows: 1

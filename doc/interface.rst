@@ -4,7 +4,7 @@ Write formatter: ports and registers
 
 A host drives the write formatter through one 64-bit AXI4-Stream ingress and reads answers on a 32-bit
 return stream, both on the west edge. The PHY takes two slots per track and one forwarded clock per
-partition on the east edge. The function behind these ports is in ``doc/plan.rst``, and rules given there
+partition on the east edge. The function behind these ports is in the plan, and rules given there
 are referred to and not repeated.
 
 Top-level ports
@@ -475,7 +475,7 @@ Host rules
 
 * Every track must stay within ``LEAD_LIMIT`` (118) beats of every other, counted since both FIFOs were
   last empty. Before a start, no track is sent more than 125 beats. The derivation is in
-  ``doc/plan.rst``, section Run control. A stream that breaks either rule can hang the ingress until a
+  the plan, section Run control. A stream that breaks either rule can hang the ingress until a
   reset.
 * A track is primed once it has been sent 8 beats since its FIFO was last empty.
 * Commands may follow each other in consecutive beats; the ingress spaces them 8 host cycles apart.
@@ -543,4 +543,4 @@ Resets at the ports
 While either reset lasts, ``s_axis_tready`` and ``m_axis_tvalid`` are low, every ``in_ready`` bit is low,
 and every slot's valid bit is low. The forwarded clock may lose one pulse when the mux is reset. The first
 beat after a reset may be offered in the first cycle after ``s_axis_tready`` rises. Minimum lengths and
-release times are in ``doc/plan.rst``, section Resets.
+release times are in the plan, section Resets.

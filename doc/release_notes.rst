@@ -16,7 +16,7 @@ Contents
   corner written from the routed databases.
 * The flow from synthesis through floorplan, scan, power grid, placement, clock trees, routing and the ECO
   stage to GDS, and the hand-off views of both levels (``make handoff``), described for the chip in
-  ``doc/integration.rst``.
+  the integration notes.
 * The sign-off configuration of both levels with the locked limits, and the project's own checks with a
   bad input for each.
 
@@ -101,11 +101,11 @@ Known weaknesses
 * The ECO stage's hold margin of 0.05 ns rests on the spread between the router's and sign-off's
   extraction measured on these layouts. Its electrical repair and antenna round found nothing to do and
   have not met a real fault.
-* The router reads the top's PHY slot ports in scan shift about 0.13 ns worse than sign-off, because it
-  counts a port's reference register at its late arrival. The ECO stage keeps those paths as they are.
+* The router reads the top's PHY slot ports in scan shift about 0.13 ns worse than sign-off (run R32),
+  because it counts a port's reference register at its late arrival. The ECO stage keeps those paths as they are.
 * The hand-off check allows half the clock's arrival spread plus 0.1 ns, up to 0.26 ns at the top's slow
   corner, because the hand-off SPEF is the router's extraction and the files count from the mean arrival.
-* Four mutants survive at the top, exactly at the bar of 26 of 30.
+* Four mutants survive at the top, at the bar of 26 of 30, and one at the partition (29 of 30).
 * The testbench powers up with two reset pulses, because Verilator clears an asynchronous register only
   on a reset edge. A single pulse from a random state is judged by the four-state reset simulation.
 * A partition holds 26,839 placed cells against the planned 18,000, and the whole design 115,501 against

@@ -1,7 +1,7 @@
 SRAM capture registers clocked behind B_CLK
 ===========================================
 
-The SRAM's read path keeps only 0.85 ns in band A at the slow corner (doc/plan.rst, SRAM read), so the
+The SRAM's read path keeps only 0.85 ns in band A at the slow corner (the plan, SRAM read), so the
 capture registers behind ``B_DOUT`` must be clocked no earlier than the SRAM's own ``B_CLK``. Runs R11,
 R12 and R15 brought this about and kept it through routing.
 

@@ -41,7 +41,8 @@ R27 is the top's whole sign-off on the layout with the padding held::
 
 Setup slack is +0.649 ns and hold slack +0.079 ns over all modes and corners, with the partitions timed by
 their own views. The top's static drop is 0.161% against its 1.5%, fed at the ends of its TopMetal2 straps.
-Power on the workload is 79.1 mW at the typical corner, all four partitions included, and all levels hold
-83,450 placed cells. The sign-off command's clock skew figure (2.93 ns) spans the top's own registers over
+Power on the workload is 79.1 mW at the typical corner, all four partitions included. The sign-off
+command's all_levels_cells of 83,450 counts the synthesized logic of all levels, not placed cells (finding
+C4, record 022). Its clock skew figure (2.93 ns) spans the top's own registers over
 all clocks, including the mux's source-side registers; the skew within each domain is the project's flat
 figure, 0.642 ns on the write clock and 0.357 ns on the host clock (record 014, measured again on this layout).

@@ -65,8 +65,8 @@ layout of the partition it reported::
   placement: 2 cells moved, 10 nets to route again
   after: every scene's hold 0.065 or more, 0 ends under margin; setup band_a_slow 0.880
 
-At the top it reported ``no change``. Its only ends under the hold margin are 429 PHY slot ports in
-scan_shift, which the stage keeps as they are and which sign-off reads 0.13 ns better (the port reference
+At the top it reported ``no change``. Its only ends under the hold margin are at the PHY slot ports in
+scan_shift (429 ends over the three scan_shift scenes), which the stage keeps as they are and which sign-off reads 0.13 ns better (the port reference
 above).
 
 After the stage
@@ -118,6 +118,9 @@ After the stage
 
 The flow and sign-off now agree within 0.05 ns on setup and 0.02 ns on hold, except at the top's slot
 ports in scan_shift. Partition hold at sign-off rose from +0.009 ns (R24) to +0.076 ns.
+
+Run R33 was the whole sign-off of both levels on these layouts with ``--record``: SIGNOFF PASS at both,
+with the figures above, which ``runs/signoff.csv`` now holds.
 
 The flat timing on sign-off's extraction passed in all three modes::
 

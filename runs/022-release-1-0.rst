@@ -15,7 +15,14 @@ Lock is not applicable in a clone that stands alone. Every figure matched ``runs
 
 The bench, with the sustained workload, the band switch under load and the throughput run, passed on the
 RTL (bench: 14 of 14 items at the partition, 16 of 16 at the top) and on the synthesized and final
-netlists (gatesim: 20 of 20 at each level). The bit-cell rate is 32 a cycle at both levels.
+netlists (gatesim: 20 of 20 at each level). The bit-cell rate is 32 a cycle at both levels. From the top's
+bench on the RTL::
+
+  band A to B: gap 178.8 ns after the cycle sampled at 11914.2 ns, specified 159.2 to 222.5 ns
+  band B to A: gap 150.9 ns after the cycle sampled at 15041.6 ns, specified 131.9 to 187.0 ns
+  test band_switch seed 1: 2732 beats taken, 102912 cells checked in 4644 cycles, up to 10 grid histories, 0 errors
+  FIGURE bit_cell_rate 32.00
+  test workload seed 1: 2100 beats taken, 98816 cells checked in 3927 cycles, up to 3 grid histories, 0 errors
 
 ECO stage
 ---------
@@ -35,6 +42,7 @@ Project checks
 ::
 
   RESET STATE PASS: 0 unknown control outputs in 2400 samples, forwarded clocks running, seed 1
+  SCAN SHIFT PASS: 5 chains of 3942 flip-flops in all, at least 128 bits compared at each scan_out, track_partition
   SCAN SHIFT PASS: 25 chains of 17159 flip-flops in all, at least 128 bits compared at each scan_out, write_formatter
   FLAT TIMING PASS: setup WNS 0.705 ns (band_a_slow), TNS 0.000 ns; hold WNS 0.011 ns (scan_shift_fast), TNS 0.000 ns
   CLOCK INSERTION PASS: 3.601 ns on wclk_a (band_a_slow), limit 5.1 ns
@@ -43,6 +51,9 @@ Project checks
   UTILIZATION PASS track_partition floorplan: 52.3% ..., the specification's 53% at the start
   CELL COUNT PASS write_formatter: 8,145 placed cells; design 4 x track_partition + write_formatter = 4 x 26,839 + 8,145 = 115,501 placed cells
   HANDOFF TIMING PASS
+
+The stitch reports give each partition chains of 925, 925, 925, 584 and 583 flip-flops, and the top 520,
+520, 5, 5 and 341.
 
 The flat hold of 11 ps is a PHY slot's output hold in scan shift, ``phy3_slot[46]``, against the tester's
 budget counted from the mean arrival of the scan clock over every register of both levels. The slot
