@@ -69,8 +69,9 @@ All figures are from run R34.
      - clean
      - clean
 
-A stricter copy of the kit's antenna deck, which also judges the nets through the partitions' edges,
-found nothing in the top's GDS (run R35).
+The sign-off command's release bars passed at both levels on the same build (run R37). A stricter copy
+of the kit's antenna deck, which also judges the nets through the partitions' edges, found nothing in the
+top's GDS (run R35).
 
 The band switch under sustained load (no bit cell lost or repeated, no track shifted against another)
 and the throughput run pass in the sign-off command's bench on the RTL and in its gate-level simulation of
@@ -117,5 +118,4 @@ Not checked
 * The SRAMs' insides: DRC and LVS treat them as black boxes, and power and IR drop rest on their typical
   view alone.
 * Metal density: the sign-off deck ran without its density rules.
-* The release bars of the sign-off command (``--release``).
 * Silicon, and any corner beyond the kit's slow, typical and fast ones.

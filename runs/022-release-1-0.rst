@@ -96,8 +96,14 @@ their tolerance, in 18 sessions (two levels, three modes, three corners). The la
 shared path was -0.100 ns at the partition's output hold in band A at the slow corner, against 0.177 ns
 allowed.
 
-Not run
--------
+Release bars
+------------
 
-The sign-off command's release bars (``--release``) were not applied. The stricter antenna deck for nets
-that cross a partition's edge ran apart from this run, on the same GDS (run R35, record 023).
+Run R37 applied the sign-off command's release bars (``--release``) to both levels of the same clone and
+build, each into a folder of its own::
+
+  SIGNOFF PASS track_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS write_formatter: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The stricter antenna deck for nets that cross a partition's edge ran apart from this run, on the same GDS
+(run R35, record 023).

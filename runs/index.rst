@@ -474,6 +474,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 024
+   * - R37
+     - release bars
+     - both
+     - whole sign-off with --release, PASS
+     - +0.893, +0.705
+     - 0
+     - +0.076, +0.133
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525
+     - 022
 
 Sources
 -------
@@ -525,3 +536,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - the GDS of R32
    * - R36
      - ``50469b8`` with the write spine lead at 0.15 ns
+   * - R37
+     - ``171f7e7``, the build of R34
