@@ -194,7 +194,9 @@ The chip grid must join every strap at both of its ends, on the west and the eas
 list is the hand-off's IR report.
 
 The static drop limit of 3% per rail is shared inside the block, 1.5% to each partition and 1.5% to the
-top, counted from those points. The drop of the chip grid up to them belongs to the chip's own budget.
+top, counted from those points. The block's own drop from them is at most 0.26% (0.17% in the top and
+0.09% in a partition, run R34). The chip grid must hold every feed point at the supply within the chip's
+own budget, of which the block takes no share.
 
 .. list-table::
    :header-rows: 1

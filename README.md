@@ -49,7 +49,8 @@ clock trees, the repair, hold and port buffers, tie cells and antenna diodes (`m
 
 Closed:
 
-- Both levels are signed off in release 1.0 (R34, from a clean checkout), and the project's own checks
+- Both levels are signed off in release 1.0 (R34, from a clean checkout), the sign-off command's release
+  bars pass on the same build (R37), and the project's own checks
   pass on the same layouts: the four-state reset simulation on RTL and netlists, the scan shift through
   all 25 chains, flat timing in all three modes, the cell count, utilization, and the hand-off
   constraints timed in a plain timer against sign-off. Each of these checks fails on its bad input in
