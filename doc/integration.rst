@@ -219,7 +219,8 @@ Hand-off files
 ==============
 
 ``make handoff`` writes ``build/handoff/``. Release 1.0 was built from commit ``171f7e7``. Later commits add
-the picture target and change documents and one view script's list of stages, not the design or its layouts. For each level, ``write_formatter`` and ``track_partition``:
+the picture target and change documents and one view script's list of stages. A clean build of ``51f4693``
+gave the same DEF and GDS of both levels (run R38). For each level, ``write_formatter`` and ``track_partition``:
 
 .. list-table::
    :header-rows: 1

@@ -107,3 +107,11 @@ build, each into a folder of its own::
 
 The stricter antenna deck for nets that cross a partition's edge ran apart from this run, on the same GDS
 (run R35, record 023).
+
+Head of main
+------------
+
+Run R38 repeated ``make signoff`` from a clean checkout of ``51f4693``, the head after the release's
+documents, the picture target and the views' list of stages. It ended with exit status 0 in 22 minutes
+50 seconds, with SIGNOFF PASS at both levels, every project check passing and the same figures, and its
+final DEF and GDS of both levels equal R34's byte for byte.

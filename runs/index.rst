@@ -485,6 +485,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525
      - 022
+   * - R38
+     - make signoff at the head, clean checkout
+     - both
+     - whole sign-off of both levels and own checks, PASS
+     - +0.893, +0.705
+     - 0
+     - +0.076, +0.133
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525
+     - 022
 
 Sources
 -------
@@ -538,3 +549,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``50469b8`` with the write spine lead at 0.15 ns
    * - R37
      - ``171f7e7``, the build of R34
+   * - R38
+     - ``51f4693``
