@@ -258,3 +258,4 @@ FORCE:
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/cells.mk
+include eco/eco1.mk
