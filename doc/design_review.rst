@@ -6,7 +6,8 @@ The plan was reviewed twice against the specification, by working concrete cases
 recomputing its budgets. Each finding below held for the plan as it then stood. R1 to R15 come from the
 first review and S1 to S6 from the second. C1 to C5 come from a reading of the routed design at
 ``b13b601``, against its reports. The fixes are part of the plan and of the ports and registers, and
-for C1 to C5 of the flow.
+for C1 to C5 of the flow. V1 to V5 come from a review of revision 1.1 (the plan, Revision 1.1) by a
+reviewer who was given only the specification and the change.
 
 .. list-table::
    :header-rows: 1
@@ -197,4 +198,43 @@ for C1 to C5 of the flow.
      - Metal5 straps in the core join the TopMetal1 straps, and the plan (Power) derives widths and
        pitches from the drawn current, the 1.5% share and the tracks that they take.
      - static IR analysis at sign-off (runs R31 and R34)
-
+   * - V1
+     - The change is described as an ECO on the routed top with the 1.0 RTL untouched, so a reader of the
+       plan alone finds no RTL in which 0x08 exists: the bench, coverage and mutants could not run on the
+       new crossing, and the plan pointed to a section that did not exist.
+     - serious
+     - No fault of the design. The 1.1 RTL is the 1.0 RTL with the patch in ``eco/underflow_tracks``
+       applied, and the bench, coverage, mutants and equivalence run on that copy. The plan now says so
+       and has the section Release 1.1 ECO.
+     - sign-off of the ECO top on the patched RTL and netlists
+   * - V2
+     - With every stall cycle collected, a stall that lasts past a firmware clear of ``STATUS.underflow``
+       and of track 3 sets track 3 again without setting ``underflow`` again, so a bit shows set that set
+       no ``underflow``.
+     - moderate
+     - Tracks are collected only in the first cycle of a stall, by the same signal that toggles the
+       underflow event.
+     - test with a clear during a long stall on the patched RTL and netlists
+   * - V3
+     - The claim that ``STATUS.underflow`` is set no later than the first track bit rests on equal delays
+       in two crossings bounded only by 7.0 ns each. With the event's path at 7.0 ns and the request's at
+       0.2 ns, the track bit is set one host cycle before ``underflow``.
+     - minor
+     - The request passes one more host register than the event, which covers a difference of up to a
+       write-clock period between the two crossings.
+     - assertion of the order in the bench, on RTL and netlists
+   * - V4
+     - ``wclk_rst_n`` alone in the middle of a transfer loses the tracks on their way while the underflow
+       event of their stall has already set ``STATUS.underflow``.
+     - minor
+     - None. Either reset clears every crossing end of the write domain, the underflow event on its way
+       included, and the grid's stall ends with the reset. The plan and the interface state that flags on
+       their way at a reset are lost.
+     - test of a write-clock reset alone, which keeps the register
+   * - V5
+     - The plan's Run control says the grid still stalls on low tracks while a stop settles, and the
+       change listed the stall phases anew, leaving open whether such a stall sets a track bit.
+     - minor
+     - The collect enable is the signal that toggles the underflow event, and the plan states that the
+       waits of a stop are not stalls and set neither.
+     - stop test on the patched RTL with a low track during the settle

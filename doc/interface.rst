@@ -370,8 +370,8 @@ Global registers
    * - ``0x08``
      - ``UNDERFLOW_TRACKS``
      - R, W1C
-     - ``[15:0]`` one sticky bit per track, set for each track that was low in a stall cycle of a running
-       grid, reset 0. ``[31:16]`` read 0. From revision 1.1.
+     - ``[15:0]`` one sticky bit per track, set for each track that was low as a running grid stalled,
+       reset 0. ``[31:16]`` read 0. From revision 1.1.
 
 Any other address ignores writes and reads 0. Unused bits read 0. The change registers reset on
 ``host_rst_n`` and keep their values through ``wclk_rst_n`` alone.
@@ -418,14 +418,14 @@ Bits 0 to 3 ignore writes. Writing 1 to a sticky bit clears it, and writing 0 le
 sets a sticky bit in the cycle in which a write clears it, the bit stays set. Sticky bits reset on
 ``host_rst_n`` only.
 
-``UNDERFLOW_TRACKS`` (revision 1.1) holds sticky bits under the same rules. A stall cycle is a write-clock
-cycle in which the sequencer holds a running grid on a low track, the condition whose first cycle sets
-``underflow``. Bit t is set when track t is low (``track_low``) in any stall cycle, also when another track
-began the stall. The flags cross to the host clock by a toggle handshake with held data, described in the
-plan (Revision 1.1). A flag reaches the register within 8 host cycles and 6 write-clock cycles of its stall
-cycle, and a read before that returns the register without it. Every bit set in ``UNDERFLOW_TRACKS`` has
-set ``underflow`` in the same host cycle or earlier. Flags still on their way when either reset is
-asserted are lost. ``wclk_rst_n`` alone leaves the register as it is.
+``UNDERFLOW_TRACKS`` (revision 1.1) holds sticky bits under the same rules. Bit t is set when track t is low
+(``track_low``) in the first write-clock cycle of a stall of a running grid, the cycle that sets
+``underflow``. A track that goes low during a stall that another track began is not set by that stall. The
+flags cross to the host clock by a toggle handshake with held data, described in the plan (Revision 1.1). A
+flag reaches the register within 10 host cycles and 6 write-clock cycles of its stall, and a read before
+that returns the register without it. Every bit set in ``UNDERFLOW_TRACKS`` has set ``underflow`` in the same
+host cycle or earlier. Flags still on their way when either reset is asserted are lost, as an underflow
+event on its way is. ``wclk_rst_n`` alone leaves the register as it is.
 
 Commands
 ========
@@ -555,7 +555,7 @@ Requests that meet
    * - a read of ``UNDERFLOW_TRACKS`` while a flag is on its way (revision 1.1)
      - returns the register without it. ``STATUS.underflow`` may already be set.
    * - stalls a few write cycles apart, or several tracks low in one stall (revision 1.1)
-     - every track low in any stall cycle is set, none is lost and no other is set
+     - every track low in the first cycle of any of the stalls is set, none is lost and no other is set
    * - a band switch with stalls on either side (revision 1.1)
      - the flags of both sides arrive, since the handshake pauses with the write clock
 

@@ -38,14 +38,16 @@
  );
  
    import wf_pkg::*;
-@@ -226,6 +229,44 @@
+@@ -226,6 +229,48 @@
      end
    end
  
 +  // UNDERFLOW TRACKS
 +  // The flags are held on the write side from the request's toggle until this acknowledge returns,
-+  // so they are still in the cycle in which the synchronized toggle is first seen.
++  // so they are still when read. The request takes one register more than the underflow event, so
++  // that STATUS.underflow is set first even where the two crossings' delays differ by a cycle.
 +  logic              underflow_request;
++  logic              underflow_request_q;
 +  logic              underflow_seen_q;
 +  logic [TRACKS-1:0] underflow_tracks_q;
 +  logic [TRACKS-1:0] underflow_tracks_set;
@@ -62,14 +64,16 @@
 +
 +  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
 +    if (!host_any_reset_n) begin
++      underflow_request_q <= 1'b0;
 +      underflow_seen_q <= 1'b0;
 +    end else begin
-+      underflow_seen_q <= underflow_request;
++      underflow_request_q <= underflow_request;
++      underflow_seen_q <= underflow_request_q;
 +    end
 +  end
 +
 +  assign underflow_acknowledge = underflow_seen_q;
-+  assign underflow_tracks_set = (underflow_request != underflow_seen_q) ? underflow_flags_async : '0;
++  assign underflow_tracks_set = (underflow_request_q != underflow_seen_q) ? underflow_flags_async : '0;
 +  assign underflow_tracks_clear = (write_valid && (write_address == REG_UNDERFLOW_TRACKS)) ? write_data[TRACKS-1:0] : '0;
 +
 +  always_ff @(posedge host_clk or negedge host_reset_n) begin
@@ -83,7 +87,7 @@
    // READ
    always_comb begin
      read_data = '0;
-@@ -237,6 +278,7 @@
+@@ -237,6 +282,7 @@
        REG_CHANGE_SWITCH: read_data = switch_q;
        REG_CHANGE_FIRST: read_data = first_q;
        REG_CHANGE_BAND: read_data[0] = band_q;
@@ -99,7 +103,7 @@
    output logic                          seq_run,
 -  output logic [3:0]                    event_toggles
 +  output logic [3:0]                    event_toggles,
-+  output logic                          stalling             // running grid held on a low track this cycle
++  output logic                          stall_start          // first cycle of a stall of a running grid
  );
  
    import wf_pkg::*;
@@ -107,17 +111,17 @@
    assign seq_band = seq_band_q;
    assign seq_run = seq_run_q;
    assign event_toggles = event_toggles_q;
-+  assign stalling = stalled_next;
++  assign stall_start = stalled_next && !stalled_q;
  
  endmodule
 --- a/rtl/underflow_flags.sv
 +++ b/rtl/underflow_flags.sv
 @@ -0,0 +1,53 @@
-+// Tracks that were low while a running grid stalled, collected on the write clock for the host.
++// Tracks that were low as a running grid stalled, collected on the write clock for the host.
 +module underflow_flags (
 +  input  logic                      clk,
 +  input  logic                      rst_n,
-+  input  logic                      stalling,
++  input  logic                      stall_start,
 +  input  logic [wf_pkg::TRACKS-1:0] track_low,
 +  input  logic                      acknowledge_async,
 +  output logic                      request,             // toggles when new flags are held
@@ -145,7 +149,7 @@
 +  // COLLECT AND SEND
 +  // Flags held for the host change only after it has acknowledged the last request. Stalls in the
 +  // meantime gather in pending_q and go with the next request.
-+  assign low_now = stalling ? track_low : '0;
++  assign low_now = stall_start ? track_low : '0;
 +  assign send = (request_q == acknowledge) && (pending_q != '0);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -204,7 +208,7 @@
    logic [TRACKS-1:0] track_low;
    logic              switch_done_toggle;
    logic              switch_failed_toggle;
-+  logic              stalling;
++  logic              stall_start;
  
    sequencer u_sequencer (
      .clk                        (write_clock),
@@ -214,13 +218,13 @@
      .seq_run                    (sequencer_run),
 -    .event_toggles              (event_toggles)
 +    .event_toggles              (event_toggles),
-+    .stalling                   (stalling)
++    .stall_start                (stall_start)
 +  );
 +
 +  underflow_flags u_underflow_flags (
 +    .clk               (write_clock),
 +    .rst_n             (write_reset_n),
-+    .stalling          (stalling),
++    .stall_start       (stall_start),
 +    .track_low         (track_low),
 +    .acknowledge_async (underflow_acknowledge),
 +    .request           (underflow_request),
