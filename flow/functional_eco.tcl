@@ -65,31 +65,76 @@ proc sinks {net} {
 # branch of that net with room under the fanout limit: repair put buffer
 # trees on many of them, and every branch carries the same value. A clock
 # pin takes only a leaf of the tree, and only one with room.
+# The source of a net: the port or the pin that drives it, followed back
+# through buffers and inverters, with the count of inversions on the way
+proc net_source {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [list port [$port getName] $inverted]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list none [$net getName] $inverted]
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach {pattern input_pin output_pin inverts} $::eco_repeater_cells {
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        set input $input_pin
+        set inverted [expr {$inverted ^ $inverts}]
+        break
+      }
+    }
+    if {$input eq ""} {
+      return [list pin "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [list none "" $inverted]
+}
+
+# Nets that carry the reference's value: its own net and every net at one of
+# the old loads whose source, through buffers and an even number of
+# inverters, is the reference. Repair swapped the pins of some gates, so a
+# load pin alone does not tell the net.
 proc candidates {ref} {
   lassign $ref kind name pin taps
   set found {}
   if {$kind eq "driver"} {
     set inst [find_inst $name]
-    if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
-      lappend found [[$inst findITerm $pin] getNet]
-    }
-  } elseif {$kind eq "port"} {
+    require {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} "no driver $name/$pin in the design"
+    set net [[$inst findITerm $pin] getNet]
+    set source [net_source $net]
+  } else {
     set port [$::block findBTerm [database_name $name]]
     require {$port ne "NULL"} "no port $name"
-    lappend found [$port getNet]
+    set net [$port getNet]
+    set source [net_source $net]
     set taps $pin
   }
+  lappend found $net
   foreach {tap_inst tap_pin} $taps {
     set inst [find_inst $tap_inst]
     if {$inst eq "NULL"} {
       continue
     }
     set iterm [$inst findITerm $tap_pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[net_source [$iterm getNet]] eq $source} {
       lappend found [$iterm getNet]
     }
   }
-  return [lsort -unique [lmap net $found {if {$net eq "NULL"} continue; set net}]]
+  return [lsort -unique $found]
 }
 
 proc net_place {net {where {}}} {

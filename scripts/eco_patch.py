@@ -14,6 +14,10 @@ MASK = (1 << PATTERNS) - 1
 # A function seen as 1 or 0 in fewer patterns than this is not told apart by its
 # signature alone.
 RARE = 16
+# Nets that read more leaves than this are compared by structure alone.
+SUPPORT_LIMIT = 16
+# Patterns for the second look at nets that read more leaves
+WIDE_PATTERNS = 1 << 16
 
 
 class Library:
@@ -46,12 +50,12 @@ class Library:
     def is_output(self, cell, pin):
         return pin.split('[')[0] in self.outputs.get(cell, ())
 
-    def evaluate(self, cell, pin, values):
+    def evaluate(self, cell, pin, values, mask=MASK):
         text = self.functions[cell][pin]
         expression = re.sub(r'\b([A-Za-z_]\w*)\b', lambda m: f'v["{m.group(1)}"]', text)
         expression = expression.replace('!', '~').replace('*', '&').replace('+', '|')
         expression = re.sub(r'\b([01])\b', lambda m: '0' if m.group(1) == '0' else '-1', expression)
-        return eval(expression, {}, {'v': values}) & MASK
+        return eval(expression, {}, {'v': values}) & mask
 
 
 def unescape(name):
@@ -98,7 +102,10 @@ class Functions:
     """Random-pattern signature and structural key of every net. Registers, macros and clock gates are
     leaves, known by instance name; ports by name."""
 
-    def __init__(self, netlist, library, table):
+    def __init__(self, netlist, library, table, salt='', patterns=PATTERNS):
+        self.salt = salt
+        self.patterns = patterns
+        self.mask = (1 << patterns) - 1
         self.netlist = netlist
         self.library = library
         self.table = table
@@ -109,13 +116,27 @@ class Functions:
         cell = self.netlist.instances[instance][0]
         return cell in self.library.sequential or cell not in self.library.functions
 
-    @staticmethod
-    def random(name):
+    def random(self, name):
+        if self.patterns == PATTERNS:
+            value = 0
+            for block in range(PATTERNS // 256):
+                digest = hashlib.sha256(f'{self.salt}{name}/{block}'.encode()).digest()
+                value = (value << 256) | int.from_bytes(digest, 'big')
+            return value & MASK
+        # Blocks of 256 patterns in which the leaf is 1 with a probability of 1/2, 1/8 or 7/8
         value = 0
-        for block in range(PATTERNS // 256):
-            digest = hashlib.sha256(f'{name}/{block}'.encode()).digest()
-            value = (value << 256) | int.from_bytes(digest, 'big')
-        return value & MASK
+        for block in range(self.patterns // 256):
+            words = [int.from_bytes(hashlib.sha256(f'{self.salt}{name}/{block}/{k}'.encode()).digest(), 'big')
+                     for k in range(4)]
+            bias = words[3] % 3
+            if bias == 0:
+                bits = words[0]
+            elif bias == 1:
+                bits = words[0] & words[1] & words[2]
+            else:
+                bits = words[0] | words[1] | words[2]
+            value = (value << 256) | bits
+        return value
 
     def signature(self, net):
         stack = [net]
@@ -125,7 +146,7 @@ class Functions:
                 stack.pop()
                 continue
             if current in ("1'b0", "1'b1"):
-                self.signatures[current] = 0 if current == "1'b0" else MASK
+                self.signatures[current] = 0 if current == "1'b0" else self.mask
                 self.keys[current] = self.table.setdefault(('const', current), len(self.table))
                 stack.pop()
                 continue
@@ -146,7 +167,7 @@ class Functions:
                 stack.extend(missing)
                 continue
             values = {p: self.signatures[n] for p, n in inputs.items()}
-            self.signatures[current] = self.library.evaluate(cell, pin, values)
+            self.signatures[current] = self.library.evaluate(cell, pin, values, self.mask)
             structure = (cell, pin, tuple(sorted((p, self.keys[n]) for p, n in inputs.items())))
             if cell.startswith('sg13g2_buf_'):
                 self.keys[current] = self.keys[inputs['A']]
@@ -158,6 +179,99 @@ class Functions:
     def key(self, net):
         self.signature(net)
         return self.keys[net]
+
+
+class Exact:
+    """Exact comparison of two nets by their whole truth tables over the leaves that they read, for
+    nets whose random-pattern signatures agree. Functions that differ only where a rare condition
+    holds can share a signature."""
+
+    def __init__(self, old, new, library, checks):
+        self.checks = checks
+        self.sides = {'old': old, 'new': new}
+        self.library = library
+        self.supports = {'old': {}, 'new': {}}
+
+    def support(self, side, net):
+        functions = self.sides[side]
+        memo = self.supports[side]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = functions.netlist.drivers.get(current)
+            if current in ("1'b0", "1'b1"):
+                memo[current] = frozenset()
+            elif driver is None or functions.leaf(driver[0]):
+                memo[current] = frozenset([current if driver is None else f'{driver[0]}/{driver[1]}'])
+            else:
+                cell, pins = functions.netlist.instances[driver[0]]
+                inputs = [n for p, n in pins.items() if not self.library.is_output(cell, p)]
+                missing = [n for n in inputs if n not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                if any(memo[n] is None for n in inputs):
+                    memo[current] = None
+                else:
+                    memo[current] = frozenset().union(*(memo[n] for n in inputs))
+                    if len(memo[current]) > SUPPORT_LIMIT:
+                        memo[current] = None
+            stack.pop()
+        return memo[net]
+
+    def table(self, side, net, leaves):
+        functions = self.sides[side]
+        size = 1 << len(leaves)
+        full = (1 << size) - 1
+        values = {}
+        for index, leaf in enumerate(sorted(leaves)):
+            period = 1 << index
+            block = ((1 << period) - 1) << period
+            pattern = 0
+            step = 2 * period
+            for start in range(0, size, step):
+                pattern |= block << start
+            values[leaf] = pattern & full
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = functions.netlist.drivers.get(current)
+            if current in ("1'b0", "1'b1"):
+                memo[current] = 0 if current == "1'b0" else full
+            elif driver is None or functions.leaf(driver[0]):
+                memo[current] = values[current if driver is None else f'{driver[0]}/{driver[1]}']
+            else:
+                cell, pins = functions.netlist.instances[driver[0]]
+                inputs = {p: n for p, n in pins.items() if not self.library.is_output(cell, p)}
+                missing = [n for n in inputs.values() if n not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                result = self.library.evaluate(cell, driver[1], {p: memo[n] for p, n in inputs.items()}, full)
+                memo[current] = result
+            stack.pop()
+        return memo[net]
+
+    def equal(self, old_net, new_net):
+        old_support = self.support('old', old_net)
+        new_support = self.support('new', new_net)
+        if old_support is None or new_support is None or len(old_support | new_support) > SUPPORT_LIMIT:
+            return self.wide_equal(old_net, new_net)
+        leaves = old_support | new_support
+        return self.table('old', old_net, leaves) == self.table('new', new_net, leaves)
+
+    def wide_equal(self, old_net, new_net):
+        """Nets that read too many leaves for a whole table agree on a second, larger set of patterns,
+        with biased leaves. This can still miss a difference under a rare condition, which the
+        equivalence check of the finished layout then finds."""
+        return all(old.signature(old_net) == new.signature(new_net) for old, new in self.checks)
 
 
 def tcl(name):
@@ -198,7 +312,21 @@ def main():
         old_by_key.setdefault(old_functions.key(net), driver)
         signature = old_functions.signature(net)
         if not rare(signature):
-            old_by_signature.setdefault(signature, driver)
+            old_by_signature.setdefault(signature, []).append(net)
+
+    checks = []
+    for salt in ('second', 'third'):
+        second_table = {}
+        checks.append((Functions(old, library, second_table, salt, WIDE_PATTERNS),
+                       Functions(new, library, second_table, salt, WIDE_PATTERNS)))
+    exact = Exact(old_functions, new_functions, library, checks)
+
+    def by_signature(net):
+        """An old net with the same function, proved over all values of the leaves that both read."""
+        for candidate in old_by_signature.get(new_functions.signature(net), ()):
+            if exact.equal(candidate, net):
+                return candidate
+        return None
 
     for name, (cell, _) in new.instances.items():
         if new_functions.leaf(name) and name in old.instances and old.instances[name][0] != cell:
@@ -230,8 +358,8 @@ def main():
                 found[current] = {'net': args.prefix + current}
             elif new_functions.key(current) in old_by_key:
                 found[current] = {'driver': list(old_by_key[new_functions.key(current)])}
-            elif new_functions.signature(current) in old_by_signature:
-                found[current] = {'driver': list(old_by_signature[new_functions.signature(current)])}
+            elif by_signature(current) is not None:
+                found[current] = {'driver': list(old.drivers[by_signature(current)])}
             else:
                 cell, pins = new.instances[driver[0]]
                 inputs = [n for p, n in pins.items() if not library.is_output(cell, p)]
@@ -249,7 +377,8 @@ def main():
             return False
         if old_functions.key(old_net) == new_functions.key(new_net):
             return True
-        return old_functions.signature(old_net) == new_functions.signature(new_net)
+        return (old_functions.signature(old_net) == new_functions.signature(new_net)
+                and exact.equal(old_net, new_net))
 
     # Inputs of kept leaves and output ports whose function changed
     reconnect = []

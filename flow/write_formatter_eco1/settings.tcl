@@ -12,3 +12,9 @@ set eco_place_passes 6
 set eco_isolation_cell sg13g2_buf_2
 # Names of the cells and nets that the stage adds
 set eco_prefix eco1_
+# Cells that pass a value on unchanged or inverted, with their pins
+set eco_repeater_cells {
+  sg13g2_buf_* A X 0
+  sg13g2_dlygate* A X 0
+  sg13g2_inv_* A Y 1
+}
