@@ -93,3 +93,46 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.odb flow/gds.py $(MACRO_GDS_$(TOP))
 eco1-patch: $(ECO1_DIR)/patch.tcl
 eco1-route: $(ECO1_DIR)/detail_route.odb
 eco1-gds: $(ECO1_DIR)/final.gds
+
+# VIEWS OF THE ECO TOP
+ECO1_LEF := $(ECO1_DIR)/$(TOP).lef
+ECO1_LIBS := $(foreach c,$(CORNERS),$(ECO1_DIR)/$(TOP)_$(c).lib)
+$(ECO1_DIR)/views.sum: $(ECO1_DIR)/final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES_$(TOP)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),final)
+
+$(ECO1_LEF): $(ECO1_DIR)/views.sum
+	@echo "abstract of $(ECO1)"
+	@$(ECO1_ENV) VIEW_STAGE=final VIEW=lef VIEW_FILE=$@ $(call run_stage,flow/views.tcl,$(ECO1_DIR)/view_lef.log)
+
+$(ECO1_DIR)/$(TOP)_%.lib: $(ECO1_DIR)/views.sum
+	@echo "$* timing view of $(ECO1)"
+	@$(ECO1_ENV) VIEW_STAGE=final VIEW=$* VIEW_FILE=$@ $(call run_stage,flow/views.tcl,$(ECO1_DIR)/view_$*.log)
+
+.PHONY: eco1 eco1-views eco1-release eco1-signoff eco1-checks eco1-handoff
+eco1-views: $(ECO1_LEF) $(ECO1_LIBS)
+eco1: $(ECO1_DIR)/final.gds eco1-views
+
+# RELEASE 1.1
+# Release 1.1 is the 1.0 partition with the ECO top. A folder of links
+# presents it to the project's checks and the hand-off under the usual level
+# names, so that they run unchanged on the ECO's layout and sign-off run.
+ECO1_RELEASE := $(BUILD)/release_1_1
+eco1-release:
+	@mkdir -p $(ECO1_RELEASE)/signoff
+	@ln -sfn ../$(PARTITION) $(ECO1_RELEASE)/$(PARTITION)
+	@ln -sfn ../$(ECO1) $(ECO1_RELEASE)/$(TOP)
+	@ln -sfn ../../signoff/$(PARTITION) $(ECO1_RELEASE)/signoff/$(PARTITION)
+	@ln -sfn ../../signoff/$(ECO1) $(ECO1_RELEASE)/signoff/$(TOP)
+
+eco1-signoff: eco1 eco1-src
+	@signoff run signoff/$(ECO1).toml
+
+# The release folder's layouts are never rebuilt from it: the hand-off reads
+# them by a path that no stage rule names.
+ECO1_CHECK_VARS = BUILD=$(ECO1_RELEASE) RTL_FILES="$(ECO1_RTL_FILES)" HANDOFF_FROM=$(ECO1_RELEASE)/.
+
+eco1-checks: eco1-release
+	@$(MAKE) -s -k $(ECO1_CHECK_VARS) checks
+
+eco1-handoff: eco1-release
+	@$(MAKE) -s $(ECO1_CHECK_VARS) handoff

@@ -161,9 +161,12 @@ signoff-power: $(BUILD)/$(TOP)/final.odb
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
 
 # Every check runs, and the target fails at the end if any of them failed.
-signoff: route views signoff-power
+# Release 1.0 comes first, then the ECO of release 1.1 on its routed top.
+signoff: route views signoff-power eco1 eco1-src
 	@status=0; \
 	signoff run signoff/$(PARTITION).toml || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) -s -k checks check-cases handoff pictures || status=1; \
+	signoff run signoff/$(ECO1).toml || status=1; \
+	$(MAKE) -s -k checks check-cases pictures || status=1; \
+	$(MAKE) -s -k eco1-checks handoff || status=1; \
 	exit $$status
