@@ -2,41 +2,63 @@
 # GDS, LEF, Liberty, netlist, parasitics and stand-alone constraints of both
 # levels, their IR reports and the skew report. The views are taken from
 # HANDOFF_FROM and the sign-off outputs from HANDOFF_SIGNOFF, so that a stored
-# copy of a signed-off build can stand in for the build.
+# copy of a signed-off build can stand in for the build. HANDOFF_TOP_FROM and
+# HANDOFF_TOP_SIGNOFF take the top from other folders, such as an ECO's, with
+# the partition still from HANDOFF_FROM.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_FROM ?= $(BUILD)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_TOP_FROM ?= $(HANDOFF_FROM)/$(TOP)
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/$(TOP)
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES := band_a band_b scan_shift
 HANDOFF_SKEW_REPORT = $(CHECK_DIR)/timing/skew_report.txt
 
+# The plain open timer writes the constraints and times the hand-off.
+HANDOFF_TIMER ?= sta
+HANDOFF_TOLERANCE ?= 0.001
+run_handoff_timer = timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) -no_init -no_splash -exit
+
+HANDOFF_LEVEL_FROM_$(PARTITION) = $(HANDOFF_FROM)/$(PARTITION)
+HANDOFF_LEVEL_FROM_$(TOP) = $(HANDOFF_TOP_FROM)
+HANDOFF_LEVEL_SIGNOFF_$(PARTITION) = $(HANDOFF_SIGNOFF)/$(PARTITION)
+HANDOFF_LEVEL_SIGNOFF_$(TOP) = $(HANDOFF_TOP_SIGNOFF)
+
 .PHONY: handoff handoff-views handoff-constraints check-handoff check-handoff-case
 
-# LIBERTY OF EACH CORNER
+# LIBERTY AND PARASITICS OF EACH CORNER
+# The parasitics are the sign-off run's own extraction, which it names by the
+# kit's corner (slow_1p08V_125C).
 HANDOFF_KIT_slow := SLOW
 HANDOFF_KIT_typ := TYP
 HANDOFF_KIT_fast := FAST
 $(foreach corner,$(CORNERS),\
 	$(eval HANDOFF_LIBS_$(PARTITION)_$(corner) = $$($(HANDOFF_KIT_$(corner))_LIB) $$(SRAM_$(HANDOFF_KIT_$(corner))_LIB))\
-	$(eval HANDOFF_LIBS_$(TOP)_$(corner) = $$($(HANDOFF_KIT_$(corner))_LIB) $$(HANDOFF_FROM)/$(PARTITION)/$(PARTITION)_$(corner).lib))
+	$(eval HANDOFF_LIBS_$(TOP)_$(corner) = $$($(HANDOFF_KIT_$(corner))_LIB) $$(HANDOFF_FROM)/$(PARTITION)/$(PARTITION)_$(corner).lib)\
+	$(eval HANDOFF_KIT_CORNER_$(corner) = $$(patsubst sg13g2_stdcell_%.lib,%,$$(notdir $$($(HANDOFF_KIT_$(corner))_LIB)))))
+handoff_spef = $(HANDOFF_LEVEL_SIGNOFF_$(1))/parasitics/$(HANDOFF_KIT_CORNER_$(2)).spef
+handoff_signoff_timing = $(HANDOFF_LEVEL_SIGNOFF_$(1))/timing/$(2)/$(HANDOFF_KIT_CORNER_$(3))
 
 # STAND-ALONE CONSTRAINTS
-# One file for each level, mode and corner, with the port budgets that the
-# committed SDC counts from the mean clock arrival given as numbers.
+# One file for each level, mode and corner, written in the plain open timer
+# from the level's netlist and the sign-off parasitics, with the port budgets
+# that the committed SDC counts from a reference register given as numbers.
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 	$(HANDOFF_WORK)/$(level)/$(mode)_$(corner).sdc)))
 
 define handoff_sdc_rule
-$(HANDOFF_WORK)/$(1)/$(2)_$(3).sdc: $(HANDOFF_FROM)/$(1)/final.odb $(SDC_FILES_$(1)) scripts/handoff_sdc.tcl \
+$(HANDOFF_WORK)/$(1)/$(2)_$(3).sdc: $(HANDOFF_LEVEL_FROM_$(1))/final.v $(call handoff_spef,$(1),$(3)) \
+		$(call handoff_signoff_timing,$(1),$(2),$(3))/sta.tsv $(SDC_FILES_$(1)) scripts/handoff_sdc.tcl \
 		$(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
 	@mkdir -p $$(@D)
 	@echo "hand-off constraints of $(1), $(2), $(3) corner"
 	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1)/$(2).sdc SDC_HELPER=$(SDC_HELPER) HANDOFF_SDC=$$@ \
-		LIBERTY="$(HANDOFF_LIBS_$(1)_$(3))" DATABASE=$(HANDOFF_FROM)/$(1)/final.odb SPEF=$(HANDOFF_FROM)/$(1)/final_$(3).spef \
-		$$(run_check_session) scripts/handoff_sdc.tcl > $$@.log 2>&1 \
+		LIBERTY="$(HANDOFF_LIBS_$(1)_$(3))" NETLIST=$(HANDOFF_LEVEL_FROM_$(1))/final.v \
+		SPEF=$(call handoff_spef,$(1),$(3)) SIGNOFF_TIMING=$(call handoff_signoff_timing,$(1),$(2),$(3)) \
+		TOLERANCE_NS=$(HANDOFF_TOLERANCE) $$(run_handoff_timer) scripts/handoff_sdc.tcl > $$@.log 2>&1 \
 		|| { grep -h '^HANDOFF SDC FAIL' $$@.log || tail -5 $$@.log; exit 1; }
-	@if grep $(foreach code,$(UNMATCHED_CODES),-e $(code)) $$@.log; then \
-		echo "$$@.log: the constraints name something that is not there"; rm -f $$@; exit 1; fi
+	@if grep -q '^Warning' $$@.log; then \
+		grep '^Warning' $$@.log; echo "$$@.log: the constraints do not read cleanly"; rm -f $$@; exit 1; fi
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
@@ -51,10 +73,10 @@ HANDOFF_FEED_POINTS_$(TOP) := signoff/$(TOP).power.toml
 
 define handoff_ir_rule
 $(HANDOFF_WORK)/$(1)/ir_report.txt: scripts/handoff_ir.py signoff/$(1).limits.toml $(HANDOFF_FEED_POINTS_$(1)) \
-		$$(wildcard $(HANDOFF_SIGNOFF)/$(1)/ir/*)
+		$$(wildcard $(HANDOFF_LEVEL_SIGNOFF_$(1))/ir/*)
 	@mkdir -p $$(@D)
-	@python3 scripts/handoff_ir.py --level $(1) --ir-dir $(HANDOFF_SIGNOFF)/$(1)/ir \
-		--def $(HANDOFF_SIGNOFF)/$(1)/layout/final.def --limits signoff/$(1).limits.toml \
+	@python3 scripts/handoff_ir.py --level $(1) --ir-dir $(HANDOFF_LEVEL_SIGNOFF_$(1))/ir \
+		--def $(HANDOFF_LEVEL_SIGNOFF_$(1))/layout/final.def --limits signoff/$(1).limits.toml \
 		$(addprefix --feed-points ,$(HANDOFF_FEED_POINTS_$(1))) --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_ir_rule,$(level))))
@@ -64,19 +86,17 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_ir_rule,$(level))))
 # views up to date.
 handoff-views: $(if $(filter $(BUILD),$(HANDOFF_FROM)),route views $(TOP_LEF) $(TOP_LIBS)) \
 		$(HANDOFF_SDCS) $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/ir_report.txt)
-	@for level in $(LEVELS); do \
-		rm -rf $(HANDOFF)/$$level; \
-		mkdir -p $(HANDOFF)/$$level/constraints || exit 1; \
-		cp $(HANDOFF_FROM)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
-		cp $(HANDOFF_FROM)/$$level/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-		cp $(HANDOFF_FROM)/$$level/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
-		for corner in $(CORNERS); do \
-			cp $(HANDOFF_FROM)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
-			cp $(HANDOFF_FROM)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
-		done; \
-		cp $(HANDOFF_WORK)/$$level/*.sdc $(HANDOFF)/$$level/constraints/ || exit 1; \
-		cp $(HANDOFF_WORK)/$$level/ir_report.txt $(HANDOFF)/$$level/ || exit 1; \
-	done
+	@$(foreach level,$(LEVELS),\
+		rm -rf $(HANDOFF)/$(level) \
+		&& mkdir -p $(HANDOFF)/$(level)/constraints \
+		&& cp $(HANDOFF_LEVEL_FROM_$(level))/final.gds $(HANDOFF)/$(level)/$(level).gds \
+		&& cp $(HANDOFF_LEVEL_FROM_$(level))/final.v $(HANDOFF)/$(level)/$(level).v \
+		&& cp $(HANDOFF_LEVEL_FROM_$(level))/$(level).lef $(HANDOFF)/$(level)/ \
+		$(foreach corner,$(CORNERS),\
+			&& cp $(HANDOFF_LEVEL_FROM_$(level))/$(level)_$(corner).lib $(HANDOFF)/$(level)/ \
+			&& cp $(call handoff_spef,$(level),$(corner)) $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+		&& cp $(HANDOFF_WORK)/$(level)/*.sdc $(HANDOFF)/$(level)/constraints/ \
+		&& cp $(HANDOFF_WORK)/$(level)/ir_report.txt $(HANDOFF)/$(level)/ &&) true
 
 handoff: handoff-views
 	@test -f $(HANDOFF_SKEW_REPORT) || { echo "no skew report $(HANDOFF_SKEW_REPORT): run make check-timing"; exit 1; }
@@ -86,15 +106,9 @@ handoff: handoff-views
 # HAND-OFF TIMING
 # Each level, mode and corner is timed in a session of the plain open timer
 # that reads only the hand-off's netlist, Liberty, parasitics and constraints,
-# and its worst port slacks are held against the sign-off run's, within half
-# the spread of the clock arrival that each file states plus
-# HANDOFF_TOLERANCE. That allows for the hand-off's parasitics, which are the
-# router's: the sign-off extraction has 5% less capacitance on average, and a
-# port path crosses up to 1.4 ns of wire in the spine.
-HANDOFF_TIMER ?= sta
-HANDOFF_TOLERANCE ?= 0.1
+# and its worst port slacks are held against the sign-off run's within
+# HANDOFF_TOLERANCE.
 HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
-run_handoff_timer = timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) -no_init -no_splash -exit
 
 handoff_view_libs_$(PARTITION) = $(HANDOFF_LIBS_$(PARTITION)_$(1))
 handoff_view_libs_$(TOP) = $($(HANDOFF_KIT_$(1))_LIB) $(HANDOFF)/$(PARTITION)/$(PARTITION)_$(1).lib
@@ -123,7 +137,7 @@ check-handoff: handoff-views
 
 # The check must fail on each edited copy of the top's band A file at the slow
 # corner: one names a port that the top does not have, the other gives an
-# input budget from the clock pin instead of from the mean arrival.
+# input budget from the clock pin instead of from the reference register.
 HANDOFF_CASE_DIR = $(CHECK_DIR)/cases/handoff
 HANDOFF_CASE_SDC = $(HANDOFF)/$(TOP)/constraints/band_a_slow.sdc
 HANDOFF_CASE_unknown_port := does not read cleanly

@@ -5,6 +5,7 @@ set corner $::env(CORNER)
 set sdc $::env(SDC)
 set helper [file normalize $::env(SDC_HELPER)]
 set out_file $::env(HANDOFF_SDC)
+set anchor $::env(TOLERANCE_NS)
 set session "$level $mode $corner"
 file delete -force $out_file
 
@@ -25,10 +26,29 @@ set libraries [lmap liberty $::env(LIBERTY) { require_file $liberty }]
 foreach liberty $libraries {
   read_liberty $liberty
 }
-read_db [require_file $::env(DATABASE)]
+read_verilog [require_file $::env(NETLIST)]
+link_design $level
 set spef [require_file $::env(SPEF)]
 read_spef $spef
 set ::clock_tree_built 1
+
+# REFERENCE REGISTERS OF THE SIGN-OFF RUN
+# The sign-off timer chose each clock's reference register with the layout's
+# macros known, which a netlist session cannot tell apart, so its choice is
+# taken from its own table. The arrival there is found again below.
+set signoff_facts [require_file [file join $::env(SIGNOFF_TIMING) sta.tsv]]
+set signoff_references [dict create]
+set handle [open $signoff_facts]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "reference"} {
+    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+      fail "$signoff_facts: cannot read '$line'"
+    }
+    dict set signoff_references [lindex $fields 1] [lrange $fields 2 3]
+  }
+}
+close $handle
 
 # RECORDING
 # The committed SDC runs in an interpreter of its own, in which every
@@ -50,23 +70,27 @@ set query_commands {
 set queries [dict create]
 set records {}
 
-proc query {command args} {
-  if {[catch {uplevel #0 [list $command {*}$args]} result]} {
-    fail "$command $args: $result"
+proc query {command words} {
+  set call [list $command {*}$words]
+  if {[catch {uplevel #0 $call} result]} {
+    fail "$command $words: $result"
   }
   if {$result eq ""} {
-    fail "$command $args matches nothing"
+    fail "$command $words matches nothing"
   }
-  dict set ::queries $result "\[[list $command {*}$args]\]"
+  dict set ::queries $result "\[$call\]"
   return $result
 }
 
-proc constrain {frame command args} {
+# The timer reads the command of each frame above it as a list, to find the
+# SDC line, so the calls that lead to it are kept free of {*}.
+proc constrain {frame command words} {
   set site "[dict get $frame file]:[dict get $frame line]"
-  if {[catch {uplevel #0 [list $command {*}$args]} message]} {
+  set call [list $command {*}$words]
+  if {[catch {uplevel #0 $call} message]} {
     fail "$site: $message"
   }
-  lappend ::records [list [dict get $frame file] [dict get $frame line] $command $args]
+  lappend ::records [list [dict get $frame file] [dict get $frame line] $command $words]
 }
 
 # The helper's procs stay in this session, where the layout is.
@@ -89,22 +113,23 @@ $reader alias source ::source_constraints
 $reader alias constrain ::constrain
 $reader alias query ::query
 foreach command $constraint_commands {
-  $reader eval [list proc $command args "constrain \[info frame -1\] $command {*}\$args"]
+  $reader eval [list proc $command args "constrain \[info frame -1\] $command \$args"]
 }
 foreach command $query_commands {
-  $reader eval [list proc $command args "query $command {*}\$args"]
+  $reader eval [list proc $command args "query $command \$args"]
 }
 if {[catch {$reader eval [list source [require_file $sdc]]} message]} {
   fail "$sdc: $message"
 }
 
 # ARRIVALS AT THE REFERENCE PINS
-# As the sign-off timer does: propagated clocks, and the parasitics read again
-# because the helper's arrivals leave each net's reduced model behind, which a
-# later set_load does not reach.
+# As the sign-off timer does: propagated clocks, on-chip variation, and the
+# parasitics read again because the helper's arrivals leave each net's reduced
+# model behind, which a later set_load does not reach.
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
+sta::set_analysis_type_cmd on_chip_variation
 read_spef $spef
 
 # {early late} of the clock's rising edge at the pin, in ns
@@ -119,9 +144,12 @@ proc edge_arrival {clock pin} {
 }
 
 # OUTPUT
-# A budget that the committed SDC counts from a reference pin is written
-# from the clock pin, as the budget plus the clock's mean arrival at its
-# registers for an input, and less it for an output.
+# A budget that the committed SDC counts from a reference pin is written from
+# the clock pin. The sign-off timer launches or captures such a port at the
+# reference register's late arrival on a setup path and at its early arrival
+# on a hold path, with no pessimism removed, so a -max budget takes the late
+# arrival and a -min budget the early one, added to an input's and taken from
+# an output's. Each sum is rounded away from the kind side.
 proc resolve {command words} {
   set keys {}
   set flags {}
@@ -139,20 +167,37 @@ proc resolve {command words} {
   if {![dict exists $keys -reference_pin]} {
     return [list $words ""]
   }
-  if {[llength $positional] != 2 || "-clock_fall" in $flags} {
-    fail "$command $words: only a rising-edge delay with one value is resolved"
+  if {[llength $positional] != 2 || "-clock_fall" in $flags || ("-max" in $flags) == ("-min" in $flags)} {
+    fail "$command $words: only a rising-edge delay with one value and one of -max or -min is resolved"
   }
   lassign $positional budget objects
   set clock [dict get $keys -clock]
   if {![dict exists $::references $clock]} {
-    set pin [dict get $keys -reference_pin]
-    set mean [mean_clock_arrival $clock]
-    dict set ::references $clock [list $mean [get_full_name $pin] {*}[edge_arrival $clock $pin]]
+    if {![dict exists $::signoff_references $clock]} {
+      fail "the sign-off run names no reference register of $clock"
+    }
+    lassign [dict get $::signoff_references $clock] name signoff_middle
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      fail "the sign-off run's reference register of $clock, $name, is not in the netlist"
+    }
+    lassign [edge_arrival $clock $pins] early late
+    if {abs(($early + $late) / 2 - $signoff_middle) > $::anchor} {
+      fail "$clock arrives at $name at [format %.6f $early]:[format %.6f $late] here, whose middle is not the sign-off run's [format %.6f $signoff_middle]"
+    }
+    dict set ::references $clock [list $name $early $late]
   }
-  set mean [lindex [dict get $::references $clock] 0]
+  lassign [dict get $::references $clock] name early late
+  set late_side [expr {"-max" in $flags}]
+  set arrival [expr {$late_side ? $late : $early}]
   set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
-  set value [format %.4f [expr "$budget $sign $mean"]]
-  return [list [list -clock $clock {*}$flags $value $objects] "$budget $sign [format %.4f $mean]"]
+  set exact [expr "$budget $sign $arrival"]
+  if {$late_side} {
+    set value [format %.4f [expr {ceil($exact * 1e4 - 1e-6) / 1e4}]]
+  } else {
+    set value [format %.4f [expr {floor($exact * 1e4 + 1e-6) / 1e4}]]
+  }
+  return [list [list -clock $clock {*}$flags $value $objects] "$budget $sign [format %.4f $arrival]"]
 }
 
 proc written {argument} {
@@ -212,13 +257,13 @@ set header [list \
   "# Times in ns. Read with the netlist and the parasitics of this corner."]
 if {[dict size $references]} {
   lappend header \
-    "# Port budgets that count from a clock's mean arrival at its registers are given from the clock pin," \
-    "# with the mean at this corner added to an input's and taken from an output's:"
+    "# Port budgets that count from a reference register are given from the clock pin. A -max budget takes" \
+    "# the late arrival at that register's clock pin and a -min budget the early one, added to an input's" \
+    "# and taken from an output's:"
 }
 dict for {clock reference} $references {
-  lassign $reference mean pin early late
-  lappend header [format "#   %s: %.4f mean (%.4f early and %.4f late at %s, the clock pin nearest the mean)" \
-    $clock $mean $early $late $pin]
+  lassign $reference pin early late
+  lappend header [format "#   %s: %.4f early and %.4f late at %s" $clock $early $late $pin]
 }
 lappend text "" "# PROPAGATED CLOCKS" "# The clock trees are built." "set_propagated_clock \[all_clocks\]"
 
