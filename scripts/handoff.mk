@@ -14,9 +14,15 @@ HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_MODES := band_a band_b scan_shift
 HANDOFF_SKEW_REPORT = $(CHECK_DIR)/timing/skew_report.txt
 
-# The plain open timer writes the constraints and times the hand-off.
+# The plain open timer writes the constraints and times the hand-off. A port
+# may be timed kinder than at sign-off by HANDOFF_TOLERANCE at most, and more
+# pessimistic by HANDOFF_PESSIMISM at most. The budgets are rounded to 0.1 ps
+# away from the kind side and the same timer reads the same parasitics, so
+# the 1 ps covers only arithmetic. The router's own timer put the reference
+# register's arrival 0.6 ps from the plain one's, and a later timer may too.
 HANDOFF_TIMER ?= sta
 HANDOFF_TOLERANCE ?= 0.001
+HANDOFF_PESSIMISM ?= 0.05
 run_handoff_timer = timeout $(CHECK_TIMEOUT) $(HANDOFF_TIMER) -no_init -no_splash -exit
 
 HANDOFF_LEVEL_FROM_$(PARTITION) = $(HANDOFF_FROM)/$(PARTITION)
@@ -46,8 +52,18 @@ handoff_signoff_timing = $(HANDOFF_LEVEL_SIGNOFF_$(1))/timing/$(2)/$(HANDOFF_KIT
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 	$(HANDOFF_WORK)/$(level)/$(mode)_$(corner).sdc)))
 
+# A stamp of each level's netlist, parasitics and folders, so that the files
+# are written again when the level comes from another folder, such as an
+# ECO's, whatever the files' dates.
+define handoff_sources_rule
+$(HANDOFF_WORK)/$(1)/sources.sum: FORCE
+	$$(call stamp,$(HANDOFF_LEVEL_FROM_$(1))/final.v $(HANDOFF_LEVEL_SIGNOFF_$(1))/layout/final.v \
+		$(foreach corner,$(CORNERS),$(call handoff_spef,$(1),$(corner))),$(HANDOFF_LEVEL_FROM_$(1)) $(HANDOFF_LEVEL_SIGNOFF_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sources_rule,$(level))))
+
 define handoff_sdc_rule
-$(HANDOFF_WORK)/$(1)/$(2)_$(3).sdc: $(HANDOFF_LEVEL_FROM_$(1))/final.v $(call handoff_spef,$(1),$(3)) \
+$(HANDOFF_WORK)/$(1)/$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/sources.sum $(HANDOFF_LEVEL_FROM_$(1))/final.v $(call handoff_spef,$(1),$(3)) \
 		$(call handoff_signoff_timing,$(1),$(2),$(3))/sta.tsv $(SDC_FILES_$(1)) scripts/handoff_sdc.tcl \
 		$(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
 	@mkdir -p $$(@D)
@@ -103,11 +119,34 @@ handoff: handoff-views
 	@cp $(HANDOFF_SKEW_REPORT) $(HANDOFF)/
 	@echo "hand-off views in $(HANDOFF)"
 
+# SIGN-OFF PORT SLACKS
+# The sign-off run lists only the worst path to each endpoint, so its netlist,
+# parasitics and constraints as its timer held them are timed again in the
+# plain timer. Every endpoint must then match the run's table within
+# HANDOFF_TOLERANCE before each port's slacks are taken.
+HANDOFF_REFERENCES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	$(HANDOFF_WORK)/reference/$(level)_$(mode)_$(corner).tsv)))
+
+define handoff_reference_rule
+$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).tsv: $(HANDOFF_WORK)/$(1)/sources.sum $(HANDOFF_LEVEL_SIGNOFF_$(1))/layout/final.v \
+		$(call handoff_spef,$(1),$(3)) \
+		$(call handoff_signoff_timing,$(1),$(2),$(3))/sta.tsv $(call handoff_signoff_timing,$(1),$(2),$(3))/effective.sdc \
+		scripts/handoff_reference.tcl scripts/port_slacks.tcl $(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBERTY="$(HANDOFF_LIBS_$(1)_$(3))" NETLIST=$(HANDOFF_LEVEL_SIGNOFF_$(1))/layout/final.v \
+		SPEF=$(call handoff_spef,$(1),$(3)) SIGNOFF_TIMING=$(call handoff_signoff_timing,$(1),$(2),$(3)) \
+		TOLERANCE_NS=$(HANDOFF_TOLERANCE) OUT_FILE=$$@ $$(run_handoff_timer) scripts/handoff_reference.tcl > $$(@:.tsv=.log) 2>&1 \
+		|| { grep -h '^HANDOFF REFERENCE FAIL' $$(@:.tsv=.log) || tail -5 $$(@:.tsv=.log); exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+	$(eval $(call handoff_reference_rule,$(level),$(mode),$(corner))))))
+
 # HAND-OFF TIMING
-# Each level, mode and corner is timed in a session of the plain open timer
-# that reads only the hand-off's netlist, Liberty, parasitics and constraints,
-# and its worst port slacks are held against the sign-off run's within
-# HANDOFF_TOLERANCE.
+# Each level, mode and corner is timed in a session that reads only the
+# hand-off's netlist, Liberty, parasitics and constraints, and every port's
+# worst setup and hold slack is held against the sign-off run's. The table
+# gives each bus and check the worst slacks, the most that a port is kinder
+# than at sign-off and the most that it is more pessimistic.
 HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
 
 handoff_view_libs_$(PARTITION) = $(HANDOFF_LIBS_$(PARTITION)_$(1))
@@ -116,12 +155,13 @@ handoff_view_libs_$(TOP) = $($(HANDOFF_KIT_$(1))_LIB) $(HANDOFF)/$(PARTITION)/$(
 # $(call run_handoff_timing,LEVEL,MODE,CORNER,SDC,OUT_STEM)
 run_handoff_timing = LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBERTY="$(call handoff_view_libs_$(1),$(3))" \
 	NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(strip $(4)) \
-	SIGNOFF_DIR=$(HANDOFF_SIGNOFF) TOLERANCE_NS=$(HANDOFF_TOLERANCE) OUT_FILE=$(strip $(5)).tsv \
+	REFERENCE=$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).tsv TOLERANCE_NS=$(HANDOFF_TOLERANCE) \
+	PESSIMISM_NS=$(HANDOFF_PESSIMISM) OUT_FILE=$(strip $(5)).tsv \
 	$(run_handoff_timer) scripts/handoff_timing.tcl > $(strip $(5)).log 2>&1
 
-HANDOFF_TABLE_HEADER := level\tmode\tcorner\tfigure\thand-off\tsign-off\thand-off_on_sign-off_path\tdifference\tallowed\tcompared\tverdict
+HANDOFF_TABLE_HEADER := level\tmode\tcorner\tports\tdirection\tcheck\tcount\thand-off\tsign-off\tmost_kinder\tmost_pessimistic\tverdict
 
-check-handoff: handoff-views
+check-handoff: handoff-views $(HANDOFF_REFERENCES)
 	@rm -rf $(HANDOFF_CHECK_DIR)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@failed=0; \
@@ -132,21 +172,27 @@ check-handoff: handoff-views
 			|| echo "HANDOFF TIMING FAIL $(level) $(mode) $(corner): see $(HANDOFF_CHECK_DIR)/$(level)_$(mode)_$(corner).log"; \
 			failed=1; };))) \
 	{ printf '$(HANDOFF_TABLE_HEADER)\n'; cat $(HANDOFF_CHECK_DIR)/*.tsv; } | column -t > $(HANDOFF_CHECK_DIR)/summary.txt; \
-	cat $(HANDOFF_CHECK_DIR)/summary.txt; \
+	grep -h '^HANDOFF TIMING PASS' $(HANDOFF_CHECK_DIR)/*.log; \
+	echo "port groups in $(HANDOFF_CHECK_DIR)/summary.txt"; \
 	if [ $$failed = 0 ]; then echo "HANDOFF TIMING PASS"; else echo "HANDOFF TIMING FAIL"; exit 1; fi
 
 # The check must fail on each edited copy of the top's band A file at the slow
-# corner: one names a port that the top does not have, the other gives an
-# input budget from the clock pin instead of from the reference register.
+# corner: one names a port that the top does not have, one gives the input
+# budgets from the clock pin instead of from the reference register, one makes
+# a single input 5 ps kinder than at sign-off and one makes another 60 ps more
+# pessimistic.
 HANDOFF_CASE_DIR = $(CHECK_DIR)/cases/handoff
 HANDOFF_CASE_SDC = $(HANDOFF)/$(TOP)/constraints/band_a_slow.sdc
+HANDOFF_CASES := unknown_port budget_from_pin one_port_kinder one_port_pessimistic
 HANDOFF_CASE_unknown_port := does not read cleanly
-HANDOFF_CASE_budget_from_pin := differ from the sign-off run
+HANDOFF_CASE_budget_from_pin := kinder than sign-off
+HANDOFF_CASE_one_port_kinder := kinder than sign-off by more than [0-9.]* ns at 1 of [0-9]* port checks, the most at s_axis_tvalid input setup
+HANDOFF_CASE_one_port_pessimistic := more pessimistic than sign-off by more than [0-9.]* ns at 1 of [0-9]* port checks, the most at s_axis_tlast input setup
 
-check-handoff-case: handoff-views
+check-handoff-case: handoff-views $(HANDOFF_WORK)/reference/$(TOP)_band_a_slow.tsv
 	@rm -rf $(HANDOFF_CASE_DIR)
 	@mkdir -p $(HANDOFF_CASE_DIR)
-	@$(foreach case,unknown_port budget_from_pin,\
+	@$(foreach case,$(HANDOFF_CASES),\
 		( sed -f tests/cases/handoff/$(case).sed $(HANDOFF_CASE_SDC) > $(HANDOFF_CASE_DIR)/$(case).sdc \
 			&& ! cmp -s $(HANDOFF_CASE_SDC) $(HANDOFF_CASE_DIR)/$(case).sdc \
 			&& ! ( $(call run_handoff_timing,$(TOP),band_a,slow,$(HANDOFF_CASE_DIR)/$(case).sdc,$(HANDOFF_CASE_DIR)/$(case)) ) \

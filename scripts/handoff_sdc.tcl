@@ -93,7 +93,7 @@ proc constrain {frame command words} {
   lappend ::records [list [dict get $frame file] [dict get $frame line] $command $words]
 }
 
-# The helper's procs stay in this session, where the layout is.
+# The helper's procs stay in this session, where the design is.
 proc source_constraints {file} {
   if {[file normalize $file] eq $::helper} {
     if {[info commands ::at_mean_arrival] eq ""} {
