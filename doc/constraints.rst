@@ -139,7 +139,9 @@ The delays are given through ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``. 
 returns ``-clock host_clk``. Once the tree is built it adds a ``-reference_pin``, the clock pin of the
 register whose arrival lies nearest the mean arrival of ``host_clk`` at the top's registers, at every
 corner. The 3.6 ns therefore counts from the mean clock arrival at our registers and not from the
-``host_clk`` pin.
+``host_clk`` pin. The sign-off timer takes that register's late arrival on a setup path and its early arrival on
+a hold path, 0.14 ns either side of its middle for ``host_clk`` at the slow corner, and removes no common
+path pessimism against it.
 
 Counted from the pin, the 3.6 ns would leave 8.0 - 3.6 - 0.24 = 4.16 ns for an insertion delay of up to
 4.3 ns as well as the flop and the output buffer, and no west output could meet it once the host tree is
@@ -405,9 +407,13 @@ Flow notes
   partition's Liberty views are written that way, one corner per session, so that the top does not count
   a port driver twice.
 - ``band_a.sdc`` and ``band_b.sdc`` source a shared file, and every file sources ``/opt/signoff/sdc.tcl``,
-  so a rebuild rule that hashes the SDC must hash those files too. The hand-off constraints do not: they
-  are written from the routed database with the budgets as numbers, one file for each mode and corner
-  (``make handoff``).
+  so a rebuild rule that hashes the SDC must hash those files too. The hand-off constraints do not. They
+  are written in the plain timer from the final netlist and the sign-off run's parasitics, one file for
+  each mode and corner (``make handoff``). A budget that counts from a reference pin is given from the
+  clock pin, with the late arrival at the sign-off run's reference register added to a ``-max`` input
+  budget and the early one to a ``-min`` budget, and taken from an output budget in the same way. Each
+  number is rounded away from the kind side, to 0.1 ps, so the hand-off times every port as sign-off
+  does or slightly harsher.
 - The timer lists each forwarded-clock port as an unconstrained endpoint, before the tree and after it,
   since the port is the end of a clock path. Sign-off passes over clock sources, and a check of the flow
   for unconstrained endpoints must pass over ``phy_fwd_clk`` and ``phyK_fwd_clk`` in the same way.

@@ -96,8 +96,10 @@ retry once the clock runs.
 The port budgets count from the mean arrival of each clock at the registers on the port paths. The west
 budgets assume that the buffer manager's registers see ``host_clk`` at the same time, so the chip's host
 clock tree must deliver ``host_clk`` to the buffer manager later than to the block's pin by the mean
-arrival below, within the chip's own skew budget. The hand-off constraints state these arrivals as
-numbers, one file for each mode and corner.
+arrival below, within the chip's own skew budget. Sign-off counts each budget from the register nearest
+that mean, at its late arrival on a setup path and its early arrival on a hold path (for ``host_clk`` at
+the slow corner 2.922 and 2.642 ns). The hand-off constraints give the budgets from the clock pin with
+these arrivals added, one file for each mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -237,12 +239,43 @@ gave the same DEF and GDS of both levels (run R38). For each level, ``write_form
    * - ``LEVEL.v``
      - final netlist
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - parasitics of each corner
+     - parasitics of each corner, the sign-off run's own extraction
    * - ``constraints/MODE_CORNER.sdc``
-     - stand-alone constraints of each mode at each corner, with the port budgets as numbers
+     - stand-alone constraints of each mode at each corner, with the port budgets as numbers from the
+       clock pin
    * - ``ir_report.txt``
      - worst static drop per rail, where it lies, and the feed points assumed
 
-``skew_report.txt`` holds the flat insertion delay and skew of both levels together. ``make
-check-handoff`` reads only these files in a plain timer session and matches the sign-off run's worst port
-slacks within half the clock's arrival spread plus 0.1 ns.
+``skew_report.txt`` holds the flat insertion delay and skew of both levels together.
+
+The hand-off times every port as sign-off did. ``make check-handoff`` reads only these files in a plain
+timer session and takes the worst setup and hold slack of every port. It holds each against the same port
+timed on the sign-off run's own netlist, parasitics and constraints, in a session that must first match
+the run's slack at every endpoint within 1 ps. A port may be kinder than at sign-off by at most 1 ps, so
+by 2 ps in all, and more pessimistic by at most 50 ps. The check's table
+(``build/checks/handoff/summary.txt``) gives both figures for each bus and check.
+
+Before this rule the hand-off counted the budgets from the mean clock arrival and shipped the router's
+parasitics, and its check compared only the worst port of each kind. It timed the top's inputs kinder
+than sign-off, by up to 0.174 ns (``s_axis_tdata[42]``, band A, slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top, ``band_a``, slow corner
+     - Sign-off
+     - Hand-off before
+     - Hand-off now
+   * - Input setup, worst (``m_axis_tready``)
+     - 1.534 ns
+     - 1.700 ns
+     - 1.534 ns
+   * - Input hold, worst (``s_axis_tdata[6]``)
+     - 0.648 ns
+     - 0.781 ns
+     - 0.648 ns
+
+For an ECO of the top, ``HANDOFF_TOP_FROM`` and ``HANDOFF_TOP_SIGNOFF`` name the folders of its
+databases and of its sign-off run (``build/write_formatter_eco1`` and
+``build/signoff/write_formatter_eco1``), and the partition is still taken from the build.
