@@ -108,7 +108,7 @@ $(ECO1_DIR)/$(TOP)_%.lib: $(ECO1_DIR)/views.sum
 	@echo "$* timing view of $(ECO1)"
 	@$(ECO1_ENV) VIEW_STAGE=final VIEW=$* VIEW_FILE=$@ $(call run_stage,flow/views.tcl,$(ECO1_DIR)/view_$*.log)
 
-.PHONY: eco1 eco1-views eco1-release eco1-signoff eco1-checks eco1-handoff
+.PHONY: eco1 eco1-views eco1-release eco1-signoff eco1-checks
 eco1-views: $(ECO1_LEF) $(ECO1_LIBS)
 eco1: $(ECO1_DIR)/final.gds eco1-views
 
@@ -129,10 +129,15 @@ eco1-signoff: eco1 eco1-src
 
 # The release folder's layouts are never rebuilt from it: the hand-off reads
 # them by a path that no stage rule names.
-ECO1_CHECK_VARS = BUILD=$(ECO1_RELEASE) RTL_FILES="$(ECO1_RTL_FILES)" HANDOFF_FROM=$(ECO1_RELEASE)/.
+ECO1_CHECK_VARS = BUILD=$(ECO1_RELEASE) RTL_FILES="$(ECO1_RTL_FILES)" HANDOFF_FROM=$(ECO1_RELEASE)/. \
+	HANDOFF=$(BUILD)/handoff
 
 eco1-checks: eco1-release
 	@$(MAKE) -s -k $(ECO1_CHECK_VARS) checks
 
-eco1-handoff: eco1-release
-	@$(MAKE) -s $(ECO1_CHECK_VARS) handoff
+# make handoff collects release 1.1, and make handoff-collect the views of
+# the build folder as it stands, which is release 1.0.
+.PHONY: handoff
+handoff: eco1-release
+	@$(MAKE) -s $(ECO1_CHECK_VARS) handoff-collect
+	@echo "release 1.1 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff/release.txt

@@ -433,9 +433,50 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# NEW PATHS
+# Synthesis sized the new cells for short wires, and free sites lie up to
+# 160 um from their estimates. With every released cell and net held, repair
+# sizes and buffers only the new logic at the slow corner, to the margin that
+# the released paths keep.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set released 1
+  foreach iterm [$net getITerms] {
+    if {![dict exists $original_cells [[$iterm getInst] getName]]} {
+      set released 0
+      break
+    }
+  }
+  if {$released} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 foreach inst $locked {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin $eco_new_path_margin -skip_cell_moves
+foreach inst [$block getInsts] {
+  if {![dict exists $original_cells [$inst getName]] && [$inst getRegion] eq "NULL"} {
+    join_region $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
 }
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+note "cells that repair added to the new paths: [expr {[llength [$block getInsts]] - $before}]"
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -447,15 +488,22 @@ foreach inst [$block getInsts] {
 }
 note "released cells moved: $moved"
 set displacement 0.0
-foreach inst $added item $patch_cells {
-  set gap [distance [centre $inst] [dict get $fixed_place [lindex $item 0]]]
-  set displacement [expr {max($displacement, $gap)}]
+foreach item $patch_cells {
+  set inst [find_inst [lindex $item 0]]
+  if {$inst ne "NULL"} {
+    set gap [distance [centre $inst] [dict get $fixed_place [lindex $item 0]]]
+    set displacement [expr {max($displacement, $gap)}]
+  }
 }
 note [format "largest move of a new cell from its estimate: %.1f um" $displacement]
 
 # ROUTE
 # Nets on the new and reconnected pins lose their wires and are routed again
 # with the rest left as it is.
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $original_cells [$inst getName]]} continue
+  set inst
+}]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -30,7 +30,7 @@ HANDOFF_LEVEL_FROM_$(TOP) = $(HANDOFF_TOP_FROM)
 HANDOFF_LEVEL_SIGNOFF_$(PARTITION) = $(HANDOFF_SIGNOFF)/$(PARTITION)
 HANDOFF_LEVEL_SIGNOFF_$(TOP) = $(HANDOFF_TOP_SIGNOFF)
 
-.PHONY: handoff handoff-views handoff-constraints check-handoff check-handoff-case
+.PHONY: handoff-collect handoff-views handoff-constraints check-handoff check-handoff-case
 
 # LIBERTY AND PARASITICS OF EACH CORNER
 # The parasitics are the sign-off run's own extraction, which it names by the
@@ -114,7 +114,7 @@ handoff-views: $(if $(filter $(BUILD),$(HANDOFF_FROM)),route views $(TOP_LEF) $(
 		&& cp $(HANDOFF_WORK)/$(level)/*.sdc $(HANDOFF)/$(level)/constraints/ \
 		&& cp $(HANDOFF_WORK)/$(level)/ir_report.txt $(HANDOFF)/$(level)/ &&) true
 
-handoff: handoff-views
+handoff-collect: handoff-views
 	@test -f $(HANDOFF_SKEW_REPORT) || { echo "no skew report $(HANDOFF_SKEW_REPORT): run make check-timing"; exit 1; }
 	@cp $(HANDOFF_SKEW_REPORT) $(HANDOFF)/
 	@echo "hand-off views in $(HANDOFF)"

@@ -18,3 +18,5 @@ set eco_repeater_cells {
   sg13g2_dlygate* A X 0
   sg13g2_inv_* A Y 1
 }
+# Setup margin of the new paths at the slow corner, as the released spine kept at sign-off
+set eco_new_path_margin 0.6
