@@ -62,6 +62,7 @@ foreach path $block_counts {
 set classes {
   logic          placed "logic from synthesis"
   restructured   placed "logic rebuilt by repair"
+  eco            placed "functional ECO"
   clock_tree     placed "clock tree"
   repair         placed "repair buffers"
   hold           placed "hold buffers"
@@ -81,6 +82,7 @@ set clock_tree_names {^clkbuf_|_capture_(root|[0-9]+)$|^[a-z]+_(trunk|tap)_[a-z]
 set rules {
   logic        {$kind eq "CORE" && $source eq "NONE" && !$tie && [regexp {^_[0-9]+_$|[.$]} $name]}
   restructured {$kind eq "CORE" && $source eq "TIMING" && !$tie && [regexp {^remap[0-9]+$} $name]}
+  eco          {$kind eq "CORE" && $source eq "NONE" && !$tie && [regexp {^eco[0-9]+_[^.$]*$} $name]}
   clock_tree   {$kind eq "CORE" && $repeater && [regexp $::clock_tree_names $name]}
   repair       {$kind eq "CORE" && $source eq "TIMING" && $repeater && [regexp {^(rebuffer|fanout|load_slew|max_cap|max_length)[0-9]+$} $name]}
   hold         {$kind eq "CORE" && $source eq "TIMING" && $repeater && [regexp {(^|_)hold[0-9]+$} $name]}

@@ -121,8 +121,8 @@ reason = "the widest register that reads back holds 20 bits (the ratios), so the
 # The ECO starts from the routed top of release 1.0, whose pins, their order,
 # the outline and the placement of every released cell must stay. The
 # exceptions are the 85 cells of the old read multiplexer that the patch left
-# unread and removed (the stage's report lists them), and 4 released cells
-# that the ECO stage's repair resized, which the legalizer then moved.
+# unread and removed (the stage's report lists them), and one released repair
+# buffer that the ECO stage's legalizer moved when hold buffers went in.
 [frozen]
 start = "build/write_formatter/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
@@ -212,12 +212,9 @@ except = [
   "rebuffer1453",
   "rebuffer1454",
   "rebuffer980",
-  "_06008_",
-  "u_host_interface.data_q[32]$_DFF_P_",
-  "u_host_interface.data_q[35]$_DFF_P_",
-  "u_sequencer_stage_0.low_q[1]$_DFF_PN0_"
+  "rebuffer464"
 ]
-reason = "a functional ECO on the signed-off top of release 1.0: removed cells are the replaced read multiplexer, moved cells are those that repair resized"
+reason = "a functional ECO on the signed-off top of release 1.0: the removed cells are the replaced read multiplexer, and the moved cell made room for hold buffers"
 
 # ECO size, derived in the run record from the patch: at most one repair cell
 # for every three new cells, only resized cells moved, and the nets of the
