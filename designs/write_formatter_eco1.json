@@ -85,7 +85,9 @@
       "+test=resets +seed=1",
       "+test=reset_sweep +seed=1",
       "+test=clock_failure +seed=1",
-      "+test=burst_switch +seed=1"
+      "+test=burst_switch +seed=1",
+      "+test=underflow_tracks +seed=1",
+      "+test=underflow_resets +seed=1"
     ],
     "timescale": "1ns/1ps",
     "defines": [
