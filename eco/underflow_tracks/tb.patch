@@ -147,7 +147,7 @@
 +
 +    // Every track but the starved ones is fed `ahead` beats further, and the grid runs on until the
 +    // starved ones are low. The flags must then hold exactly the starved tracks. Arrival takes at most
-+    // 8 host and 6 write cycles, so 20 host cycles cover it in either band.
++    // 10 host and 6 write cycles, so 20 host cycles cover it in either band.
 +    task stall_on(bit [TRACKS-1:0] starved, inout int fed, input int ahead, input string what,
 +                  input bit clear_after = 1, input bit [TRACKS-1:0] kept = '0);
 +      write_global(REG_STATUS, 1 << UNDERFLOW);
@@ -391,12 +391,12 @@
        $display("test %s seed %0d: %0d beats taken, %0d cells checked in %0d cycles, up to %0d grid histories, %0d errors",
 --- a/tb/wf_model.sv
 +++ b/tb/wf_model.sv
-@@ -15,6 +15,62 @@
+@@ -15,6 +15,63 @@
  
    localparam int NONE = -1000;
  
 +  // UNDERFLOW_TRACKS
-+  localparam int ARRIVAL_HOST_CYCLES = 8;     // a flag is in the register within these of its stall cycle
++  localparam int ARRIVAL_HOST_CYCLES = 10;    // a flag is in the register within these of its stall's first cycle
 +  localparam int ARRIVAL_WRITE_CYCLES = 6;
 +  localparam int LOW_WORDS = 4;               // track_low: the FIFO holds fewer words
 +  localparam int CELLS_PER_WORD = 32;
@@ -418,11 +418,12 @@
 +  localparam int VISIBLE_WRITE_CYCLES = 12 + PIN_LAG_CYCLES;
 +  localparam int STALL_SETTLE_CYCLES = 48;
 +
-+  // Stall cycles of a running grid in a row with the same flags, one transfer of them a cycle
++  // Cycles in a row that may each be the first cycle of a stall of a running grid, with the same flags.
++  // The flags are collected in exactly one of them.
 +  typedef struct {
 +    real first;                         // pin times of the first and the last cycle
 +    real last;
-+    real episode;                       // pin time of the stall's first cycle
++    real episode;                       // pin time of the first cycle
 +    real period;
 +    bit [TRACKS-1:0] may;
 +    bit [TRACKS-1:0] must;
@@ -454,25 +455,29 @@
    // One write-clock cycle at the east pins, track t and slot s at [14t + 7s +: 7]
    typedef bit [TRACKS*14-1:0] frame_t;
  
-@@ -121,6 +177,8 @@
+@@ -121,6 +178,10 @@
      real last_cells_time;               // pins, last cycle that carried cells
      real longest_gap;
      real gap_start;
 +    bit [63:0] stall_any;               // stall of a running grid, newest cycle at bit 0, merged by OR
 +    bit [63:0] stall_all;               // the same, merged by AND
++    bit [63:0] start_any;               // first cycle of such a stall, merged by OR
++    bit [63:0] start_all;               // the same, merged by AND
  
      function new();
        mode = GRID_IDLE;
-@@ -134,6 +192,8 @@
+@@ -134,6 +195,10 @@
        pending_cells = 0;
        last_cells_time = -1.0;
        longest_gap = 0.0;
 +      stall_any = '0;
 +      stall_all = '0;
++      start_any = '0;
++      start_all = '0;
        foreach (own_count[t]) begin
          own_count[t] = 0;
          kept_count[t] = 0;
-@@ -209,6 +269,21 @@
+@@ -209,6 +274,21 @@
      longint window_cells;
      int window_cycles;
  
@@ -482,7 +487,7 @@
 +    real taken[TRACKS][$];              // ingress times of the data beats of the record
 +    pin_cycle_t stall_window[$];
 +    stall_run_t stall_runs[$];
-+    bit last_stalled;
++    bit last_start;
 +    real harvested_time;
 +    clear_t track_clears[$];
 +    clear_t underflow_clears[$];
@@ -494,30 +499,30 @@
      function new(string name = "model");
        this.name = name;
        error_limit = 4;
-@@ -225,6 +300,12 @@
+@@ -225,6 +305,12 @@
        current = new();
        cycle = 0;
        errors = 0;
 +      host_period = 8.0;
 +      write_period = '{7.272, 10.0};
-+      last_stalled = 0;
++      last_start = 0;
 +      harvested_time = 0.0;
 +      host_reset_time = 0.0;
 +      reads_judged = 0;
        reset_grid();
      endfunction
  
-@@ -241,6 +322,9 @@
+@@ -241,6 +327,9 @@
        band_in_use = 0;
        start_ratios = '{RATIO_HALF};
        current = new();
 +      foreach (taken[t]) taken[t].delete();
 +      stall_window.delete();
-+      last_stalled = 0;
++      last_start = 0;
        find_last_cells();
      endfunction
  
-@@ -269,6 +353,10 @@
+@@ -269,6 +358,10 @@
      // A new record replaces a drained one. Guesses that still hold cells had lost them.
      function void new_record(record data);
        hypothesis kept[$];
@@ -528,7 +533,7 @@
        foreach (beam[i]) begin
          if (beam[i].drained || beam[i].mode == GRID_IDLE && beam[i].cells == 0 && beam[i].pipeline_empty()) begin
            kept.push_back(beam[i]);
-@@ -407,6 +495,16 @@
+@@ -407,6 +500,16 @@
        // stall, with the ratio held
        list.push_back(option);
  
@@ -545,16 +550,18 @@
        // end of a stop
        if (stop_sent) begin
          option.mode = GRID_IDLE;
-@@ -584,6 +682,8 @@
+@@ -584,6 +687,10 @@
      function void merge(hypothesis guess);
        foreach (beam[i]) begin
          if (beam[i].same(guess)) begin
 +          beam[i].stall_any |= guess.stall_any;
 +          beam[i].stall_all &= guess.stall_all;
++          beam[i].start_any |= guess.start_any;
++          beam[i].start_all &= guess.start_all;
            if (guess.longest_gap > beam[i].longest_gap) begin
              beam[i].longest_gap = guess.longest_gap;
              beam[i].gap_start = guess.gap_start;
-@@ -611,6 +711,11 @@
+@@ -611,6 +718,13 @@
            guess = new old[i];
            expected = advance(guess, list[j]);
            if (expected == seen) begin
@@ -563,10 +570,12 @@
 +                    !list[j].phase_reset;
 +            guess.stall_any = {old[i].stall_any[62:0], stall};
 +            guess.stall_all = {old[i].stall_all[62:0], stall};
++            guess.start_any = {old[i].start_any[62:0], stall && !old[i].stall_all[0]};
++            guess.start_all = {old[i].start_all[62:0], stall && !old[i].stall_any[0]};
              matched.push_back(old[i].pending_cells);
              if (old[i].pending_cells > 0) begin
                if (guess.last_cells_time >= 0.0 && now - guess.last_cells_time > guess.longest_gap) begin
-@@ -643,6 +748,7 @@
+@@ -643,6 +757,7 @@
        end
        checked_cycles++;
        if (window_open) window_cycles++;
@@ -574,7 +583,7 @@
        cycle++;
      endfunction
  
-@@ -735,6 +841,241 @@
+@@ -735,6 +850,250 @@
        if (errors <= error_limit) $display("BENCH ERROR %s: %s", name, message);
      endfunction
  
@@ -582,8 +591,9 @@
 +    // Which tracks are low is not seen at the pins. A track's FIFO level is the words taken for it at the
 +    // ingress less the words read, and the read side runs every track alike, so in a stall cycle the low
 +    // tracks are those with the fewest words taken, at least one of them, up to a bound that the cells
-+    // taken set. A stall is taken as certain once every guess agrees on it and no change or stop may hold
-+    // the grid; only then does a track have to be set.
++    // taken set. Flags are collected only in the first cycle of a stall. A first cycle is taken as certain
++    // once every guess agrees on it and no change or stop may hold the grid, and only then does a track have
++    // to be set.
 +    function void beat_taken(int track, real now);
 +      taken[track].push_back(now);
 +    endfunction
@@ -613,24 +623,31 @@
 +      int age;
 +      bit any_stall;
 +      bit all_stall;
++      bit any_start;
++      bit all_start;
 +      age = stall_window.size() - 1;
 +      entry = stall_window.pop_front();
 +      harvested_time = entry.at;
 +      any_stall = 0;
 +      all_stall = beam.size() > 0;
++      any_start = 0;
++      all_start = beam.size() > 0;
 +      foreach (beam[i]) begin
 +        any_stall |= beam[i].stall_any[age];
 +        all_stall &= beam[i].stall_all[age];
++        any_start |= beam[i].start_any[age];
++        all_start &= beam[i].start_all[age];
 +      end
 +      if (!any_stall) begin
-+        last_stalled = 0;
++        last_start = 0;
 +        return;
 +      end
-+      add_stall(entry, all_stall && !entry.uncertain);
-+      last_stalled = 1;
++      add_stall(entry, all_stall && !entry.uncertain, any_start, all_start && !entry.uncertain);
++      last_start = any_start;
 +    endfunction
 +
-+    function void add_stall(pin_cycle_t entry, bit certain);
++    // Every stall cycle must have a low track. Only a cycle that may be a stall's first collects flags.
++    function void add_stall(pin_cycle_t entry, bit certain, bit start, bit certain_start);
 +      bit [TRACKS-1:0] may;
 +      bit [TRACKS-1:0] must;
 +      int fewest;
@@ -648,22 +665,23 @@
 +      end
 +      for (int t = 0; t < TRACKS; t++) begin
 +        may[t] = early_words[t] < read_most + LOW_WORDS;
-+        must[t] = certain && late_words[t] <= fewest;
++        must[t] = certain_start && late_words[t] <= fewest;
 +      end
 +      if (certain && may == '0) begin
 +        fail($sformatf("cycle %0d: the grid stalled while running, but no track can be low (%0d cells)",
 +                       cycle, entry.cells));
 +      end
++      if (!start) return;
 +      must &= may;
 +
-+      if (last_stalled && stall_runs.size() > 0 && stall_runs[$].may == may && stall_runs[$].must == must &&
++      if (last_start && stall_runs.size() > 0 && stall_runs[$].may == may && stall_runs[$].must == must &&
 +          stall_runs[$].period == entry.period) begin
 +        stall_runs[$].last = entry.at;
 +        return;
 +      end
 +      run.first = entry.at;
 +      run.last = entry.at;
-+      run.episode = (last_stalled && stall_runs.size() > 0) ? stall_runs[$].episode : entry.at;
++      run.episode = (last_start && stall_runs.size() > 0) ? stall_runs[$].episode : entry.at;
 +      run.period = entry.period;
 +      run.may = may;
 +      run.must = must;
@@ -712,7 +730,7 @@
 +    // Flags on their way when a reset is asserted are lost. A host reset also clears the register.
 +    function void underflow_reset(bit host, real now);
 +      settle_underflow(1);
-+      last_stalled = 0;
++      last_start = 0;
 +      if (host) begin
 +        stall_runs.delete();
 +        track_clears.delete();
@@ -752,8 +770,8 @@
 +      return 0;
 +    endfunction
 +
-+    // The allowed values of one read: a bit may be set when a stall cycle that can have collected the track
-+    // can have arrived and is not surely cleared since, and must be set when a stall cycle that surely
++    // The allowed values of one read: a bit may be set when a stall's first cycle that can have collected the
++    // track can have arrived and is not surely cleared since, and must be set when a first cycle that surely
 +    // collected it has surely arrived and no clear can have followed it.
 +    function void judge_read(track_read_t entry);
 +      bit [TRACKS-1:0] may_be_set;
@@ -802,12 +820,12 @@
 +      end
 +    endfunction
 +
-+    // Stall episodes that began at or after a time, for the log
++    // First cycles of stalls at or after a time, for the log
 +    function void show_stalls(real from, string what);
 +      foreach (stall_runs[i]) begin
 +        if (stall_runs[i].first < from || stall_runs[i].may == '0) continue;
 +        $display("%s: %s %0.1f to %0.1f ns (%0d cycles), low %04h, surely low %04h", what,
-+                 stall_runs[i].episode == stall_runs[i].first ? "stall" : "stall going on,", stall_runs[i].first,
++                 stall_runs[i].episode == stall_runs[i].first ? "stall from" : "or from", stall_runs[i].first,
 +                 stall_runs[i].last, $rtoi((stall_runs[i].last - stall_runs[i].first) / stall_runs[i].period + 1.5),
 +                 stall_runs[i].may, stall_runs[i].must);
 +      end
