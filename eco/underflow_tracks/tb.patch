@@ -33,7 +33,19 @@
 +);
 --- a/tb/wf_bench.sv
 +++ b/tb/wf_bench.sv
-@@ -27,6 +27,7 @@
+@@ -18,6 +18,11 @@
+   localparam real GAP_B_TO_A_LONGEST_NS = 187.0;
+   localparam real GAP_ROUNDING_NS = 0.05;       // the bounds are given to 0.1 ns
+ 
++  // UNDERFLOW_TRACKS RUNS
++  localparam int UNDERFLOW_RECORD_BEATS = 240;
++  localparam int SWEEP_FIRST = 20;              // host cycles from a beat of track 13 to the first clear
++  localparam int SWEEP_BLOCKS = 80;             // one host cycle later in each block
++
+   // REGISTERS
+   localparam int REG_STATUS = 8'h00;
+   localparam int REG_COMMAND = 8'h01;
+@@ -27,6 +32,7 @@
    localparam int REG_SWITCH = 8'h05;
    localparam int REG_FIRST = 8'h06;
    localparam int REG_BAND = 8'h07;
@@ -41,7 +53,7 @@
    localparam int REG_TRIM = 8'h80;
    localparam int TABLE_B = 8'h40;
  
-@@ -100,6 +101,8 @@
+@@ -100,6 +106,8 @@
        wclk_b_on = 1;
        test_mode = 0;
        model = new("model");
@@ -50,7 +62,7 @@
      endfunction
  
      task drive_resets(bit host, bit write_clock);
-@@ -197,6 +200,8 @@
+@@ -197,6 +205,8 @@
  
      task write_global(int address, int value);
        ingress.push_back(config_beat(1, 1, 0, address, value));
@@ -59,7 +71,7 @@
        if (address >= REG_TARGET && address <= REG_BAND && !changing) shadow_change[address] = value;
      endtask
  
-@@ -213,6 +218,7 @@
+@@ -213,6 +223,7 @@
            return;
          end
        end
@@ -67,7 +79,7 @@
      endtask
  
      task read_register(bit global_space, int track, int address, output int value);
-@@ -413,6 +419,7 @@
+@@ -413,6 +424,7 @@
  
      // RESETS
      task apply_reset(bit host, bit write_clock, real length_ns);
@@ -75,7 +87,7 @@
        flush_ingress();
        plan_track.delete();
        plan_beat.delete();
-@@ -1287,6 +1294,8 @@
+@@ -1287,6 +1299,8 @@
        #(100.0);
        test_mode = 1;
        host_period = PERIOD_SCAN;
@@ -84,7 +96,7 @@
        -> controls;
        #(200.0);
        apply_reset(1, 1, 100.0);
-@@ -1316,6 +1325,287 @@
+@@ -1316,6 +1330,295 @@
        wait_stopped();
      endtask
  
@@ -206,7 +218,7 @@
 +      foreach (trims[t]) trims[t] = $urandom_range(31);
 +      set_trims(trims);
 +      expect_underflow_tracks(0, "after power-on");
-+      data = make_record(180);
++      data = make_record(UNDERFLOW_RECORD_BEATS);
 +      model.new_record(data);
 +      feeding = data;
 +      plan_round_robin(0, PRIMED_BEATS);
@@ -244,19 +256,27 @@
 +      clear_underflow_tracks(16'h0210);
 +      expect_underflow_tracks(0, "tracks 4 and 9, cleared");
 +
-+      // A long stall on track 13 sends its flag again after every acknowledge. Clears of its bit go out
-+      // with reads between them, in blocks whose phase moves by a cycle against the transfers. A clear is
-+      // met when the read before it shows the bit clear and the read after it shows it set: the flag came
-+      // in the clear's cycle or in the next.
++      // Track 13 is fed one beat at a time while every other track stays 6 beats ahead, so each beat gives
++      // a short run and a new stall whose flag is sent once. Clears of its bit go out with reads between
++      // them, and their delay from the beat moves by one host cycle from block to block across the
++      // arrival. A clear is met when the read before it shows the bit clear and the read after it shows it
++      // set: the flag came in the clear's cycle or in the next.
 +      plan_tracks(16'hffff & ~16'h2000, fed, fed + 6);
 +      wait_plan_sent();
 +      wait_underflow("track 13, clears swept");
 +      clears = 0;
 +      met = 0;
-+      for (int block = 0; block < 40; block++) begin
++      for (int block = 0; block < SWEEP_BLOCKS; block++) begin
 +        bit ok;
 +        real early;
 +        int answers[$];
++        int delay;
++        delay = SWEEP_FIRST + block;
++        plan_tracks(16'hffff & ~16'h2000, fed + 6, fed + 7);
++        plan_tracks(16'h2000, fed, fed + 1);
++        fed++;
++        wait_plan_sent();
++        host_wait(delay);
 +        early = $realtime;
 +        for (int j = 0; j < 4; j++) begin
 +          ingress.push_back(config_beat(0, 1, 0, REG_UNDERFLOW_TRACKS, 0, 1));
@@ -274,9 +294,9 @@
 +        for (int j = 0; j < 4; j++) begin
 +          clears++;
 +          if (answers[j] == 0 && answers[j+1] == 16'h2000) met++;
-+          if ((answers[j] | answers[j+1]) & ~16'h2000) fail($sformatf("UNDERFLOW_TRACKS reads %04h during a stall on track 13", answers[j] | answers[j+1]));
++          if ((answers[j] | answers[j+1]) & ~16'h2000) fail($sformatf("UNDERFLOW_TRACKS reads %04h during stalls on track 13", answers[j] | answers[j+1]));
 +        end
-+        host_wait(block % 3);
++        host_wait(SWEEP_FIRST + SWEEP_BLOCKS - delay);
 +      end
 +      $display("UNDERFLOW_TRACKS: %0d of %0d clears of track 13 met its arriving flag (clear before, set after)", met, clears);
 +      if (met == 0) fail("no clear of UNDERFLOW_TRACKS met an arriving flag");
@@ -287,7 +307,7 @@
 +      clear_underflow_tracks(16'h2000);
 +      expect_underflow_tracks(0, "track 13 after the swept clears");
 +
-+      plan_round_robin(fed, 180);
++      plan_round_robin(fed, UNDERFLOW_RECORD_BEATS);
 +      wait_plan_sent();
 +      stop_run();
 +      wait_stopped();
@@ -372,7 +392,7 @@
      // RUN
      task run();
        void'($urandom(seed));
-@@ -1331,6 +1621,8 @@
+@@ -1331,6 +1634,8 @@
          "reset_sweep": test_reset_sweep();
          "clock_failure": test_clock_failure();
          "burst_switch": test_burst_switch();
@@ -381,7 +401,7 @@
          "model": begin
            model_self_check();
            model_replay_check();
-@@ -1341,6 +1633,7 @@
+@@ -1341,6 +1646,7 @@
      endtask
  
      function void finish_run();
