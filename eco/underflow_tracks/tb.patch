@@ -96,7 +96,7 @@
        -> controls;
        #(200.0);
        apply_reset(1, 1, 100.0);
-@@ -1316,6 +1330,295 @@
+@@ -1316,6 +1330,351 @@
        wait_stopped();
      endtask
  
@@ -315,6 +315,62 @@
 +      $display("UNDERFLOW_TRACKS: %0d reads judged", model.reads_judged);
 +    endtask
 +
++    // Tracks 6 and 11 go low together, and their flags are cleared while the stall goes on. A beat for
++    // track 11 then leaves the stall to track 6 alone, so track 6 stays low through every later cycle of
++    // a stall that began before the clear, and neither bit may be set again. A beat for track 6 then lets
++    // the grid run until both are low again, and that stall's first cycle sets both.
++    task test_underflow_stall_start();
++      record data;
++      int fed;
++      int trims[TRACKS];
++      foreach (trims[t]) trims[t] = $urandom_range(31);
++      set_trims(trims);
++      data = make_record(60);
++      model.new_record(data);
++      feeding = data;
++      plan_round_robin(0, PRIMED_BEATS);
++      start_run();
++      fed = PRIMED_BEATS;
++      wait_cells();
++
++      write_global(REG_STATUS, 1 << UNDERFLOW);
++      plan_tracks(16'hffff & ~16'h0840, fed, fed + 6);
++      wait_plan_sent();
++      wait_underflow("tracks 6 and 11 in one stall");
++      host_wait(20);
++      expect_underflow_tracks(16'h0840, "tracks 6 and 11 in one stall");
++      clear_underflow_tracks(16'h0840);
++      host_wait(20);
++      expect_underflow_tracks(0, "tracks 6 and 11 cleared during their stall");
++      plan_tracks(16'h0800, fed, fed + 1);
++      wait_plan_sent();
++      repeat (4) begin
++        host_wait(100);
++        expect_underflow_tracks(0, "track 6 still low in a stall that began before the clear");
++        expect_status_bit(UNDERFLOW, 0, "underflow in a stall that began before its clear");
++      end
++
++      plan_tracks(16'h0040, fed, fed + 1);
++      wait_plan_sent();
++      wait_underflow("tracks 6 and 11 in a later stall");
++      host_wait(20);
++      expect_underflow_tracks(16'h0840, "tracks 6 and 11 in a later stall");
++      plan_tracks(16'h0840, fed + 1, fed + 6);
++      wait_plan_sent();
++      fed += 6;
++      fwd_wait(60);
++      clear_underflow_tracks(16'h0840);
++      expect_underflow_tracks(0, "tracks 6 and 11, cleared after the later stall");
++      model.show_stalls(0.0, "tracks 6 and 11");
++
++      plan_round_robin(fed, 60);
++      wait_plan_sent();
++      stop_run();
++      wait_stopped();
++      expect_underflow_tracks(0, "after the stop");
++      $display("UNDERFLOW_TRACKS: %0d reads judged", model.reads_judged);
++    endtask
++
 +    // A stall before a record's stop ends, fed from the start of a record of `beats` beats
 +    task record_with_stall(bit [TRACKS-1:0] starved, int beats, string what, bit [TRACKS-1:0] kept, output int fed);
 +      record data;
@@ -392,16 +448,17 @@
      // RUN
      task run();
        void'($urandom(seed));
-@@ -1331,6 +1634,8 @@
+@@ -1331,6 +1690,9 @@
          "reset_sweep": test_reset_sweep();
          "clock_failure": test_clock_failure();
          "burst_switch": test_burst_switch();
 +        "underflow_tracks": test_underflow_tracks();
 +        "underflow_resets": test_underflow_resets();
++        "underflow_stall_start": test_underflow_stall_start();
          "model": begin
            model_self_check();
            model_replay_check();
-@@ -1341,6 +1646,7 @@
+@@ -1341,6 +1703,7 @@
      endtask
  
      function void finish_run();
