@@ -40,6 +40,11 @@ for level in track_partition write_formatter; do
     --only lock,design,bench,mutants,coverage --out "$out/signoff_$level"
 done
 
+# The ECO of release 1.1 on its patched copy of the sources
+step eco1_sources make -s eco1-src
+step function_write_formatter_eco1 signoff_step "$out/function_write_formatter_eco1.txt" signoff/write_formatter_eco1.toml \
+  --only lock,design,bench,mutants,coverage --out "$out/signoff_write_formatter_eco1"
+
 # DOCUMENTS
 step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
