@@ -87,8 +87,7 @@
       "+test=clock_failure +seed=1",
       "+test=burst_switch +seed=1",
       "+test=underflow_tracks +seed=1",
-      "+test=underflow_resets +seed=1",
-      "+test=underflow_stall_start +seed=1"
+      "+test=underflow_resets +seed=1"
     ],
     "timescale": "1ns/1ps",
     "defines": [

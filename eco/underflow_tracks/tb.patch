@@ -448,17 +448,21 @@
      // RUN
      task run();
        void'($urandom(seed));
-@@ -1331,6 +1690,9 @@
+@@ -1331,6 +1690,13 @@
          "reset_sweep": test_reset_sweep();
          "clock_failure": test_clock_failure();
          "burst_switch": test_burst_switch();
-+        "underflow_tracks": test_underflow_tracks();
++        // The sign-off command takes at most 12 runs, so the stall-start case follows in the same run.
++        "underflow_tracks": begin
++          test_underflow_tracks();
++          test_underflow_stall_start();
++        end
 +        "underflow_resets": test_underflow_resets();
 +        "underflow_stall_start": test_underflow_stall_start();
          "model": begin
            model_self_check();
            model_replay_check();
-@@ -1341,6 +1703,7 @@
+@@ -1341,6 +1707,7 @@
      endtask
  
      function void finish_run();
