@@ -202,6 +202,9 @@ $(BUILD)/$(TOP)/$(TOP)_%.lib: $(BUILD)/$(TOP)/views.sum
 # HAND-OFF
 include scripts/handoff.mk
 
+# ECO OF RELEASE 1.1
+include eco/eco1.mk
+
 # PICTURES
 PICTURE_WIDTH ?= 1200
 PICTURE_STAGE ?= final
@@ -212,9 +215,10 @@ $(BUILD)/%/$(PICTURE_STAGE).png: $(BUILD)/%/$(PICTURE_STAGE).odb flow/picture.tc
 
 pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png)
 
-# The README's picture: the routed top beside one routed partition
-doc-picture: pictures
-	@python3 scripts/layout_picture.py --out doc/layout.png $(BUILD)/$(TOP)/$(PICTURE_STAGE).png \
+# The README's picture: the routed top of the latest release beside one
+# routed partition
+doc-picture: pictures $(ECO1_DIR)/$(PICTURE_STAGE).png
+	@python3 scripts/layout_picture.py --out doc/layout.png $(ECO1_DIR)/$(PICTURE_STAGE).png \
 		$(BUILD)/$(PARTITION)/$(PICTURE_STAGE).png
 
 # FLOORPLAN AND SCAN CHECK
@@ -264,4 +268,3 @@ FORCE:
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/cells.mk
-include eco/eco1.mk

@@ -57,6 +57,7 @@ $(ECO1_DIR)/patch.tcl: $(BUILD)/$(TOP)/synth.v $(ECO1_DIR)/synth.v scripts/eco_p
 # result takes the place of the routed database for the flow's own ECO and
 # final stages, which repair every mode and corner and write the views.
 ECO1_FLOW_DIR := flow/$(ECO1)
+MACRO_LEFS_$(ECO1) := $(MACRO_LEFS_$(TOP))
 ECO1_START := $(BUILD)/$(TOP)/final.odb
 ECO1_ENV = LEVEL=$(TOP) BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_DIR)/synth.v SDC=$(SDC_$(TOP)) SHIFT_SDC=$(SHIFT_SDC_$(TOP)) \
 	$(call macro_env,$(TOP))

@@ -168,5 +168,5 @@ signoff: route views signoff-power eco1 eco1-src
 	signoff run signoff/$(TOP).toml || status=1; \
 	signoff run signoff/$(ECO1).toml || status=1; \
 	$(MAKE) -s -k checks check-cases pictures || status=1; \
-	$(MAKE) -s -k eco1-checks handoff || status=1; \
+	$(MAKE) -s -k eco1-checks handoff $(ECO1_DIR)/$(PICTURE_STAGE).png || status=1; \
 	exit $$status
