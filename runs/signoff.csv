@@ -31,3 +31,19 @@ write_formatter,setup_slack_ns,0.704652
 write_formatter,synth_cells,4623
 write_formatter,timed_endpoints,11833
 write_formatter,wire_length_um,1.04972e+06
+write_formatter_eco1,bench_bit_cell_rate,32
+write_formatter_eco1,bench_window_end_ns,22822
+write_formatter_eco1,bench_window_start_ns,8278
+write_formatter_eco1,cell_area_um2,155585
+write_formatter_eco1,core_area_um2,6.56315e+06
+write_formatter_eco1,die_area_um2,6.61801e+06
+write_formatter_eco1,excepted_endpoints,982
+write_formatter_eco1,exceptions,29
+write_formatter_eco1,hold_slack_ns,0.090714
+write_formatter_eco1,max_delays_ns,7
+write_formatter_eco1,period_ns,8
+write_formatter_eco1,power_mw,80.2611
+write_formatter_eco1,setup_slack_ns,0.268519
+write_formatter_eco1,synth_cells,4819
+write_formatter_eco1,timed_endpoints,12273
+write_formatter_eco1,wire_length_um,1.12062e+06
