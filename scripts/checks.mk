@@ -136,7 +136,7 @@ endif
 check-utilization-case:
 	@rm -rf $(CASE_DIR)/utilization
 	@mkdir -p $(CASE_ROOT)/build/$(PARTITION)
-	@cp -r Makefile tools flow constraints rtl signoff scripts $(CASE_ROOT)/
+	@cp -r Makefile tools flow constraints rtl signoff scripts eco $(CASE_ROOT)/
 	@patch -s -p1 -d $(CASE_ROOT) < tests/cases/utilization/start.patch
 	@cp -p $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(PARTITION)/synth.sum $(CASE_ROOT)/build/$(PARTITION)/
 	@$(MAKE) -s -C $(CASE_ROOT) BUILD=build THREADS=$(CHECK_THREADS) $(PARTITION)-floorplan > $(CASE_DIR)/utilization/flow.log 2>&1 \
