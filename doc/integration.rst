@@ -5,8 +5,28 @@ Write formatter: integration notes
 The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its host interface is on the
 west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
 ``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
-them. Every figure below comes from the hand-off views of release 1.0 (``make handoff`` in run R34) unless
+them. Every figure below comes from the hand-off views of release 1.1 (``make handoff`` in run R41) unless
 it names another run. Ports and registers are specified in the ports and registers document.
+
+Changes in release 1.1
+======================
+
+Release 1.1 adds one global register, ``UNDERFLOW_TRACKS`` at ``0x08``, which shows the tracks whose low
+FIFO stalled the grid. Firmware reads it after ``STATUS.underflow`` and clears it by writing ones. The
+change was made as an ECO on the routed top of release 1.0.
+
+* Pins: none changed. Names, order, shapes, layers and the outline are those of 1.0, which the sign-off
+  command's frozen check confirms, so the chip's floorplan and routing to the block stay.
+* Partitions: unchanged, the same GDS and views as in 1.0.
+* Timing views: new, since the top's netlist changed. The new host-clock flip-flops moved the mean
+  arrival of ``host_clk`` at the port registers 29 ps later at the slow corner (2.782 to 2.811 ns), 18 ps
+  at the typical and 11 ps at the fast corner, and sign-off's reference register with it. The chip's host
+  clock tree target below and the west budgets in the hand-off constraints move by the same amount. The
+  scan clock's moved by 3 ps at most. The worst internal setup slack fell from +0.705 to +0.269 ns, on a
+  new host-clock path that the chip does not see.
+* Power: 80.3 mW instead of 79.7 mW on the sustained workload.
+* Scan: 20 new flip-flops on chain 21 (now 540) and 35 on chain 24 (now 376). The tester's patterns for
+  those two chains must be regenerated. The other 23 chains are unchanged.
 
 Outline and layers
 ==================
@@ -98,7 +118,7 @@ budgets assume that the buffer manager's registers see ``host_clk`` at the same 
 clock tree must deliver ``host_clk`` to the buffer manager later than to the block's pin by the mean
 arrival below, within the chip's own skew budget. Sign-off counts each budget from the register nearest
 that mean, at its late arrival on a setup path and its early arrival on a hold path (for ``host_clk`` at
-the slow corner 2.922 and 2.642 ns). The hand-off constraints give the budgets from the clock pin with
+the slow corner 2.952 and 2.670 ns). The hand-off constraints give the budgets from the clock pin with
 these arrivals added, one file for each mode and corner.
 
 .. list-table::
@@ -112,9 +132,9 @@ these arrivals added, one file for each mode and corner.
      - Fast
    * - ``host_clk``
      - ``band_a``, ``band_b``
-     - 2.782 ns
-     - 1.747 ns
-     - 1.170 ns
+     - 2.811 ns
+     - 1.765 ns
+     - 1.181 ns
    * - ``wclk_a``
      - ``band_a``
      - 3.117 ns
@@ -127,13 +147,13 @@ these arrivals added, one file for each mode and corner.
      - 1.284 ns
    * - ``scan_clk``
      - ``scan_shift``
-     - 2.966 ns
-     - 1.847 ns
-     - 1.223 ns
+     - 2.976 ns
+     - 1.849 ns
+     - 1.226 ns
 
-Insertion inside the block is at most 3.60 ns from any clock pin (``wclk_a``, slow corner), against the
-specification's 5.1 ns. Skew within each domain is at most 0.44 ns (write clock, slow corner) and across
-the 16 tracks' output registers 0.07 ns. The skew report in the hand-off gives every clock, domain and
+Insertion inside the block is at most 3.62 ns from any clock pin (``wclk_a``, slow corner), against the
+specification's 5.1 ns. Skew within each domain is at most 0.43 ns (write clock, slow corner) and across
+the 16 tracks' output registers 0.08 ns. The skew report in the hand-off gives every clock, domain and
 scan tree in each mode at both corners.
 
 PHY interface
@@ -196,33 +216,35 @@ The chip grid must join every strap at both of its ends, on the west and the eas
 list is the hand-off's IR report.
 
 The static drop limit of 3% per rail is shared inside the block, 1.5% to each partition and 1.5% to the
-top, counted from those points. The block's own drop from them is at most 0.26% (0.17% in the top and
-0.09% in a partition, run R34). The chip grid must hold every feed point at the supply within the chip's
+top, counted from those points. The block's own drop from them is at most 0.29% (0.20% in the top and
+0.09% in a partition, runs R42 and R34). The chip grid must hold every feed point at the supply within the chip's
 own budget, of which the block takes no share.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Static drop, run R34
+   * - Static drop, runs R42 and R34
      - Top
      - Partition
      - Share of each
    * - ``VDD`` and ``VSS``, worst
-     - 1.99 mV (0.17%)
+     - 2.38 mV (0.20%)
      - 1.02 mV (0.09%)
      - 18 mV (1.5%)
 
-On the sustained workload at the signed-off periods the block draws 79.7 mW at the typical corner: 65.0 mW
-in the four partitions (16.26 mW each) and 14.65 mW in the top's own cells. The SRAMs have a typical view
+On the sustained workload at the signed-off periods the block draws 80.3 mW at the typical corner: 65.0 mW
+in the four partitions (16.26 mW each) and 15.22 mW in the top's own cells (14.65 mW in release 1.0). The SRAMs have a typical view
 only, so the power and the drop are estimates.
 
 Hand-off files
 ==============
 
-``make handoff`` writes ``build/handoff/``. Release 1.0 was built from commit ``171f7e7``. Later commits add
-the picture target and change documents and one view script's list of stages. A clean build of ``51f4693``
-gave the same DEF and GDS of both levels (run R38). For each level, ``write_formatter`` and ``track_partition``:
+``make handoff`` writes ``build/handoff/`` for release 1.1: the partition of release 1.0 and the ECO top.
+``release.txt`` in it names the commit. Release 1.1 was built and signed off from a clean checkout in run
+R42. Release 1.0 was built from commit ``171f7e7``, and the same run rebuilt its DEF and GDS of both
+levels byte for byte. ``make handoff-collect`` collects the views of the build folder itself, which are
+release 1.0's. For each level, ``write_formatter`` and ``track_partition``:
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +298,6 @@ than sign-off, by up to 0.174 ns (``s_axis_tdata[42]``, band A, slow corner):
      - 0.781 ns
      - 0.648 ns
 
-For an ECO of the top, ``HANDOFF_TOP_FROM`` and ``HANDOFF_TOP_SIGNOFF`` name the folders of its
-databases and of its sign-off run (``build/write_formatter_eco1`` and
-``build/signoff/write_formatter_eco1``), and the partition is still taken from the build.
+For release 1.1 the make target presents the 1.0 partition and the ECO top under the usual level names,
+so that the same rules write and check its files. ``HANDOFF_TOP_FROM`` and ``HANDOFF_TOP_SIGNOFF`` name a
+top's databases and sign-off run directly, where another layout of the top is to be handed off.

@@ -1,6 +1,80 @@
-==========================
-Release notes, version 1.0
-==========================
+=============
+Release notes
+=============
+
+Version 1.1
+===========
+
+Release 1.1 adds the global register ``UNDERFLOW_TRACKS`` at ``0x08`` (specification revision 1.1): one
+sticky bit per track, set for each track that was low as a running grid stalled, write-one-to-clear, reset
+on ``host_rst_n`` only. ``STATUS`` and every other register and pin are unchanged. The change was made as
+an ECO on the routed top of release 1.0, so the partitions, the floorplan, the pins and every released
+cell but 86 stay as they were signed off. It is signed off by run R42: ``make signoff`` from a clean
+checkout, which rebuilt release 1.0 as before and then the ECO, and gave SIGNOFF PASS for the partition,
+the 1.0 top and the ECO top in ``band_a``, ``band_b`` and ``scan_shift``, with every project check passing
+on the ECO's layout.
+
+Contents
+--------
+
+* The RTL and testbench patches of revision 1.1 in ``eco/underflow_tracks``, applied by make to a copy of
+  the 1.0 sources, which stay as they are.
+* The functional ECO: the patch found between the released and the patched netlists
+  (``scripts/eco_patch.py``), its layout stage (``flow/functional_eco.tcl``), and the sign-off
+  configuration of the ECO top with a ``[frozen]`` table and goals on the ECO's size.
+* Hand-off views of release 1.1 (``make handoff``): the 1.0 partition with the ECO top. The hand-off now
+  ships the sign-off run's own parasitics, and its stand-alone constraints time every port exactly as
+  sign-off did, where 1.0's timed the top's inputs up to 0.174 ns kinder (record 025).
+
+Figures
+-------
+
+All figures are from run R42. Where a figure of the top differs from release 1.0, the 1.0 figure follows
+in parentheses. The partition is release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Top
+   * - setup slack, worst of three modes and three corners
+     - +0.269 ns (+0.705 ns)
+   * - hold slack, worst of three modes and three corners
+     - +0.091 ns (+0.133 ns)
+   * - flat setup and hold across the hierarchy
+     - +0.268 ns, +0.008 ns (+0.705 ns, +0.011 ns)
+   * - clock insertion, and skew within the write-clock domain, slow corner
+     - 3.62 ns and 0.43 ns (3.60 ns and 0.44 ns)
+   * - skew across the 16 tracks' output registers
+     - 0.079 ns (0.073 ns)
+   * - ECO size against the released top
+     - 421 cells added, 85 removed, 1 moved, 1,523 nets routed again
+   * - placed cells
+     - 8,481 (8,145), and 115,837 in all
+   * - power on the sustained workload, typical corner (estimate)
+     - 80.3 mW with the four partitions (79.7 mW)
+   * - static IR drop, worst rail (estimate)
+     - 0.198% (0.166%)
+   * - DRC and LVS
+     - clean
+
+Known weaknesses
+----------------
+
+* The new logic's worst setup path keeps +0.269 ns at the slow corner, against +0.705 ns for 1.0. The
+  spine's free sites lie up to 164 um from the places that the new cells' nets ask for.
+* A track collected in the very write cycle in which ``pending`` is sent would be lost by an RTL that
+  cleared ``pending`` on sending. No bench run catches that variant, because the ports cannot space two
+  stalls closer than a beat.
+* Flags on their way when either reset is asserted are lost, as an underflow event on its way is (design
+  review V4).
+* The open items of release 1.0 below still hold, except the hand-off check's allowance, which the
+  per-port rule replaces: the flat scan-shift hold of 11 ps at a PHY slot port, the surviving mutants,
+  metal density and the SRAMs' insides unchecked, and power and IR resting on the SRAM's typical view.
+
+Version 1.0
+===========
 
 Release 1.0 of the write formatter is the design at commit ``171f7e7``, signed off by run R34: ``make
 signoff`` from a clean checkout, which rebuilt both levels from the frozen RTL to GDS and gave SIGNOFF PASS
@@ -8,7 +82,7 @@ at the partition and at the top in ``band_a``, ``band_b`` and ``scan_shift`` aga
 limits and the outline goals. Every check of the project's own passed on the same layouts.
 
 Contents
-========
+--------
 
 * The RTL of ``write_formatter`` and ``track_partition``, frozen at ``fd9ed98``, with its testbench and
   reference model.
@@ -21,7 +95,7 @@ Contents
   bad input for each.
 
 Figures
-=======
+-------
 
 All figures are from run R34.
 
@@ -78,7 +152,7 @@ and the throughput run pass in the sign-off command's bench on the RTL and in it
 the synthesized and the final netlists at both levels.
 
 Changes since run R28
-=====================
+---------------------
 
 * The partition's capture trees are built ahead of its write-clock tree, which takes the write-clock
   domain's skew from 0.683 to 0.442 ns (runs R29, R32).
@@ -91,7 +165,7 @@ Changes since run R28
   reports, with a check of the constraints in a plain timer.
 
 Known weaknesses
-================
+----------------
 
 * Flat hold in scan shift keeps 11 ps at the fast corner, at a PHY slot port against the tester's budget
   counted from the mean scan-clock arrival over both levels. The slot registers sit on the partitions'
@@ -113,7 +187,7 @@ Known weaknesses
   the specification's estimate of about 83,000, which its synthesized logic (83,505 cells) meets.
 
 Not checked
-===========
+-----------
 
 * The SRAMs' insides: DRC and LVS treat them as black boxes, and power and IR drop rest on their typical
   view alone.

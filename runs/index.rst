@@ -496,6 +496,39 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525
      - 022
+   * - R39
+     - hand-off timing against sign-off, every port
+     - both
+     - make handoff and check-handoff on the build of R34, PASS
+     - +0.893, +0.705
+     - 0
+     - +0.076, +0.133
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525
+     - 025
+   * - R40
+     - ECO 1, sign-off of the ECO top
+     - top (ECO)
+     - whole sign-off of the ECO top, PASS
+     - +0.269
+     - 0
+     - +0.091
+     - n/r
+     - 0 (sign-off)
+     - 155,585
+     - 026
+   * - R41
+     - make signoff with ECO 1, clean checkout
+     - both, ECO top
+     - SIGNOFF PASS at all three, own checks but one bad input (copy of the project lacked eco/)
+     - +0.893, +0.705, +0.269
+     - 0
+     - +0.076, +0.133, +0.091
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585
+     - 026
 
 Sources
 -------
@@ -551,3 +584,9 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``171f7e7``, the build of R34
    * - R38
      - ``51f4693``
+   * - R39
+     - ``cc4b5f1`` on the build of R34
+   * - R40
+     - ``90e72c4``
+   * - R41
+     - ``aba7d80``
