@@ -241,8 +241,8 @@ Hand-off files
 ==============
 
 ``make handoff`` writes ``build/handoff/`` for release 1.1: the partition of release 1.0 and the ECO top.
-``release.txt`` in it names the commit. Release 1.1 was built and signed off from a clean checkout in run
-R42. Release 1.0 was built from commit ``171f7e7``, and the same run rebuilt its DEF and GDS of both
+``release.txt`` in it names the commit. Release 1.1 was built and signed off from a clean checkout of
+commit ``8b4ca82`` in run R42. Release 1.0 was built from commit ``171f7e7``, and the same run rebuilt its DEF and GDS of both
 levels byte for byte. ``make handoff-collect`` collects the views of the build folder itself, which are
 release 1.0's. For each level, ``write_formatter`` and ``track_partition``:
 

@@ -10,7 +10,7 @@ sticky bit per track, set for each track that was low as a running grid stalled,
 on ``host_rst_n`` only. ``STATUS`` and every other register and pin are unchanged. The change was made as
 an ECO on the routed top of release 1.0, so the partitions, the floorplan, the pins and every released
 cell but 86 stay as they were signed off. It is signed off by run R42: ``make signoff`` from a clean
-checkout, which rebuilt release 1.0 as before and then the ECO, and gave SIGNOFF PASS for the partition,
+checkout of commit ``8b4ca82``, which rebuilt release 1.0 as before and then the ECO, and gave SIGNOFF PASS for the partition,
 the 1.0 top and the ECO top in ``band_a``, ``band_b`` and ``scan_shift``, with every project check passing
 on the ECO's layout.
 

@@ -9,7 +9,15 @@ Run R40 is the sign-off command on the ECO top of the working build, which gave 
 ``make signoff`` from a clean checkout, which rebuilt release 1.0 and then the ECO. An earlier such run,
 R41, gave SIGNOFF PASS at all three and the same layouts, and failed one bad input only: the utilization
 check's case copies the project to rebuild a floorplan, and the copy lacked ``eco/``, which the Makefile
-now includes. The figures below are R42's, equal to R40's on the same layout.
+now includes. R42, at ``8b4ca82``, passed everything in 47 minutes and rebuilt the same DEF and GDS of all
+three layouts as R38 and R41. The figures below are R42's, equal to R40's on the same layout::
+
+  SIGNOFF PASS track_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS write_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS write_formatter_eco1: 32 passed; not applicable: rebuilt, faults
+  PASS  frozen       5 of 5 items passed, 57 s
+  PASS  equiv        6 of 6 items passed, 38 s
+  PASS  goals        5 of 5 items passed, 0 s
 
 Size of the change
 ------------------
@@ -158,6 +166,9 @@ timing in all three modes (setup +0.268 ns, hold +0.008 ns at a PHY slot port in
 +0.705 and +0.011 ns for 1.0), write-clock insertion 3.617 ns and skew 0.425 ns slow and 0.271 ns fast,
 track skew 0.079 ns, utilization, the cell count (8,481 at the top, 115,837 in all), and the hand-off
 timed port by port against sign-off.
+
+CI (``.ci/run`` on a clean clone of ``8b4ca82`` with an empty home) passed its 11 steps in 11 minutes,
+with the bench, coverage and mutants of the patched sources among them.
 
 Not checked
 -----------

@@ -529,6 +529,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525; 155,585
      - 026
+   * - R42
+     - release 1.1, make signoff with ECO 1, clean checkout
+     - both, ECO top
+     - SIGNOFF PASS at all three and every own check, in 47 minutes
+     - +0.893, +0.705, +0.269
+     - 0
+     - +0.076, +0.133, +0.091
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585
+     - 026
 
 Sources
 -------
@@ -590,3 +601,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``90e72c4``
    * - R41
      - ``aba7d80``
+   * - R42
+     - ``8b4ca82``

@@ -16,7 +16,7 @@ The picture is written by `make doc-picture` from the layouts of run R42: the ro
 
 Release 1.1 adds the register `UNDERFLOW_TRACKS` (specification revision 1.1) as an ECO on the routed
 top of release 1.0, which leaves the partitions, pins and outline as they were. It is run R42: `make
-signoff` from a clean checkout, which rebuilt release 1.0 from synthesis to GDS, byte for byte as in run
+signoff` from a clean checkout of commit `8b4ca82`, which rebuilt release 1.0 from synthesis to GDS, byte for byte as in run
 R38, then the ECO, and gave SIGNOFF PASS from the sign-off command for the partition, the 1.0 top and the
 ECO top in all three modes (`band_a`, `band_b`, `scan_shift`) against the specification's limits and
 goals, with every check of the project's own passing on the ECO's layout. Setup and hold are the sign-off
