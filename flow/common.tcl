@@ -1,6 +1,9 @@
 # PATHS
 set level $::env(LEVEL)
 set level_dir [file join flow $level]
+if {[info exists ::env(FLOW_LEVEL)]} {
+  set level_dir [file join flow $::env(FLOW_LEVEL)]
+}
 set build_dir $::env(BUILD_DIR)
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir

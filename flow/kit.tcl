@@ -19,6 +19,9 @@ set clock_path_cells {
   sg13g2_lgcp_* CLK GCLK 0
 }
 
+set clock_gate_cells sg13g2_*lgcp_*
+set clock_gate_clock_pin CLK
+set clock_gate_output_pin GCLK
 
 # Buffers and inverters that repair puts on a wire, with their pins
 set repeater_cells {

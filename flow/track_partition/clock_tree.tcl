@@ -52,6 +52,21 @@ proc capture_registers {sram} {
   return $flops
 }
 
+# The clock gate that drives every capture register of one SRAM, if any
+proc capture_gate {flops} {
+  set nets [lsort -unique [lmap flop $flops {[$flop findITerm CLK] getNet}]]
+  if {[llength $nets] != 1} {
+    return ""
+  }
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match $::clock_gate_cells [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 # Placement may pull a capture register round its SRAM towards the logic that
 # reads it. Each one goes back into the band, in front of its own data pin.
 set srams {}
@@ -99,6 +114,19 @@ foreach sram $srams {
   $clock_iterm disconnect
   $clock_iterm connect $root_net
 
+  # Where the capture registers share a clock gate, the gate goes between the
+  # root and the leaves, beside the root, and the leaves hang on its output.
+  set leaf_source $root_net
+  set gate [capture_gate $flops]
+  if {$gate ne ""} {
+    set gate_clock [$gate findITerm $clock_gate_clock_pin]
+    $gate_clock disconnect
+    $gate_clock connect $root_net
+    $gate setLocation [to_dbu $clock_x $site_width] [to_dbu $root_y $row_height]
+    set leaf_source [[$gate findITerm $clock_gate_output_pin] getNet]
+    puts "capture: [$gate getName] gates the capture registers of [$sram getName]"
+  }
+
   set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
   set groups [expr {int(ceil([llength $ordered] / double($capture_group_size)))}]
   set first 0
@@ -110,7 +138,7 @@ foreach sram $srams {
     foreach flop $members {
       set x [expr {$x + [lindex [$flop getLocation] 0] / double($dbu)}]
     }
-    set leaf_net [clock_buffer ${name}_capture_$group $capture_leaf_buffer [expr {$x / [llength $members]}] $root_y $root_net]
+    set leaf_net [clock_buffer ${name}_capture_$group $capture_leaf_buffer [expr {$x / [llength $members]}] $root_y $leaf_source]
     foreach flop $members {
       set clock_pin [$flop findITerm CLK]
       $clock_pin disconnect

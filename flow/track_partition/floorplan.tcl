@@ -28,6 +28,11 @@ if {$cell_area / $utilization / $core_width < $least_height} {
   set core_width [snap [expr {$cell_area / $utilization / $least_height}] $site_width]
 }
 set core_height [snap [expr {$cell_area / $utilization / $core_width}] $row_height]
+
+# A later release of the partition keeps the released outline.
+if {[info exists released_core]} {
+  lassign $released_core core_width core_height
+}
 set middle_zone [expr {$core_height - 2 * $pair_height}]
 require {$core_width - $column_width >= $least_east_zone} \
   "east zone of [expr {$core_width - $column_width}] um is under $least_east_zone um"

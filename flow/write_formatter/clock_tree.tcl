@@ -120,6 +120,20 @@ foreach {clock root_cell partition_pin sdc_clock} $trunk_clocks {
 foreach cell $source_clock_cells {
   lappend tree_nets [[[[$block findInst $cell] findITerm $root_output_pin] getNet] getName]
 }
+
+# Registers behind a clock gate get a tree of their own from the gate.
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm $clock_gate_output_pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend tree_nets [$net getName]
+      break
+    }
+  }
+}
 detailed_placement
 
 # LEAVES
