@@ -205,6 +205,9 @@ include scripts/handoff.mk
 # ECO OF RELEASE 1.1
 include eco/eco1.mk
 
+# RELEASE 2.0
+include low_power/low_power.mk
+
 # PICTURES
 PICTURE_WIDTH ?= 1200
 PICTURE_STAGE ?= final
@@ -217,9 +220,8 @@ pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png)
 
 # The README's picture: the routed top of the latest release beside one
 # routed partition
-doc-picture: pictures $(ECO1_DIR)/$(PICTURE_STAGE).png
-	@python3 scripts/layout_picture.py --out doc/layout.png $(ECO1_DIR)/$(PICTURE_STAGE).png \
-		$(BUILD)/$(PARTITION)/$(PICTURE_STAGE).png
+doc-picture: $(BUILD)/$(LP_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(LP_PARTITION)/$(PICTURE_STAGE).png
+	@python3 scripts/layout_picture.py --out doc/layout.png $^
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_$(PARTITION) := $(CELL_LEF) $(SRAM_LEF)

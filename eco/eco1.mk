@@ -131,14 +131,14 @@ eco1-signoff: eco1 eco1-src
 # The release folder's layouts are never rebuilt from it: the hand-off reads
 # them by a path that no stage rule names.
 ECO1_CHECK_VARS = BUILD=$(ECO1_RELEASE) RTL_FILES="$(ECO1_RTL_FILES)" HANDOFF_FROM=$(ECO1_RELEASE)/. \
-	HANDOFF=$(BUILD)/handoff
+	HANDOFF=$(BUILD)/handoff_1_1
 
 eco1-checks: eco1-release
 	@$(MAKE) -s -k $(ECO1_CHECK_VARS) checks
 
-# make handoff collects release 1.1, and make handoff-collect the views of
-# the build folder as it stands, which is release 1.0.
-.PHONY: handoff
-handoff: eco1-release
+# make handoff-1.1 collects release 1.1, and make handoff-collect the views
+# of the build folder as it stands, which is release 1.0.
+.PHONY: handoff-1.1
+handoff-1.1: eco1-release
 	@$(MAKE) -s $(ECO1_CHECK_VARS) handoff-collect
-	@echo "release 1.1 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff/release.txt
+	@echo "release 1.1 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff_1_1/release.txt

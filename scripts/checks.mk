@@ -161,12 +161,29 @@ signoff-power: $(BUILD)/$(TOP)/final.odb
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
 
 # Every check runs, and the target fails at the end if any of them failed.
-# Release 1.0 comes first, then the ECO of release 1.1 on its routed top.
-signoff: route views signoff-power eco1 eco1-src
+# Releases 1.0 and 1.1 go in one lane and release 2.0 in another, each run
+# after the levels it holds. Each lane's output is kept in a log of its own
+# and shown when both are done.
+SIGNOFF_LANE_1 := $(PARTITION) $(TOP) $(ECO1)
+SIGNOFF_LANE_2 := $(LP_PARTITION) $(LP_TOP)
+signoff_lane = s=0; for name in $(1); do \
+		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1 || s=1; \
+		tail -1 $(BUILD)/signoff_$$name.log; \
+	done; exit $$s
+
+signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power
 	@status=0; \
-	signoff run signoff/$(PARTITION).toml || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
-	signoff run signoff/$(ECO1).toml || status=1; \
-	$(MAKE) -s -k checks check-cases pictures || status=1; \
-	$(MAKE) -s -k eco1-checks handoff $(ECO1_DIR)/$(PICTURE_STAGE).png || status=1; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(BUILD)/signoff_lane_1.log 2>&1 & first=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(BUILD)/signoff_lane_2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log; \
+	( s=0; $(MAKE) -s -k checks check-cases pictures || s=1; \
+		$(MAKE) -s -k eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
+		> $(BUILD)/checks_lane_1.log 2>&1 & first=$$!; \
+	$(MAKE) -s -k low-power-checks handoff $(foreach l,$(LP_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
+		> $(BUILD)/checks_lane_2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log; \
 	exit $$status
