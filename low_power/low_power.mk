@@ -46,8 +46,16 @@ $(foreach c,$(CORNERS),$(eval MACRO_LIBS_$(LP_PARTITION)_$(c) := $(MACRO_LIBS_$(
 $(foreach c,$(CORNERS),$(eval MACRO_LIBS_$(LP_TOP)_$(c) := $(LP_VIEW_DIR)/$(PARTITION)_$(c).lib))
 $(foreach l,$(LP_LEVELS),$(eval MACRO_LIBS_$(l) := $(foreach c,$(CORNERS),$(MACRO_LIBS_$(l)_$(c)))))
 
+# Each level keeps the pins of the layout that it replaces: the 1.0 partition
+# and the ECO top, whose pins are those of 1.0.
+LP_RELEASED_PINS_$(LP_PARTITION) := low_power/$(PARTITION).pins
+LP_RELEASED_PINS_$(LP_TOP) := low_power/$(TOP).pins
+LP_RELEASED_DEF_$(LP_PARTITION) := $(BUILD)/$(PARTITION)/final.def
+LP_RELEASED_DEF_$(LP_TOP) := $(ECO1_DIR)/final.def
+
 # $(call lp_env,LEVEL)
 lp_env = LEVEL=$(LP_MODULE_$(1)) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v \
+	RELEASED_PINS=$(LP_RELEASED_PINS_$(1)) \
 	SDC=$(SDC_$(LP_MODULE_$(1))) SHIFT_SDC=$(SHIFT_SDC_$(LP_MODULE_$(1))) $(call macro_env,$(1))
 
 # Clock gates of registers that may hold another value than in release 1.1
@@ -81,7 +89,7 @@ $(foreach l,$(LP_LEVELS),$(eval $(call lp_synth_rules,$(l))))
 define lp_stage_rules
 $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(STAGE_INPUT_$(2)) flow/$(2).tcl $(wildcard flow/$(1)/*.tcl) \
 		$(wildcard flow/$(LP_MODULE_$(1))/*.tcl) $(FLOW_COMMON) $(SDC_FILES_$(LP_MODULE_$(1))) $(MACRO_LEFS_$(1)) \
-		$(MACRO_LIBS_$(1)) FORCE
+		$(MACRO_LIBS_$(1)) $(if $(filter floorplan,$(2)),flow/released_pins.tcl $(LP_RELEASED_PINS_$(1))) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(SDC_$(LP_MODULE_$(1))))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
@@ -131,6 +139,13 @@ low-power-power: $(BUILD)/$(LP_TOP)/final.odb
 	@cmp -s $(BUILD)/$(LP_TOP)/power.toml signoff/$(TOP).power.toml || \
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps of $(LP_TOP)"; exit 1; }
 
+# The committed pins must equal those of the released layouts in this build.
+.PHONY: low-power-pins
+low-power-pins: $(LP_RELEASED_DEF_$(LP_PARTITION)) $(LP_RELEASED_DEF_$(LP_TOP))
+	@$(foreach l,$(LP_LEVELS),python3 scripts/released_pins.py $(LP_RELEASED_DEF_$(l)) $(BUILD)/$(l).pins \
+		&& { cmp -s $(BUILD)/$(l).pins $(LP_RELEASED_PINS_$(l)) \
+		|| { echo "$(LP_RELEASED_PINS_$(l)) differs from the pins of $(LP_RELEASED_DEF_$(l))"; exit 1; }; } &&) true
+
 # RELEASE 2.0
 # A folder of links presents release 2.0 to the project's checks and the
 # hand-off under the usual level names, as for release 1.1.
@@ -142,7 +157,7 @@ low-power-release:
 	@ln -sfn ../../signoff/$(LP_PARTITION) $(LP_RELEASE)/signoff/$(PARTITION)
 	@ln -sfn ../../signoff/$(LP_TOP) $(LP_RELEASE)/signoff/$(TOP)
 
-low-power-signoff: low-power low-power-src low-power-power
+low-power-signoff: low-power low-power-src low-power-power low-power-pins
 	@status=0; \
 	signoff run signoff/$(LP_PARTITION).toml || status=1; \
 	signoff run signoff/$(LP_TOP).toml || status=1; \
@@ -160,3 +175,12 @@ handoff: low-power-release
 	@echo "release 2.0 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff/release.txt
 
 include tools/release_equivalence.mk
+
+# The placed partition of release 2.0 against its own RTL, as for release 1.0
+.PHONY: $(LP_PARTITION)-placed-equivalence lp-placed-equivalence
+$(LP_PARTITION)-placed-equivalence: $(LP_PARTITION)-detail_place
+	@$(MAKE) -s RTL_FILES="$(LP_RTL_FILES)" lp-placed-equivalence
+
+lp-placed-equivalence:
+	@echo "equivalence of $(LP_PARTITION)"
+	@$(call run_equivalence,$(PARTITION),$(BUILD)/$(LP_PARTITION)/detail_place.v,$(realpath $(BUILD))/$(LP_PARTITION)/equivalence,$(EQUIVALENCE_CLOCKS_$(PARTITION)),$(BUILD)/$(LP_PARTITION)/synth/stages)

@@ -171,7 +171,7 @@ signoff_lane = s=0; for name in $(1); do \
 		tail -1 $(BUILD)/signoff_$$name.log; \
 	done; exit $$s
 
-signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power
+signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power low-power-pins
 	@status=0; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(BUILD)/signoff_lane_1.log 2>&1 & first=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(BUILD)/signoff_lane_2.log 2>&1 & second=$$!; \
