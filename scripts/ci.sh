@@ -45,6 +45,13 @@ step eco1_sources make -s eco1-src
 step function_write_formatter_eco1 signoff_step "$out/function_write_formatter_eco1.txt" signoff/write_formatter_eco1.toml \
   --only lock,design,bench,mutants,coverage --out "$out/signoff_write_formatter_eco1"
 
+# Release 2.0 on its patched copy of the sources
+step low_power_sources make -s low-power-src
+for level in track_partition_low_power write_formatter_low_power; do
+  step "function_$level" signoff_step "$out/function_$level.txt" "signoff/$level.toml" \
+    --only lock,design,bench,mutants,coverage --out "$out/signoff_$level"
+done
+
 # DOCUMENTS
 step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
@@ -58,6 +65,15 @@ step early_track_partition signoff_step "$out/early_track_partition.txt" signoff
 step top_synthesis make -s write_formatter-synth
 step early_write_formatter signoff_step "$out/early_write_formatter.txt" signoff/write_formatter.toml \
   --early build/write_formatter/synth.v --out "$out/early_write_formatter"
+
+# The partition of release 2.0 through detailed placement, its equivalence with
+# its own RTL and with release 1.1, and its constraints before routing
+step low_power_partition_place make -s track_partition_low_power-detail_place
+step low_power_equivalence make -s track_partition_low_power-placed-equivalence
+step low_power_release_equivalence make -s track_partition_low_power-equivalence
+step early_track_partition_low_power signoff_step "$out/early_track_partition_low_power.txt" \
+  signoff/track_partition_low_power.toml --early build/track_partition_low_power/detail_place.def \
+  --out "$out/early_track_partition_low_power"
 
 # OWN CHECKS ON THE RTL
 step reset_state make -s check-reset
