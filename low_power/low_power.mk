@@ -64,8 +64,7 @@ lp_env = LEVEL=$(LP_MODULE_$(1)) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST
 LP_HELD_GATES_$(LP_PARTITION) := g_track*.u_read.u_capture_gate.u_cell g_track*.u_read.u_pointer_gate.u_cell \
 	g_track*.u_write.u_pointer_gate.u_cell u_high_word_gate.u_cell
 LP_HELD_GATES_$(LP_TOP) := u_host_interface.u_send_gate.u_cell \
-	u_host_interface.u_read_issue_gate.u_cell u_host_interface.g_read_stage*.u_gate.u_cell \
-	u_partition_stage_*.u_beat_gate.u_cell
+	u_host_interface.u_read_issue_gate.u_cell u_host_interface.g_read_stage*.u_gate.u_cell
 
 # SYNTHESIS
 define lp_synth_rules
