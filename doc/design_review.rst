@@ -7,7 +7,12 @@ recomputing its budgets. Each finding below held for the plan as it then stood. 
 first review and S1 to S6 from the second. C1 to C5 come from a reading of the routed design at
 ``b13b601``, against its reports. The fixes are part of the plan and of the ports and registers, and
 for C1 to C5 of the flow. V1 to V5 come from a review of revision 1.1 (the plan, Revision 1.1) by a
-reviewer who was given only the specification and the change.
+reviewer who was given only the specification and the change, and W1 to W5 from such a review of
+revision 2.0 (the plan, Revision 2.0). That review worked each gate's cases by hand and ran the 1.1 and 2.0
+tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
+four groups of gates were taken out again (the skid buffer's payload, the return FIFO's output register,
+the sequencer's held command and the spine's beat registers), which returns those registers to their 1.1
+form.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +243,35 @@ reviewer who was given only the specification and the change.
      - The collect enable is the signal that toggles the underflow event, and the plan states that the
        waits of a stop are not stalls and set neither.
      - stop test on the patched RTL with a low track during the settle
+   * - W1
+     - A reset asserted while an SRAM read is under way clears ``read_pending_q``, so ``capture_q`` keeps
+       its old word where 1.1 would load ``B_DOUT``.
+     - none
+     - None needed: ``capture_valid_q``, the only qualifier of that register's reader, is cleared by the
+       same reset.
+     - reset sweep on the 2.0 RTL and netlists. Equivalence with release 1.1 with the capture gates held
+       open
+   * - W2
+     - The Gray copies of both FIFO pointers equal the code of their count only in states that the reset
+       reaches. A scan load can leave them apart until the next reset.
+     - none
+     - None needed: functional use follows a reset, as the plan's Resets section requires.
+     - clock failure run in test mode. Equivalence with release 1.1 with the pointer gates held open
+   * - W3
+     - The capture registers' gate must stand between the capture root at ``B_CLK`` and the leaves, or the
+       registers fall onto the main tree and may clock before the SRAM.
+     - minor
+     - The capture tree step puts the gate there, beside the root.
+     - the tree stage's capture arrivals at both corners. Sign-off slack in every mode and corner
+   * - W4
+     - New enable paths into clock gates from ports and wide compares (``s_axis_tvalid``, ``seq_ratio``,
+       ``head_take``), against gate clock pins that come ahead of the leaves.
+     - minor
+     - Gates are placed with their registers. The gate checks are timed with every other check.
+     - sign-off slack in both bands at every corner. Port skew at the top's port registers
+   * - W5
+     - Two comments of the patch were stale: the ratio changes at a start, a stop and in steering as well as
+       in a ramp, and the capture register no longer loads on every edge.
+     - minor
+     - Both comments corrected.
+     - reading of the patch
