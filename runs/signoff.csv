@@ -15,6 +15,22 @@ track_partition,setup_slack_ns,0.893475
 track_partition,synth_cells,20962
 track_partition,timed_endpoints,32087
 track_partition,wire_length_um,1.86855e+06
+track_partition_low_power,bench_bit_cell_rate,32
+track_partition_low_power,bench_window_end_ns,22822
+track_partition_low_power,bench_window_start_ns,8278
+track_partition_low_power,cell_area_um2,459529
+track_partition_low_power,core_area_um2,1.38434e+06
+track_partition_low_power,die_area_um2,1.40449e+06
+track_partition_low_power,excepted_endpoints,1058
+track_partition_low_power,exceptions,15
+track_partition_low_power,hold_slack_ns,0.055093
+track_partition_low_power,max_delays_ns,7
+track_partition_low_power,period_ns,8
+track_partition_low_power,power_mw,12.56
+track_partition_low_power,setup_slack_ns,0.250829
+track_partition_low_power,synth_cells,19824
+track_partition_low_power,timed_endpoints,32153
+track_partition_low_power,wire_length_um,1.85597e+06
 write_formatter,bench_bit_cell_rate,32
 write_formatter,bench_window_end_ns,22822
 write_formatter,bench_window_start_ns,8278
@@ -47,3 +63,19 @@ write_formatter_eco1,setup_slack_ns,0.268519
 write_formatter_eco1,synth_cells,4819
 write_formatter_eco1,timed_endpoints,12273
 write_formatter_eco1,wire_length_um,1.12062e+06
+write_formatter_low_power,bench_bit_cell_rate,32
+write_formatter_low_power,bench_window_end_ns,22822
+write_formatter_low_power,bench_window_start_ns,8278
+write_formatter_low_power,cell_area_um2,162153
+write_formatter_low_power,core_area_um2,6.56315e+06
+write_formatter_low_power,die_area_um2,6.61801e+06
+write_formatter_low_power,excepted_endpoints,982
+write_formatter_low_power,exceptions,29
+write_formatter_low_power,hold_slack_ns,0.059281
+write_formatter_low_power,max_delays_ns,7
+write_formatter_low_power,period_ns,8
+write_formatter_low_power,power_mw,61.9505
+write_formatter_low_power,setup_slack_ns,0.834849
+write_formatter_low_power,synth_cells,4639
+write_formatter_low_power,timed_endpoints,12327
+write_formatter_low_power,wire_length_um,1.18251e+06
