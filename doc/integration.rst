@@ -6,7 +6,34 @@ The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its h
 west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
 ``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
 them. Every figure below comes from the hand-off views of release 1.1 (``make handoff`` in run R41) unless
-it names another run. Ports and registers are specified in the ports and registers document.
+it names another run. Release 2.0 takes the place of release 1.1 with less power, and its changes are
+listed first. Ports and registers are specified in the ports and registers document.
+
+Changes in release 2.0
+======================
+
+Release 2.0 is a drop-in for release 1.1: the same function (revision 1.1), pins, pin order, shapes,
+layers, outline, partition column, power straps and feed points, which the sign-off command's frozen
+check confirms against the 1.1 top and the 1.0 partition. It draws 61.95 mW on the sustained workload
+instead of 80.26 mW (run R45). Both levels are new layouts, so every view is new.
+
+* Liberty: new timing views at each corner, written one corner a session as before, since the spine's
+  and the partitions' trees were built anew. The mean arrival of ``host_clk`` at the port registers, from
+  which the west budgets count, is 2.605 ns at the slow corner (2.811 ns in 1.1), 1.638 ns at the typical
+  (1.765 ns) and 1.088 ns at the fast corner (1.181 ns). The chip's host clock tree target and the
+  hand-off constraints move with it.
+* Power: 61.95 mW at the typical corner, 50.24 mW in the four partitions (12.56 mW each) and 11.71 mW in
+  the top's own cells. The chip's power budget for the block can drop by 18.3 mW. Of the figure, 1.62 mW
+  rests on the SRAMs' typical view alone.
+* IR: the static drop from the same 310 feed points is at most 0.162% at the top (1.95 mV) and 0.071% in a partition
+  (0.85 mV), against 0.198% and 0.085% in release 1.1.
+* Clock gates: registers that load rarely are behind latch-based gates (``sg13g2_slgcp_1``), 3,160 of
+  3,942 in each partition and 563 of 1,446 at the top. In scan shift every gate is open, so the chains
+  shift as before.
+* Scan: the same 25 chains with the same lengths in the partitions (925, 925, 925, 584 and 583), and at the top chains 20 and 21 of 530 each (520 and 540 in 1.1). The tester's patterns must be regenerated, since the
+  order of the flops in the chains follows the new placement.
+* Hand-off: ``make handoff`` now collects release 2.0 into ``build/handoff/``, and ``make handoff-1.1``
+  release 1.1 into ``build/handoff_1_1/``. ``release.txt`` names the commit.
 
 Changes in release 1.1
 ======================

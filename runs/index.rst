@@ -540,6 +540,28 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525; 155,585
      - 026
+   * - R43
+     - release 1.1, make signoff in a fresh build folder
+     - both, ECO top
+     - SIGNOFF PASS at all three and every own check, the same DEF and GDS as R42, 80.26 mW
+     - +0.893, +0.705, +0.269
+     - 0
+     - +0.076, +0.133, +0.091
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585
+     - 027
+   * - R44
+     - release 2.0, clock gates, working build, five rounds
+     - 2.0 partition, 2.0 top
+     - SIGNOFF PASS at both in the last round, 61.95 mW
+     - +0.251, +0.835
+     - 0
+     - +0.055, +0.059
+     - n/r
+     - 0 (sign-off)
+     - 459,529; 162,153
+     - 027
 
 Sources
 -------
@@ -603,3 +625,7 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``aba7d80``
    * - R42
      - ``8b4ca82``
+   * - R43
+     - ``e21639e``
+   * - R44
+     - ``0d4ee1e`` to the commit that records it, round 5 at the sources of R45
