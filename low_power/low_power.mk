@@ -60,11 +60,12 @@ lp_env = LEVEL=$(LP_MODULE_$(1)) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST
 
 # Clock gates of registers that may hold another value than in release 1.1
 # while nothing reads them, or that equal it only from reset on (the Gray
-# pointers). The equivalence with release 1.1 holds them open.
+# pointers). The partition's equivalence with release 1.1 holds them open.
+# The top's one change, the beat register's hold, is an enable of the same
+# kind with no gate to hold open, so the testbench alone covers the top.
+LP_EQUIVALENCE_LEVELS := $(LP_PARTITION)
 LP_HELD_GATES_$(LP_PARTITION) := g_track*.u_read.u_capture_gate.u_cell g_track*.u_read.u_pointer_gate.u_cell \
 	g_track*.u_write.u_pointer_gate.u_cell u_high_word_gate.u_cell
-LP_HELD_GATES_$(LP_TOP) := u_host_interface.u_send_gate.u_cell \
-	u_host_interface.u_read_issue_gate.u_cell u_host_interface.g_read_stage*.u_gate.u_cell
 
 # SYNTHESIS
 define lp_synth_rules

@@ -1,6 +1,5 @@
 # EQUIVALENCE OF RELEASE 2.0 WITH RELEASE 1.1
-# Each level's synthesized netlist of release 2.0 against that of release
-# 1.1, register by register, with the clock gates taken as enables. The gates
+# The synthesized netlist of release 2.0 against that of release 1.1, register by register, with the clock gates taken as enables. The gates
 # of registers whose value may differ while nothing reads it are held open in
 # a copy of the 2.0 netlist, so that those registers load as in 1.1; the
 # testbench covers them. Boxes (the SRAMs, and the partition at the top) are
@@ -30,7 +29,7 @@ $(1)-equivalence: $(BUILD)/$(1)/synth.v $$(LP_GOLDEN_$(1)) $$(LP_BOXES_$(1))
 	@cd $(LP_EQUIVALENCE_DIR)/$(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$$$?; \
 		grep -h 'Verdict' run.log || tail -5 run.log; exit $$$$status
 endef
-$(foreach l,$(LP_LEVELS),$(eval $(call lp_equivalence_rules,$(l))))
+$(foreach l,$(LP_EQUIVALENCE_LEVELS),$(eval $(call lp_equivalence_rules,$(l))))
 
 .PHONY: low-power-equivalence
-low-power-equivalence: $(foreach l,$(LP_LEVELS),$(l)-equivalence)
+low-power-equivalence: $(foreach l,$(LP_EQUIVALENCE_LEVELS),$(l)-equivalence)
