@@ -66,16 +66,16 @@ write_formatter_eco1,wire_length_um,1.12062e+06
 write_formatter_low_power,bench_bit_cell_rate,32
 write_formatter_low_power,bench_window_end_ns,22822
 write_formatter_low_power,bench_window_start_ns,8278
-write_formatter_low_power,cell_area_um2,162153
+write_formatter_low_power,cell_area_um2,156096
 write_formatter_low_power,core_area_um2,6.56315e+06
 write_formatter_low_power,die_area_um2,6.61801e+06
 write_formatter_low_power,excepted_endpoints,982
 write_formatter_low_power,exceptions,29
-write_formatter_low_power,hold_slack_ns,0.059281
+write_formatter_low_power,hold_slack_ns,0.096089
 write_formatter_low_power,max_delays_ns,7
 write_formatter_low_power,period_ns,8
-write_formatter_low_power,power_mw,61.9505
-write_formatter_low_power,setup_slack_ns,0.834849
-write_formatter_low_power,synth_cells,4639
-write_formatter_low_power,timed_endpoints,12327
-write_formatter_low_power,wire_length_um,1.18251e+06
+write_formatter_low_power,power_mw,65.4803
+write_formatter_low_power,setup_slack_ns,0.58753
+write_formatter_low_power,synth_cells,4987
+write_formatter_low_power,timed_endpoints,12273
+write_formatter_low_power,wire_length_um,1.17991e+06
