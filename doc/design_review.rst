@@ -10,9 +10,8 @@ for C1 to C5 of the flow. V1 to V5 come from a review of revision 1.1 (the plan,
 reviewer who was given only the specification and the change, and W1 to W5 from such a review of
 revision 2.0 (the plan, Revision 2.0). That review worked each gate's cases by hand and ran the 1.1 and 2.0
 tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
-four groups of gates were taken out again (the skid buffer's payload, the return FIFO's output register,
-the sequencer's held command and the spine's beat registers), which returns those registers to their 1.1
-form.
+the top's gates were taken out again, which returns those registers to their 1.1 form, the host beat
+register aside, whose hold became an enable.
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +264,10 @@ form.
      - the tree stage's capture arrivals at both corners. Sign-off slack in every mode and corner
    * - W4
      - New enable paths into clock gates from ports and wide compares (``s_axis_tvalid``, ``seq_ratio``,
-       ``head_take``), against gate clock pins that come ahead of the leaves.
+       ``head_take``, ``in_valid``), against gate clock pins that come ahead of the leaves.
      - minor
-     - Gates are placed with their registers. The gate checks are timed with every other check.
+     - Gates are placed with their registers, and the gate checks are timed with every other check. At the
+       top the gates were taken out, for the skew that they cost.
      - sign-off slack in both bands at every corner. Port skew at the top's port registers
    * - W5
      - Two comments of the patch were stale: the ratio changes at a start, a stop and in steering as well as

@@ -14,21 +14,21 @@ Changes in release 2.0
 
 Release 2.0 is a drop-in for release 1.1: the same function (revision 1.1), pins, pin order, shapes,
 layers, outline, partition column, power straps and feed points, which the sign-off command's frozen
-check confirms against the 1.1 top and the 1.0 partition. It draws 61.95 mW on the sustained workload
-instead of 80.26 mW (run R45). Both levels are new layouts, so every view is new.
+check confirms against the 1.1 top and the 1.0 partition. It draws 65.48 mW on the sustained workload
+instead of 80.26 mW (run R44). Both levels are new layouts, so every view is new.
 
 * Liberty: new timing views at each corner, written one corner a session as before, since the spine's
   and the partitions' trees were built anew. The mean arrival of ``host_clk`` at the port registers, from
-  which the west budgets count, is 2.605 ns at the slow corner (2.811 ns in 1.1), 1.638 ns at the typical
-  (1.765 ns) and 1.088 ns at the fast corner (1.181 ns). The chip's host clock tree target and the
+  which the west budgets count, is 2.577 ns at the slow corner (2.811 ns in 1.1), 1.619 ns at the typical
+  (1.765 ns) and 1.084 ns at the fast corner (1.181 ns). The chip's host clock tree target and the
   hand-off constraints move with it.
-* Power: 61.95 mW at the typical corner, 50.24 mW in the four partitions (12.56 mW each) and 11.71 mW in
-  the top's own cells. The chip's power budget for the block can drop by 18.3 mW. Of the figure, 1.62 mW
+* Power: 65.48 mW at the typical corner, 50.24 mW in the four partitions (12.56 mW each) and 15.24 mW in
+  the top's own cells. The chip's power budget for the block can drop by 14.8 mW. Of the figure, 1.62 mW
   rests on the SRAMs' typical view alone.
-* IR: the static drop from the same 310 feed points is at most 0.162% at the top (1.95 mV) and 0.071% in a partition
-  (0.85 mV), against 0.198% and 0.085% in release 1.1.
+* IR: the static drop from the same 310 feed points is at most 0.196% at the top (2.35 mV) and 0.071% in
+  a partition (0.85 mV), against 0.198% and 0.085% in release 1.1.
 * Clock gates: registers that load rarely are behind latch-based gates (``sg13g2_slgcp_1``), 3,160 of
-  3,942 in each partition and 563 of 1,446 at the top. In scan shift every gate is open, so the chains
+  3,942 in each partition. The top has none of its own. In scan shift every gate is open, so the chains
   shift as before.
 * Scan: the same 25 chains with the same lengths in the partitions (925, 925, 925, 584 and 583), and at the top chains 20 and 21 of 530 each (520 and 540 in 1.1). The tester's patterns must be regenerated, since the
   order of the flops in the chains follows the new placement.

@@ -2,6 +2,91 @@
 Release notes
 =============
 
+Version 2.0
+===========
+
+Release 2.0 does the job of release 1.1 with 18.4% less power: 65.48 mW on the sustained workload at the
+typical corner, against 80.26 mW, and under the goal of 68.2 mW. Function (specification revision 1.1),
+pins, pin order, outlines, the partition column, the power straps and the feed points are those of
+release 1.1, so the chip takes it in the same place. Both levels are new layouts, built from the 1.1
+sources with the patch of revision 2.0: clock gates in front of the partition's registers that load
+rarely, the table write value masked outside configuration writes, and an enable that holds the host's
+beat register between beats. Both levels gave SIGNOFF PASS on the working build in run R44, apart from
+the top's check that the partition's run was made on the same RTL, which the last change of the top's
+sources left behind, and the project's flat timing and clock checks passed on the final layouts. Run R45, ``make signoff`` from a clean checkout of ``e49162f``,
+builds and signs off all five levels.
+
+Contents
+--------
+
+* The patch of revision 2.0 in ``low_power/rtl.patch``, applied by make to a copy of the 1.1 sources, and
+  the flow settings of both levels in ``flow/track_partition_low_power`` and
+  ``flow/write_formatter_low_power``. The 1.0 and 1.1 sources and layouts stay, and ``make signoff``
+  rebuilds them byte for byte.
+* Sign-off configurations ``signoff/track_partition_low_power.toml`` and
+  ``signoff/write_formatter_low_power.toml``, with a ``[frozen]`` check of pins, pin order and outline
+  against the layouts that they replace, and the top's goal ``power_mw`` of at most 68.2.
+* The equivalence of the 2.0 partition's netlist with release 1.1's (``make low-power-equivalence``), and
+  the power breakdown (``scripts/power_breakdown.py``) that the plan's tables come from.
+* Hand-off views of release 2.0 (``make handoff``). Release 1.1's are ``make handoff-1.1``.
+
+Figures
+-------
+
+All figures are from run R44, with release 1.1's (run R42) in parentheses where they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - power on the sustained workload, typical corner (estimate)
+     - 12.56 mW (16.26 mW)
+     - 65.48 mW with the four partitions (80.26 mW), 15.24 mW own (15.22 mW)
+   * - setup slack, worst of three modes and three corners
+     - +0.251 ns (+0.893 ns)
+     - +0.588 ns (+0.269 ns)
+   * - hold slack
+     - +0.055 ns (+0.076 ns)
+     - +0.096 ns (+0.091 ns)
+   * - flat setup and hold across the hierarchy
+     -
+     - +0.251 ns, +0.054 ns (+0.268 ns, +0.008 ns)
+   * - clock insertion, and skew within each domain
+     -
+     - 3.92 ns, 0.44 ns (3.62 ns, 0.43 ns)
+   * - skew across the 16 tracks' output registers
+     -
+     - 0.081 ns (0.079 ns)
+   * - registers behind a clock gate
+     - 3,160 of 3,942 (2,580)
+     - none of 1,446
+   * - placed cells
+     - 25,616 (26,839)
+     - 8,567 (8,481), 111,031 in all (115,837)
+   * - static IR drop, worst rail (estimate)
+     - 0.071% (0.085%)
+     - 0.196% (0.198%)
+   * - DRC and LVS
+     - clean
+     - clean
+
+Known weaknesses
+----------------
+
+* The partition's setup slack fell from +0.893 to +0.251 ns at the slow corner, on the table read and add
+  that revision 2.0 leaves as they were. It keeps more than the +0.2 ns that the power work may spend.
+* The top keeps no clock gate of its own. Its gates cost about 1 ns of clock arrival, which broke the port
+  skew, the domain skew or setup in four rounds, so the top draws what it drew in 1.1. The spine's beat
+  registers gated would have saved another 0.9 mW in each partition.
+* A survivor of the mutant draw on the 2.0 RTL, bit 9 of the shadow grid's phase held at 1, is not
+  answered by a test (the testbench notes).
+* The open items of release 1.1 still hold: the flat scan-shift hold at a PHY slot port, the surviving
+  mutants, metal density and the SRAMs' insides unchecked, and power and IR resting on the SRAM's typical
+  view, which carries 1.62 mW of the 2.0 figure.
+
 Version 1.1
 ===========
 

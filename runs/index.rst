@@ -552,15 +552,16 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 462,977; 149,525; 155,585
      - 027
    * - R44
-     - release 2.0, clock gates, working build, five rounds
+     - release 2.0, clock gates, working build, six rounds
      - 2.0 partition, 2.0 top
-     - SIGNOFF PASS at both in the last round, 61.95 mW
-     - +0.251, +0.835
+     - SIGNOFF PASS at both in round 5 (61.95 mW, top skew over), round 6 all but the levels check
+       (65.48 mW)
+     - +0.251, +0.588
      - 0
-     - +0.055, +0.059
+     - +0.055, +0.096
      - n/r
      - 0 (sign-off)
-     - 459,529; 162,153
+     - 459,529; 156,096
      - 027
 
 Sources
@@ -628,4 +629,4 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
    * - R43
      - ``e21639e``
    * - R44
-     - ``0d4ee1e`` to the commit that records it, round 5 at the sources of R45
+     - ``0d4ee1e`` to ``e49162f``, round 6 at the sources of R45

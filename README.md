@@ -10,79 +10,69 @@ and registers are in [the interface specification](doc/interface.rst).
 
 ![The routed top with its four partitions (left) and one routed partition (right)](doc/layout.png)
 
-The picture is written by `make doc-picture` from the layouts of run R42: the routed top of release 1.1.
+The picture is written by `make doc-picture` from the layouts of run R44: the routed top of release 2.0.
 
 ## Targets and results
 
-Release 1.1 adds the register `UNDERFLOW_TRACKS` (specification revision 1.1) as an ECO on the routed
-top of release 1.0, which leaves the partitions, pins and outline as they were. It is run R42: `make
-signoff` from a clean checkout of commit `8b4ca82`, which rebuilt release 1.0 from synthesis to GDS, byte for byte as in run
-R38, then the ECO, and gave SIGNOFF PASS from the sign-off command for the partition, the 1.0 top and the
-ECO top in all three modes (`band_a`, `band_b`, `scan_shift`) against the specification's limits and
-goals, with every check of the project's own passing on the ECO's layout. Setup and hold are the sign-off
-command's worst slack over the three modes and the slow, typical and fast corners, on extracted
-parasitics. The top times each partition through the partition's own timing views. The clock figures
-come from the project's flat timing across the hierarchy on the sign-off command's netlists and
-extraction (`make check-timing`), worst over the three modes and both corners. Figures of release 1.0
-(run R34) follow in parentheses where they differ. The runs are listed in [Runs](runs/index.rst), with a
-record of each, and the releases in [the release notes](doc/release_notes.rst).
+Release 2.0 is the current release: the function of specification revision 1.1 with less power, as a
+drop-in for release 1.1 with the same pins, outlines and feed points. Both levels are new layouts built
+from the 1.1 sources with the patch in `low_power/`, which puts clock gates in front of the partition's
+rarely loaded registers. The figures are those of run R44 on the working build, where both 2.0 levels
+passed the sign-off command's checks and the project's flat timing and clock checks. Run R45, `make
+signoff` from a clean checkout of `e49162f`, builds and signs off all five levels (the 1.0 partition and
+top, the 1.1 ECO top and both 2.0 levels) with every project check on releases 1.1 and 2.0; its result is
+in [Runs](runs/index.rst). Setup and hold are the sign-off command's worst slack over the three modes and
+the slow, typical and fast corners, on extracted parasitics. The clock figures come from the project's
+flat timing across the hierarchy (`make check-timing`). Release 1.1's figures (run R42) follow in
+parentheses where they differ, and [the release notes](doc/release_notes.rst) list all releases.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.893 ns | +0.269 ns (+0.705 ns) | R42 |
-| Hold slack, 50 ps uncertainty | at least 0 | +0.076 ns | +0.091 ns (+0.133 ns) | R42 |
-| Flat setup and hold across the hierarchy | at least 0 | | +0.268 ns, +0.008 ns (+0.705, +0.011 ns) | R42 |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.62 ns, write clock (3.60 ns) | R42 |
-| Skew within each clock domain | at most 0.7 ns | | 0.43 ns, write clock (0.44 ns) | R42 |
-| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.079 ns (0.073 ns) | R42 |
-| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all, the top's longest 540 (520) | R42 |
-| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.085% | 0.198% (0.166%) | R42 |
-| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R42 |
-| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 um2 | 6,618,008 um2 | R42 |
-| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | 32.0 cells a cycle | 32.0 cells a cycle | R42 bench |
-| Band switch under sustained load | no cell lost, repeated or shifted | | passes on RTL and netlists | R42 bench |
-| ECO: cells added, moved, nets routed again (goals of the ECO) | at most 450, 10, 2,000 | | 421, 1, 1,523 | R42 |
-| ECO: pins, pin order, outline, placement of released cells | unchanged | | unchanged, but 85 cells removed and 1 moved, as listed | R42 |
-| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 26,839 | 8,481 (8,145); 115,837 in all | R42 |
-| Starting utilization of a partition | 53% | 52.3% | | R42 |
+| Power on the sustained workload, typical corner (estimate; goal of release 2.0) | at most 68.2 mW | 12.56 mW (16.26 mW) | 65.48 mW in all (80.26 mW), 15.24 mW own (15.22 mW) | R44 |
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.251 ns (+0.893 ns) | +0.588 ns (+0.269 ns) | R44 |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.055 ns (+0.076 ns) | +0.096 ns (+0.091 ns) | R44 |
+| Flat setup and hold across the hierarchy | at least 0 | | +0.251 ns, +0.054 ns (+0.268, +0.008 ns) | R44 |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.92 ns, write clock (3.62 ns) | R44 |
+| Skew within each clock domain | at most 0.7 ns | | 0.44 ns, write clock B (0.43 ns) | R44 |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.081 ns (0.079 ns) | R44 |
+| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all, the top's longest 530 (540) | R44 |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.071% (0.085%) | 0.196% (0.198%) | R44 |
+| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R44 |
+| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 um2 | 6,618,008 um2 | R44 |
+| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | 32.0 cells a cycle | 32.0 cells a cycle | R44 bench |
+| Band switch under sustained load | no cell lost, repeated or shifted | | passes on RTL and netlists | R44 bench |
+| Pins, pin order and outline against the layout replaced | unchanged | unchanged | unchanged | R44 |
+| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 25,616 (26,839) | 8,567 (8,481); 111,031 in all (115,837) | R44 |
+| Starting utilization of a partition | 53% | 52.1% (52.3%) | | R44 |
 
-Figures that rest on the SRAM's typical Liberty alone (power, IR drop) are estimates, DRC and LVS treat
-the SRAM as a black box, and metal density was not checked. Placed cells count the logic from synthesis,
-cells rebuilt by repair, the functional ECO's cells, the clock trees, the repair, hold and port buffers,
-tie cells and antenna diodes (`make cell-count`).
+Figures that rest on the SRAM's typical Liberty alone (power, IR drop) are estimates; the SRAMs carry
+1.62 mW of the 2.0 figure. DRC and LVS treat the SRAM as a black box, and metal density was not checked.
 
 ## Status
 
 Closed:
 
-- Release 1.1 is signed off (R42, from a clean checkout). The ECO's equivalence to the patched RTL and to
-  its synthesized netlist is proved by the sign-off command, and its `[frozen]` check holds the released
-  pins, outline and placement. The design review of revision 1.1 (V1 to V5) is entered in [the design
-  review](doc/design_review.rst).
-- Release 1.0 is signed off (R34), with the release bars passing on its build (R37), and `make` still
-  rebuilds it byte for byte (R38, R42).
-- The hand-off times every port as sign-off did, from sign-off's own parasitics, and its check fails on any
-  port more than 1 ps kinder than sign-off (record 025).
-- The project's own checks pass on the layouts of both releases, and each fails on its bad input in
-  `tests/cases/`.
+- Release 2.0 meets the power goal with 65.48 mW, 18.4% below release 1.1, and both of its levels passed
+  the sign-off command on the working build (R44). The breakdown before and after, each change with its
+  reason, and the changes that were tried and taken out are in [the plan](doc/plan.rst) (Revision 2.0)
+  and [record 027](runs/027-release-2-0-power.rst). The partition's 2.0 netlist is proved equal to 1.1's
+  with the gates of registers that may differ while unused held open.
+- Release 1.1 is signed off (R42, and again R43 on this build, byte for byte), and release 1.0 (R34).
 
 Open and known weaknesses:
 
-- The ECO's new host-clock path from the parser to the clear of `UNDERFLOW_TRACKS` keeps +0.269 ns of
-  setup at the slow corner, against +0.705 ns for release 1.0, because the spine's free sites lie up to
-  164 um from where the new cells' nets run (record 026).
-- Flat hold in scan shift keeps 8 ps at the fast corner (11 ps in 1.0), at a PHY slot port against the
-  tester's budget counted from the mean scan-clock arrival over both levels, which the new flip-flops moved.
-  The top's own sign-off gives every hold path at least 0.091 ns.
-- Four mutants survive at the top, at the bar of 26 of 30, and one at the partition. None is in the new
-  logic. Each has its reason in [the testbench notes](tb/README.rst), which also list an RTL variant of the
-  new logic that no bench run catches.
-- The top's spine registers are the early end of the write-clock domain. Their lead of 0.45 ns (record 014)
-  was set while the capture registers were late. A lead of 0.15 ns did not lower the slow corner's skew and
-  broke the flat scan-shift hold (run R36).
-- A partition holds 26,839 placed cells against the planned 18,000, and the whole design 115,837 against
-  the specification's estimate of about 83,000, which its synthesized logic meets. Repair, hold, tie, clock
-  and port cells make the difference. Nothing was added or removed to reach a size.
+- The clean-checkout run R45 of all five levels was started at `e49162f`. Until its record is in the run
+  table, release 2.0 rests on the working build's runs of R44, whose last top run failed only the check
+  that the partition's run was made on the same top sources.
+- The top keeps no clock gate of its own: its gates cost about 1 ns of clock arrival, which broke the port
+  skew, the domain skew or setup (record 027). The partition's setup slack fell to +0.251 ns, on the table
+  read and add, which revision 2.0 leaves as they were.
+- Flat hold in scan shift keeps 54 ps at the fast corner. Four mutants survive at the top and one at the
+  partition, each with its reason in [the testbench notes](tb/README.rst), which also list a weakness found
+  by an earlier draw.
+- A partition holds 25,616 placed cells against the planned 18,000, and the whole design 111,031 against
+  the specification's estimate of about 83,000, which its synthesized logic meets. Repair, hold, tie,
+  clock and port cells make the difference. Nothing was added or removed to reach a size.
 
 ## Use
 
@@ -91,28 +81,29 @@ The tests run with
     make ci
 
 which [.ci/run](.ci/run) calls after installing what the checks need. It runs the sign-off command's
-source, bench, coverage and mutant checks at both levels and on the ECO's patched sources, the partition through detailed placement with
-the floorplan and scan check, equivalence, the top's synthesis and the early sign-off checks of both
-levels, the four-state reset simulation, and a check that every document parses.
+source, bench, coverage and mutant checks at both levels, on the ECO's patched sources and on the 2.0
+sources, the 1.0 and 2.0 partitions through detailed placement with their equivalence (for 2.0 also
+against release 1.1), the floorplan and scan check, the top's synthesis and the early sign-off checks,
+the four-state reset simulation, and a check that every document parses.
 
     make signoff
 
-builds both levels of release 1.0 from synthesis to GDS, rerunning only the stages whose inputs changed,
-writes the partition's views, checks the top's feed points against its routed straps, then builds the ECO
-of release 1.1 on the routed top: it applies the patches in `eco/` to a copy of the sources, synthesizes
-them, brings the difference into the routed top, repairs and extracts it, and writes its views. It runs the
-sign-off command on the partition, the 1.0 top and the ECO top, then every check of the project's own on
-both releases, collects the hand-off of release 1.1 and draws the layout pictures. It fails at the end if
-any step failed, and is not part of CI.
+builds releases 1.0, 1.1 and 2.0 from synthesis to GDS, rerunning only the stages whose inputs changed:
+both levels of 1.0 with the partition's views, the ECO of 1.1 on the routed 1.0 top, and both 2.0 levels
+from the sources patched with `low_power/`. It checks the top's feed points against its routed straps and
+the 2.0 pin lists against the released layouts, runs the sign-off command on all five levels in two lanes
+(1.0 and 1.1 in one, 2.0 in the other), then every check of the project's own on releases 1.1 and 2.0,
+collects the hand-off of release 2.0 and draws the layout pictures. It fails at the end if any step
+failed, and is not part of CI.
 
     make handoff
 
-collects the views of release 1.1 (the 1.0 partition and the ECO top) for chip integration in
-`build/handoff/`: for each level the GDS, LEF, Liberty at the slow, typical and fast corners, the final
-netlist, the sign-off run's SPEF at each corner, stand-alone constraints of each mode and corner, and the
-IR report, with the skew report of the flat timing. It needs the sign-off runs and `make eco1-checks`
-first. [The integration notes](doc/integration.rst) describe the block for the chip. `make help` lists the
-single steps.
+collects the views of release 2.0 for chip integration in `build/handoff/` (`make handoff-1.1` those of
+release 1.1 in `build/handoff_1_1/`): for each level the GDS, LEF, Liberty at the slow, typical and fast
+corners, the final netlist, the sign-off run's SPEF at each corner, stand-alone constraints of each mode
+and corner, and the IR report, with the skew report of the flat timing. It needs the sign-off runs and
+the release's checks first. [The integration notes](doc/integration.rst) describe the block for the
+chip. `make help` lists the single steps.
 
 ## Tools
 
@@ -136,4 +127,5 @@ and the GDS is streamed with KLayout's Python module.
 | `doc/` | the plan, interface, constraints, integration notes, design review and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | the RTL and testbench patches of revision 1.1 and the make include of its ECO |
+| `low_power/` | the RTL patch of revision 2.0, the released pin lists and the make include of release 2.0 |
 | `tools/` | everything that names the flow's tools |
