@@ -163,7 +163,9 @@ low-power-signoff: low-power low-power-src low-power-power low-power-pins
 	signoff run signoff/$(LP_TOP).toml || status=1; \
 	exit $$status
 
-LP_CHECK_VARS = BUILD=$(LP_RELEASE) RTL_FILES="$(LP_RTL_FILES)" HANDOFF_FROM=$(LP_RELEASE)/. HANDOFF=$(BUILD)/handoff
+# The release's checks keep their hand-off files in its own folder, so that
+# they never meet those of another release's checks in the other lane.
+LP_CHECK_VARS = BUILD=$(LP_RELEASE) RTL_FILES="$(LP_RTL_FILES)" HANDOFF_FROM=$(LP_RELEASE)/. HANDOFF=$(LP_RELEASE)/handoff
 
 low-power-checks: low-power-release
 	@$(MAKE) -s -k $(LP_CHECK_VARS) checks
@@ -171,7 +173,7 @@ low-power-checks: low-power-release
 # make handoff collects release 2.0.
 .PHONY: handoff
 handoff: low-power-release
-	@$(MAKE) -s $(LP_CHECK_VARS) handoff-collect
+	@$(MAKE) -s $(LP_CHECK_VARS) HANDOFF=$(BUILD)/handoff handoff-collect
 	@echo "release 2.0 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff/release.txt
 
 include tools/release_equivalence.mk

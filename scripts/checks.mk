@@ -178,7 +178,7 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log; \
-	( s=0; $(MAKE) -s -k checks check-cases pictures || s=1; \
+	( s=0; $(MAKE) -s -k HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
 		$(MAKE) -s -k eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
 		> $(BUILD)/checks_lane_1.log 2>&1 & first=$$!; \
 	$(MAKE) -s -k low-power-checks handoff $(foreach l,$(LP_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
