@@ -14,7 +14,8 @@ rarely, the table write value masked outside configuration writes, and an enable
 beat register between beats. Both levels gave SIGNOFF PASS on the working build in run R44, apart from
 the top's check that the partition's run was made on the same RTL, which the last change of the top's
 sources left behind, and the project's flat timing and clock checks passed on the final layouts. Run R45, ``make signoff`` from a clean checkout of ``e49162f``,
-builds and signs off all five levels.
+gave SIGNOFF PASS at all five levels with the same layouts, and every project check on 2.0 but the
+hand-off timing check, whose two lanes wrote one folder (record 027).
 
 Contents
 --------

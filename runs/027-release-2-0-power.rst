@@ -9,7 +9,21 @@ is the first attempt at release 2.0, on the working build: the gates of the plan
 layout and sign-off, each mending what the last one showed. Round 5 met the goal with 61.95 mW and gave
 SIGNOFF PASS at both 2.0 levels, but failed the project's domain skew limit at the top. Round 6, without
 the top's own gates, met the goal with 65.48 mW. Run R45 is ``make signoff`` from a clean checkout of
-``e49162f``, which builds and signs off all five levels.
+``e49162f``. It gave SIGNOFF PASS at all five levels, rebuilt the DEF and GDS of releases 1.0 and 1.1 as
+R42 and those of release 2.0 as R44's round 6, and passed every project check on 2.0 but the hand-off
+timing check, which failed in both lanes: the 1.0 checks of the first lane and the 2.0 checks of the
+second wrote ``build/handoff`` at the same time, and each check read the other release's files. Each lane
+now keeps its own hand-off folder. No clean run with that fix fitted in the session::
+
+  SIGNOFF PASS track_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS write_formatter: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  SIGNOFF PASS write_formatter_eco1: 31 passed; not applicable: lock, rebuilt, faults
+  SIGNOFF PASS track_partition_low_power: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS write_formatter_low_power: 31 passed; not applicable: lock, rebuilt, faults
+  HANDOFF TIMING FAIL track_partition band_a slow: kinder than sign-off by more than 0.001 ns at 209 of
+  365 port checks, the most at seq_ratio[19] input setup (1.2062 ns)
+
+The lock check has nothing to judge in a checkout outside the project's workplace, as in CI.
 
 Rounds of R44
 -------------

@@ -563,6 +563,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 459,529; 156,096
      - 027
+   * - R45
+     - releases 1.0, 1.1 and 2.0, make signoff, clean checkout
+     - all five levels
+     - SIGNOFF PASS at all five; own checks pass but the hand-off check, whose lanes met in one folder
+     - +0.893, +0.705, +0.269, +0.251, +0.588
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585; 459,529; 156,096
+     - 027
 
 Sources
 -------
@@ -630,3 +641,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``e21639e``
    * - R44
      - ``0d4ee1e`` to ``e49162f``, round 6 at the sources of R45
+   * - R45
+     - ``e49162f``

@@ -61,9 +61,12 @@ Closed:
 
 Open and known weaknesses:
 
-- The clean-checkout run R45 of all five levels was started at `e49162f`. Until its record is in the run
-  table, release 2.0 rests on the working build's runs of R44, whose last top run failed only the check
-  that the partition's run was made on the same top sources.
+- Run R45, `make signoff` from a clean checkout of `e49162f`, gave SIGNOFF PASS at all five levels and
+  rebuilt the 1.0, 1.1 and 2.0 layouts byte for byte as R42 and R44, and every project check on 2.0 passed
+  but the hand-off timing check. That check failed in both lanes, because the two lanes' checks wrote
+  the same hand-off folder at the same time and each read the other's files. The lanes now keep
+  separate folders; a clean run with that fix has not been made, so release 2.0's hand-off check and the
+  one clean run that the release asks for are still open.
 - The top keeps no clock gate of its own: its gates cost about 1 ns of clock arrival, which broke the port
   skew, the domain skew or setup (record 027). The partition's setup slack fell to +0.251 ns, on the table
   read and add, which revision 2.0 leaves as they were.
