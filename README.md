@@ -65,8 +65,9 @@ Open and known weaknesses:
   rebuilt the 1.0, 1.1 and 2.0 layouts byte for byte as R42 and R44, and every project check on 2.0 passed
   but the hand-off timing check. That check failed in both lanes, because the two lanes' checks wrote
   the same hand-off folder at the same time and each read the other's files. The lanes now keep
-  separate folders; a clean run with that fix has not been made, so release 2.0's hand-off check and the
-  one clean run that the release asks for are still open.
+  separate folders, and the 2.0 hand-off check run alone on the same layouts (the working build of R44)
+  passes at every level, mode and corner. A clean run with the fix has not been made, so the one clean
+  run that the release asks for is still open.
 - The top keeps no clock gate of its own: its gates cost about 1 ns of clock arrival, which broke the port
   skew, the domain skew or setup (record 027). The partition's setup slack fell to +0.251 ns, on the table
   read and add, which revision 2.0 leaves as they were.
