@@ -1,0 +1,114 @@
+package steering_bench;
+
+  import wf_model::*;
+  import wf_bench::*;
+
+  // RATIOS ABOVE ONE
+  localparam int RATIO_1P3 = 32'h14ccc;
+  localparam int RATIO_3P3 = 32'h34ccc;
+  localparam int RATIO_15P5 = 32'hf8000;
+  localparam int HIGH_CYCLES = 400;             // forwarded clock cycles held above one
+
+  // The model steps a ramp by the step register and never takes a step of 0 as a jump to the goal,
+  // so a jump is asked for with the largest step instead.
+  localparam int STEP_JUMP = 32'hfffff;
+
+  // Directed cases of the extra testbench, run through the locked bench's stimulus and model.
+  class extra_bench extends formatter_bench;
+
+    function new(string test_name, int seed, real host_period, bit debug);
+      super.new(test_name, seed, host_period, debug);
+    endfunction
+
+    // Starts one record under round-robin load and returns once its first cells are at the pins.
+    task start_record(int beats);
+      record data;
+      data = make_record(beats);
+      model.new_record(data);
+      feeding = data;
+      pace_ns = 0;
+      plan_round_robin(0, PRIMED_BEATS);
+      start_run();
+      plan_round_robin(PRIMED_BEATS, beats);
+      wait_cells();
+      fwd_wait(100);
+    endtask
+
+    task finish_record();
+      wait_plan_sent();
+      stop_run();
+      wait_stopped();
+    endtask
+
+    // One record in band A with one excursion: up to a ratio above one, held there, then down to 0.5,
+    // which ends with phase steering. The stop resets the phase, so the excursions do not add up.
+    task excursion(int high, int step, int interval);
+      start_record(48);
+      speed_change(high, step, interval, 0);
+      wait_changed();
+      fwd_wait(HIGH_CYCLES);
+      speed_change(RATIO_HALF, 32'h00800, 1, 0);
+      wait_changed();
+      fwd_wait(100);
+      finish_record();
+    endtask
+
+    // STEERING AFTER RATIOS ABOVE ONE
+    // Cycles that start no cell occur only above one. The shadow grid must follow the partitions' grid
+    // through them, or the steering ends on a phase that the partitions do not have.
+    task test_steer_after_high();
+      int trims[TRACKS];
+      foreach (trims[t]) trims[t] = $urandom_range(31);
+      set_trims(trims);
+      excursion(RATIO_1P3, 32'h01000, 2);
+      excursion(RATIO_3P3, STEP_JUMP, 1);
+      excursion(RATIO_1P3 + 32'h00200, STEP_JUMP, 1);
+    endtask
+
+    // A ratio whose only fraction bit is 1/2 moves the phase by whole and half cycles. The phase below
+    // 1/2 then keeps its reset value of 16/64 through the excursion, and the steering has nothing to do.
+    task test_steer_single_drift();
+      start_record(48);
+      speed_change(RATIO_15P5, STEP_JUMP, 1, 0);
+      wait_changed();
+      fwd_wait(HIGH_CYCLES);
+      speed_change(RATIO_HALF, STEP_JUMP, 1, 0);
+      wait_changed();
+      fwd_wait(100);
+      finish_record();
+    endtask
+
+    // HELD COMMAND
+    // Each command changes the target, step and interval, and follows the last one after a random wait,
+    // first while the grid runs and then while it stands.
+    task test_command_load();
+      int targets[4] = '{32'h0a000, 32'h0c000, 32'h09000, RATIO_HALF};
+      start_record(64);
+      foreach (targets[i]) begin
+        speed_change(targets[i], 32'h00400 + 32'h00100 * i, 1 + i, 0);
+        wait_changed();
+        host_wait($urandom_range(40));
+      end
+      finish_record();
+
+      // a change while the grid stands takes effect at once
+      speed_change(32'h0b000, 32'h00300, 7, 0);
+      wait_changed();
+      speed_change(RATIO_HALF, 32'h00200, 3, 0);
+      wait_changed();
+    endtask
+
+    task run_case();
+      void'($urandom(seed));
+      power_on();
+      case (test_name)
+        "steer_after_high": test_steer_after_high();
+        "steer_single_drift": test_steer_single_drift();
+        "command_load": test_command_load();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      host_wait(20);
+    endtask
+  endclass
+
+endpackage
