@@ -30,6 +30,13 @@ sim_scan_shift = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -nospecify --threads $
 	$(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(2) tests/scan_shift_tb.sv > $(4) 2>&1; \
 	$(call check_verdict,SCAN SHIFT,$(4))
 
+# EXTRA TESTBENCH
+# $(call sim_bench,TOP,SOURCES,PLUSARGS,LOG): one run of a testbench on the
+# design in SOURCES. The simulator's exit status is kept.
+sim_bench = timeout $(CHECK_TIMEOUT) $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	--top $(1) --seed $(CHECK_SEED) +define+FUNCTIONAL --timescale 1ns/1ps \
+	$(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(2) $(3) > $(4) 2>&1
+
 # ROUTER SESSIONS
 run_check_session = timeout $(CHECK_TIMEOUT) $(PNR_TOOL) -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
