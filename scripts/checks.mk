@@ -187,3 +187,92 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 	wait $$second || status=1; \
 	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log; \
 	exit $$status
+
+# EXTRA TESTBENCH
+# Directed cases beside the locked bench, on the sources and the synthesized
+# netlists of release 2.0. The harness is the locked one with its bench class
+# replaced. The bound checker needs the sequencer's own registers, so it runs
+# on the RTL alone, with the extra cases and with every run of the locked
+# bench.
+EXTRA_DIR := $(CHECK_DIR)/extra
+EXTRA_TESTS := steer_after_high steer_single_drift command_load
+EXTRA_SEEDS ?= 1 2 3
+EXTRA_LOCKED_TESTS := workload band_switch ramp precompensation run_control configuration resets reset_sweep \
+	clock_failure burst_switch underflow_tracks underflow_resets
+EXTRA_HARNESS := $(EXTRA_DIR)/steering_tb.sv
+LOCKED_BENCH = $(LP_SRC)/tb/wf_model.sv $(LP_SRC)/tb/wf_bench.sv
+EXTRA_BENCH = $(LOCKED_BENCH) tests/steering_bench.sv $(EXTRA_HARNESS)
+EXTRA_CHECKERS := tests/sequencer_load_check.sv
+EXTRA_NETLISTS := $(BUILD)/$(LP_PARTITION)/synth.v $(BUILD)/$(LP_TOP)/synth.v
+
+# Each mutant is a patch on a copy of the 2.0 sources, with the run that must
+# fail on it and a line of the failure that it must give.
+EXTRA_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
+EXTRA_MUTANT_TEST_shadow_phase_bit9 := steer_after_high
+EXTRA_MUTANT_FAILURE_shadow_phase_bit9 := no grid history stands at ratio 08000 in band 0 with the phase in [16/64
+EXTRA_MUTANT_TEST_held_command_load := command_load
+EXTRA_MUTANT_FAILURE_held_command_load := sequencer: held command changed outside an accepting cycle
+
+.PHONY: check-extra check-extra-rtl check-extra-netlist check-extra-mutants
+
+$(EXTRA_HARNESS): $(LP_SRC)/applied tests/steering_tb.sed
+	@mkdir -p $(@D)
+	@sed -f tests/steering_tb.sed $(LP_SRC)/tb/write_formatter_tb.sv > $@.new
+	@for line in '^module steering_tb;$$' '^  import steering_bench::\*;$$' '^  extra_bench bench;$$' \
+		'^    bench\.run_case();$$'; do \
+		grep -q "$$line" $@.new || { echo "tests/steering_tb.sed no longer fits the harness: $$line"; exit 1; }; \
+	done
+	@mv $@.new $@
+
+# $(call bench_runs,NAME,TOP,SOURCES,TESTS,SEEDS): every test at every seed,
+# one line a run and a closing count
+bench_runs = mkdir -p $(EXTRA_DIR)/$(1); passed=0; failed=0; \
+	for test in $(4); do for seed in $(5); do \
+		log=$(EXTRA_DIR)/$(1)/$$test.$$seed.log; \
+		if ( $(call sim_bench,$(2),$(3),+test=$$test +seed=$$seed,$$log) ) && grep -q '^BENCH PASS$$' $$log; then \
+			passed=$$((passed + 1)); echo "EXTRA PASS $(1) $$test seed $$seed"; \
+		else \
+			failed=$$((failed + 1)); echo "EXTRA FAIL $(1) $$test seed $$seed: see $$log"; grep -i -m 3 error $$log; \
+		fi; \
+	done; done; \
+	echo "check-extra $(1): $$passed passed, $$failed failed"; test $$failed = 0
+
+check-extra: check-extra-rtl check-extra-netlist
+
+check-extra-rtl: $(LP_SRC)/applied $(EXTRA_HARNESS)
+	@failed=0; \
+	( $(call bench_runs,rtl,steering_tb,$(LP_RTL_FILES) $(EXTRA_BENCH) $(EXTRA_CHECKERS),$(EXTRA_TESTS),$(EXTRA_SEEDS)) ) \
+		|| failed=1; \
+	( $(call bench_runs,locked_rtl,write_formatter_tb,$(LP_RTL_FILES) $(LOCKED_BENCH) $(LP_SRC)/tb/write_formatter_tb.sv \
+		$(EXTRA_CHECKERS),$(EXTRA_LOCKED_TESTS),1) ) || failed=1; \
+	test $$failed = 0
+
+check-extra-netlist: $(LP_SRC)/applied $(EXTRA_HARNESS) $(EXTRA_NETLISTS)
+	@$(call bench_runs,netlist,steering_tb,$(LP_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) $(EXTRA_BENCH),$(EXTRA_TESTS),$(EXTRA_SEEDS))
+
+# $(call extra_mutant,MUTANT): the patched copy must fail its run at every
+# seed, with its own failure. Modules that the patch adds follow the 2.0 list.
+extra_mutant = copy=$(EXTRA_DIR)/mutant_$(1); rm -rf $$copy; mkdir -p $$copy; cp -r $(LP_SRC)/rtl $$copy/; \
+	patch --quiet --no-backup-if-mismatch -p1 -d $$copy < tests/mutants/$(1).patch \
+		|| { echo "tests/mutants/$(1).patch does not apply"; exit 1; }; \
+	files="$(patsubst $(LP_SRC)/%,$$copy/%,$(LP_RTL_FILES))"; \
+	for file in $$copy/rtl/*.sv; do test -e $(LP_SRC)/rtl/$$(basename $$file) || files="$$files $$file"; done; \
+	missed=0; \
+	for seed in $(EXTRA_SEEDS); do \
+		log=$$copy/$(EXTRA_MUTANT_TEST_$(1)).$$seed.log; \
+		if ( $(call sim_bench,steering_tb,$$files $(EXTRA_BENCH) $(EXTRA_CHECKERS),+test=$(EXTRA_MUTANT_TEST_$(1)) +seed=$$seed,$$log) ) \
+			&& grep -q '^BENCH PASS$$' $$log; then \
+			missed=1; echo "MUTANT MISSED $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed passes"; \
+		elif grep -q -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$log; then \
+			echo "MUTANT CAUGHT $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed"; grep -m 1 -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$log; \
+		else \
+			missed=1; echo "MUTANT MISSED $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed fails without its own failure, see $$log"; \
+		fi; \
+	done; \
+	test $$missed = 0
+
+check-extra-mutants: check-extra-rtl
+	@caught=0; missed=0; \
+	$(foreach mutant,$(EXTRA_MUTANTS),if ( $(call extra_mutant,$(mutant)) ); then caught=$$((caught + 1)); \
+		else missed=$$((missed + 1)); fi;) \
+	echo "check-extra-mutants: $$caught passed, $$missed failed"; test $$missed = 0
