@@ -202,7 +202,7 @@ EXTRA_LOCKED_TESTS := workload band_switch ramp precompensation run_control conf
 EXTRA_HARNESS := $(EXTRA_DIR)/steering_tb.sv
 LOCKED_BENCH = $(LP_SRC)/tb/wf_model.sv $(LP_SRC)/tb/wf_bench.sv
 EXTRA_BENCH = $(LOCKED_BENCH) tests/steering_bench.sv $(EXTRA_HARNESS)
-EXTRA_CHECKERS := tests/sequencer_load_check.sv
+EXTRA_CHECKERS := tests/sequencer_load_check.sv tests/command_hold_check.sv
 EXTRA_NETLISTS := $(BUILD)/$(LP_PARTITION)/synth.v $(BUILD)/$(LP_TOP)/synth.v
 
 # Each mutant is a patch on a copy of the 2.0 sources, with the run that must
@@ -212,6 +212,8 @@ EXTRA_MUTANT_TEST_shadow_phase_bit9 := steer_after_high
 EXTRA_MUTANT_FAILURE_shadow_phase_bit9 := no grid history stands at ratio 08000 in band 0 with the phase in [16/64
 EXTRA_MUTANT_TEST_held_command_load := command_load
 EXTRA_MUTANT_FAILURE_held_command_load := sequencer: held command changed outside an accepting cycle
+EXTRA_MUTANT_TEST_command_copy_load := command_load
+EXTRA_MUTANT_FAILURE_command_copy_load := host registers: command data changed without a toggle
 
 .PHONY: check-extra check-extra-rtl check-extra-netlist check-extra-mutants
 
