@@ -83,7 +83,8 @@ Known weaknesses
   skew, the domain skew or setup in four rounds, so the top draws what it drew in 1.1. The spine's beat
   registers gated would have saved another 0.9 mW in each partition.
 * A survivor of the mutant draw on the 2.0 RTL, bit 9 of the shadow grid's phase held at 1, is not
-  answered by a test (the testbench notes).
+  caught by the sign-off testbench. The extra testbench (``make check-extra-mutants``) catches it, with
+  the new top survivor and one of release 1.1 (the testbench notes).
 * The open items of release 1.1 still hold: the flat scan-shift hold at a PHY slot port, the surviving
   mutants, metal density and the SRAMs' insides unchecked, and power and IR resting on the SRAM's typical
   view, which carries 1.62 mW of the 2.0 figure.

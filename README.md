@@ -73,7 +73,8 @@ Open and known weaknesses:
   read and add, which revision 2.0 leaves as they were.
 - Flat hold in scan shift keeps 54 ps at the fast corner. Four mutants survive at the top and one at the
   partition, each with its reason in [the testbench notes](tb/README.rst), which also list a weakness found
-  by an earlier draw.
+  by an earlier draw. An extra testbench (`make check-extra-mutants`) catches that weakness and two of the
+  top's survivors. The sign-off figures stay those of the locked testbench.
 - A partition holds 25,616 placed cells against the planned 18,000, and the whole design 111,031 against
   the specification's estimate of about 83,000, which its synthesized logic meets. Repair, hold, tie,
   clock and port cells make the difference. Nothing was added or removed to reach a size.
@@ -89,6 +90,12 @@ source, bench, coverage and mutant checks at both levels, on the ECO's patched s
 sources, the 1.0 and 2.0 partitions through detailed placement with their equivalence (for 2.0 also
 against release 1.1), the floorplan and scan check, the top's synthesis and the early sign-off checks,
 the four-state reset simulation, and a check that every document parses.
+
+    make check-extra check-extra-mutants
+
+runs the extra testbench in `tests/` on the 2.0 sources and synthesized netlists, and requires it to fail
+on each mutant in `tests/mutants/` ([the testbench notes](tb/README.rst)). Together they take about a
+minute.
 
     make signoff
 
