@@ -107,6 +107,7 @@ help:
 	@echo "  check-handoff             the hand-off constraints in a plain timer against sign-off"
 	@echo "  signoff                   releases 1.0, 1.1 and 2.0 to GDS, the sign-off command at all five"
 	@echo "                            levels, every own check on releases 1.1 and 2.0"
+	@echo "  layout-digests            digests of every level's final DEF and GDS, held against runs/layout_digests.txt"
 	@echo "  clean                     remove $(BUILD)/$(PARTITION) and $(BUILD)/$(TOP)"
 	@echo "Variables: MODE=$(MODE), THREADS=$(THREADS), VIEW_STAGE=$(VIEW_STAGE), RTL_FILES, SDC_<level>,"
 	@echo "  SYNTH_PARAMETERS_<level>, BUILD"

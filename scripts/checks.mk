@@ -136,7 +136,7 @@ endif
 check-utilization-case:
 	@rm -rf $(CASE_DIR)/utilization
 	@mkdir -p $(CASE_ROOT)/build/$(PARTITION)
-	@cp -r Makefile tools flow constraints rtl signoff scripts eco $(CASE_ROOT)/
+	@cp -r Makefile tools flow constraints rtl signoff scripts eco low_power $(CASE_ROOT)/
 	@patch -s -p1 -d $(CASE_ROOT) < tests/cases/utilization/start.patch
 	@cp -p $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(PARTITION)/synth.sum $(CASE_ROOT)/build/$(PARTITION)/
 	@$(MAKE) -s -C $(CASE_ROOT) BUILD=build THREADS=$(CHECK_THREADS) $(PARTITION)-floorplan > $(CASE_DIR)/utilization/flow.log 2>&1 \
@@ -144,6 +144,17 @@ check-utilization-case:
 	@! ( $(call run_utilization,$(PARTITION),$(CASE_ROOT)/build/$(PARTITION)/floorplan.odb,$(MACRO_LEFS_$(PARTITION)),$(CASE_DIR)/utilization/check.log) ) \
 		&& grep -q '^UTILIZATION FAIL $(PARTITION) floorplan:' $(CASE_DIR)/utilization/check.log
 	@echo "tests/cases/utilization/start.patch fails as it must"
+
+# LAYOUT DIGESTS
+# The final DEF and GDS of every level, so that one clean build can be held
+# against another. runs/layout_digests.txt holds those of the last release run.
+LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS)
+.PHONY: layout-digests
+layout-digests:
+	@cd $(BUILD) && { echo "# final DEF and GDS of each level, written by make layout-digests"; \
+		sha256sum $(foreach l,$(LAYOUT_LEVELS),$(l)/final.def $(l)/final.gds); } > layout_digests.txt
+	@diff runs/layout_digests.txt $(BUILD)/layout_digests.txt \
+		&& echo "the layouts equal those of runs/layout_digests.txt byte for byte"
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
@@ -171,6 +182,10 @@ signoff_lane = s=0; for name in $(1); do \
 		tail -1 $(BUILD)/signoff_$$name.log; \
 	done; exit $$s
 
+# Both lanes take the patched sources as made before them, so that neither
+# rewrites their stamps while the other reads them.
+SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied
+
 signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power low-power-pins
 	@status=0; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(BUILD)/signoff_lane_1.log 2>&1 & first=$$!; \
@@ -178,10 +193,11 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log; \
-	( s=0; $(MAKE) -s -k HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
-		$(MAKE) -s -k eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
+	( s=0; $(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
+		$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
 		> $(BUILD)/checks_lane_1.log 2>&1 & first=$$!; \
-	$(MAKE) -s -k low-power-checks handoff $(foreach l,$(LP_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
+	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) low-power-checks handoff check-extra check-extra-mutants \
+		$(foreach l,$(LP_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_2.log 2>&1 & second=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
