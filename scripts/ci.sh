@@ -4,24 +4,54 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
+# LANES
+# Independent steps run side by side in lanes, each lane on cores of its own
+# and at a thread count equal to its share, so that the machine is never
+# oversubscribed and each run repeats. A lane's steps run in order.
+cores=$(nproc)
+if [ "$cores" -ge 15 ]; then
+  lane_cores=(0-3 4-7 8-11 12-13 14)
+  lane_threads=(4 4 4 2 1)
+else
+  share=$(( cores / 5 > 0 ? cores / 5 : 1 ))
+  lane_cores=(0-$((cores - 1)) 0-$((cores - 1)) 0-$((cores - 1)) 0-$((cores - 1)) 0-$((cores - 1)))
+  lane_threads=($share $share $share $share $share)
+fi
+
+# Each step leaves its log and a verdict file, which later steps of other
+# lanes wait for.
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s)"
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee "$out/$name.verdict"
     tail -25 "$out/$name.log"
   fi
+}
+
+# A step that needs another lane's result fails if that result failed or
+# never came.
+wait_for() {
+  local name=$1
+  local waited=0
+  until [ -f "$out/$name.verdict" ]; do
+    sleep 5
+    waited=$((waited + 5))
+    [ "$waited" -lt 3600 ] || { echo "no verdict of $name after $waited s"; return 1; }
+  done
+  grep -q '^PASS' "$out/$name.verdict" || { echo "needs $name, which failed"; return 1; }
+}
+
+after() {
+  local needed=$1
+  shift
+  wait_for "$needed" && "$@"
 }
 
 # The sign-off command prints its verdict last; PARTIAL is the best that --only and --early can give.
@@ -34,53 +64,115 @@ signoff_step() {
   [ $status -eq 0 ] && tail -1 "$log" | grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)'
 }
 
-# SOURCES AND BENCH
-for level in track_partition write_formatter; do
-  step "function_$level" signoff_step "$out/function_$level.txt" "signoff/$level.toml" \
+function_check() {
+  local level=$1
+  signoff_step "$out/function_$level.txt" "signoff/$level.toml" \
     --only lock,design,bench,mutants,coverage --out "$out/signoff_$level"
-done
+}
 
-# The ECO of release 1.1 on its patched copy of the sources
+# The patched sources and the extra testbench's top are made once, before
+# the lanes, so that no two lanes ever rewrite them at once; the lanes take
+# them as they stand.
+shared_sources=(-o build/eco1/src/applied -o build/low_power/src/applied -o build/checks/extra/steering_tb.sv)
+
+# PATCHED SOURCES
 step eco1_sources make -s eco1-src
-step function_write_formatter_eco1 signoff_step "$out/function_write_formatter_eco1.txt" signoff/write_formatter_eco1.toml \
-  --only lock,design,bench,mutants,coverage --out "$out/signoff_write_formatter_eco1"
-
-# Release 2.0 on its patched copy of the sources
 step low_power_sources make -s low-power-src
-for level in track_partition_low_power write_formatter_low_power; do
-  step "function_$level" signoff_step "$out/function_$level.txt" "signoff/$level.toml" \
-    --only lock,design,bench,mutants,coverage --out "$out/signoff_$level"
+step extra_testbench_top make -s build/checks/extra/steering_tb.sv
+
+# LANE 1: SOURCES AND BENCH OF RELEASE 1.0
+# The sign-off command's function checks are most of the time, so the three
+# at the top each have a lane.
+lane_1() {
+  for level in track_partition write_formatter; do
+    step "function_$level" function_check "$level"
+  done
+}
+
+# LANE 2: SOURCES AND BENCH OF RELEASE 1.1, AND THE EXTRA TESTBENCH
+# The extra testbench on the 2.0 RTL, and on each of its mutants.
+lane_2() {
+  local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
+  step function_write_formatter_eco1 function_check write_formatter_eco1
+  step extra_rtl "${run[@]}" check-extra-rtl
+  step extra_mutants "${run[@]}" check-extra-mutants
+}
+
+# LANE 3: SOURCES AND BENCH OF RELEASE 2.0
+lane_3() {
+  for level in track_partition_low_power write_formatter_low_power; do
+    step "function_$level" function_check "$level"
+  done
+}
+
+# LANE 4: BOTH PARTITIONS THROUGH DETAILED PLACEMENT
+# Each netlist against its RTL, the 2.0 netlist against release 1.1's, which
+# is the 1.0 partition's, and the constraints of both before routing.
+lane_4() {
+  local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
+  step partition_place "${run[@]}" ci-place
+  step equivalence "${run[@]}" equivalence
+  step early_track_partition signoff_step "$out/early_track_partition.txt" signoff/track_partition.toml \
+    --early build/track_partition/detail_place.def --out "$out/early_track_partition"
+  step low_power_partition_place "${run[@]}" track_partition_low_power-detail_place
+  step low_power_equivalence "${run[@]}" track_partition_low_power-placed-equivalence
+  step low_power_release_equivalence "${run[@]}" track_partition_low_power-equivalence
+  step early_track_partition_low_power signoff_step "$out/early_track_partition_low_power.txt" \
+    signoff/track_partition_low_power.toml --early build/track_partition_low_power/detail_place.def \
+    --out "$out/early_track_partition_low_power"
+}
+
+# LANE 5: THE TOP'S SYNTHESIS, DOCUMENTS AND RTL CHECKS
+# The extra testbench on the 2.0 netlists takes the partition's netlist from
+# lane 4 as it stands.
+lane_5() {
+  local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
+  local held=(-o build/track_partition_low_power/synth.sum -o build/track_partition_low_power/synth.v)
+  step top_synthesis "${run[@]}" write_formatter-synth
+  step early_write_formatter signoff_step "$out/early_write_formatter.txt" signoff/write_formatter.toml \
+    --early build/write_formatter/synth.v --out "$out/early_write_formatter"
+  step low_power_top_synthesis "${run[@]}" write_formatter_low_power-synth
+  step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
+  step reset_state "${run[@]}" check-reset
+  step extra_netlist after low_power_partition_place "${run[@]}" "${held[@]}" check-extra-netlist
+}
+
+# RUN
+steps=(eco1_sources low_power_sources extra_testbench_top
+  function_track_partition function_write_formatter function_write_formatter_eco1
+  function_track_partition_low_power function_write_formatter_low_power
+  partition_place equivalence early_track_partition
+  low_power_partition_place low_power_equivalence low_power_release_equivalence early_track_partition_low_power
+  extra_rtl extra_mutants top_synthesis early_write_formatter low_power_top_synthesis extra_netlist
+  documents reset_state)
+start=$SECONDS
+pids=()
+for number in 1 2 3 4 5; do
+  set=${lane_cores[$((number - 1))]}
+  threads=${lane_threads[$((number - 1))]}
+  echo "lane $number on cores $set, $threads threads"
+  taskset -c "$set" bash -c "$(declare -f); $(declare -p out shared_sources); lane_$number $threads" \
+    > "$out/lane_$number.txt" 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait "$pid"
 done
 
-# DOCUMENTS
-step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
-
-# PARTITION THROUGH DETAILED PLACEMENT
-step partition_place make -s ci-place
-step equivalence make -s equivalence
-
-# CONSTRAINTS BEFORE ROUTING
-step early_track_partition signoff_step "$out/early_track_partition.txt" signoff/track_partition.toml \
-  --early build/track_partition/detail_place.def --out "$out/early_track_partition"
-step top_synthesis make -s write_formatter-synth
-step early_write_formatter signoff_step "$out/early_write_formatter.txt" signoff/write_formatter.toml \
-  --early build/write_formatter/synth.v --out "$out/early_write_formatter"
-
-# The partition of release 2.0 through detailed placement, its equivalence with
-# its own RTL and with release 1.1, and its constraints before routing
-step low_power_partition_place make -s track_partition_low_power-detail_place
-step low_power_equivalence make -s track_partition_low_power-placed-equivalence
-step low_power_release_equivalence make -s track_partition_low_power-equivalence
-step early_track_partition_low_power signoff_step "$out/early_track_partition_low_power.txt" \
-  signoff/track_partition_low_power.toml --early build/track_partition_low_power/detail_place.def \
-  --out "$out/early_track_partition_low_power"
-
-# OWN CHECKS ON THE RTL
-step reset_state make -s check-reset
-
-echo "ci: $passed passed, $failed failed"
-for name in "${failures[@]}"; do
+for number in 1 2 3 4 5; do
+  echo "lane $number"
+  cat "$out/lane_$number.txt"
+done
+# A step without a verdict did not run, which fails.
+for name in "${steps[@]}"; do
+  [ -f "$out/$name.verdict" ] || echo "FAIL $name (did not run)" | tee "$out/$name.verdict"
+done
+passed=$(cat "$out"/*.verdict | grep -c '^PASS')
+failed=$(cat "$out"/*.verdict | grep -c '^FAIL')
+echo "ci: $passed passed, $failed failed, $((SECONDS - start)) s in the lanes"
+grep -l '^FAIL' "$out"/*.verdict | while read -r verdict; do
+  name=$(basename "$verdict" .verdict)
   echo "failed: $name (log in $out/$name.log)"
 done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq "${#steps[@]}" ]
