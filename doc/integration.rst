@@ -7,7 +7,8 @@ west edge and its PHY interface on the east edge. It holds four copies of the ha
 ``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
 them. Every figure below comes from the hand-off views of release 1.1 (``make handoff`` in run R41) unless
 it names another run. Release 2.0 takes the place of release 1.1 with less power, and its changes are
-listed first. Ports and registers are specified in the ports and registers document.
+listed first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
+of commit ``1065c90``. Ports and registers are specified in the ports and registers document.
 
 Changes in release 2.0
 ======================
@@ -15,7 +16,7 @@ Changes in release 2.0
 Release 2.0 is a drop-in for release 1.1: the same function (revision 1.1), pins, pin order, shapes,
 layers, outline, partition column, power straps and feed points, which the sign-off command's frozen
 check confirms against the 1.1 top and the 1.0 partition. It draws 65.48 mW on the sustained workload
-instead of 80.26 mW (run R44). Both levels are new layouts, so every view is new.
+instead of 80.26 mW (run R44, and the same in R47). Both levels are new layouts, so every view is new.
 
 * Liberty: new timing views at each corner, written one corner a session as before, since the spine's
   and the partitions' trees were built anew. The mean arrival of ``host_clk`` at the port registers, from
@@ -33,7 +34,8 @@ instead of 80.26 mW (run R44). Both levels are new layouts, so every view is new
 * Scan: the same 25 chains with the same lengths in the partitions (925, 925, 925, 584 and 583), and at the top chains 20 and 21 of 530 each (520 and 540 in 1.1). The tester's patterns must be regenerated, since the
   order of the flops in the chains follows the new placement.
 * Hand-off: ``make handoff`` now collects release 2.0 into ``build/handoff/``, and ``make handoff-1.1``
-  release 1.1 into ``build/handoff_1_1/``. ``release.txt`` names the commit.
+  release 1.1 into ``build/handoff_1_1/``. ``release.txt`` names the commit. In run R47 the hand-off
+  check of release 2.0 matched sign-off at every port of both levels, in each mode and corner (18 of 18).
 
 Changes in release 1.1
 ======================
@@ -267,10 +269,12 @@ only, so the power and the drop are estimates.
 Hand-off files
 ==============
 
-``make handoff`` writes ``build/handoff/`` for release 1.1: the partition of release 1.0 and the ECO top.
-``release.txt`` in it names the commit. Release 1.1 was built and signed off from a clean checkout of
-commit ``8b4ca82`` in run R42. Release 1.0 was built from commit ``171f7e7``, and the same run rebuilt its DEF and GDS of both
-levels byte for byte. ``make handoff-collect`` collects the views of the build folder itself, which are
+``make handoff`` writes ``build/handoff/`` for release 2.0, and ``make handoff-1.1`` writes
+``build/handoff_1_1/`` for release 1.1: the partition of release 1.0 and the ECO top. ``release.txt`` in
+each names the commit. Release 2.0 was built and signed off from a clean clone of commit ``1065c90`` in
+run R47, which also rebuilt releases 1.0 and 1.1 with the same DEF and GDS as run R46, and gave the same
+figures as R42, which signed off release 1.1 from commit ``8b4ca82``. Release 1.0 was built from commit
+``171f7e7``. ``make handoff-collect`` collects the views of the build folder itself, which are
 release 1.0's. For each level, ``write_formatter`` and ``track_partition``:
 
 .. list-table::

@@ -11,11 +11,16 @@ pins, pin order, outlines, the partition column, the power straps and the feed p
 release 1.1, so the chip takes it in the same place. Both levels are new layouts, built from the 1.1
 sources with the patch of revision 2.0: clock gates in front of the partition's registers that load
 rarely, the table write value masked outside configuration writes, and an enable that holds the host's
-beat register between beats. Both levels gave SIGNOFF PASS on the working build in run R44, apart from
-the top's check that the partition's run was made on the same RTL, which the last change of the top's
-sources left behind, and the project's flat timing and clock checks passed on the final layouts. Run R45, ``make signoff`` from a clean checkout of ``e49162f``,
-gave SIGNOFF PASS at all five levels with the same layouts, and every project check on 2.0 but the
-hand-off timing check, whose two lanes wrote one folder (record 027).
+beat register between beats.
+
+Release 2.0 is signed off by run R47, ``make signoff`` from a clean clone of commit ``1065c90``. It gave
+SIGNOFF PASS at all five levels of releases 1.0, 1.1 and 2.0 in every mode, with the lock check passing,
+and every project check passed on each release, the hand-off timing check included (record 028). The
+hand-off files of release 2.0 come from that run. The first layouts and figures of 2.0 came from run R44
+on the working build, and R47's are the same. The clean runs before it, R45 and R46, failed on two
+faults of ``make signoff`` itself, with the same layouts and sign-off verdicts. In R45 the hand-off checks
+of two lanes wrote one folder (record 027). In R46, and in R45 with it, the utilization check's bad input
+ran in a copy of the project without ``low_power/`` (record 028).
 
 Contents
 --------
@@ -30,11 +35,17 @@ Contents
 * The equivalence of the 2.0 partition's netlist with release 1.1's (``make low-power-equivalence``), and
   the power breakdown (``scripts/power_breakdown.py``) that the plan's tables come from.
 * Hand-off views of release 2.0 (``make handoff``). Release 1.1's are ``make handoff-1.1``.
+* An extra testbench in ``tests/`` with directed cases and checkers bound to the sequencer and the host
+  registers, run on the 2.0 sources and netlists, and the mutants in ``tests/mutants`` that it must catch
+  (``make check-extra check-extra-mutants``).
+* ``runs/layout_digests.txt``, the digests of R47's final DEF and GDS at all five levels, which ``make
+  layout-digests`` compares with a build.
 
 Figures
 -------
 
-All figures are from run R44, with release 1.1's (run R42) in parentheses where they differ.
+All figures are from run R47, and equal those of R44. Release 1.1's (run R42, equal in R47) are in
+parentheses where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +95,11 @@ Known weaknesses
   registers gated would have saved another 0.9 mW in each partition.
 * A survivor of the mutant draw on the 2.0 RTL, bit 9 of the shadow grid's phase held at 1, is not
   caught by the sign-off testbench. The extra testbench (``make check-extra-mutants``) catches it, with
-  the new top survivor and one of release 1.1 (the testbench notes).
+  the new top survivor and one of release 1.1 (the testbench notes). The sign-off command's mutant figures
+  stay those of the locked testbench.
+* The locked model cannot follow a ramp step of 0, which moves the ratio to its goal at once, while the
+  grid runs. No bench checks that jump on a running grid.
+* Flat hold in scan shift keeps 54 ps at the fast corner, into a partition's write-pointer synchronizer.
 * The open items of release 1.1 still hold: the flat scan-shift hold at a PHY slot port, the surviving
   mutants, metal density and the SRAMs' insides unchecked, and power and IR resting on the SRAM's typical
   view, which carries 1.62 mW of the 2.0 figure.

@@ -14,8 +14,9 @@ R42 and those of release 2.0 as R44's round 6, and passed every project check on
 timing check, which failed in both lanes: the 1.0 checks of the first lane and the 2.0 checks of the
 second wrote ``build/handoff`` at the same time, and each check read the other release's files. Each lane
 now keeps its own hand-off folder. Run alone on the working build's 2.0 layouts, which equal R45's, the
-hand-off check passes at both levels in every mode and corner (18 of 18). No clean run with that fix
-fitted in the session::
+hand-off check passes at both levels in every mode and corner (18 of 18). The same code also failed the
+utilization check's bad input in the next clean run, R46, so it must have failed it in R45, which this
+record first missed. Run R47 is the clean run with both fixes (record 028). R45's verdicts::
 
   SIGNOFF PASS track_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
   SIGNOFF PASS write_formatter: 30 passed; not applicable: lock, frozen, rebuilt, faults

@@ -574,6 +574,29 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525; 155,585; 459,529; 156,096
      - 027
+   * - R46
+     - releases 1.0, 1.1 and 2.0, make signoff, clean clone beside the project
+     - all five levels
+     - SIGNOFF PASS at all five with lock; own checks pass but the utilization case, whose copy lacked
+       ``low_power/``
+     - +0.893, +0.705, +0.269, +0.251, +0.588
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585; 459,529; 156,096
+     - 028
+   * - R47
+     - release 2.0 signed off, make signoff, clean clone beside the project
+     - all five levels
+     - SIGNOFF PASS at all five with lock, every own check, the DEF and GDS of R46, in 68.5 minutes
+     - +0.893, +0.705, +0.269, +0.251, +0.588
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585; 459,529; 156,096
+     - 028
 
 Sources
 -------
@@ -643,3 +666,7 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``0d4ee1e`` to ``e49162f``, round 6 at the sources of R45
    * - R45
      - ``e49162f``
+   * - R46
+     - ``de3bfa6``
+   * - R47
+     - ``1065c90``
