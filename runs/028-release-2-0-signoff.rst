@@ -116,11 +116,36 @@ says that nothing moved:
 Continuous integration
 ----------------------
 
-CI now runs its steps in five lanes, each on cores of its own at a pinned thread count: the function
-checks of releases 1.0 and 1.1, those of 2.0 with the extra testbench, the 1.0 partition through
-placement, the 2.0 partition through placement, and the top's synthesis with the documents and reset
-checks. The patched sources are made before the lanes, and a step that needs another lane's result waits
-for its verdict and fails if it failed.
+CI now runs its steps in five lanes, each on cores of its own at a pinned thread count. Three lanes of
+four cores each take one of the long function checks (the 1.0 top, the 1.1 top with the extra testbench
+on the 2.0 RTL and its mutants, and the 2.0 top), each with the short partition check of its release
+where there is one. Two cores take both partitions through placement with their equivalence and early
+checks, and the last core the top's synthesis, the documents, the reset check and the extra testbench on
+the 2.0 netlists. The patched sources and the extra testbench's top are made before the lanes, and a step
+that needs another lane's result waits for its verdict and fails if it failed. Both runs below are
+``.ci/run`` with an empty HOME from a clean clone, on this machine with nothing else running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Commit
+     - Steps
+     - Time
+     - Longest step
+   * - ``de3bfa6``, one step at a time
+     - 18 of 18 pass
+     - 1,064 s
+     - the 1.1 top's function check, 281 s
+   * - ``e2c5525``, five lanes
+     - 23 of 23 pass
+     - 750 s
+     - the 2.0 top's function check, 582 s
+
+The function checks are most of the work. The sign-off command's mutant check used about seven cores on
+average when it had the whole machine (1,707 s of processor time in 251 s for the 1.0 top's mutants), so on four
+cores each long check takes about twice as long, and the lanes end after 12.5 minutes. The partition and
+top lanes are done after four minutes and leave their three cores idle for the rest.
 
 What was not run
 ----------------

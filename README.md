@@ -92,7 +92,8 @@ sources, the 1.0 and 2.0 partitions through detailed placement with their equiva
 against release 1.1), the floorplan and scan check, the top's synthesis and the early sign-off checks,
 the extra testbench on the 2.0 sources and netlists with its mutants, the four-state reset simulation,
 and a check that every document parses. The steps run in five lanes side by side, each on cores of its
-own at a pinned thread count, and each step's log and verdict stay in `build/ci/`.
+own at a pinned thread count, and each step's log and verdict stay in `build/ci/`. On this machine it
+took 750 s with nothing else running, against 1,064 s one step at a time (record 028).
 
     make check-extra check-extra-mutants
 
