@@ -16,6 +16,7 @@ beat register between beats.
 Release 2.0 is signed off by run R47, ``make signoff`` from a clean clone of commit ``1065c90``. It gave
 SIGNOFF PASS at all five levels of releases 1.0, 1.1 and 2.0 in every mode, with the lock check passing,
 and every project check passed on each release, the hand-off timing check included (record 028). The
+release bars (``--release``) passed at all five levels on the same build (run R48). The
 hand-off files of release 2.0 come from that run. The first layouts and figures of 2.0 came from run R44
 on the working build, and R47's are the same. The clean runs before it, R45 and R46, failed on two
 faults of ``make signoff`` itself, with the same layouts and sign-off verdicts. In R45 the hand-off checks

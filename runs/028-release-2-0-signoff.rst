@@ -147,8 +147,20 @@ average when it had the whole machine (1,707 s of processor time in 251 s for th
 cores each long check takes about twice as long, and the lanes end after 12.5 minutes. The partition and
 top lanes are done after four minutes and leave their three cores idle for the rest.
 
+Release bars
+------------
+
+Run R48 applied the sign-off command's release bars (``--release``) to all five levels on R47's clone and
+build, each into a folder of its own: both 2.0 levels side by side in 11 minutes, then the three levels
+of 1.0 and 1.1 in 14::
+
+  SIGNOFF PASS track_partition_low_power: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS write_formatter_low_power: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS track_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS write_formatter: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS write_formatter_eco1: 32 passed; not applicable: rebuilt, faults
+
 What was not run
 ----------------
 
-* No ``--release`` run was made of the 2.0 levels.
 * Metal density and the SRAMs' insides are not checked, and power and IR rest on the SRAM's typical view.

@@ -597,6 +597,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525; 155,585; 459,529; 156,096
      - 028
+   * - R48
+     - release bars of releases 1.0, 1.1 and 2.0
+     - all five levels
+     - SIGNOFF PASS at all five with ``--release``
+     - +0.893, +0.705, +0.269, +0.251, +0.588
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096
+     - as R47
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585; 459,529; 156,096
+     - 028
 
 Sources
 -------
@@ -670,3 +681,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``de3bfa6``
    * - R47
      - ``1065c90``
+   * - R48
+     - ``1065c90``, the build of R47

@@ -21,7 +21,8 @@ from the 1.1 sources with the patch in `low_power/`, which puts clock gates in f
 rarely loaded registers. It is signed off by run R47, `make signoff` from a clean clone of `1065c90`:
 SIGNOFF PASS at all five levels (the 1.0 partition and top, the 1.1 ECO top and both 2.0 levels) in every
 mode, with the lock check passing, and every project check passing on releases 1.0, 1.1 and 2.0
-([record 028](runs/028-release-2-0-signoff.rst)). Setup and hold are the sign-off command's worst slack
+([record 028](runs/028-release-2-0-signoff.rst)). The sign-off command's release bars (`--release`)
+passed at all five levels on that build (run R48). Setup and hold are the sign-off command's worst slack
 over the three modes and the slow, typical and fast corners, on extracted parasitics. The clock figures
 come from the project's flat timing across the hierarchy (`make check-timing`). Release 1.1's figures
 (run R42, equal in R47) follow in parentheses where they differ, and [the release notes](doc/release_notes.rst)
