@@ -143,8 +143,8 @@ that needs another lane's result waits for its verdict and fails if it failed. B
      - the 2.0 top's function check, 582 s
 
 The function checks are most of the work. The sign-off command's mutant check used about seven cores on
-average when it had the whole machine (1,707 s of processor time in 251 s for the 1.0 top's mutants), so on four
-cores each long check takes about twice as long, and the lanes end after 12.5 minutes. The partition and
+average when it had the whole machine (1,707 s of processor time in 251 s for the 1.0 top's
+mutants), so on four cores each long check takes about twice as long, and the lanes end after 12.5 minutes. The partition and
 top lanes are done after four minutes and leave their three cores idle for the rest.
 
 Release bars
@@ -164,3 +164,10 @@ What was not run
 ----------------
 
 * Metal density and the SRAMs' insides are not checked, and power and IR rest on the SRAM's typical view.
+* The extra testbench runs in the simulator of the project's checks only, not in Verilator, and its
+  netlist runs start from unknown values only, not from a random state.
+* The locked model cannot follow a ramp step of 0 while the grid runs, so no bench checks that jump.
+* Of the survivors listed in the testbench notes, the extra testbench catches only the command copy's.
+  The others (lost resets of synchronizer stages, of ``seq_run_q`` and of a sequencer stage's
+  ``ratio_q``, ``flush_done`` stuck at 1 in one track, and ``current_valid_q`` stuck at 1 in the
+  partition) stay listed with their reasons and were not tried with it.
