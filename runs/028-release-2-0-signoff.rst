@@ -141,6 +141,10 @@ that needs another lane's result waits for its verdict and fails if it failed. B
      - 23 of 23 pass
      - 750 s
      - the 2.0 top's function check, 582 s
+   * - ``63ee1fb``, five lanes
+     - 23 of 23 pass
+     - 689 s
+     - the 1.1 top's function check, 539 s
 
 The function checks are most of the work. The sign-off command's mutant check used about seven cores on
 average when it had the whole machine (1,707 s of processor time in 251 s for the 1.0 top's
