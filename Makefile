@@ -17,8 +17,8 @@ SHIFT_SDC_$(TOP) := constraints/$(TOP)/scan_shift.sdc
 
 # Everything that a level's constraints source, for the content stamps
 SDC_HELPER := /opt/signoff/sdc.tcl
-SDC_FILES_$(PARTITION) := $(sort $(wildcard constraints/$(PARTITION)/*.sdc)) $(SDC_HELPER)
-SDC_FILES_$(TOP) := $(sort $(wildcard constraints/$(TOP)/*.sdc)) $(SDC_HELPER)
+SDC_FILES_$(PARTITION) := $(sort $(wildcard constraints/$(PARTITION)/*.sdc)) constraints/speed_grade.sdc $(SDC_HELPER)
+SDC_FILES_$(TOP) := $(sort $(wildcard constraints/$(TOP)/*.sdc)) constraints/speed_grade.sdc $(SDC_HELPER)
 
 STAGES := floorplan scan_swap power_grid global_place scan_stitch detail_place clock_tree shift_hold global_route detail_route eco final
 STAGE_INPUT_floorplan := synth.v
@@ -217,6 +217,9 @@ include eco/eco1.mk
 
 # RELEASE 2.0
 include low_power/low_power.mk
+
+# RELEASE 3.0
+include grade_150/grade_150.mk
 
 # PICTURES
 PICTURE_WIDTH ?= 1200

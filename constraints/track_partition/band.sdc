@@ -30,20 +30,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # RESETS
 # Raw resets are asynchronous and reach only the reset synchronizers, so they are bounded instead of timed.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {host_rst_n wclk_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {host_rst_n wclk_rst_n}]
 set_false_path -hold -from [get_ports {host_rst_n wclk_rst_n}]
 
 # SCAN PORTS
 # The scan ports carry nothing in the bands and are timed in scan_shift. Scan inputs are taken as held, since
 # scan flops ignore them while scan_en is low, and the chain outputs are only bounded.
 set_case_analysis 0 [get_ports scan_in*]
-set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports scan_out*]
 
 # CLOCK CROSSINGS
 # The host and write clocks are asynchronous. FIFO pointers in Gray code, the write side's reset release and the
-# static tables and trims cross between them, so each path is bounded to 7.0 ns, less than either period, and its
+# static tables and trims cross between them, so each path is bounded to the crossing bound, less than either period, and its
 # hold check is dropped.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks wclk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks wclk] -to [get_clocks host_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks wclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks wclk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks wclk]
 set_false_path -hold -from [get_clocks wclk] -to [get_clocks host_clk]

@@ -1,16 +1,18 @@
+source constraints/speed_grade.sdc
+
 # CLOCKS
 create_clock -name host_clk -period 8.0 [get_ports host_clk]
-create_clock -name wclk -period 7.272 [get_ports wclk]
+create_clock -name wclk -period $wclk_a_period [get_ports wclk]
 set_clock_uncertainty -setup 0.24 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
-set_clock_uncertainty -setup 0.22 [get_clocks wclk]
+set_clock_uncertainty -setup $wclk_a_uncertainty [get_clocks wclk]
 set_clock_uncertainty -hold 0.05 [get_clocks wclk]
 
 # The forwarded clock is wclk inverted by the cell at the east edge. It is created only after the tree is built,
 # when the flow reads this file again, so that the tree builder never meets a generated clock on a port.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     create_generated_clock -name phy_fwd_clk -source [get_ports wclk] -divide_by 1 -invert [get_ports phy_fwd_clk]
-    set_clock_uncertainty -setup 0.22 [get_clocks phy_fwd_clk]
+    set_clock_uncertainty -setup $wclk_a_uncertainty [get_clocks phy_fwd_clk]
     set_clock_uncertainty -hold 0.05 [get_clocks phy_fwd_clk]
 }
 

@@ -1,3 +1,5 @@
+source constraints/speed_grade.sdc
+
 # CLOCKS
 create_clock -name host_clk -period 8.0 [get_ports host_clk]
 create_clock -name wclk -period 10.0 [get_ports wclk]

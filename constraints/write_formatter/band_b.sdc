@@ -1,10 +1,12 @@
+source constraints/speed_grade.sdc
+
 # CLOCKS
 create_clock -name host_clk -period 8.0 [get_ports host_clk]
-create_clock -name wclk_a -period 7.272 [get_ports wclk_a]
+create_clock -name wclk_a -period $wclk_a_period [get_ports wclk_a]
 create_clock -name wclk_b -period 10.0 [get_ports wclk_b]
 set_clock_uncertainty -setup 0.24 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks host_clk]
-set_clock_uncertainty -setup 0.22 [get_clocks wclk_a]
+set_clock_uncertainty -setup $wclk_a_uncertainty [get_clocks wclk_a]
 set_clock_uncertainty -hold 0.05 [get_clocks wclk_a]
 set_clock_uncertainty -setup 0.30 [get_clocks wclk_b]
 set_clock_uncertainty -hold 0.05 [get_clocks wclk_b]
@@ -68,14 +70,14 @@ foreach partition {0 1 2 3} {
 # RESETS
 # Raw resets are asynchronous and reach only reset synchronizers, here and in the partitions, so they are
 # bounded instead of timed.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {host_rst_n wclk_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {host_rst_n wclk_rst_n}]
 set_false_path -hold -from [get_ports {host_rst_n wclk_rst_n}]
 
 # SCAN PORTS
 # The scan ports carry nothing in the bands and are timed in scan_shift. Scan inputs are taken as held, since
 # scan flops ignore them while scan_en is low, and the chain outputs are only bounded.
 set_case_analysis 0 [get_ports scan_in*]
-set_max_delay 7.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports scan_out*]
 
 # Crossings, alike in both bands
 source constraints/write_formatter/crossings.sdc

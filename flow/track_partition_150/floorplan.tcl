@@ -1,0 +1,2 @@
+source flow/track_partition/floorplan.tcl
+source flow/released_pins.tcl
