@@ -45,6 +45,9 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_layout_estimate -figures {hand_over 0.1}
 
 # CONSTRAINTS
+# The speed grade's figures lie beside the levels' folders, which the reader
+# would not open on its own.
+read_sdc -read_dir [file normalize constraints] constraints/speed_grade.sdc
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
 # BUILD
