@@ -8,8 +8,9 @@ first review and S1 to S6 from the second. C1 to C5 come from a reading of the r
 ``b13b601``, against its reports. The fixes are part of the plan and of the ports and registers, and
 for C1 to C5 of the flow. V1 to V5 come from a review of revision 1.1 (the plan, Revision 1.1) by a
 reviewer who was given only the specification and the change, and W1 to W5 from such a review of
-revision 2.0 (the plan, Revision 2.0). That review worked each gate's cases by hand and ran the 1.1 and 2.0
-tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
+revision 2.0 (the plan, Revision 2.0). X1 to X4 come from such a review of revision 3.0 (the plan,
+Revision 3.0), which found no serious fault. The review of revision 2.0 worked each gate's cases by hand
+and ran the 1.1 and 2.0 tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
 the top's gates were taken out again, which returns those registers to their 1.1 form, the host beat
 register aside, whose hold became an enable.
 
@@ -275,3 +276,32 @@ register aside, whose hold became an enable.
      - minor
      - Both comments corrected.
      - reading of the patch
+   * - X1
+     - Revision 3.0 spends the cycle kept in reserve, so the latency is exactly at the limit of 7 cycles,
+       yet no test holds it. A patch with two added stages (latency 8) gives an A to B gap near 197 ns,
+       inside the 3.0 bound, and every track stays equal, so the bench would pass.
+     - minor
+     - A checker bound to the write pipeline holds every track's cells at the pins exactly 7 edges after
+       they leave the bit buffer (6 in release 2.0).
+     - the latency checker on the 2.0 and 3.0 RTL, failing on a mutant with an extra stage
+   * - X2
+     - The integration notes still gave release 2.0's latency (6 cycles), gap (132 to 223 ns) and clock, so
+       a chip team that swaps in 3.0 would not learn that its gap reaches 230.3 ns and its latency 7
+       cycles.
+     - minor
+     - The integration and release notes give the 3.0 figures: 150 MHz, latency 7, gap 131.0 to 230.3 ns.
+     - reading of the notes
+   * - X3
+     - The plan's body still stated 2.0 figures for the flush (9 cycles), the latency reserve, the gap
+       formula and the crossing bound, with no word that Revision 3.0 replaces them.
+     - minor
+     - Each of those sections names its 3.0 figure or points to Revision 3.0.
+     - reading of the plan
+   * - X4
+     - The locked bench on the 3.0 RTL keeps 2.0's gap bounds at 7.272 ns. With 7 stages a legal B to A gap
+       reaches 194.3 ns, above its 187.0 ns, and its lower bounds are a period too loose to see a missing
+       stage.
+     - minor
+     - None in that bench, which runs unchanged. The 3.0 bench carries the bounds of 3.0, and the locked
+       bench's runs on 3.0 are listed as passing at seed 1 only.
+     - the 3.0 bench's band switch runs, and the latency checker

@@ -1,0 +1,114 @@
+{
+  "top": "track_partition",
+  "files": [
+    "build/grade_150/src/rtl/wf_pkg.sv",
+    "build/grade_150/src/rtl/elastic_fifo_pkg.sv",
+    "build/grade_150/src/rtl/sync_2ff.sv",
+    "build/grade_150/src/rtl/reset_sync.sv",
+    "build/grade_150/src/rtl/clock_gate.sv",
+    "build/grade_150/src/rtl/sram_2p_256x32.sv",
+    "build/grade_150/src/rtl/forward_clock.sv",
+    "build/grade_150/src/rtl/elastic_fifo_write.sv",
+    "build/grade_150/src/rtl/elastic_fifo_read.sv",
+    "build/grade_150/src/rtl/track_registers.sv",
+    "build/grade_150/src/rtl/grid_accumulator.sv",
+    "build/grade_150/src/rtl/pattern_window.sv",
+    "build/grade_150/src/rtl/output_aligner.sv",
+    "build/grade_150/src/rtl/precompensation.sv",
+    "build/grade_150/src/rtl/reslot.sv",
+    "build/grade_150/src/rtl/write_pipeline.sv",
+    "build/grade_150/src/rtl/track_partition.sv"
+  ],
+  "clocks": [
+    {
+      "port": "host_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "wclk",
+      "period_ns": 7.272,
+      "target_ns": 6.666
+    }
+  ],
+  "reset": {
+    "port": "host_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "wclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "write_formatter_tb",
+    "files": [
+      "build/grade_150/src/rtl/clock_test_mux.sv",
+      "build/grade_150/src/rtl/clock_mux_glitchfree.sv",
+      "build/grade_150/src/rtl/clock_switch_watchdog.sv",
+      "build/grade_150/src/rtl/skid_buffer.sv",
+      "build/grade_150/src/rtl/return_fifo.sv",
+      "build/grade_150/src/rtl/underflow_flags.sv",
+      "build/grade_150/src/rtl/host_registers.sv",
+      "build/grade_150/src/rtl/host_interface.sv",
+      "build/grade_150/src/rtl/partition_stage.sv",
+      "build/grade_150/src/rtl/sequencer.sv",
+      "build/grade_150/src/rtl/sequencer_stage.sv",
+      "build/grade_150/src/rtl/write_formatter.sv",
+      "build/low_power/src/tb/wf_model.sv",
+      "build/low_power/src/tb/wf_bench.sv",
+      "build/low_power/src/tb/write_formatter_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=band_switch +seed=1",
+      "+test=ramp +seed=1",
+      "+test=precompensation +seed=1",
+      "+test=run_control +seed=1",
+      "+test=configuration +seed=1",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=1",
+      "+test=clock_failure +seed=1",
+      "+test=burst_switch +seed=1",
+      "+test=underflow_tracks +seed=1",
+      "+test=underflow_resets +seed=1"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
+    ]
+  },
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/track_partition/band_a.sdc",
+      "constraints/track_partition/band_b.sdc",
+      "constraints/track_partition/scan_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bit_cell_rate",
+    "claimed": null
+  },
+  "inc": [],
+  "spec": "doc/plan.rst",
+  "model": "build/low_power/src/tb/wf_model.sv",
+  "platform": "ihp-sg13g2",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": [
+    "FUNCTIONAL"
+  ]
+}
