@@ -68,6 +68,31 @@ uncertainty is 0.05 ns on every clock.
      - 40.0 ns
      - 1.2 ns
 
+Release 3.0 runs ``wclk_a`` at 150 MHz. The band files of both levels first source
+``constraints/speed_grade.sdc``, which sets the period of ``wclk_a`` (and of the partition's ``wclk`` and
+the forwarded clocks in ``band_a``), its setup uncertainty and the bound on crossings from the environment
+variable ``SPEED_GRADE``. Every tool that reads the constraints of a 3.0 level gets ``SPEED_GRADE=150``:
+the flow's stages, synthesis, the views, the project's checks and, through each mode's ``vars``, the
+sign-off command. Without the variable the files give release 2.0's figures, and any other value stops
+the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``SPEED_GRADE``
+     - Period of ``wclk_a``
+     - Setup uncertainty
+     - Crossing bound
+   * - unset or 137 (releases 1.0 to 2.0)
+     - 7.272 ns
+     - 0.22 ns
+     - 7.0 ns
+   * - 150 (release 3.0)
+     - 6.666 ns
+     - 0.20 ns
+     - 6.5 ns
+
 Both source write clocks are defined in both bands, so that the select synchronizer and the falling-edge
 enable of each side of the glitch-free mux are timed in either band. No clock groups are used. The muxed
 write clock needs no clock of its own, because in each band only one source clock passes the mux.
@@ -287,9 +312,9 @@ Crossings and asynchronous inputs
 ---------------------------------
 
 Every path between two asynchronous clocks and every path from an asynchronous input keeps a bound of
-7.0 ns, the specification's, with ``set_max_delay -ignore_clock_latency``, and its hold check is removed
-with ``set_false_path -hold``. 7.0 ns is shorter than every period, so a Gray pointer, a toggle or a held
-word settles within one cycle of the fastest clock that takes it. No full false path and no clock group is
+7.0 ns, the specification's (6.5 ns in release 3.0), with ``set_max_delay -ignore_clock_latency``, and its
+hold check is removed with ``set_false_path -hold``. The bound is shorter than every period of its grade,
+so a Gray pointer, a toggle or a held word settles within one cycle of the fastest clock that takes it. No full false path and no clock group is
 used.
 
 The bounds are written between clocks: ``host_clk`` and ``wclk`` in the partition, and the six ordered

@@ -9,7 +9,7 @@ first review and S1 to S6 from the second. C1 to C5 come from a reading of the r
 for C1 to C5 of the flow. V1 to V5 come from a review of revision 1.1 (the plan, Revision 1.1) by a
 reviewer who was given only the specification and the change, and W1 to W5 from such a review of
 revision 2.0 (the plan, Revision 2.0). X1 to X4 come from such a review of revision 3.0 (the plan,
-Revision 3.0), which found no serious fault. The review of revision 2.0 worked each gate's cases by hand
+Revision 3.0), which found no serious fault, and X5 from the extra testbench's check of the step-0 rule. The review of revision 2.0 worked each gate's cases by hand
 and ran the 1.1 and 2.0 tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
 the top's gates were taken out again, which returns those registers to their 1.1 form, the host beat
 register aside, whose hold became an enable.
@@ -305,3 +305,13 @@ register aside, whose hold became an enable.
      - None in that bench, which runs unchanged. The 3.0 bench carries the bounds of 3.0, and the locked
        bench's runs on 3.0 are listed as passing at seed 1 only.
      - the 3.0 bench's band switch runs, and the latency checker
+   * - X5
+     - The plan and the interface said that a step of 0 moves the ratio to its goal at once. Every release
+       makes the jump in one step but only at the end of the first interval, so with an interval of 500 the
+       goal is broadcast 502 cycles after the change is accepted, and software that reads "at once" as the
+       next cycle waits for it.
+     - minor
+     - The text now states what every release does: the jump comes at the end of the first interval. The
+       logic is unchanged, so that release 3.0 keeps the function of release 2.0.
+     - the extra testbench's step-0 case on the 2.0 and 3.0 RTL, with a checker that holds the jump between
+       the interval and four cycles after it, and two mutants (a step of one LSB, a jump that does not wait)

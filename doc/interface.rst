@@ -456,9 +456,11 @@ A command of 0 does nothing and is never refused.
        ``change_failed`` clears changing.
 
 A change whose ``CHANGE_BAND`` equals the band in use ramps within the band, and ``CHANGE_SWITCH`` and
-``CHANGE_FIRST`` are then unused. A ``CHANGE_STEP`` of 0 moves the ratio to its goal at once. While the grid has not started (not running, or a start still waiting
-for every track to be primed) the ratio and band are set at once and the mux still switches. The start
-uses the ratio at which the last change ended, 0.5 after either reset.
+``CHANGE_FIRST`` are then unused. A ``CHANGE_STEP`` of 0 moves the ratio to its goal in one step, at the
+end of the first interval (``CHANGE_INTERVAL`` cycles after the change starts). While the grid has not
+started (not running, or a start still waiting for every track to be primed) the ratio and band are set at
+once and the mux still switches. The start uses the ratio at which the last change ended, 0.5 after either
+reset.
 
 Write refusals
 ==============

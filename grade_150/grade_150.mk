@@ -15,7 +15,7 @@ G150_MODULE_$(G150_PARTITION) := $(PARTITION)
 G150_MODULE_$(G150_TOP) := $(TOP)
 
 .PHONY: grade-150-src grade-150 grade-150-views grade-150-signoff grade-150-checks grade-150-release \
-	grade-150-power handoff-3.0 $(foreach l,$(G150_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
+	grade-150-power grade-150-locked-bench handoff-3.0 $(foreach l,$(G150_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
 
 # PATCHED SOURCES
 # The bench of this grade is the locked bench with the clock and gap figures of
@@ -159,3 +159,17 @@ grade-150-checks: grade-150-release
 handoff-3.0: grade-150-release
 	@$(MAKE) -s $(G150_CHECK_VARS) HANDOFF=$(BUILD)/handoff_3_0 handoff-collect
 	@echo "release 3.0 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff_3_0/release.txt
+
+# LOCKED BENCH
+# The locked bench, with write clock A at 7.272 ns, on the 3.0 RTL and both
+# netlists of each level, and the mutants that it catches, by the sign-off
+# command's own function checks with the locked-bench designs.
+G150_LOCKED_CHECKS := design,bench,gatesim,mutants
+grade-150-locked-bench: grade-150-src
+	@status=0; \
+	for level in $(G150_LEVELS); do \
+		signoff run signoff/$$level.toml --only $(G150_LOCKED_CHECKS) -D design=$${level}_locked \
+			--out $(BUILD)/signoff/$${level}_locked > $(BUILD)/signoff_$${level}_locked.log 2>&1 || status=1; \
+		tail -1 $(BUILD)/signoff_$${level}_locked.log; \
+	done; \
+	exit $$status

@@ -148,7 +148,7 @@ check-utilization-case:
 # LAYOUT DIGESTS
 # The final DEF and GDS of every level, so that one clean build can be held
 # against another. runs/layout_digests.txt holds those of the last release run.
-LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS)
+LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS) $(G150_LEVELS)
 .PHONY: layout-digests
 layout-digests:
 	@cd $(BUILD) && { echo "# final DEF and GDS of each level, written by make layout-digests"; \
@@ -172,11 +172,12 @@ signoff-power: $(BUILD)/$(TOP)/final.odb
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
 
 # Every check runs, and the target fails at the end if any of them failed.
-# Releases 1.0 and 1.1 go in one lane and release 2.0 in another, each run
-# after the levels it holds. Each lane's output is kept in a log of its own
-# and shown when both are done.
+# Releases 1.0 and 1.1 go in one lane, release 2.0 in another and release
+# 3.0 in a third, each run after the levels it holds. Each lane's output is
+# kept in a log of its own and shown when all are done.
 SIGNOFF_LANE_1 := $(PARTITION) $(TOP) $(ECO1)
 SIGNOFF_LANE_2 := $(LP_PARTITION) $(LP_TOP)
+SIGNOFF_LANE_3 := $(G150_LEVELS)
 signoff_lane = s=0; for name in $(1); do \
 		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1 || s=1; \
 		tail -1 $(BUILD)/signoff_$$name.log; \
@@ -184,103 +185,222 @@ signoff_lane = s=0; for name in $(1); do \
 
 # Both lanes take the patched sources as made before them, so that neither
 # rewrites their stamps while the other reads them.
-SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied
+SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied -o $(G150_SRC)/applied
 
-signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power low-power-pins
+signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power low-power-pins \
+		grade-150 grade-150-src grade-150-power
 	@status=0; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(BUILD)/signoff_lane_1.log 2>&1 & first=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(BUILD)/signoff_lane_2.log 2>&1 & second=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_3)) ) > $(BUILD)/signoff_lane_3.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log; \
+	wait $$third || status=1; \
+	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log; \
 	( s=0; $(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
 		$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
 		> $(BUILD)/checks_lane_1.log 2>&1 & first=$$!; \
 	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) low-power-checks handoff check-extra check-extra-mutants \
 		$(foreach l,$(LP_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_2.log 2>&1 & second=$$!; \
+	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) grade-150-checks handoff-3.0 check-extra-150 check-extra-mutants-150 \
+		check-locked-bench-150 grade-150-locked-bench $(foreach l,$(G150_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
+		> $(BUILD)/checks_lane_3.log 2>&1 & third=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
-	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log; \
+	wait $$third || status=1; \
+	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log $(BUILD)/checks_lane_3.log; \
 	exit $$status
 
 # EXTRA TESTBENCH
 # Directed cases beside the locked bench, on the sources and the synthesized
-# netlists of release 2.0. The harness is the locked one with its bench class
-# replaced. The bound checker needs the sequencer's own registers, so it runs
-# on the RTL alone, with the extra cases and with every run of the locked
-# bench.
-EXTRA_DIR := $(CHECK_DIR)/extra
-EXTRA_TESTS := steer_after_high steer_single_drift command_load
+# netlists of releases 2.0 and 3.0. The harness is the release's locked one
+# with its bench class replaced. The bound checkers need the sequencer's, the
+# host registers' and the write pipeline's own signals, so they run on the RTL
+# alone, with the extra cases and with every run of the release's locked bench.
+EXTRA_TESTS := steer_after_high steer_single_drift command_load step_zero_jump
 EXTRA_SEEDS ?= 1 2 3
 EXTRA_LOCKED_TESTS := workload band_switch ramp precompensation run_control configuration resets reset_sweep \
 	clock_failure burst_switch underflow_tracks underflow_resets
-EXTRA_HARNESS := $(EXTRA_DIR)/steering_tb.sv
-LOCKED_BENCH = $(LP_SRC)/tb/wf_model.sv $(LP_SRC)/tb/wf_bench.sv
-EXTRA_BENCH = $(LOCKED_BENCH) tests/steering_bench.sv $(EXTRA_HARNESS)
-EXTRA_CHECKERS := tests/sequencer_load_check.sv tests/command_hold_check.sv
-EXTRA_NETLISTS := $(BUILD)/$(LP_PARTITION)/synth.v $(BUILD)/$(LP_TOP)/synth.v
 
-# Each mutant is a patch on a copy of the 2.0 sources, with the run that must
-# fail on it and a line of the failure that it must give.
-EXTRA_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch)))
+# $(call extra_checkers,LATENCY): the checkers, with the latency checker
+# expecting LATENCY cycles from the bit buffer to the pins
+extra_checkers = tests/sequencer_load_check.sv tests/command_hold_check.sv tests/step_zero_check.sv \
+	+define+LATENCY_CYCLES=$(1) tests/latency_check.sv
+
+# RELEASES
+# The targets of release 2.0 carry no suffix. Its netlists are synthesized
+# when needed, while those of release 3.0 come from its own flow alone.
+EXTRA_RELEASES := low_power grade_150
+EXTRA_SUFFIX_low_power :=
+EXTRA_SUFFIX_grade_150 := -150
+EXTRA_NAME_low_power := extra
+EXTRA_NAME_grade_150 := extra_150
+EXTRA_SRC_low_power := $(LP_SRC)
+EXTRA_SRC_grade_150 := $(G150_SRC)
+EXTRA_RTL_low_power = $(LP_RTL_FILES)
+EXTRA_RTL_grade_150 = $(G150_RTL_FILES)
+EXTRA_NETLISTS_low_power := $(BUILD)/$(LP_PARTITION)/synth.v $(BUILD)/$(LP_TOP)/synth.v
+EXTRA_NETLISTS_grade_150 := $(BUILD)/$(G150_PARTITION)/synth.v $(BUILD)/$(G150_TOP)/synth.v
+EXTRA_SYNTHESIS_low_power := $(EXTRA_NETLISTS_low_power)
+EXTRA_SYNTHESIS_grade_150 :=
+EXTRA_LATENCY_low_power := 6
+EXTRA_LATENCY_grade_150 := 7
+
+# The release of the target at hand, set for each target below
+EXTRA_NAME = $(EXTRA_NAME_$(EXTRA_RELEASE))
+EXTRA_SRC = $(EXTRA_SRC_$(EXTRA_RELEASE))
+EXTRA_RTL = $(EXTRA_RTL_$(EXTRA_RELEASE))
+EXTRA_NETLISTS = $(EXTRA_NETLISTS_$(EXTRA_RELEASE))
+EXTRA_HARNESS = $(CHECK_DIR)/$(EXTRA_NAME)/steering_tb.sv
+EXTRA_LOCKED_BENCH = $(EXTRA_SRC)/tb/wf_model.sv $(EXTRA_SRC)/tb/wf_bench.sv
+EXTRA_BENCH = $(EXTRA_LOCKED_BENCH) tests/steering_bench.sv $(EXTRA_HARNESS)
+EXTRA_CHECKERS = $(call extra_checkers,$(EXTRA_LATENCY_$(EXTRA_RELEASE)))
+
+# Each of the four write pipelines must close an RTL run with its count at the
+# release's latency, so that a run in which the latency checker is not bound,
+# or is bound with another latency, fails.
+EXTRA_PIPELINES := 4
+EXTRA_LATENCY_LINE = ^write pipeline: [0-9]* transitions of [0-9]* cells checked at a latency of $(EXTRA_LATENCY_$(EXTRA_RELEASE)) cycles in
+
+# Each mutant is a patch on a copy of the release's sources, with the case
+# that must fail on it and a line of the failure that it must give. A mutant
+# runs at both releases unless its releases are named. The latency mutants
+# patch nothing and set the latency checker one cycle off instead.
+EXTRA_LATENCY_MUTANTS := latency_one_less latency_one_more
+EXTRA_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch))) $(EXTRA_LATENCY_MUTANTS)
 EXTRA_MUTANT_TEST_shadow_phase_bit9 := steer_after_high
 EXTRA_MUTANT_FAILURE_shadow_phase_bit9 := no grid history stands at ratio 08000 in band 0 with the phase in [16/64
 EXTRA_MUTANT_TEST_held_command_load := command_load
 EXTRA_MUTANT_FAILURE_held_command_load := sequencer: held command changed outside an accepting cycle
 EXTRA_MUTANT_TEST_command_copy_load := command_load
 EXTRA_MUTANT_FAILURE_command_copy_load := host registers: command data changed without a toggle
+EXTRA_MUTANT_TEST_step_zero_one_lsb := step_zero_jump
+EXTRA_MUTANT_FAILURE_step_zero_one_lsb := sequencer: a change with step 0 passed through ratio
+EXTRA_MUTANT_TEST_step_zero_no_wait := step_zero_jump
+EXTRA_MUTANT_FAILURE_step_zero_no_wait := sequencer: a jump with step 0 came before its interval
+EXTRA_MUTANT_TEST_pipeline_extra_stage := step_zero_jump
+EXTRA_MUTANT_FAILURE_pipeline_extra_stage := write pipeline: a transition is at the pins
+EXTRA_MUTANT_RELEASES_pipeline_extra_stage := grade_150
+EXTRA_MUTANT_TEST_latency_one_less := step_zero_jump
+EXTRA_MUTANT_FAILURE_latency_one_less := write pipeline: a transition is at the pins
+EXTRA_MUTANT_SHIFT_latency_one_less := -1
+EXTRA_MUTANT_TEST_latency_one_more := step_zero_jump
+EXTRA_MUTANT_FAILURE_latency_one_more := write pipeline: a transition is at the pins
+EXTRA_MUTANT_SHIFT_latency_one_more := 1
 
-.PHONY: check-extra check-extra-rtl check-extra-netlist check-extra-mutants
+# The mutants and their cases at the release of the target at hand
+EXTRA_RELEASE_MUTANTS = $(foreach mutant,$(EXTRA_MUTANTS),\
+	$(if $(filter $(EXTRA_RELEASE),$(or $(EXTRA_MUTANT_RELEASES_$(mutant)),$(EXTRA_RELEASES))),$(mutant)))
+EXTRA_MUTANT_TESTS = $(sort $(foreach mutant,$(EXTRA_RELEASE_MUTANTS),$(EXTRA_MUTANT_TEST_$(mutant))))
 
-$(EXTRA_HARNESS): $(LP_SRC)/applied tests/steering_tb.sed
+define extra_release
+$(CHECK_DIR)/$(EXTRA_NAME_$(1))/steering_tb.sv check-extra-rtl$(EXTRA_SUFFIX_$(1)) check-extra-netlist$(EXTRA_SUFFIX_$(1)) \
+	check-extra-mutants$(EXTRA_SUFFIX_$(1)): EXTRA_RELEASE := $(1)
+$(CHECK_DIR)/$(EXTRA_NAME_$(1))/steering_tb.sv: $(EXTRA_SRC_$(1))/applied tests/steering_tb.sed
+check-extra$(EXTRA_SUFFIX_$(1)): check-extra-rtl$(EXTRA_SUFFIX_$(1)) check-extra-netlist$(EXTRA_SUFFIX_$(1))
+check-extra-rtl$(EXTRA_SUFFIX_$(1)) check-extra-netlist$(EXTRA_SUFFIX_$(1)) check-extra-mutants$(EXTRA_SUFFIX_$(1)): \
+	$(EXTRA_SRC_$(1))/applied $(CHECK_DIR)/$(EXTRA_NAME_$(1))/steering_tb.sv
+check-extra-netlist$(EXTRA_SUFFIX_$(1)): $(EXTRA_SYNTHESIS_$(1))
+endef
+$(foreach release,$(EXTRA_RELEASES),$(eval $(call extra_release,$(release))))
+
+extra_targets = $(foreach release,$(EXTRA_RELEASES),$(1)$(EXTRA_SUFFIX_$(release)))
+
+.PHONY: $(foreach kind,check-extra check-extra-rtl check-extra-netlist check-extra-mutants,$(call extra_targets,$(kind))) \
+	check-locked-bench-150
+
+# HARNESS
+$(foreach release,$(EXTRA_RELEASES),$(CHECK_DIR)/$(EXTRA_NAME_$(release))/steering_tb.sv):
 	@mkdir -p $(@D)
-	@sed -f tests/steering_tb.sed $(LP_SRC)/tb/write_formatter_tb.sv > $@.new
+	@sed -f tests/steering_tb.sed $(EXTRA_SRC)/tb/write_formatter_tb.sv > $@.new
 	@for line in '^module steering_tb;$$' '^  import steering_bench::\*;$$' '^  extra_bench bench;$$' \
 		'^    bench\.run_case();$$'; do \
-		grep -q "$$line" $@.new || { echo "tests/steering_tb.sed no longer fits the harness: $$line"; exit 1; }; \
+		grep -q "$$line" $@.new || { echo "tests/steering_tb.sed no longer fits the harness of $(EXTRA_SRC): $$line"; exit 1; }; \
 	done
 	@mv $@.new $@
 
-# $(call bench_runs,NAME,TOP,SOURCES,TESTS,SEEDS): every test at every seed,
-# one line a run and a closing count
-bench_runs = mkdir -p $(EXTRA_DIR)/$(1); passed=0; failed=0; \
+# $(call bench_runs,NAME,TOP,SOURCES,TESTS,SEEDS[,LINE]): every test at every
+# seed, one line a run, added to the shell's counts of passed and failed runs.
+# With LINE, a run passes only when each write pipeline has printed it once.
+# The logs go to $(CHECK_DIR)/NAME.
+bench_runs = mkdir -p $(CHECK_DIR)/$(1); \
 	for test in $(4); do for seed in $(5); do \
-		log=$(EXTRA_DIR)/$(1)/$$test.$$seed.log; \
-		if ( $(call sim_bench,$(2),$(3),+test=$$test +seed=$$seed,$$log) ) && grep -q '^BENCH PASS$$' $$log; then \
+		log=$(CHECK_DIR)/$(1)/$$test.$$seed.log; \
+		if ( $(call sim_bench,$(2),$(3),+test=$$test +seed=$$seed,$$log) ) && grep -q '^BENCH PASS$$' $$log \
+			$(if $(strip $(6)),&& test "$$(grep -c '$(strip $(6))' $$log)" = $(EXTRA_PIPELINES)); then \
 			passed=$$((passed + 1)); echo "EXTRA PASS $(1) $$test seed $$seed"; \
 		else \
 			failed=$$((failed + 1)); echo "EXTRA FAIL $(1) $$test seed $$seed: see $$log"; grep -i -m 3 error $$log; \
+			$(if $(strip $(6)),echo "$$(grep -c '$(strip $(6))' $$log) of $(EXTRA_PIPELINES) write pipelines were checked at a latency of $(EXTRA_LATENCY_$(EXTRA_RELEASE)) cycles";) \
 		fi; \
-	done; done; \
-	echo "check-extra $(1): $$passed passed, $$failed failed"; test $$failed = 0
+	done; done
 
-check-extra: check-extra-rtl check-extra-netlist
+# $(call bench_count,NAME): the closing count, failing when any run failed
+bench_count = echo "$(1): $$passed passed, $$failed failed"; test $$failed = 0
 
-check-extra-rtl: $(LP_SRC)/applied $(EXTRA_HARNESS)
-	@failed=0; \
-	( $(call bench_runs,rtl,steering_tb,$(LP_RTL_FILES) $(EXTRA_BENCH) $(EXTRA_CHECKERS),$(EXTRA_TESTS),$(EXTRA_SEEDS)) ) \
-		|| failed=1; \
-	( $(call bench_runs,locked_rtl,write_formatter_tb,$(LP_RTL_FILES) $(LOCKED_BENCH) $(LP_SRC)/tb/write_formatter_tb.sv \
-		$(EXTRA_CHECKERS),$(EXTRA_LOCKED_TESTS),1) ) || failed=1; \
-	test $$failed = 0
+# $(call netlists_ready,NETLISTS,RTL_DIR): every netlist is there and was
+# synthesized from the RTL in RTL_DIR as it now stands, or a line says why not
+netlists_ready = ready=1; \
+	for netlist in $(1); do \
+		stamp=$${netlist%.v}.sum; \
+		if ! test -s $$netlist; then \
+			echo "EXTRA FAIL $$netlist is missing"; ready=0; \
+		elif ! { test $$netlist -nt $$stamp && grep '^[0-9a-f]\{64\}  $(2)/' $$stamp | sha256sum -c --quiet --status; }; then \
+			echo "EXTRA FAIL $$netlist was not synthesized from $(2) as it stands"; ready=0; \
+		fi; \
+	done; \
+	test $$ready = 1
 
-check-extra-netlist: $(LP_SRC)/applied $(EXTRA_HARNESS) $(EXTRA_NETLISTS)
-	@$(call bench_runs,netlist,steering_tb,$(LP_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) $(EXTRA_BENCH),$(EXTRA_TESTS),$(EXTRA_SEEDS))
+# RUNS
+# A netlist run that cannot be made counts as one failed run.
+$(call extra_targets,check-extra-rtl):
+	@passed=0; failed=0; \
+	$(call bench_runs,$(EXTRA_NAME)/rtl,steering_tb,$(EXTRA_RTL) $(EXTRA_BENCH) $(EXTRA_CHECKERS),$(EXTRA_TESTS),$(EXTRA_SEEDS),\
+		$(EXTRA_LATENCY_LINE)); \
+	$(call bench_runs,$(EXTRA_NAME)/locked_rtl,write_formatter_tb,$(EXTRA_RTL) $(EXTRA_LOCKED_BENCH) \
+		$(EXTRA_SRC)/tb/write_formatter_tb.sv $(EXTRA_CHECKERS),$(EXTRA_LOCKED_TESTS),1,$(EXTRA_LATENCY_LINE)); \
+	$(call bench_count,$@)
 
-# $(call extra_mutant,MUTANT): the patched copy must fail its run at every
-# seed, with its own failure. Modules that the patch adds follow the 2.0 list.
-extra_mutant = copy=$(EXTRA_DIR)/mutant_$(1); rm -rf $$copy; mkdir -p $$copy; cp -r $(LP_SRC)/rtl $$copy/; \
-	patch --quiet --no-backup-if-mismatch -p1 -d $$copy < tests/mutants/$(1).patch \
-		|| { echo "tests/mutants/$(1).patch does not apply"; exit 1; }; \
-	files="$(patsubst $(LP_SRC)/%,$$copy/%,$(LP_RTL_FILES))"; \
-	for file in $$copy/rtl/*.sv; do test -e $(LP_SRC)/rtl/$$(basename $$file) || files="$$files $$file"; done; \
+$(call extra_targets,check-extra-netlist):
+	@passed=0; failed=0; \
+	if $(call netlists_ready,$(EXTRA_NETLISTS),$(EXTRA_SRC)/rtl); then \
+		$(call bench_runs,$(EXTRA_NAME)/netlist,steering_tb,$(EXTRA_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) $(EXTRA_BENCH),$(EXTRA_TESTS),$(EXTRA_SEEDS)); \
+	else \
+		failed=$$((failed + 1)); \
+	fi; \
+	$(call bench_count,$@)
+
+# MUTANTS
+# The unpatched case at each seed is run first. A mutant is caught when its
+# case fails at every seed with its own failure, which the unpatched run at
+# that seed must not give. Modules that a patch adds follow the release's list.
+mutant_references = mkdir -p $(CHECK_DIR)/$(EXTRA_NAME)/mutant_reference; \
+	for test in $(EXTRA_MUTANT_TESTS); do for seed in $(EXTRA_SEEDS); do \
+		( $(call sim_bench,steering_tb,$(EXTRA_RTL) $(EXTRA_BENCH) $(EXTRA_CHECKERS),+test=$$test +seed=$$seed,\
+			$(CHECK_DIR)/$(EXTRA_NAME)/mutant_reference/$$test.$$seed.log) ); \
+	done; done
+
+# $(call extra_mutant,MUTANT)
+extra_mutant = test -n '$(EXTRA_MUTANT_TEST_$(1))' && test -n '$(EXTRA_MUTANT_FAILURE_$(1))' \
+		|| { echo "MUTANT MISSED $(1): no case or failure is registered for it"; exit 1; }; \
+	copy=$(CHECK_DIR)/$(EXTRA_NAME)/mutant_$(1); rm -rf $$copy; mkdir -p $$copy; cp -r $(EXTRA_SRC)/rtl $$copy/; \
+	$(if $(filter $(1),$(EXTRA_LATENCY_MUTANTS)),,patch --quiet --no-backup-if-mismatch -p1 -d $$copy < tests/mutants/$(1).patch \
+		|| { echo "tests/mutants/$(1).patch does not apply"; exit 1; };) \
+	latency=$$(( $(EXTRA_LATENCY_$(EXTRA_RELEASE)) + $(or $(EXTRA_MUTANT_SHIFT_$(1)),0) )); \
+	files="$(patsubst $(EXTRA_SRC)/%,$$copy/%,$(EXTRA_RTL))"; \
+	for file in $$copy/rtl/*.sv; do test -e $(EXTRA_SRC)/rtl/$$(basename $$file) || files="$$files $$file"; done; \
 	missed=0; \
 	for seed in $(EXTRA_SEEDS); do \
 		log=$$copy/$(EXTRA_MUTANT_TEST_$(1)).$$seed.log; \
-		if ( $(call sim_bench,steering_tb,$$files $(EXTRA_BENCH) $(EXTRA_CHECKERS),+test=$(EXTRA_MUTANT_TEST_$(1)) +seed=$$seed,$$log) ) \
+		reference=$(CHECK_DIR)/$(EXTRA_NAME)/mutant_reference/$(EXTRA_MUTANT_TEST_$(1)).$$seed.log; \
+		if ( $(call sim_bench,steering_tb,$$files $(EXTRA_BENCH) $(call extra_checkers,$$latency),+test=$(EXTRA_MUTANT_TEST_$(1)) +seed=$$seed,$$log) ) \
 			&& grep -q '^BENCH PASS$$' $$log; then \
 			missed=1; echo "MUTANT MISSED $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed passes"; \
+		elif ! grep -q "^test $(EXTRA_MUTANT_TEST_$(1)) seed $$seed:" $$reference; then \
+			missed=1; echo "MUTANT MISSED $(1): the unpatched run at seed $$seed did not finish, see $$reference"; \
+		elif grep -q -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$reference; then \
+			missed=1; echo "MUTANT MISSED $(1): the unpatched run at seed $$seed gives the same failure"; \
 		elif grep -q -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$log; then \
 			echo "MUTANT CAUGHT $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed"; grep -m 1 -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$log; \
 		else \
@@ -289,8 +409,29 @@ extra_mutant = copy=$(EXTRA_DIR)/mutant_$(1); rm -rf $$copy; mkdir -p $$copy; cp
 	done; \
 	test $$missed = 0
 
-check-extra-mutants: check-extra-rtl
-	@caught=0; missed=0; \
-	$(foreach mutant,$(EXTRA_MUTANTS),if ( $(call extra_mutant,$(mutant)) ); then caught=$$((caught + 1)); \
+$(call extra_targets,check-extra-mutants):
+	@$(mutant_references); \
+	caught=0; missed=0; \
+	$(foreach mutant,$(EXTRA_RELEASE_MUTANTS),if ( $(call extra_mutant,$(mutant)) ); then caught=$$((caught + 1)); \
 		else missed=$$((missed + 1)); fi;) \
-	echo "check-extra-mutants: $$caught passed, $$missed failed"; test $$missed = 0
+	echo "$@: $$caught passed, $$missed failed"; test $$missed = 0
+
+# LOCKED BENCH ON RELEASE 3.0
+# The bench of release 2.0, with write clock A at 7.272 ns, runs as the
+# sign-off command runs it, with no checker bound, on the 3.0 RTL and
+# netlists. Its runs are those of the 2.0 design file.
+LOCKED_BENCH_2_0 = $(LP_SRC)/tb/wf_model.sv $(LP_SRC)/tb/wf_bench.sv $(LP_SRC)/tb/write_formatter_tb.sv
+
+check-locked-bench-150: EXTRA_RELEASE := grade_150
+check-locked-bench-150: $(LP_SRC)/applied $(G150_SRC)/applied
+	@test "$$(grep -o '+test=[a-z_]*' designs/$(LP_TOP).json | sed 's/^+test=//' | xargs)" = "$(strip $(EXTRA_LOCKED_TESTS))" \
+		|| { echo "EXTRA_LOCKED_TESTS differs from the runs of designs/$(LP_TOP).json"; exit 1; }
+	@passed=0; failed=0; \
+	$(call bench_runs,$(EXTRA_NAME)/locked_2_0_rtl,write_formatter_tb,$(EXTRA_RTL) $(LOCKED_BENCH_2_0),$(EXTRA_LOCKED_TESTS),1); \
+	if $(call netlists_ready,$(EXTRA_NETLISTS),$(EXTRA_SRC)/rtl); then \
+		$(call bench_runs,$(EXTRA_NAME)/locked_2_0_netlist,write_formatter_tb,$(EXTRA_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) \
+			$(LOCKED_BENCH_2_0),$(EXTRA_LOCKED_TESTS),1); \
+	else \
+		failed=$$((failed + 1)); \
+	fi; \
+	$(call bench_count,$@)

@@ -9,9 +9,15 @@ package steering_bench;
   localparam int RATIO_15P5 = 32'hf8000;
   localparam int HIGH_CYCLES = 400;             // forwarded clock cycles held above one
 
-  // The model steps a ramp by the step register and never takes a step of 0 as a jump to the goal,
-  // so a jump is asked for with the largest step instead.
+  // The model steps a ramp by the step register and never takes a step of 0 as a jump to the goal.
+  // The largest step reaches any goal in one move, so the model is given that step for a jump.
   localparam int STEP_JUMP = 32'hfffff;
+
+  // JUMPS WITH STEP 0
+  localparam int RATIO_0P625 = 32'h0a000;
+  localparam int RATIO_0P75 = 32'h0c000;
+  localparam int RATIO_1P25 = 32'h14000;
+  localparam int JUMP_BEATS = 120;
 
   // Directed cases of the extra testbench, run through the locked bench's stimulus and model.
   class extra_bench extends formatter_bench;
@@ -98,6 +104,32 @@ package steering_bench;
       wait_changed();
     endtask
 
+    // JUMPS WITH STEP 0
+    // The registers get a step of 0 and the model the largest step, so that the model allows a move
+    // straight to the goal in any cycle and nothing in between.
+    task jump_change(int target, int interval);
+      speed_change(target, 0, interval, 0);
+      model.change.step = STEP_JUMP;
+    endtask
+
+    // Up, above one, down and back to 0.5 with steering, each with step 0 and another interval. The
+    // record is long enough that no track runs low before the last change is done.
+    task test_step_zero_jump();
+      int trims[TRACKS];
+      int targets[4] = '{RATIO_0P75, RATIO_1P25, RATIO_0P625, RATIO_HALF};
+      int intervals[4] = '{0, 3, 60, 500};
+      foreach (trims[t]) trims[t] = $urandom_range(31);
+      set_trims(trims);
+      start_record(JUMP_BEATS);
+      foreach (targets[i]) begin
+        jump_change(targets[i], intervals[i]);
+        wait_changed();
+        fwd_wait(50 + $urandom_range(50));
+      end
+      expect_status_bit(UNDERFLOW, 0, "tracks loaded through the jumps");
+      finish_record();
+    endtask
+
     task run_case();
       void'($urandom(seed));
       power_on();
@@ -105,6 +137,7 @@ package steering_bench;
         "steer_after_high": test_steer_after_high();
         "steer_single_drift": test_steer_single_drift();
         "command_load": test_command_load();
+        "step_zero_jump": test_step_zero_jump();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       host_wait(20);
