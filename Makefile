@@ -242,7 +242,7 @@ pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png)
 
 # The README's picture: the routed top of the latest release beside one
 # routed partition
-doc-picture: $(BUILD)/$(LP_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(LP_PARTITION)/$(PICTURE_STAGE).png
+doc-picture: $(BUILD)/$(G150_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(G150_PARTITION)/$(PICTURE_STAGE).png
 	@python3 scripts/layout_picture.py --out doc/layout.png $^
 
 # FLOORPLAN AND SCAN CHECK

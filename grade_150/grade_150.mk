@@ -173,3 +173,13 @@ grade-150-locked-bench: grade-150-src
 		tail -1 $(BUILD)/signoff_$${level}_locked.log; \
 	done; \
 	exit $$status
+
+# EQUIVALENCE
+# The placed partition of release 3.0 against its own RTL, as for release 1.0
+.PHONY: $(G150_PARTITION)-placed-equivalence g150-placed-equivalence
+$(G150_PARTITION)-placed-equivalence: $(G150_PARTITION)-detail_place
+	@$(MAKE) -s RTL_FILES="$(G150_RTL_FILES)" g150-placed-equivalence
+
+g150-placed-equivalence:
+	@echo "equivalence of $(G150_PARTITION)"
+	@$(call run_equivalence,$(PARTITION),$(BUILD)/$(G150_PARTITION)/detail_place.v,$(realpath $(BUILD))/$(G150_PARTITION)/equivalence,$(EQUIVALENCE_CLOCKS_$(PARTITION)),$(BUILD)/$(G150_PARTITION)/synth/stages)

@@ -15,6 +15,22 @@ track_partition,setup_slack_ns,0.893475
 track_partition,synth_cells,20962
 track_partition,timed_endpoints,32087
 track_partition,wire_length_um,1.86855e+06
+track_partition_150,bench_bit_cell_rate,32
+track_partition_150,bench_window_end_ns,21427
+track_partition_150,bench_window_start_ns,8095
+track_partition_150,cell_area_um2,463516
+track_partition_150,core_area_um2,1.38434e+06
+track_partition_150,die_area_um2,1.40449e+06
+track_partition_150,excepted_endpoints,818
+track_partition_150,exceptions,15
+track_partition_150,hold_slack_ns,0.056492
+track_partition_150,max_delays_ns,6.5
+track_partition_150,period_ns,8
+track_partition_150,power_mw,14.1641
+track_partition_150,setup_slack_ns,0.451865
+track_partition_150,synth_cells,19865
+track_partition_150,timed_endpoints,32729
+track_partition_150,wire_length_um,1.89064e+06
 track_partition_low_power,bench_bit_cell_rate,32
 track_partition_low_power,bench_window_end_ns,22822
 track_partition_low_power,bench_window_start_ns,8278
@@ -47,6 +63,22 @@ write_formatter,setup_slack_ns,0.704652
 write_formatter,synth_cells,4623
 write_formatter,timed_endpoints,11833
 write_formatter,wire_length_um,1.04972e+06
+write_formatter_150,bench_bit_cell_rate,32
+write_formatter_150,bench_window_end_ns,21427
+write_formatter_150,bench_window_start_ns,8095
+write_formatter_150,cell_area_um2,154271
+write_formatter_150,core_area_um2,6.56315e+06
+write_formatter_150,die_area_um2,6.61801e+06
+write_formatter_150,excepted_endpoints,982
+write_formatter_150,exceptions,29
+write_formatter_150,hold_slack_ns,0.094951
+write_formatter_150,max_delays_ns,6.5
+write_formatter_150,period_ns,8
+write_formatter_150,power_mw,72.1584
+write_formatter_150,setup_slack_ns,0.559654
+write_formatter_150,synth_cells,4995
+write_formatter_150,timed_endpoints,12273
+write_formatter_150,wire_length_um,1.05218e+06
 write_formatter_eco1,bench_bit_cell_rate,32
 write_formatter_eco1,bench_window_end_ns,22822
 write_formatter_eco1,bench_window_start_ns,8278

@@ -13,8 +13,8 @@ mkdir -p "$out"
 # oversubscribed and each run repeats. A lane's steps run in order.
 cores=$(nproc)
 if [ "$cores" -ge 15 ]; then
-  lane_cores=(0-3 4-7 8-11 12-13 14)
-  lane_threads=(4 4 4 2 1)
+  lane_cores=(0-2 3-5 6-8 9-11 12-14)
+  lane_threads=(3 3 3 3 3)
 else
   share=$(( cores / 5 > 0 ? cores / 5 : 1 ))
   lane_cores=(0-$((cores - 1)) 0-$((cores - 1)) 0-$((cores - 1)) 0-$((cores - 1)) 0-$((cores - 1)))
@@ -73,23 +73,24 @@ function_check() {
 # The patched sources and the extra testbench's top are made once, before
 # the lanes, so that no two lanes ever rewrite them at once; the lanes take
 # them as they stand.
-shared_sources=(-o build/eco1/src/applied -o build/low_power/src/applied -o build/checks/extra/steering_tb.sv)
+shared_sources=(-o build/eco1/src/applied -o build/low_power/src/applied -o build/grade_150/src/applied
+  -o build/checks/extra/steering_tb.sv -o build/checks/extra_150/steering_tb.sv)
 
 # PATCHED SOURCES
 step eco1_sources make -s eco1-src
 step low_power_sources make -s low-power-src
-step extra_testbench_top make -s build/checks/extra/steering_tb.sv
+step grade_150_sources make -s grade-150-src
+step extra_testbench_top make -s build/checks/extra/steering_tb.sv build/checks/extra_150/steering_tb.sv
 
-# LANE 1: SOURCES AND BENCH OF RELEASE 1.0
-# The sign-off command's function checks are most of the time, so the three
-# at the top each have a lane.
+# LANE 1: BENCH OF RELEASE 1.0
+# The sign-off command's function checks are most of the time, mutants above
+# all, so each of the first four lanes holds one top.
 lane_1() {
-  for level in track_partition write_formatter; do
-    step "function_$level" function_check "$level"
-  done
+  step function_write_formatter function_check write_formatter
+  step function_track_partition function_check track_partition
 }
 
-# LANE 2: SOURCES AND BENCH OF RELEASE 1.1, AND THE EXTRA TESTBENCH
+# LANE 2: BENCH OF RELEASE 1.1, AND THE EXTRA TESTBENCH ON 2.0
 # The extra testbench on the 2.0 RTL, and on each of its mutants.
 lane_2() {
   local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
@@ -98,18 +99,30 @@ lane_2() {
   step extra_mutants "${run[@]}" check-extra-mutants
 }
 
-# LANE 3: SOURCES AND BENCH OF RELEASE 2.0
+# LANE 3: BENCH OF RELEASE 2.0
 lane_3() {
-  for level in track_partition_low_power write_formatter_low_power; do
-    step "function_$level" function_check "$level"
-  done
+  step function_write_formatter_low_power function_check write_formatter_low_power
+  step function_track_partition_low_power function_check track_partition_low_power
 }
 
-# LANE 4: BOTH PARTITIONS THROUGH DETAILED PLACEMENT
-# Each netlist against its RTL, the 2.0 netlist against release 1.1's, which
-# is the 1.0 partition's, and the constraints of both before routing.
+# LANE 4: BENCH OF RELEASE 3.0, AND THE EXTRA TESTBENCH ON 3.0
 lane_4() {
   local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
+  step function_write_formatter_150 function_check write_formatter_150
+  step extra_rtl_150 "${run[@]}" check-extra-rtl-150
+  step extra_mutants_150 "${run[@]}" check-extra-mutants-150
+  step function_track_partition_150 function_check track_partition_150
+}
+
+# LANE 5: PARTITIONS, THE TOPS' SYNTHESIS, DOCUMENTS AND RTL CHECKS
+# Each partition through detailed placement, with its netlist against its RTL
+# (the 2.0 netlist also against release 1.1's, which is the 1.0 partition's)
+# and its constraints before routing, then each top's synthesis and its
+# constraints. The netlist runs of the extra and
+# locked testbenches follow the netlists of their release.
+lane_5() {
+  local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
+  local held=(-o build/track_partition_low_power/synth.sum -o build/track_partition_low_power/synth.v)
   step partition_place "${run[@]}" ci-place
   step equivalence "${run[@]}" equivalence
   step early_track_partition signoff_step "$out/early_track_partition.txt" signoff/track_partition.toml \
@@ -120,31 +133,36 @@ lane_4() {
   step early_track_partition_low_power signoff_step "$out/early_track_partition_low_power.txt" \
     signoff/track_partition_low_power.toml --early build/track_partition_low_power/detail_place.def \
     --out "$out/early_track_partition_low_power"
-}
-
-# LANE 5: THE TOP'S SYNTHESIS, DOCUMENTS AND RTL CHECKS
-# The extra testbench on the 2.0 netlists takes the partition's netlist from
-# lane 4 as it stands.
-lane_5() {
-  local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
-  local held=(-o build/track_partition_low_power/synth.sum -o build/track_partition_low_power/synth.v)
+  step grade_150_partition_place "${run[@]}" track_partition_150-detail_place
+  step grade_150_equivalence "${run[@]}" track_partition_150-placed-equivalence
+  step early_track_partition_150 signoff_step "$out/early_track_partition_150.txt" \
+    signoff/track_partition_150.toml --early build/track_partition_150/detail_place.def \
+    --out "$out/early_track_partition_150"
   step top_synthesis "${run[@]}" write_formatter-synth
   step early_write_formatter signoff_step "$out/early_write_formatter.txt" signoff/write_formatter.toml \
     --early build/write_formatter/synth.v --out "$out/early_write_formatter"
   step low_power_top_synthesis "${run[@]}" write_formatter_low_power-synth
-  step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
+  step grade_150_top_synthesis "${run[@]}" write_formatter_150-synth
+  step early_write_formatter_150 signoff_step "$out/early_write_formatter_150.txt" signoff/write_formatter_150.toml \
+    --early build/write_formatter_150/synth.v --out "$out/early_write_formatter_150"
+  step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst tb/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
   step reset_state "${run[@]}" check-reset
-  step extra_netlist after low_power_partition_place "${run[@]}" "${held[@]}" check-extra-netlist
+  step extra_netlist "${run[@]}" "${held[@]}" check-extra-netlist
+  step extra_netlist_150 "${run[@]}" check-extra-netlist-150
+  step locked_bench_150 "${run[@]}" check-locked-bench-150
 }
 
 # RUN
-steps=(eco1_sources low_power_sources extra_testbench_top
+steps=(eco1_sources low_power_sources grade_150_sources extra_testbench_top
   function_track_partition function_write_formatter function_write_formatter_eco1
   function_track_partition_low_power function_write_formatter_low_power
+  function_track_partition_150 function_write_formatter_150
   partition_place equivalence early_track_partition
   low_power_partition_place low_power_equivalence low_power_release_equivalence early_track_partition_low_power
-  extra_rtl extra_mutants top_synthesis early_write_formatter low_power_top_synthesis extra_netlist
-  documents reset_state)
+  grade_150_partition_place grade_150_equivalence early_track_partition_150
+  extra_rtl extra_mutants extra_rtl_150 extra_mutants_150
+  top_synthesis early_write_formatter low_power_top_synthesis grade_150_top_synthesis early_write_formatter_150
+  extra_netlist extra_netlist_150 locked_bench_150 documents reset_state)
 start=$SECONDS
 pids=()
 for number in 1 2 3 4 5; do
