@@ -608,6 +608,39 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 462,977; 149,525; 155,585; 459,529; 156,096
      - 028
+   * - R49
+     - release 2.0 at 150 MHz, timing only
+     - both 2.0 levels
+     - sign-off timing under the 3.0 limits, and flat timing; the partition's re-slot misses
+     - -0.335, +0.002
+     - -3.943, 0
+     - +0.055, +0.096
+     - as R47
+     - as R47
+     - 459,529; 156,096
+     - 029
+   * - R50
+     - first build of release 3.0, synthesis without write clock A
+     - both 3.0 levels
+     - partition to GDS; top to detailed route, its ECO stage stopped on 196 open nets
+     - +0.351 (sign-off), -1.656 (global route)
+     - 0, -73.558
+     - +0.061, +0.141
+     - n/r
+     - 0, not finished
+     - n/r
+     - 029
+   * - R51
+     - release 3.0 at 150 MHz
+     - both 3.0 levels
+     - SIGNOFF PASS at both; every own check of release 3.0
+     - +0.452, +0.560
+     - 0
+     - +0.056, +0.095
+     - n/r
+     - 0 (sign-off)
+     - 463,516; 154,271
+     - 029
 
 Sources
 -------
@@ -683,3 +716,9 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``1065c90``
    * - R48
      - ``1065c90``, the build of R47
+   * - R49
+     - ``5e94d53``, on the build of R47
+   * - R50
+     - ``5e94d53``
+   * - R51
+     - ``346539f``, its checks with the make rules of ``1e79d86``

@@ -2,84 +2,87 @@
 
 The write formatter of a 16-track tape drive channel chip turns per-track write data from the buffer
 manager into precompensated bit-cell transition positions for the write-driver PHY, and keeps writing
-through a change of tape speed. It is built in IHP SG13G2 with a 137.5 MHz write clock. The top level,
-`write_formatter`, holds the parser, the speed-change sequencer and the glitch-free write-clock mux in
-a west spine, beside four copies of the hardened partition `track_partition`, each of which serves four
-tracks with one two-port SRAM per track. The specification is [the plan](doc/plan.rst), and the ports
-and registers are in [the interface specification](doc/interface.rst).
+through a change of tape speed. It is built in IHP SG13G2 with a 137.5 MHz write clock, and in a faster
+grade with write clock A at 150 MHz. The top level, `write_formatter`, holds the parser, the speed-change
+sequencer and the glitch-free write-clock mux in a west spine, beside four copies of the hardened
+partition `track_partition`, each of which serves four tracks with one two-port SRAM per track. The
+specification is [the plan](doc/plan.rst), and the ports and registers are in [the interface
+specification](doc/interface.rst).
 
 ![The routed top with its four partitions (left) and one routed partition (right)](doc/layout.png)
 
-The picture is written by `make doc-picture` from the layouts of run R44: the routed top of release 2.0.
-Drawn from the layouts of run R47 it is the same file.
+The picture is written by `make doc-picture` from the layouts of run R51: the routed top of release 3.0.
 
 ## Targets and results
 
-Release 2.0 is the current release: the function of specification revision 1.1 with less power, as a
-drop-in for release 1.1 with the same pins, outlines and feed points. Both levels are new layouts built
-from the 1.1 sources with the patch in `low_power/`, which puts clock gates in front of the partition's
-rarely loaded registers. It is signed off by run R47, `make signoff` from a clean clone of `1065c90`:
-SIGNOFF PASS at all five levels (the 1.0 partition and top, the 1.1 ECO top and both 2.0 levels) in every
-mode, with the lock check passing, and every project check passing on releases 1.0, 1.1 and 2.0
-([record 028](runs/028-release-2-0-signoff.rst)). The sign-off command's release bars (`--release`)
-passed at all five levels on that build (run R48). Setup and hold are the sign-off command's worst slack
-over the three modes and the slow, typical and fast corners, on extracted parasitics. The clock figures
-come from the project's flat timing across the hierarchy (`make check-timing`). Release 1.1's figures
-(run R42, equal in R47) follow in parentheses where they differ, and [the release notes](doc/release_notes.rst)
-list all releases.
+Release 3.0 is the current release: the function of release 2.0 with write clock A at 150 MHz, as a
+drop-in for release 2.0 with the same pins, outlines and feed points. Its partition adds one pipeline
+stage, so the latency from the bit buffer to the pins is 7 cycles, the specification's limit, instead of
+6. Both levels are new layouts built from the 2.0 sources with the patch in `grade_150/`. @RELEASE_RUN@
+Release 2.0 is signed off by run R47, `make signoff` from a clean clone of `1065c90`
+([record 028](runs/028-release-2-0-signoff.rst)), and the release notes list all releases.
 
-| Target | Specification | Partition | Top | Run |
-|---|---|---|---|---|
-| Power on the sustained workload, typical corner (estimate; goal of release 2.0) | at most 68.2 mW | 12.56 mW (16.26 mW) | 65.48 mW in all (80.26 mW), 15.24 mW own (15.22 mW) | R47 |
-| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.251 ns (+0.893 ns) | +0.588 ns (+0.269 ns) | R47 |
-| Hold slack, 50 ps uncertainty | at least 0 | +0.055 ns (+0.076 ns) | +0.096 ns (+0.091 ns) | R47 |
-| Flat setup and hold across the hierarchy | at least 0 | | +0.251 ns, +0.054 ns (+0.268, +0.008 ns) | R47 |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | | 3.92 ns, write clock (3.62 ns) | R47 |
-| Skew within each clock domain | at most 0.7 ns | | 0.44 ns, write clock B (0.43 ns) | R47 |
-| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | | 0.081 ns (0.079 ns) | R47 |
-| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925 | 25 chains in all, the top's longest 530 (540) | R47 |
-| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.071% (0.085%) | 0.196% (0.198%) | R47 |
-| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | R47 |
-| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 um2 | 6,618,008 um2 | R47 |
-| Throughput at 137.5 MHz | 32 cells a cycle, 4.4 Gb/s | 32.0 cells a cycle | 32.0 cells a cycle | R47 bench |
-| Band switch under sustained load | no cell lost, repeated or shifted | | passes on RTL and netlists | R47 bench |
-| Pins, pin order and outline against the layout replaced | unchanged | unchanged | unchanged | R47 |
-| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 25,616 (26,839) | 8,567 (8,481); 111,031 in all (115,837) | R47 |
-| Starting utilization of a partition | 53% | 52.1% (52.3%) | | R47 |
+Setup and hold are the sign-off command's worst slack over the three modes and the slow, typical and fast
+corners, on extracted parasitics. The clock figures come from the project's flat timing across the
+hierarchy (`make check-timing`). Each cell gives the partition's figure, then the top's.
+
+| Target | Specification | Release 3.0, @RUN_3@ at `@COMMIT_3@` | Release 2.0, R47 at `1065c90` |
+|---|---|---|---|
+| Write clock A | 150 MHz (3.0), 137.5 MHz (2.0) | 6.666 ns | 7.272 ns |
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.452 ns, +0.560 ns | +0.251 ns, +0.588 ns |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.056 ns, +0.095 ns | +0.055 ns, +0.096 ns |
+| Flat setup and hold across the hierarchy | at least 0 | +0.451 ns, +0.052 ns | +0.251 ns, +0.054 ns |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | 3.73 ns, write clock | 3.92 ns, write clock |
+| Skew within each clock domain | at most 0.7 ns | 0.34 ns, host clock | 0.44 ns, write clock B |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | 0.056 ns | 0.081 ns |
+| Latency from the bit buffer to the pins, equal on all tracks | at most 7 cycles | 7 cycles | 6 cycles |
+| Every crossing and asynchronous input bounded | 6.5 ns (3.0), 7.0 ns (2.0) | met | met |
+| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.081%, 0.185% | 0.071%, 0.196% |
+| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean |
+| Power on the sustained workload, typical corner (estimate) | no goal in 3.0; at most 68.2 mW in 2.0 | 14.16 mW, 72.16 mW in all | 12.56 mW, 65.48 mW in all |
+| Throughput | 32 cells a cycle (4.8 and 4.4 Gb/s) | 32.0 cells a cycle | 32.0 cells a cycle |
+| Band switch under sustained load | no cell lost, repeated or shifted | passes on RTL and netlists | passes on RTL and netlists |
+| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 |
+| Pins, pin order and outline against the layout replaced | unchanged | unchanged (2.0) | unchanged (1.1) |
+| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 25,613, 8,356; 110,808 in all | 25,616, 8,567; 111,031 in all |
+| Starting utilization of a partition | 53% | 52.3% | 52.1% |
 
 Figures that rest on the SRAM's typical Liberty alone (power, IR drop) are estimates; the SRAMs carry
-1.62 mW of the 2.0 figure. DRC and LVS treat the SRAM as a black box, and metal density was not checked.
+about 1.6 mW of either figure. DRC and LVS treat the SRAM as a black box, and metal density was not
+checked. Release 1.1's figures (run R42) are in [the release notes](doc/release_notes.rst).
 
 ## Status
 
 Closed:
 
-- Release 2.0 is signed off (R47). It meets the power goal with 65.48 mW, 18.4% below release 1.1. The
-  breakdown before and after, each change with its reason, and the changes that were tried and taken out
-  are in [the plan](doc/plan.rst) (Revision 2.0) and [record 027](runs/027-release-2-0-power.rst). The
-  partition's 2.0 netlist is proved equal to 1.1's with the gates of registers that may differ while
-  unused held open. R47 rebuilt the same DEF and GDS at all five levels as the clean run before it (R46),
-  and `make layout-digests` compares a build with them. The files of R42 and R44 were not kept, so R47
-  is held against them by its figures and picture, which are the same (record 028).
-- Release 1.1 is signed off (R42, and again in R43 and R47), and release 1.0 (R34, and again in R47).
+- Release 3.0 meets every target at 150 MHz. Timing the 2.0 layouts under its constraints (run R49) showed
+  one failing class, the partition's table read, add and re-slot in one cycle (-0.335 ns). The re-slot now
+  takes both cycles from registers, which spends the cycle of latency that the plan kept in reserve, and
+  both levels closed at the first build with the flow of release 2.0 ([record 029](runs/029-release-3-0-150mhz.rst),
+  and the plan's Revision 3.0). A review of the revision found no serious fault (design review, X1 to X5).
+- Release 2.0 is signed off (R47), release 1.1 (R42, and again in R43 and R47), and release 1.0 (R34, and
+  again in R47).
 
 Open and known weaknesses:
 
-- The top keeps no clock gate of its own. Behind a gate its registers clock about 1 ns later, and the
-  tree builder does not balance the trees behind a gate against the others, which broke the port skew,
-  the domain skew or setup (record 027). So the top draws what release 1.1 drew. The partition's setup
-  slack fell to +0.251 ns, on the table read and add, which revision 2.0 leaves as they were.
-- Flat hold in scan shift keeps 54 ps at the fast corner in release 2.0, into a partition's write-pointer
-  synchronizer. In release 1.1 it keeps 8 ps, at a PHY slot port against the tester's budget.
-- Four mutants survive the sign-off command's draw at the top and one at the partition, each with its
-  reason in [the testbench notes](tb/README.rst). An extra testbench (`make check-extra-mutants`) catches
-  the top's survivor in the sequencer's held command, one of release 1.1's and a weakness that an earlier
-  draw found in the shadow grid. The sign-off figures stay those of the locked testbench. The locked model
-  cannot follow a ramp step of 0, so no bench checks that jump while the grid runs.
+- Release 3.0 has no latency in reserve. Its gap bounds and latency differ from 2.0's, which the chip's
+  head-skew calibration and software must take (the integration notes).
+- The locked bench runs unchanged on release 3.0 with write clock A at 7.272 ns, and its gap bounds count
+  six stages. A legal 3.0 switch can leave them, and they held at seed 1 only (design review, X4).
+- A step of 0 moves the ratio to its goal at the end of the first interval, in every release. The plan and
+  the interface used to say "at once", and now state what the logic does (design review, X5).
+- The top keeps no clock gate of its own, because the tree builder does not balance the trees behind a
+  gate against the others (record 027). So the top draws what release 1.1 drew.
+- Flat hold in scan shift keeps 52 ps at the fast corner in release 3.0 and 54 ps in 2.0, into a
+  partition's write-pointer synchronizer. In release 1.1 it keeps 8 ps, at a PHY slot port.
+- In releases 2.0 and 3.0 four mutants of the sign-off command's draw over all modules and three in
+  control logic survive at the top, and one at the partition, each with its reason in [the testbench
+  notes](tb/README.rst). The extra testbench catches two of the top's, both in control logic.
 - Metal density and the SRAMs' insides are not checked, and power and IR rest on the SRAM's typical view.
-- A partition holds 25,616 placed cells against the planned 18,000, and the whole design 111,031 against
-  the specification's estimate of about 83,000, which its synthesized logic meets. Repair, hold, tie,
-  clock and port cells make the difference. Nothing was added or removed to reach a size.
+- A partition holds about 25,600 placed cells against the planned 18,000, and the whole design about
+  111,000 against the specification's estimate of about 83,000, which its synthesized logic meets. Repair,
+  hold, tie, clock and port cells make the difference. Nothing was added or removed to reach a size.
 
 ## Use
 
