@@ -6,9 +6,113 @@ The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its h
 west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
 ``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
 them. Every figure below comes from the hand-off views of release 1.1 (``make handoff`` in run R41) unless
-it names another run. Release 2.0 takes the place of release 1.1 with less power, and its changes are
-listed first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
-of commit ``1065c90``. Ports and registers are specified in the ports and registers document.
+it names another run. Release 3.0 takes the place of release 2.0 with write clock A at 150 MHz, as
+release 2.0 took the place of release 1.1 with less power, and the changes of both are listed first, the
+newer first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
+of commit ``1065c90``, and those of release 3.0 come from run R52, the clean release run. Ports and
+registers are specified in the ports and registers document.
+
+Changes in release 3.0
+======================
+
+Release 3.0 is a drop-in for release 2.0. Its function, pins, pin order, shapes, layers, outline,
+partition column, power straps and feed points are those of release 2.0, which the sign-off command's
+frozen check confirms against the 2.0 layouts. Write clock A runs at 150 MHz (6.666 ns) instead of
+137.5 MHz, so the block carries 4.8 Gb/s at two cells per track and cycle. Write clock B, the host clock
+and the scan clock keep their frequencies. Both levels are new layouts, so every view is new. The
+figures in this section come from run R51 on the working build and from the hand-off files of its
+layouts.
+
+To take release 3.0 in place of release 2.0 the chip changes three things:
+
+* Synthesizer output A runs at 150 MHz. The block assumes a setup uncertainty of 0.20 ns on it, 3% of
+  the period as before.
+* The PHY's head-skew calibration must take a latency of 7 write-clock cycles from the bit buffer to the
+  pins, plus the track's trim, instead of 6. It is still equal on every track. In band A the 7 cycles are
+  46.7 ns (6 cycles were 43.6 ns in release 2.0), and in band B 70 ns (60 ns).
+* Software must allow the new band-switch gap. It lasts 167.7 to 230.3 ns from band A to band B and
+  131.0 to 183.7 ns from band B to band A, against 159.2 to 222.5 ns and 131.9 to 187.0 ns in release 2.0.
+  The sequencer's drain before a switch and its flush after a stop wait 10 write-clock cycles instead of
+  9, so a stop is reported one cycle later.
+
+Nothing else changes at the pins, but every view is new, and the chip times, checks and tests the block
+again with them (below). The latency grows because the partition's re-slot now takes both of its
+cycles from registers, one added stage of 18 registers a track. A ``CHANGE_STEP`` of 0 moves the ratio to
+its goal in one step at the end of the first interval. Every release does so, and the ports and registers
+document now says it in these words, where it used to say "at once".
+
+The hand-off files show these changes against those of release 2.0:
+
+* Constraints: the period of ``wclk_a`` is 6.666 ns, and in ``band_a`` that of the forwarded clocks with
+  it. The setup uncertainty on ``wclk_a`` and the forwarded clocks is 0.20 ns instead of 0.22 ns. Every
+  bound on a crossing, on the raw resets and on the scan outputs is 6.5 ns instead of 7.0 ns.
+* Port budgets: the west budgets count from a new reference register, whose ``host_clk`` arrival moved by
+  13 ps at most. The scan budgets count from one whose ``scan_clk`` arrival is up to 80 ps later, so the
+  tester's budgets move with it (table below).
+* Liberty: new timing views at each corner. The PHY slots and the forwarded clocks leave earlier after
+  ``wclk_a``, and the host outputs up to 0.40 ns earlier after ``host_clk`` (table below). The chip must
+  time its paths to the block again with these views.
+* LEF: the pins' shapes and the obstructions are unchanged, and the antenna figures of 365 of the 395
+  pins are new, since the top was routed anew. The largest gate ratio, ``ANTENNAMAXAREACAR``, is 176.2 at
+  ``host_rst_n`` (134.0 at ``test_mode`` in release 2.0), so the chip must check the antennas of its nets
+  to the block again.
+* Power: 72.16 mW at the typical corner on the workload at 150 MHz, 56.66 mW in the four partitions
+  (14.16 mW each) and 15.50 mW in the top's own cells, against 65.48 mW at 137.5 MHz. The chip's power
+  budget for the block grows by 6.7 mW. The SRAMs' typical view carries 1.74 mW of the figure.
+* IR: the static drop from the same 310 feed points is at most 2.22 mV (0.185%) at the top, on ``VSS``,
+  and 0.97 mV (0.081%) in a partition, against 2.35 mV and 0.85 mV in release 2.0.
+* Clocks: insertion is at most 3.73 ns (``wclk_a``, slow corner), skew within a domain at most 0.335 ns
+  (``host_clk``) and 0.264 ns (write clock), and skew across the 16 tracks' output registers 0.056 ns.
+* Scan: the same 25 chains. In each partition chains 3 and 4 hold 620 and 619 flops instead of 584 and
+  583, since the re-slot stage adds 72 flops to a partition, and the top's chains keep their lengths
+  (530, 530, 5, 5 and 376). The block has 17,502 scan flops (17,214 in release 2.0), and the tester's
+  patterns must be regenerated.
+
+The table gives the reference registers' clock arrivals from the headers of the top's hand-off
+constraints, and the top's timing views read at zero input slew and at the loads of those constraints
+(10 fF, and 20 fF on the PHY pins). A delay is the range of the late arcs over the group's pins, rising
+and falling. Release 2.0's figure follows in parentheses.
+
+.. list-table:: Top of release 3.0 (release 2.0), in ns
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``host_clk`` at the west budgets' reference register, late and early
+     - 2.710, 2.451 (2.706, 2.448)
+     - 1.714, 1.548 (1.701, 1.537)
+     - 1.144, 1.034 (1.139, 1.029)
+   * - ``scan_clk`` at the scan budgets' reference register, late and early
+     - 3.038, 2.748 (2.958, 2.675)
+     - 1.902, 1.718 (1.848, 1.671)
+     - 1.262, 1.141 (1.225, 1.107)
+   * - ``wclk_a`` to ``phyK_slot``
+     - 4.086 to 4.244 (4.188 to 4.442)
+     - 2.603 to 2.704 (2.667 to 2.828)
+     - 1.762 to 1.825 (1.808 to 1.898)
+   * - ``wclk_a`` to ``phyK_fwd_clk``
+     - 3.616 to 3.798 (3.668 to 3.843)
+     - 2.305 to 2.440 (2.341 to 2.471)
+     - 1.561 to 1.639 (1.586 to 1.658)
+   * - ``host_clk`` to ``m_axis_*`` and ``s_axis_tready``
+     - 3.184 to 3.574 (3.515 to 3.751)
+     - 2.010 to 2.255 (2.213 to 2.359)
+     - 1.344 to 1.504 (1.479 to 1.565)
+   * - setup of ``s_axis_*`` and ``m_axis_tready`` to ``host_clk``, largest
+     - -0.499 (-0.190)
+     - -0.334 (-0.155)
+     - -0.248 (-0.127)
+   * - hold of ``s_axis_*`` and ``m_axis_tready`` to ``host_clk``, largest
+     - 2.112 (2.066)
+     - 1.344 (1.320)
+     - 0.909 (0.887)
+
+The hand-off check of release 3.0 matched sign-off at every port of both levels, in each mode and corner
+(18 of 18), on the layouts of run R51. Power and IR drop rest on the SRAM's typical view, so they are
+estimates, as in release 2.0.
 
 Changes in release 2.0
 ======================
@@ -125,8 +229,8 @@ Clocks
      - shared with the buffer manager, asynchronous to both write clocks, must run whenever the block is
        used, because the clock switch's watchdog runs on it
    * - ``wclk_a``
-     - 137.5 MHz
-     - 220 ps
+     - 137.5 MHz, 150 MHz in release 3.0
+     - 220 ps, 200 ps in release 3.0
      - synthesizer output A, high band, selected after every reset
    * - ``wclk_b``
      - 100 MHz
@@ -195,11 +299,12 @@ corners. The PHY captures on that rising edge.
 
 * The board or package wiring from the pins to the PHY must match each partition's slots to its forwarded
   clock, because any mismatch is charged to that window.
-* Latency from the bit buffer to the pins is 6 write-clock cycles plus the track's trim, equal on every
-  track, which the PHY's head-skew calibration assumes.
-* A band switch leaves a gap of 132 to 223 ns in which no slot is valid. The forwarded clock changes
-  frequency within that gap without a short pulse. It stays high for the mux's dead time, because the
-  muxed clock stops low.
+* Latency from the bit buffer to the pins is 6 write-clock cycles plus the track's trim in releases 1.0
+  to 2.0, and 7 cycles plus the trim in release 3.0. It is equal on every track, which the PHY's
+  head-skew calibration assumes.
+* A band switch leaves a gap in which no slot is valid, of 131.9 to 222.5 ns in releases 1.0 to 2.0 and
+  of 131.0 to 230.3 ns in release 3.0. The forwarded clock changes frequency within that gap without a
+  short pulse. It stays high for the mux's dead time, because the muxed clock stops low.
 
 Resets
 ======
@@ -269,9 +374,12 @@ only, so the power and the drop are estimates.
 Hand-off files
 ==============
 
-``make handoff`` writes ``build/handoff/`` for release 2.0, and ``make handoff-1.1`` writes
-``build/handoff_1_1/`` for release 1.1: the partition of release 1.0 and the ECO top. ``release.txt`` in
-each names the commit. Release 2.0 was built and signed off from a clean clone of commit ``1065c90`` in
+``make handoff-3.0`` writes ``build/handoff_3_0/`` for release 3.0. ``make handoff`` writes
+``build/handoff/`` for release 2.0, and ``make handoff-1.1`` writes ``build/handoff_1_1/`` for release
+1.1: the partition of release 1.0 and the ECO top. ``release.txt`` in each names the commit. Release 3.0
+is built and signed off in run R52, the clean release run, from the sources of release 2.0 with the patch
+of revision 3.0, and its files keep the level names ``track_partition`` and ``write_formatter``, which
+are its modules' names. Release 2.0 was built and signed off from a clean clone of commit ``1065c90`` in
 run R47, which also rebuilt releases 1.0 and 1.1 with the same DEF and GDS as run R46, and gave the same
 figures as R42, which signed off release 1.1 from commit ``8b4ca82``. Release 1.0 was built from commit
 ``171f7e7``. ``make handoff-collect`` collects the views of the build folder itself, which are

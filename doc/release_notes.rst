@@ -2,6 +2,139 @@
 Release notes
 =============
 
+Version 3.0
+===========
+
+Release 3.0 does the job of release 2.0 with write clock A at 150 MHz (6.666 ns) instead of 137.5 MHz,
+so the block carries 4.8 Gb/s at two cells per track and cycle. Write clock B stays at 100 MHz, the host
+clock at 125 MHz and the scan clock at 25 MHz. The setup uncertainty on write clock A is 0.20 ns, and
+every crossing and asynchronous input is bounded to 6.5 ns. Pins, pin order, outlines and feed points are
+those of release 2.0, which the sign-off command's frozen check confirms against the 2.0 layouts, so the
+chip takes it in the same place. Both levels are new layouts, ``track_partition_150`` and
+``write_formatter_150``, built from the 2.0 sources with ``grade_150/rtl.patch`` and keeping the module
+names ``track_partition`` and ``write_formatter``.
+
+Timing release 2.0 at the new period (run R49) failed on one class of paths, the partition's table read,
+add and re-slot in one cycle. The re-slot now takes both of its cycles from registers, one added stage of
+18 registers a track and 288 over the block. Two figures that the chip sees change with it:
+
+* The latency from the bit buffer to the pins is 7 write-clock cycles, the specification's limit and
+  equal on all tracks, instead of 6.
+* A band switch leaves a gap of 167.7 to 230.3 ns from band A to band B and 131.0 to 183.7 ns from band B
+  to band A, against 159.2 to 222.5 ns and 131.9 to 187.0 ns in release 2.0. The sequencer's drain before
+  a switch and its flush after a stop wait b + 8 = 10 cycles instead of 9, where b = 2 counts the
+  broadcast registers between the sequencer and the grid.
+
+A ``CHANGE_STEP`` of 0 moves the ratio to its goal in one step at the end of the first interval. Every
+release does so. The plan and the interface used to say "at once", and now state what the logic does
+(design review, X5).
+
+Release 3.0 is signed off by run R52, the clean release run: ``make signoff`` from a clean clone, which
+rebuilds every level of releases 1.0 to 3.0 and runs the sign-off command and the project's checks on
+each. Its layouts and figures came first from run R51 on the working build, at commit ``346539f``. R51
+gave SIGNOFF PASS at both 3.0 levels in ``band_a``, ``band_b`` and ``scan_shift``, and every project check
+of release 3.0 passed. The hand-off check of release 3.0 matched sign-off at every port of both levels,
+in each mode and corner (18 of 18). Run R50 before it had synthesized both levels with write clock A
+unconstrained, because synthesis did not read the speed grade's constraint file.
+
+Contents
+--------
+
+* The patch of revision 3.0 in ``grade_150/rtl.patch``, applied by make to a copy of the 2.0 sources,
+  and the flow settings of both levels in ``flow/track_partition_150`` and ``flow/write_formatter_150``,
+  which are those of release 2.0. The sources and layouts of releases 1.0 to 2.0 stay as they are.
+* Constraints by speed grade. The band files of both levels read ``constraints/speed_grade.sdc``, which
+  sets the period and uncertainty of write clock A and the crossing bound from ``SPEED_GRADE``. Without
+  the variable they give release 2.0's figures.
+* Sign-off configurations ``signoff/track_partition_150.toml`` and ``signoff/write_formatter_150.toml``,
+  with a ``[frozen]`` check of pins, pin order and outline against the layouts of release 2.0.
+* The bench of release 3.0, written from the locked bench by ``scripts/grade_bench.py`` with write clock
+  A at 6.666 ns and the gap bounds of 3.0, which the sign-off command runs at 150 MHz. The locked bench
+  also runs unchanged on the 3.0 RTL and netlists (``make grade-150-locked-bench`` and ``make
+  check-locked-bench-150``).
+* The extra testbench on the 3.0 sources and netlists (``make check-extra-150
+  check-extra-mutants-150``), with a latency checker that holds every track at 7 cycles and a checker of
+  the step-0 jump on a running grid, both also run on release 2.0.
+* Hand-off views of release 3.0 (``make handoff-3.0``) in ``build/handoff_3_0/``. ``make handoff`` still
+  collects release 2.0.
+
+Figures
+-------
+
+All figures are from run R51. Release 2.0's (run R47) follow in parentheses where they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - write clock A
+     - 6.666 ns (7.272 ns)
+     - 6.666 ns (7.272 ns)
+   * - setup slack, worst of three modes and three corners
+     - +0.452 ns (+0.251 ns)
+     - +0.560 ns (+0.588 ns)
+   * - hold slack
+     - +0.056 ns (+0.055 ns)
+     - +0.095 ns (+0.096 ns)
+   * - flat setup and hold across the hierarchy
+     -
+     - +0.451 ns, +0.052 ns (+0.251 ns, +0.054 ns)
+   * - clock insertion
+     -
+     - 3.73 ns, write clock (3.92 ns)
+   * - skew within each domain
+     -
+     - 0.335 ns host clock, 0.264 ns write clock (0.44 ns, write clock)
+   * - skew across the 16 tracks' output registers
+     -
+     - 0.056 ns (0.081 ns)
+   * - latency from the bit buffer to the pins
+     - 7 cycles (6)
+     - 7 cycles (6)
+   * - power on the sustained workload, typical corner (estimate)
+     - 14.16 mW (12.56 mW)
+     - 72.16 mW with the four partitions at 150 MHz (65.48 mW at 137.5 MHz)
+   * - throughput
+     - 32 cells a cycle
+     - 32 cells a cycle, 4.8 Gb/s (4.4 Gb/s)
+   * - placed cells
+     - 25,613 (25,616)
+     - 8,356 (8,567), 110,808 in all (111,031)
+   * - starting utilization
+     - 52.3% (52.1%)
+     -
+   * - static IR drop, worst rail (estimate)
+     - 0.081% (0.071%)
+     - 0.185% (0.196%)
+   * - mutants caught, all modules and control logic
+     - 29 of 30 and 20 of 20
+     - 26 of 30 and 17 of 20
+   * - DRC and LVS
+     - clean
+     - clean
+
+Power rose by 10.2% for 9.1% more write-clock edges, and the partitions carry the 288 registers of the
+re-slot stage.
+
+Known weaknesses
+----------------
+
+* No latency is left in reserve. The pipeline uses the specification's 7 cycles, so any later stage in the
+  write path would break the limit.
+* The locked bench runs unchanged on release 3.0, with write clock A at 7.272 ns and the gap bounds of
+  release 2.0, which count six stages. A legal 3.0 switch can leave those bounds, and they held at seed 1
+  only (design review, X4). The bench of release 3.0 carries its own bounds.
+* The top keeps no clock gate of its own, as in release 2.0.
+* Flat hold in scan shift keeps 52 ps at the fast corner, into a partition's write-pointer synchronizer.
+* The survivors of the mutant draw are those of release 2.0, with no new one. Four survive at the top
+  over all modules and three in control logic, and one at the partition. The extra testbench catches two
+  of the top's, both in control logic (the testbench notes).
+* Metal density and the SRAMs' insides are not checked, and power and IR rest on the SRAM's typical view,
+  which carries 1.74 mW of the 3.0 figure.
+
 Version 2.0
 ===========
 
@@ -98,8 +231,8 @@ Known weaknesses
   caught by the sign-off testbench. The extra testbench (``make check-extra-mutants``) catches it, with
   the new top survivor and one of release 1.1 (the testbench notes). The sign-off command's mutant figures
   stay those of the locked testbench.
-* The locked model cannot follow a ramp step of 0, which moves the ratio to its goal at once, while the
-  grid runs. No bench checks that jump on a running grid.
+* The locked model cannot follow a ramp step of 0, which moves the ratio to its goal in one step at the
+  end of the first interval, while the grid runs. No bench checks that jump on a running grid.
 * Flat hold in scan shift keeps 54 ps at the fast corner, into a partition's write-pointer synchronizer.
 * The open items of release 1.1 still hold: the flat scan-shift hold at a PHY slot port, the surviving
   mutants, metal density and the SRAMs' insides unchecked, and power and IR resting on the SRAM's typical

@@ -99,22 +99,22 @@ lane_2() {
   step extra_mutants "${run[@]}" check-extra-mutants
 }
 
-# LANE 3: BENCH OF RELEASE 2.0
+# LANE 3: BENCH OF THE 2.0 TOP
 lane_3() {
   step function_write_formatter_low_power function_check write_formatter_low_power
-  step function_track_partition_low_power function_check track_partition_low_power
 }
 
-# LANE 4: BENCH OF RELEASE 3.0, AND THE EXTRA TESTBENCH ON 3.0
+# LANE 4: BENCH OF THE 3.0 TOP, AND THE EXTRA TESTBENCH ON 3.0
 lane_4() {
   local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
   step function_write_formatter_150 function_check write_formatter_150
   step extra_rtl_150 "${run[@]}" check-extra-rtl-150
   step extra_mutants_150 "${run[@]}" check-extra-mutants-150
-  step function_track_partition_150 function_check track_partition_150
 }
 
 # LANE 5: PARTITIONS, THE TOPS' SYNTHESIS, DOCUMENTS AND RTL CHECKS
+# The tops' function checks take the other lanes about 800 s on three cores,
+# so the benches of the 2.0 and 3.0 partitions close this lane.
 # Each partition through detailed placement, with its netlist against its RTL
 # (the 2.0 netlist also against release 1.1's, which is the 1.0 partition's)
 # and its constraints before routing, then each top's synthesis and its
@@ -150,6 +150,8 @@ lane_5() {
   step extra_netlist "${run[@]}" "${held[@]}" check-extra-netlist
   step extra_netlist_150 "${run[@]}" check-extra-netlist-150
   step locked_bench_150 "${run[@]}" check-locked-bench-150
+  step function_track_partition_low_power function_check track_partition_low_power
+  step function_track_partition_150 function_check track_partition_150
 }
 
 # RUN

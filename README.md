@@ -91,39 +91,42 @@ The tests run with
     make ci
 
 which [.ci/run](.ci/run) calls after installing what the checks need. It runs the sign-off command's
-source, bench, coverage and mutant checks at both levels, on the ECO's patched sources and on the 2.0
-sources, the 1.0 and 2.0 partitions through detailed placement with their equivalence (for 2.0 also
-against release 1.1), the floorplan and scan check, the top's synthesis and the early sign-off checks,
-the extra testbench on the 2.0 sources and netlists with its mutants, the four-state reset simulation,
-and a check that every document parses. The steps run in five lanes side by side, each on cores of its
-own at a pinned thread count, and each step's log and verdict stay in `build/ci/`. On this machine it
-took 750 s with nothing else running, against 1,064 s one step at a time (record 028).
+source, bench, coverage and mutant checks at both levels of releases 1.0, 2.0 and 3.0 and at the ECO top
+of 1.1, each partition of 1.0, 2.0 and 3.0 through detailed placement with its equivalence (for 2.0 also
+against release 1.1), the floorplan and scan check, each top's synthesis and the early sign-off checks,
+the extra testbench on the 2.0 and 3.0 sources and netlists with its mutants, the locked testbench on
+the 3.0 RTL and netlists, the four-state reset simulation, and a check that every document parses. The
+steps run in five lanes side by side, each on three cores of its own at a pinned thread count, and each
+step's log and verdict stay in `build/ci/`. @CI_TIME@
 
     make check-extra check-extra-mutants
+    make check-extra-150 check-extra-mutants-150 check-locked-bench-150
 
-runs the extra testbench in `tests/` on the 2.0 sources and synthesized netlists, and requires it to fail
-on each mutant in `tests/mutants/` ([the testbench notes](tb/README.rst)). Together they take about a
-minute.
+run the extra testbench in `tests/` on the sources and synthesized netlists of release 2.0 or 3.0, and
+require it to fail on each mutant in `tests/mutants/` ([the testbench notes](tb/README.rst)). The last
+target runs the locked testbench on the 3.0 RTL and netlists. Together they take about two minutes.
 
     make signoff
 
-builds releases 1.0, 1.1 and 2.0 from synthesis to GDS, rerunning only the stages whose inputs changed:
-both levels of 1.0 with the partition's views, the ECO of 1.1 on the routed 1.0 top, and both 2.0 levels
-from the sources patched with `low_power/`. It checks the top's feed points against its routed straps and
-the 2.0 pin lists against the released layouts, runs the sign-off command on all five levels in two lanes
-(1.0 and 1.1 in one, 2.0 in the other), then every check of the project's own on releases 1.0, 1.1 and
-2.0 with the extra testbench, collects the hand-off of release 2.0 and draws the layout pictures. It
-fails at the end if any step failed, and is not part of CI. From a clean clone it took 68.5 minutes (run
-R47). `make layout-digests` then compares the final DEF and GDS of every level with those of R47.
+builds releases 1.0 to 3.0 from synthesis to GDS, rerunning only the stages whose inputs changed: both
+levels of 1.0 with the partition's views, the ECO of 1.1 on the routed 1.0 top, both 2.0 levels from the
+sources patched with `low_power/`, and both 3.0 levels from the 2.0 sources patched with `grade_150/`. It
+checks the top's feed points against its routed straps and the 2.0 pin lists against the released
+layouts, runs the sign-off command on all seven levels in three lanes (1.0 and 1.1, 2.0, 3.0), then every
+check of the project's own on releases 1.0 to 3.0 with the extra testbench, the locked testbench's
+function checks on 3.0, collects the hand-off of releases 2.0 and 3.0 and draws the layout pictures. It
+fails at the end if any step failed, and is not part of CI. @SIGNOFF_TIME@ `make layout-digests` then
+compares the final DEF and GDS of every level with `runs/layout_digests.txt`.
 
     make handoff
+    make handoff-3.0
 
-collects the views of release 2.0 for chip integration in `build/handoff/` (`make handoff-1.1` those of
-release 1.1 in `build/handoff_1_1/`): for each level the GDS, LEF, Liberty at the slow, typical and fast
-corners, the final netlist, the sign-off run's SPEF at each corner, stand-alone constraints of each mode
-and corner, and the IR report, with the skew report of the flat timing. It needs the sign-off runs and
-the release's checks first. [The integration notes](doc/integration.rst) describe the block for the
-chip. `make help` lists the single steps.
+collect the views of release 2.0 in `build/handoff/` and of release 3.0 in `build/handoff_3_0/` for chip
+integration (`make handoff-1.1` those of release 1.1 in `build/handoff_1_1/`): for each level the GDS,
+LEF, Liberty at the slow, typical and fast corners, the final netlist, the sign-off run's SPEF at each
+corner, stand-alone constraints of each mode and corner, and the IR report, with the skew report of the
+flat timing. They need the sign-off runs and the release's checks first. [The integration
+notes](doc/integration.rst) describe the block for the chip. `make help` lists the single steps.
 
 ## Tools
 
@@ -138,8 +141,8 @@ and the GDS is streamed with KLayout's Python module.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, with wrappers for the SRAM, clock gates and synchronizers |
 | `tb/` | the self-checking testbench and reference model ([the testbench notes](tb/README.rst)) |
-| `tests/` | the project's own checks (reset state, scan shift) and their bad inputs in `tests/cases/` |
-| `constraints/` | SDC of each level for `band_a`, `band_b` and `scan_shift` |
+| `tests/` | the project's own checks (reset state, scan shift), their bad inputs in `tests/cases/`, and the extra testbench with its checkers and mutants |
+| `constraints/` | SDC of each level for `band_a`, `band_b` and `scan_shift`, and the figures of each speed grade |
 | `flow/` | layout scripts, one per stage from the floorplan to the ECO and the final database, and each level's floorplan, power grid and clock tree settings |
 | `scripts/` | floorplan and scan check, flat timing and skew report, utilization, cell count, hand-off constraints and their check, IR report, CI steps and the make includes of the checks |
 | `signoff/` | sign-off configuration and limits of each level, and the top's feed points |
@@ -148,4 +151,5 @@ and the GDS is streamed with KLayout's Python module.
 | `runs/` | the table of runs and a record of each run that decided something |
 | `eco/` | the RTL and testbench patches of revision 1.1 and the make include of its ECO |
 | `low_power/` | the RTL patch of revision 2.0, the released pin lists and the make include of release 2.0 |
+| `grade_150/` | the RTL patch of revision 3.0 (write clock A at 150 MHz) and the make include of release 3.0 |
 | `tools/` | everything that names the flow's tools |
