@@ -132,11 +132,14 @@ endif
 	@echo "tests/cases/flat_timing/register_before_test_mux.sed fails as it must"
 
 # The partition's floorplan is rebuilt by the flow in a copy of the project,
-# from the synthesized netlist at hand, with the patched settings.
+# from the synthesized netlist at hand, with the patched settings. The copy
+# takes the folder of every make include, so that a release added later is
+# never left out of it.
+CASE_FOLDERS = flow constraints rtl signoff $(filter-out ./,$(sort $(dir $(MAKEFILE_LIST))))
 check-utilization-case:
 	@rm -rf $(CASE_DIR)/utilization
 	@mkdir -p $(CASE_ROOT)/build/$(PARTITION)
-	@cp -r Makefile tools flow constraints rtl signoff scripts eco low_power $(CASE_ROOT)/
+	@cp -r Makefile $(CASE_FOLDERS) $(CASE_ROOT)/
 	@patch -s -p1 -d $(CASE_ROOT) < tests/cases/utilization/start.patch
 	@cp -p $(BUILD)/$(PARTITION)/synth.v $(BUILD)/$(PARTITION)/synth.sum $(CASE_ROOT)/build/$(PARTITION)/
 	@$(MAKE) -s -C $(CASE_ROOT) BUILD=build THREADS=$(CHECK_THREADS) $(PARTITION)-floorplan > $(CASE_DIR)/utilization/flow.log 2>&1 \
