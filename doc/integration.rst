@@ -9,7 +9,7 @@ them. Every figure below comes from the hand-off views of release 1.1 (``make ha
 it names another run. Release 3.0 takes the place of release 2.0 with write clock A at 150 MHz, as
 release 2.0 took the place of release 1.1 with less power, and the changes of both are listed first, the
 newer first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
-of commit ``1065c90``, and those of release 3.0 come from run R52, the clean release run. Ports and
+of commit ``1065c90``, and those of release 3.0 come from run R54, the clean release run from commit ``cec1987``. Ports and
 registers are specified in the ports and registers document.
 
 Changes in release 3.0
@@ -377,7 +377,7 @@ Hand-off files
 ``make handoff-3.0`` writes ``build/handoff_3_0/`` for release 3.0. ``make handoff`` writes
 ``build/handoff/`` for release 2.0, and ``make handoff-1.1`` writes ``build/handoff_1_1/`` for release
 1.1: the partition of release 1.0 and the ECO top. ``release.txt`` in each names the commit. Release 3.0
-is built and signed off in run R52, the clean release run, from the sources of release 2.0 with the patch
+is built and signed off in run R54, the clean release run from commit ``cec1987``, from the sources of release 2.0 with the patch
 of revision 3.0, and its files keep the level names ``track_partition`` and ``write_formatter``, which
 are its modules' names. Release 2.0 was built and signed off from a clean clone of commit ``1065c90`` in
 run R47, which also rebuilt releases 1.0 and 1.1 with the same DEF and GDS as run R46, and gave the same

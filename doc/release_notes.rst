@@ -29,7 +29,7 @@ A ``CHANGE_STEP`` of 0 moves the ratio to its goal in one step at the end of the
 release does so. The plan and the interface used to say "at once", and now state what the logic does
 (design review, X5).
 
-Release 3.0 is signed off by run R52, the clean release run: ``make signoff`` from a clean clone, which
+Release 3.0 is signed off by run R54, the clean release run from commit ``cec1987``: ``make signoff`` from a clean clone, which
 rebuilds every level of releases 1.0 to 3.0 and runs the sign-off command and the project's checks on
 each. Its layouts and figures came first from run R51 on the working build, at commit ``346539f``. R51
 gave SIGNOFF PASS at both 3.0 levels in ``band_a``, ``band_b`` and ``scan_shift``, and every project check

@@ -641,6 +641,39 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 463,516; 154,271
      - 029
+   * - R52
+     - releases 1.0 to 3.0, make signoff, clean clone beside the project
+     - all seven levels
+     - SIGNOFF PASS at all seven with lock; own checks pass but the utilization case, whose copy lacked ``grade_150/``
+     - +0.893, +0.705, +0.269, +0.251, +0.588, +0.452, +0.560
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096, +0.056, +0.095
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585; 459,529; 156,096; 463,516; 154,271
+     - 030
+   * - R54
+     - release 3.0 signed off, make signoff, clean clone beside the project
+     - all seven levels
+     - SIGNOFF PASS at all seven with lock, every own check, the DEF and GDS of R52, in 84.5 minutes
+     - +0.893, +0.705, +0.269, +0.251, +0.588, +0.452, +0.560
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096, +0.056, +0.095
+     - n/r
+     - 0 (sign-off)
+     - 462,977; 149,525; 155,585; 459,529; 156,096; 463,516; 154,271
+     - 030
+   * - R53, R55
+     - release bars of release 3.0 on the builds of R52 and R54
+     - both 3.0 levels
+     - SIGNOFF PASS at both with ``--release``
+     - +0.452, +0.560
+     - 0
+     - +0.056, +0.095
+     - n/r
+     - 0 (sign-off)
+     - 463,516; 154,271
+     - 030
 
 Sources
 -------
@@ -722,3 +755,7 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``5e94d53``
    * - R51
      - ``346539f``, its checks with the make rules of ``1e79d86``
+   * - R52, R53
+     - ``b8308f9``
+   * - R54, R55
+     - ``cec1987``

@@ -18,7 +18,11 @@ The picture is written by `make doc-picture` from the layouts of run R51: the ro
 Release 3.0 is the current release: the function of release 2.0 with write clock A at 150 MHz, as a
 drop-in for release 2.0 with the same pins, outlines and feed points. Its partition adds one pipeline
 stage, so the latency from the bit buffer to the pins is 7 cycles, the specification's limit, instead of
-6. Both levels are new layouts built from the 2.0 sources with the patch in `grade_150/`. @RELEASE_RUN@
+6. Both levels are new layouts built from the 2.0 sources with the patch in `grade_150/`. It is signed off by run R54, `make signoff` from a clean clone of `cec1987`: SIGNOFF PASS at all seven
+levels (the 1.0 partition and top, the 1.1 ECO top, both 2.0 levels and both 3.0 levels) in every mode,
+with the lock check passing, and every project check passing on releases 1.0 to 3.0 ([record
+030](runs/030-release-3-0-signoff.rst)). The sign-off command's release bars (`--release`) passed at both
+3.0 levels (run R55, on the build of R54).
 Release 2.0 is signed off by run R47, `make signoff` from a clean clone of `1065c90`
 ([record 028](runs/028-release-2-0-signoff.rst)), and the release notes list all releases.
 
@@ -26,7 +30,7 @@ Setup and hold are the sign-off command's worst slack over the three modes and t
 corners, on extracted parasitics. The clock figures come from the project's flat timing across the
 hierarchy (`make check-timing`). Each cell gives the partition's figure, then the top's.
 
-| Target | Specification | Release 3.0, @RUN_3@ at `@COMMIT_3@` | Release 2.0, R47 at `1065c90` |
+| Target | Specification | Release 3.0, R54 at `cec1987` | Release 2.0, R47 at `1065c90` |
 |---|---|---|---|
 | Write clock A | 150 MHz (3.0), 137.5 MHz (2.0) | 6.666 ns | 7.272 ns |
 | Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.452 ns, +0.560 ns | +0.251 ns, +0.588 ns |
@@ -97,7 +101,9 @@ against release 1.1), the floorplan and scan check, each top's synthesis and the
 the extra testbench on the 2.0 and 3.0 sources and netlists with its mutants, the locked testbench on
 the 3.0 RTL and netlists, the four-state reset simulation, and a check that every document parses. The
 steps run in five lanes side by side, each on three cores of its own at a pinned thread count, and each
-step's log and verdict stay in `build/ci/`. @CI_TIME@
+step's log and verdict stay in `build/ci/`. From a clean clone of `f431fe7`, with an empty HOME and nothing else running, it took 1,161 s for 35
+steps (record 030). The four tops' function checks, mostly mutants, take 770 to 850 s each on three cores,
+so the run cannot come much under 15 minutes on this machine.
 
     make check-extra check-extra-mutants
     make check-extra-150 check-extra-mutants-150 check-locked-bench-150
@@ -115,7 +121,7 @@ checks the top's feed points against its routed straps and the 2.0 pin lists aga
 layouts, runs the sign-off command on all seven levels in three lanes (1.0 and 1.1, 2.0, 3.0), then every
 check of the project's own on releases 1.0 to 3.0 with the extra testbench, the locked testbench's
 function checks on 3.0, collects the hand-off of releases 2.0 and 3.0 and draws the layout pictures. It
-fails at the end if any step failed, and is not part of CI. @SIGNOFF_TIME@ `make layout-digests` then
+fails at the end if any step failed, and is not part of CI. From a clean clone it took 84.5 minutes (run R54). `make layout-digests` then
 compares the final DEF and GDS of every level with `runs/layout_digests.txt`.
 
     make handoff
