@@ -230,6 +230,12 @@ include low_power/low_power.mk
 # RELEASE 3.0
 include grade_150/grade_150.mk
 
+# RELEASE 3.1
+include spares/spares.mk
+
+# RELEASE 3.2
+include eco/step_zero.mk
+
 # PICTURES
 PICTURE_WIDTH ?= 1200
 PICTURE_STAGE ?= final
