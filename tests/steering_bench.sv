@@ -19,6 +19,16 @@ package steering_bench;
   localparam int RATIO_1P25 = 32'h14000;
   localparam int JUMP_BEATS = 120;
 
+  // GOAL IN THE FIRST CYCLE OF THE RAMP
+  localparam int RATIO_0P7 = 32'h0b333;
+  localparam int RATIO_0P6 = 32'h0999a;
+  localparam int RATIO_0P825 = 32'h0d333;
+  localparam int RATIO_0P509 = 32'h0824e;
+  localparam int RATIO_0P9 = 32'h0e666;
+  localparam int SWEEP_BASE = RATIO_0P625;
+  localparam int STEP_BITS = 20;
+  localparam int FIRST_CYCLE_BEATS = 125;
+
   // Directed cases of the extra testbench, run through the locked bench's stimulus and model.
   class extra_bench extends formatter_bench;
 
@@ -130,6 +140,85 @@ package steering_bench;
       finish_record();
     endtask
 
+    // STEP 0 FROM THE FIRST CYCLE OF THE RAMP
+    // start_record returns at once after an earlier record, because the model has checked cells before,
+    // and a change made then finds the grid standing. This one waits for cells of the new record.
+    task start_running_record(int beats);
+      longint cells_before;
+      cells_before = model.checked_cells;
+      start_record(beats);
+      while (model.checked_cells == cells_before) fwd_wait(1);
+      fwd_wait(100);
+    endtask
+
+    // A band change with step 0 on both ramps, held to the gap bounds of the release.
+    task jump_band_change(int target, int interval, bit band, int switch_ratio, int first_ratio);
+      real gap;
+      real shortest;
+      real longest;
+      speed_change(target, 0, interval, band, switch_ratio, first_ratio);
+      model.change.step = STEP_JUMP;
+      wait_changed();
+      gap = model.switch_gap() - (band ? PERIOD_A : PERIOD_B) / 2.0 - (band ? PERIOD_B : PERIOD_A) / 2.0;
+      shortest = band ? GAP_A_TO_B_SHORTEST_NS : GAP_B_TO_A_SHORTEST_NS;
+      longest = band ? GAP_A_TO_B_LONGEST_NS : GAP_B_TO_A_LONGEST_NS;
+      $display("band %s to %s with step 0 and interval %0d: gap %0.1f ns, specified %0.1f to %0.1f ns",
+               band ? "A" : "B", band ? "B" : "A", interval, gap, shortest, longest);
+      if (gap < shortest - GAP_ROUNDING_NS || gap > longest + GAP_ROUNDING_NS) begin
+        fail($sformatf("band switch gap %0.1f ns outside %0.1f to %0.1f ns", gap, shortest, longest));
+      end
+    endtask
+
+    // One step of each bit of CHANGE_STEP, up from the base ratio and back down
+    task step_bits(int high, int low);
+      for (int bit_number = high; bit_number >= low; bit_number--) begin
+        speed_change(SWEEP_BASE + (1 << bit_number), 1 << bit_number, 2 + bit_number % 3, band_in_use);
+        wait_changed();
+        speed_change(SWEEP_BASE, 1 << bit_number, 2 + bit_number % 3, band_in_use);
+        wait_changed();
+      end
+    endtask
+
+    // Jumps with step 0 at intervals 0 to 40 within band A, then band changes with step 0 both ways,
+    // between which one step of each bit of CHANGE_STEP is taken up and down at intervals 2 to 4, and a
+    // ramp of several steps. A step below 1/64 moves the phase by less than the pins resolve, so the
+    // model keeps a grid history for each cycle in which it may have come, and their number multiplies
+    // with every such step. The band changes reset the phase, which merges them again.
+    task test_step_zero_first_cycle();
+      int trims[TRACKS];
+      int targets[7] = '{RATIO_0P75, RATIO_0P625, RATIO_1P25, RATIO_HALF, RATIO_0P625, RATIO_0P9, SWEEP_BASE};
+      int intervals[7] = '{2, 0, 5, 3, 1, 40, 7};
+      foreach (trims[t]) trims[t] = $urandom_range(31);
+      set_trims(trims);
+      start_running_record(FIRST_CYCLE_BEATS);
+
+      // within band A
+      foreach (targets[i]) begin
+        jump_change(targets[i], intervals[i]);
+        wait_changed();
+        fwd_wait(20 + $urandom_range(30));
+      end
+      step_bits(STEP_BITS - 1, 10);
+
+      // band changes with both ramps moving, the last one's old ramp standing still
+      jump_band_change(SWEEP_BASE, 5, 1, RATIO_0P7, RATIO_0P509);
+      step_bits(9, 5);
+      jump_band_change(SWEEP_BASE, 2, 0, RATIO_0P6, RATIO_0P825);
+      step_bits(4, 3);
+      jump_band_change(SWEEP_BASE, 1, 1, RATIO_0P7, RATIO_0P509);
+      step_bits(2, 2);
+      jump_band_change(SWEEP_BASE, 0, 0, RATIO_0P6, RATIO_0P825);
+      step_bits(1, 1);
+      jump_band_change(SWEEP_BASE, 6, 1, RATIO_0P7, RATIO_0P509);
+      step_bits(0, 0);
+      speed_change(RATIO_0P75, 32'h00800, 3, 1);
+      wait_changed();
+      jump_band_change(RATIO_HALF, 9, 0, RATIO_0P75, RATIO_0P825);
+      fwd_wait(50);
+      expect_status_bit(UNDERFLOW, 0, "tracks loaded through the changes");
+      finish_record();
+    endtask
+
     task run_case();
       void'($urandom(seed));
       power_on();
@@ -138,6 +227,7 @@ package steering_bench;
         "steer_single_drift": test_steer_single_drift();
         "command_load": test_command_load();
         "step_zero_jump": test_step_zero_jump();
+        "step_zero_first_cycle": test_step_zero_first_cycle();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       host_wait(20);
