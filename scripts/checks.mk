@@ -217,48 +217,70 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 
 # EXTRA TESTBENCH
 # Directed cases beside the locked bench, on the sources and the synthesized
-# netlists of releases 2.0 and 3.0. The harness is the release's locked one
-# with its bench class replaced. The bound checkers need the sequencer's, the
-# host registers' and the write pipeline's own signals, so they run on the RTL
-# alone, with the extra cases and with every run of the release's locked bench.
+# netlists of releases 2.0, 3.0 and 3.2. The harness is the release's locked
+# one with its bench class replaced. The bound checkers need the sequencer's,
+# the host registers' and the write pipeline's own signals, so they run on the
+# RTL alone, with the extra cases and with every run of the release's locked
+# bench.
 EXTRA_TESTS := steer_after_high steer_single_drift command_load step_zero_jump
 EXTRA_SEEDS ?= 1 2 3
 EXTRA_LOCKED_TESTS := workload band_switch ramp precompensation run_control configuration resets reset_sweep \
 	clock_failure burst_switch underflow_tracks underflow_resets
 
-# $(call extra_checkers,LATENCY): the checkers, with the latency checker
-# expecting LATENCY cycles from the bit buffer to the pins
-extra_checkers = tests/sequencer_load_check.sv tests/command_hold_check.sv tests/step_zero_check.sv \
+# $(call extra_checkers,LATENCY,RELEASE): the checkers, with the latency
+# checker expecting LATENCY cycles from the bit buffer to the pins, and the
+# release's checker of the ramp's cycles
+extra_checkers = tests/sequencer_load_check.sv tests/command_hold_check.sv $(EXTRA_RAMP_CHECK_$(2)) \
 	+define+LATENCY_CYCLES=$(1) tests/latency_check.sv
 
 # RELEASES
 # The targets of release 2.0 carry no suffix. Its netlists are synthesized
-# when needed, while those of release 3.0 come from its own flow alone.
-EXTRA_RELEASES := low_power grade_150
+# when needed, while those of releases 3.0 and 3.2 come from their own flows
+# alone. Release 3.2 pairs the partition of release 3.0, synthesized from the
+# 3.0 sources, with the top synthesized from its own.
+EXTRA_RELEASES := low_power grade_150 eco32
 EXTRA_SUFFIX_low_power :=
 EXTRA_SUFFIX_grade_150 := -150
+EXTRA_SUFFIX_eco32 := -32
 EXTRA_NAME_low_power := extra
 EXTRA_NAME_grade_150 := extra_150
+EXTRA_NAME_eco32 := extra_32
 EXTRA_SRC_low_power := $(LP_SRC)
 EXTRA_SRC_grade_150 := $(G150_SRC)
+EXTRA_SRC_eco32 := $(E32_SRC)
 EXTRA_RTL_low_power = $(LP_RTL_FILES)
 EXTRA_RTL_grade_150 = $(G150_RTL_FILES)
+EXTRA_RTL_eco32 = $(E32_RTL_FILES)
 EXTRA_NETLISTS_low_power := $(BUILD)/$(LP_PARTITION)/synth.v $(BUILD)/$(LP_TOP)/synth.v
 EXTRA_NETLISTS_grade_150 := $(BUILD)/$(G150_PARTITION)/synth.v $(BUILD)/$(G150_TOP)/synth.v
+EXTRA_NETLISTS_eco32 := $(BUILD)/$(G150_PARTITION)/synth.v $(E32_DIR)/synth.v
+EXTRA_NETLIST_SOURCES_eco32 := $(G150_SRC)/rtl $(E32_SRC)/rtl
 EXTRA_SYNTHESIS_low_power := $(EXTRA_NETLISTS_low_power)
 EXTRA_SYNTHESIS_grade_150 :=
+EXTRA_SYNTHESIS_eco32 :=
 EXTRA_LATENCY_low_power := 6
 EXTRA_LATENCY_grade_150 := 7
+EXTRA_LATENCY_eco32 := 7
+
+# Release 3.2 moves the ratio of a change with step 0 in the first cycle of
+# the ramp, so its ramps are held to their cycles by another checker, with a
+# case of its own.
+EXTRA_RAMP_CHECK_low_power := tests/step_zero_check.sv
+EXTRA_RAMP_CHECK_grade_150 := tests/step_zero_check.sv
+EXTRA_RAMP_CHECK_eco32 := tests/ramp_cycle_check.sv
+EXTRA_TESTS_eco32 := $(EXTRA_TESTS) step_zero_first_cycle
 
 # The release of the target at hand, set for each target below
 EXTRA_NAME = $(EXTRA_NAME_$(EXTRA_RELEASE))
 EXTRA_SRC = $(EXTRA_SRC_$(EXTRA_RELEASE))
 EXTRA_RTL = $(EXTRA_RTL_$(EXTRA_RELEASE))
 EXTRA_NETLISTS = $(EXTRA_NETLISTS_$(EXTRA_RELEASE))
+EXTRA_NETLIST_SOURCES = $(or $(EXTRA_NETLIST_SOURCES_$(EXTRA_RELEASE)),$(foreach netlist,$(EXTRA_NETLISTS),$(EXTRA_SRC)/rtl))
+EXTRA_RELEASE_TESTS = $(or $(EXTRA_TESTS_$(EXTRA_RELEASE)),$(EXTRA_TESTS))
 EXTRA_HARNESS = $(CHECK_DIR)/$(EXTRA_NAME)/steering_tb.sv
 EXTRA_LOCKED_BENCH = $(EXTRA_SRC)/tb/wf_model.sv $(EXTRA_SRC)/tb/wf_bench.sv
 EXTRA_BENCH = $(EXTRA_LOCKED_BENCH) tests/steering_bench.sv $(EXTRA_HARNESS)
-EXTRA_CHECKERS = $(call extra_checkers,$(EXTRA_LATENCY_$(EXTRA_RELEASE)))
+EXTRA_CHECKERS = $(call extra_checkers,$(EXTRA_LATENCY_$(EXTRA_RELEASE)),$(EXTRA_RELEASE))
 
 # Each of the four write pipelines must close an RTL run with its count at the
 # release's latency, so that a run in which the latency checker is not bound,
@@ -268,10 +290,15 @@ EXTRA_LATENCY_LINE = ^write pipeline: [0-9]* transitions of [0-9]* cells checked
 
 # Each mutant is a patch on a copy of the release's sources, with the case
 # that must fail on it and a line of the failure that it must give. A mutant
-# runs at both releases unless its releases are named. The latency mutants
-# patch nothing and set the latency checker one cycle off instead.
+# runs at every release unless its releases are named, and a release may give
+# it another case or failure (EXTRA_MUTANT_TEST_mutant_release and
+# EXTRA_MUTANT_FAILURE_mutant_release). The latency mutants patch nothing and
+# set the latency checker one cycle off instead. The source mutants patch
+# nothing and take the RTL of another release: the RTL of releases 3.0 and 3.1
+# under the checkers of release 3.2.
 EXTRA_LATENCY_MUTANTS := latency_one_less latency_one_more
-EXTRA_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch))) $(EXTRA_LATENCY_MUTANTS)
+EXTRA_SOURCE_MUTANTS := step_zero_rule_3_1
+EXTRA_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch))) $(EXTRA_LATENCY_MUTANTS) $(EXTRA_SOURCE_MUTANTS)
 EXTRA_MUTANT_TEST_shadow_phase_bit9 := steer_after_high
 EXTRA_MUTANT_FAILURE_shadow_phase_bit9 := no grid history stands at ratio 08000 in band 0 with the phase in [16/64
 EXTRA_MUTANT_TEST_held_command_load := command_load
@@ -280,11 +307,26 @@ EXTRA_MUTANT_TEST_command_copy_load := command_load
 EXTRA_MUTANT_FAILURE_command_copy_load := host registers: command data changed without a toggle
 EXTRA_MUTANT_TEST_step_zero_one_lsb := step_zero_jump
 EXTRA_MUTANT_FAILURE_step_zero_one_lsb := sequencer: a change with step 0 passed through ratio
+EXTRA_MUTANT_FAILURE_step_zero_one_lsb_eco32 := sequencer: a ramp within the band passed through ratio
 EXTRA_MUTANT_TEST_step_zero_no_wait := step_zero_jump
 EXTRA_MUTANT_FAILURE_step_zero_no_wait := sequencer: a jump with step 0 came before its interval
+EXTRA_MUTANT_FAILURE_step_zero_no_wait_eco32 := sequencer: a ramp step within the band came early
 EXTRA_MUTANT_TEST_pipeline_extra_stage := step_zero_jump
 EXTRA_MUTANT_FAILURE_pipeline_extra_stage := write pipeline: a transition is at the pins
-EXTRA_MUTANT_RELEASES_pipeline_extra_stage := grade_150
+EXTRA_MUTANT_RELEASES_pipeline_extra_stage := grade_150 eco32
+EXTRA_MUTANT_TEST_step_zero_rule_3_1 := step_zero_first_cycle
+EXTRA_MUTANT_FAILURE_step_zero_rule_3_1 := sequencer: a ramp step within the band came late
+EXTRA_MUTANT_SOURCE_step_zero_rule_3_1 := $(G150_SRC)
+EXTRA_MUTANT_RELEASES_step_zero_rule_3_1 := eco32
+EXTRA_MUTANT_TEST_step_zero_compare_bit19 := step_zero_first_cycle
+EXTRA_MUTANT_FAILURE_step_zero_compare_bit19 := sequencer: a ramp step within the band came early
+EXTRA_MUTANT_RELEASES_step_zero_compare_bit19 := eco32
+EXTRA_MUTANT_TEST_step_zero_old_clock_only := step_zero_first_cycle
+EXTRA_MUTANT_FAILURE_step_zero_old_clock_only := sequencer: a ramp step on the new clock came late
+EXTRA_MUTANT_RELEASES_step_zero_old_clock_only := eco32
+EXTRA_MUTANT_TEST_step_zero_not_old_clock := step_zero_first_cycle
+EXTRA_MUTANT_FAILURE_step_zero_not_old_clock := sequencer: a ramp step on the old clock came late
+EXTRA_MUTANT_RELEASES_step_zero_not_old_clock := eco32
 EXTRA_MUTANT_TEST_latency_one_less := step_zero_jump
 EXTRA_MUTANT_FAILURE_latency_one_less := write pipeline: a transition is at the pins
 EXTRA_MUTANT_SHIFT_latency_one_less := -1
@@ -295,7 +337,9 @@ EXTRA_MUTANT_SHIFT_latency_one_more := 1
 # The mutants and their cases at the release of the target at hand
 EXTRA_RELEASE_MUTANTS = $(foreach mutant,$(EXTRA_MUTANTS),\
 	$(if $(filter $(EXTRA_RELEASE),$(or $(EXTRA_MUTANT_RELEASES_$(mutant)),$(EXTRA_RELEASES))),$(mutant)))
-EXTRA_MUTANT_TESTS = $(sort $(foreach mutant,$(EXTRA_RELEASE_MUTANTS),$(EXTRA_MUTANT_TEST_$(mutant))))
+mutant_test = $(or $(EXTRA_MUTANT_TEST_$(1)_$(EXTRA_RELEASE)),$(EXTRA_MUTANT_TEST_$(1)))
+mutant_failure = $(or $(EXTRA_MUTANT_FAILURE_$(1)_$(EXTRA_RELEASE)),$(EXTRA_MUTANT_FAILURE_$(1)))
+EXTRA_MUTANT_TESTS = $(sort $(foreach mutant,$(EXTRA_RELEASE_MUTANTS),$(call mutant_test,$(mutant))))
 
 define extra_release
 $(CHECK_DIR)/$(EXTRA_NAME_$(1))/steering_tb.sv check-extra-rtl$(EXTRA_SUFFIX_$(1)) check-extra-netlist$(EXTRA_SUFFIX_$(1)) \
@@ -311,7 +355,7 @@ $(foreach release,$(EXTRA_RELEASES),$(eval $(call extra_release,$(release))))
 extra_targets = $(foreach release,$(EXTRA_RELEASES),$(1)$(EXTRA_SUFFIX_$(release)))
 
 .PHONY: $(foreach kind,check-extra check-extra-rtl check-extra-netlist check-extra-mutants,$(call extra_targets,$(kind))) \
-	check-locked-bench-150
+	check-locked-bench-150 check-locked-bench-32
 
 # HARNESS
 $(foreach release,$(EXTRA_RELEASES),$(CHECK_DIR)/$(EXTRA_NAME_$(release))/steering_tb.sv):
@@ -342,15 +386,18 @@ bench_runs = mkdir -p $(CHECK_DIR)/$(1); \
 # $(call bench_count,NAME): the closing count, failing when any run failed
 bench_count = echo "$(1): $$passed passed, $$failed failed"; test $$failed = 0
 
-# $(call netlists_ready,NETLISTS,RTL_DIR): every netlist is there and was
-# synthesized from the RTL in RTL_DIR as it now stands, or a line says why not
+# $(call netlists_ready,NETLISTS,RTL_DIRS): every netlist is there and was
+# synthesized from the RTL in its folder of RTL_DIRS (one a netlist, in the
+# same order) as it now stands, or a line says why not
 netlists_ready = ready=1; \
+	set -- $(2); \
 	for netlist in $(1); do \
-		stamp=$${netlist%.v}.sum; \
+		stamp=$${netlist%.v}.sum; rtl=$$1; shift; \
 		if ! test -s $$netlist; then \
 			echo "EXTRA FAIL $$netlist is missing"; ready=0; \
-		elif ! { test $$netlist -nt $$stamp && grep '^[0-9a-f]\{64\}  $(2)/' $$stamp | sha256sum -c --quiet --status; }; then \
-			echo "EXTRA FAIL $$netlist was not synthesized from $(2) as it stands"; ready=0; \
+		elif ! { test -n "$$rtl" && test $$netlist -nt $$stamp && grep -q "^[0-9a-f]\{64\}  $$rtl/" $$stamp \
+				&& grep "^[0-9a-f]\{64\}  $$rtl/" $$stamp | sha256sum -c --quiet --status; }; then \
+			echo "EXTRA FAIL $$netlist was not synthesized from $$rtl as it stands"; ready=0; \
 		fi; \
 	done; \
 	test $$ready = 1
@@ -359,7 +406,7 @@ netlists_ready = ready=1; \
 # A netlist run that cannot be made counts as one failed run.
 $(call extra_targets,check-extra-rtl):
 	@passed=0; failed=0; \
-	$(call bench_runs,$(EXTRA_NAME)/rtl,steering_tb,$(EXTRA_RTL) $(EXTRA_BENCH) $(EXTRA_CHECKERS),$(EXTRA_TESTS),$(EXTRA_SEEDS),\
+	$(call bench_runs,$(EXTRA_NAME)/rtl,steering_tb,$(EXTRA_RTL) $(EXTRA_BENCH) $(EXTRA_CHECKERS),$(EXTRA_RELEASE_TESTS),$(EXTRA_SEEDS),\
 		$(EXTRA_LATENCY_LINE)); \
 	$(call bench_runs,$(EXTRA_NAME)/locked_rtl,write_formatter_tb,$(EXTRA_RTL) $(EXTRA_LOCKED_BENCH) \
 		$(EXTRA_SRC)/tb/write_formatter_tb.sv $(EXTRA_CHECKERS),$(EXTRA_LOCKED_TESTS),1,$(EXTRA_LATENCY_LINE)); \
@@ -367,8 +414,8 @@ $(call extra_targets,check-extra-rtl):
 
 $(call extra_targets,check-extra-netlist):
 	@passed=0; failed=0; \
-	if $(call netlists_ready,$(EXTRA_NETLISTS),$(EXTRA_SRC)/rtl); then \
-		$(call bench_runs,$(EXTRA_NAME)/netlist,steering_tb,$(EXTRA_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) $(EXTRA_BENCH),$(EXTRA_TESTS),$(EXTRA_SEEDS)); \
+	if $(call netlists_ready,$(EXTRA_NETLISTS),$(EXTRA_NETLIST_SOURCES)); then \
+		$(call bench_runs,$(EXTRA_NAME)/netlist,steering_tb,$(EXTRA_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) $(EXTRA_BENCH),$(EXTRA_RELEASE_TESTS),$(EXTRA_SEEDS)); \
 	else \
 		failed=$$((failed + 1)); \
 	fi; \
@@ -385,29 +432,30 @@ mutant_references = mkdir -p $(CHECK_DIR)/$(EXTRA_NAME)/mutant_reference; \
 	done; done
 
 # $(call extra_mutant,MUTANT)
-extra_mutant = test -n '$(EXTRA_MUTANT_TEST_$(1))' && test -n '$(EXTRA_MUTANT_FAILURE_$(1))' \
+extra_mutant = test -n '$(call mutant_test,$(1))' && test -n '$(call mutant_failure,$(1))' \
 		|| { echo "MUTANT MISSED $(1): no case or failure is registered for it"; exit 1; }; \
-	copy=$(CHECK_DIR)/$(EXTRA_NAME)/mutant_$(1); rm -rf $$copy; mkdir -p $$copy; cp -r $(EXTRA_SRC)/rtl $$copy/; \
-	$(if $(filter $(1),$(EXTRA_LATENCY_MUTANTS)),,patch --quiet --no-backup-if-mismatch -p1 -d $$copy < tests/mutants/$(1).patch \
+	copy=$(CHECK_DIR)/$(EXTRA_NAME)/mutant_$(1); rm -rf $$copy; mkdir -p $$copy; \
+	cp -r $(or $(EXTRA_MUTANT_SOURCE_$(1)),$(EXTRA_SRC))/rtl $$copy/ || { echo "MUTANT MISSED $(1): no sources"; exit 1; }; \
+	$(if $(filter $(1),$(EXTRA_LATENCY_MUTANTS) $(EXTRA_SOURCE_MUTANTS)),,patch --quiet --no-backup-if-mismatch -p1 -d $$copy < tests/mutants/$(1).patch \
 		|| { echo "tests/mutants/$(1).patch does not apply"; exit 1; };) \
 	latency=$$(( $(EXTRA_LATENCY_$(EXTRA_RELEASE)) + $(or $(EXTRA_MUTANT_SHIFT_$(1)),0) )); \
 	files="$(patsubst $(EXTRA_SRC)/%,$$copy/%,$(EXTRA_RTL))"; \
 	for file in $$copy/rtl/*.sv; do test -e $(EXTRA_SRC)/rtl/$$(basename $$file) || files="$$files $$file"; done; \
 	missed=0; \
 	for seed in $(EXTRA_SEEDS); do \
-		log=$$copy/$(EXTRA_MUTANT_TEST_$(1)).$$seed.log; \
-		reference=$(CHECK_DIR)/$(EXTRA_NAME)/mutant_reference/$(EXTRA_MUTANT_TEST_$(1)).$$seed.log; \
-		if ( $(call sim_bench,steering_tb,$$files $(EXTRA_BENCH) $(call extra_checkers,$$latency),+test=$(EXTRA_MUTANT_TEST_$(1)) +seed=$$seed,$$log) ) \
+		log=$$copy/$(call mutant_test,$(1)).$$seed.log; \
+		reference=$(CHECK_DIR)/$(EXTRA_NAME)/mutant_reference/$(call mutant_test,$(1)).$$seed.log; \
+		if ( $(call sim_bench,steering_tb,$$files $(EXTRA_BENCH) $(call extra_checkers,$$latency,$(EXTRA_RELEASE)),+test=$(call mutant_test,$(1)) +seed=$$seed,$$log) ) \
 			&& grep -q '^BENCH PASS$$' $$log; then \
-			missed=1; echo "MUTANT MISSED $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed passes"; \
-		elif ! grep -q "^test $(EXTRA_MUTANT_TEST_$(1)) seed $$seed:" $$reference; then \
+			missed=1; echo "MUTANT MISSED $(1): $(call mutant_test,$(1)) seed $$seed passes"; \
+		elif ! grep -q "^test $(call mutant_test,$(1)) seed $$seed:" $$reference; then \
 			missed=1; echo "MUTANT MISSED $(1): the unpatched run at seed $$seed did not finish, see $$reference"; \
-		elif grep -q -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$reference; then \
+		elif grep -q -F '$(call mutant_failure,$(1))' $$reference; then \
 			missed=1; echo "MUTANT MISSED $(1): the unpatched run at seed $$seed gives the same failure"; \
-		elif grep -q -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$log; then \
-			echo "MUTANT CAUGHT $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed"; grep -m 1 -F '$(EXTRA_MUTANT_FAILURE_$(1))' $$log; \
+		elif grep -q -F '$(call mutant_failure,$(1))' $$log; then \
+			echo "MUTANT CAUGHT $(1): $(call mutant_test,$(1)) seed $$seed"; grep -m 1 -F '$(call mutant_failure,$(1))' $$log; \
 		else \
-			missed=1; echo "MUTANT MISSED $(1): $(EXTRA_MUTANT_TEST_$(1)) seed $$seed fails without its own failure, see $$log"; \
+			missed=1; echo "MUTANT MISSED $(1): $(call mutant_test,$(1)) seed $$seed fails without its own failure, see $$log"; \
 		fi; \
 	done; \
 	test $$missed = 0
@@ -419,19 +467,23 @@ $(call extra_targets,check-extra-mutants):
 		else missed=$$((missed + 1)); fi;) \
 	echo "$@: $$caught passed, $$missed failed"; test $$missed = 0
 
-# LOCKED BENCH ON RELEASE 3.0
+# LOCKED BENCH ON RELEASES 3.0 AND 3.2
 # The bench of release 2.0, with write clock A at 7.272 ns, runs as the
-# sign-off command runs it, with no checker bound, on the 3.0 RTL and
+# sign-off command runs it, with no checker bound, on the release's RTL and
 # netlists. Its runs are those of the 2.0 design file.
 LOCKED_BENCH_2_0 = $(LP_SRC)/tb/wf_model.sv $(LP_SRC)/tb/wf_bench.sv $(LP_SRC)/tb/write_formatter_tb.sv
 
 check-locked-bench-150: EXTRA_RELEASE := grade_150
 check-locked-bench-150: $(LP_SRC)/applied $(G150_SRC)/applied
+check-locked-bench-32: EXTRA_RELEASE := eco32
+check-locked-bench-32: $(LP_SRC)/applied $(G150_SRC)/applied $(E32_SRC)/applied
+
+check-locked-bench-150 check-locked-bench-32:
 	@test "$$(grep -o '+test=[a-z_]*' designs/$(LP_TOP).json | sed 's/^+test=//' | xargs)" = "$(strip $(EXTRA_LOCKED_TESTS))" \
 		|| { echo "EXTRA_LOCKED_TESTS differs from the runs of designs/$(LP_TOP).json"; exit 1; }
 	@passed=0; failed=0; \
 	$(call bench_runs,$(EXTRA_NAME)/locked_2_0_rtl,write_formatter_tb,$(EXTRA_RTL) $(LOCKED_BENCH_2_0),$(EXTRA_LOCKED_TESTS),1); \
-	if $(call netlists_ready,$(EXTRA_NETLISTS),$(EXTRA_SRC)/rtl); then \
+	if $(call netlists_ready,$(EXTRA_NETLISTS),$(EXTRA_NETLIST_SOURCES)); then \
 		$(call bench_runs,$(EXTRA_NAME)/locked_2_0_netlist,write_formatter_tb,$(EXTRA_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) \
 			$(LOCKED_BENCH_2_0),$(EXTRA_LOCKED_TESTS),1); \
 	else \
