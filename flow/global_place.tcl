@@ -3,6 +3,10 @@ load_stage power_grid
 
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+set hook [file join $level_dir global_place.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
 
 report_design_area > [file join $report_dir global_place_area.rpt]
 save_stage global_place

@@ -12,12 +12,30 @@ if {$enable_net eq "NULL"} {
   $enable_port connect $enable_net
 }
 
+# A flip-flop held by dont_touch with its clock tied off is a spare, which
+# never shifts and stays out of the chains.
+proc tied_off {inst} {
+  if {![$inst isDoNotTouch]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $::tie_masters [[[$iterm getInst] getMaster] getName]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SWAP
 set flops {}
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![dict exists $scan_twins $master_name]} {
+  if {![dict exists $scan_twins $master_name] || [tied_off $inst]} {
     continue
   }
   lappend flops $inst
@@ -79,7 +97,8 @@ puts "scan: $swapped flip-flops swapped for scan flip-flops"
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL" && [$master findMTerm $scan_enable_pin] eq "NULL"} {
+  if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL" && [$master findMTerm $scan_enable_pin] eq "NULL"
+      && ![tied_off $inst]} {
     lappend plain "[$inst getName] ([$master getName])"
   }
 }

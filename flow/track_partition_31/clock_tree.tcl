@@ -1,0 +1,1 @@
+source flow/track_partition_150/clock_tree.tcl

@@ -1,0 +1,2 @@
+source flow/write_formatter_150/floorplan.tcl
+create_spares $spare_clusters

@@ -1,0 +1,1 @@
+source flow/write_formatter_150/power_grid.tcl

@@ -1,0 +1,1 @@
+source flow/write_formatter_150/shift_hold.tcl
