@@ -438,3 +438,54 @@ check-locked-bench-150: $(LP_SRC)/applied $(G150_SRC)/applied
 		failed=$$((failed + 1)); \
 	fi; \
 	$(call bench_count,$@)
+
+# SPARE CELLS
+# The final DEF of each level of releases 3.1 and 3.2 against the spare plan:
+# clusters, the mix in each, the largest distance from a logic cell to the
+# nearest cluster centre (SPARE_DISTANCE_<level>, in um), tie-offs and
+# placement status. Only a level marked as an ECO may have spares in use.
+# SPARE_BUILD is the build that holds the DEFs, and SPARE_DEF_<level> names
+# one file in place of a final DEF.
+SPARE_LEVELS ?= $(PARTITION)_31 $(TOP)_31 $(E32_TOP)
+SPARE_BUILD ?= $(BUILD)
+SPARE_DIR = $(CHECK_DIR)/spares
+SPARE_MIX := nor4_1:5 nand3_1:1 nand2_1:2 nor2_1:2 inv_1:2 mux2_1:1 xor2_1:1 a21oi_1:1 o21ai_1:1 dfrbpq_1:1 \
+	dlygate4sd3_1:1 buf_2:1 tie:7
+
+SPARE_CLUSTERS_$(PARTITION)_31 ?= 25
+SPARE_DISTANCE_$(PARTITION)_31 ?= 150
+SPARE_LEFS_$(PARTITION)_31 ?= $(MACRO_LEFS_$(PARTITION))
+SPARE_CLUSTERS_$(TOP)_31 ?= 12
+SPARE_DISTANCE_$(TOP)_31 ?= 250
+SPARE_LEFS_$(TOP)_31 ?= $(SPARE_BUILD)/$(PARTITION)_31/$(PARTITION).lef
+SPARE_CLUSTERS_$(E32_TOP) ?= $(SPARE_CLUSTERS_$(TOP)_31)
+SPARE_DISTANCE_$(E32_TOP) ?= $(SPARE_DISTANCE_$(TOP)_31)
+SPARE_LEFS_$(E32_TOP) ?= $(SPARE_LEFS_$(TOP)_31)
+SPARE_ECO_$(E32_TOP) ?= 1
+
+spare_def = $(or $(SPARE_DEF_$(1)),$(SPARE_BUILD)/$(1)/final.def)
+
+# $(call run_spares,LEVEL,DEF,OUT_DIR): the table in OUT_DIR/LEVEL.txt,
+# shown before the verdict
+run_spares = rm -f $(3)/$(1).txt; \
+	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" SPARE_CLUSTERS="$(SPARE_CLUSTERS_$(1))" \
+	SPARE_DISTANCE="$(SPARE_DISTANCE_$(1))" SPARE_ECO="$(SPARE_ECO_$(1))" REPORT=$(3)/$(1).txt \
+	$(run_check_session) scripts/check_spares.tcl > $(3)/$(1).log 2>&1; \
+	status=$$?; test ! -f $(3)/$(1).txt || { cat $(3)/$(1).txt; echo; }; (exit $$status); \
+	$(call check_verdict,SPARES,$(3)/$(1).log)
+
+.PHONY: check-spares $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
+
+check-spares:
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; \
+	$(foreach level,$(SPARE_LEVELS),( $(call run_spares,$(level),$(call spare_def,$(level)),$(SPARE_DIR)) ) || failed=1;) \
+	test $$failed = 0
+
+define spares_rule
+check-spares-$(1):
+	@mkdir -p $(SPARE_DIR)
+	@$$(call run_spares,$(1),$$(call spare_def,$(1)),$(SPARE_DIR))
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spares_rule,$(level))))
+
