@@ -474,7 +474,7 @@ run_spares = rm -f $(3)/$(1).txt; \
 	status=$$?; test ! -f $(3)/$(1).txt || { cat $(3)/$(1).txt; echo; }; (exit $$status); \
 	$(call check_verdict,SPARES,$(3)/$(1).log)
 
-.PHONY: check-spares $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
+.PHONY: check-spares check-spares-case $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
 
 check-spares:
 	@mkdir -p $(SPARE_DIR)
@@ -489,3 +489,22 @@ check-spares-$(1):
 endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spares_rule,$(level))))
 
+# The partition's DEF with cluster c00 taken out, its components and their
+# pins on every net, must fail on the cluster count. The header's component
+# count is lowered to match, because the check refuses a header that
+# disagrees with the components.
+SPARE_CASE_LEVEL ?= $(PARTITION)_31
+SPARE_CASE_DIR = $(CASE_DIR)/spares
+SPARE_CASE_DEF = $(SPARE_CASE_DIR)/$(SPARE_CASE_LEVEL).def
+check-spares-case:
+	@rm -rf $(SPARE_CASE_DIR)
+	@mkdir -p $(SPARE_CASE_DIR)
+	@source=$(call spare_def,$(SPARE_CASE_LEVEL)); \
+	removed=$$(sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $$source | grep -c '^ *- spare_c00_'); \
+	test "$$removed" -gt 0 || { echo "$$source holds no cluster c00"; exit 1; }; \
+	sed -f tests/cases/spares/cluster_removed.sed $$source \
+		| awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;$$/ && !done { $$2 -= removed; done = 1 } { print }' > $(SPARE_CASE_DEF)
+	@! ( $(call run_spares,$(SPARE_CASE_LEVEL),$(SPARE_CASE_DEF),$(SPARE_CASE_DIR)) ) \
+		&& grep -q "^SPARES FAIL $(SPARE_CASE_LEVEL): [0-9]* clusters, fewer than the plan's $(SPARE_CLUSTERS_$(SPARE_CASE_LEVEL))$$" \
+			$(SPARE_CASE_DIR)/$(SPARE_CASE_LEVEL).log
+	@echo "tests/cases/spares/cluster_removed.sed fails as it must"

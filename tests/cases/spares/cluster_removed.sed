@@ -1,0 +1,4 @@
+/^COMPONENTS /,/^END COMPONENTS/{
+/^ *- spare_c00_/d
+}
+s/ ( spare_c00_[^ ]* [^ ]* )//g
