@@ -465,10 +465,12 @@ SPARE_ECO_$(E32_TOP) ?= 1
 
 spare_def = $(or $(SPARE_DEF_$(1)),$(SPARE_BUILD)/$(1)/final.def)
 
-# $(call run_spares,LEVEL,DEF,OUT_DIR): the table in OUT_DIR/LEVEL.txt,
-# shown before the verdict
+# $(call run_spares,LEVEL,DEF,OUT_DIR[,CLUSTERS]): the table in
+# OUT_DIR/LEVEL.txt, shown before the verdict. CLUSTERS takes the place of
+# the level's planned cluster count.
 run_spares = rm -f $(3)/$(1).txt; \
-	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" SPARE_CLUSTERS="$(SPARE_CLUSTERS_$(1))" \
+	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" \
+	SPARE_CLUSTERS="$(or $(4),$(SPARE_CLUSTERS_$(1)))" \
 	SPARE_DISTANCE="$(SPARE_DISTANCE_$(1))" SPARE_ECO="$(SPARE_ECO_$(1))" REPORT=$(3)/$(1).txt \
 	$(run_check_session) scripts/check_spares.tcl > $(3)/$(1).log 2>&1; \
 	status=$$?; test ! -f $(3)/$(1).txt || { cat $(3)/$(1).txt; echo; }; (exit $$status); \
@@ -490,9 +492,10 @@ endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spares_rule,$(level))))
 
 # The partition's DEF with cluster c00 taken out, its components and their
-# pins on every net, must fail on the cluster count. The header's component
-# count is lowered to match, because the check refuses a header that
-# disagrees with the components.
+# pins on every net, must fail on the cluster count. The plan for this run is
+# the number of clusters in the DEF, so that the case holds whatever count
+# the plan sets. The header's component count is lowered to match, because
+# the check refuses a header that disagrees with the components.
 SPARE_CASE_LEVEL ?= $(PARTITION)_31
 SPARE_CASE_DIR = $(CASE_DIR)/spares
 SPARE_CASE_DEF = $(SPARE_CASE_DIR)/$(SPARE_CASE_LEVEL).def
@@ -500,11 +503,13 @@ check-spares-case:
 	@rm -rf $(SPARE_CASE_DIR)
 	@mkdir -p $(SPARE_CASE_DIR)
 	@source=$(call spare_def,$(SPARE_CASE_LEVEL)); \
-	removed=$$(sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $$source | grep -c '^ *- spare_c00_'); \
+	sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $$source > $(SPARE_CASE_DIR)/components.txt || exit 1; \
+	clusters=$$(sed -n 's/^ *- spare_c\([0-9][0-9]\)_.*/\1/p' $(SPARE_CASE_DIR)/components.txt | sort -u | wc -l); \
+	removed=$$(grep -c '^ *- spare_c00_' $(SPARE_CASE_DIR)/components.txt); \
 	test "$$removed" -gt 0 || { echo "$$source holds no cluster c00"; exit 1; }; \
 	sed -f tests/cases/spares/cluster_removed.sed $$source \
-		| awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;$$/ && !done { $$2 -= removed; done = 1 } { print }' > $(SPARE_CASE_DEF)
-	@! ( $(call run_spares,$(SPARE_CASE_LEVEL),$(SPARE_CASE_DEF),$(SPARE_CASE_DIR)) ) \
-		&& grep -q "^SPARES FAIL $(SPARE_CASE_LEVEL): [0-9]* clusters, fewer than the plan's $(SPARE_CLUSTERS_$(SPARE_CASE_LEVEL))$$" \
+		| awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;$$/ && !done { $$2 -= removed; done = 1 } { print }' > $(SPARE_CASE_DEF); \
+	! ( $(call run_spares,$(SPARE_CASE_LEVEL),$(SPARE_CASE_DEF),$(SPARE_CASE_DIR),$$clusters) ) \
+		&& grep -q "^SPARES FAIL $(SPARE_CASE_LEVEL): $$((clusters - 1)) clusters, fewer than the plan's $$clusters$$" \
 			$(SPARE_CASE_DIR)/$(SPARE_CASE_LEVEL).log
 	@echo "tests/cases/spares/cluster_removed.sed fails as it must"
