@@ -42,3 +42,101 @@ $(E32_DIR)/synth.v: $(E32_DIR)/synth.sum
 	@cp $(E32_DIR)/synth/netlist.v $@
 
 eco32-synth: $(E32_DIR)/synth.v
+
+# NETS THAT THE PATCH JOINS
+# Found by their function of the registers in the routed netlist of release 3.1
+E32_START := $(BUILD)/$(S31_TOP)/final
+E32_PATCH := eco/step_zero/spare_patch.tcl
+$(E32_DIR)/found_nets.tcl: $(E32_START).odb eco/step_zero/nets.txt scripts/find_nets.py $(MACRO_LIBS_$(S31_TOP)_slow)
+	@mkdir -p $(E32_DIR)
+	@echo "nets of $(E32_TOP)"
+	@python3 scripts/find_nets.py --netlist $(E32_START).v --lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS_$(S31_TOP)_slow)) \
+		--nets eco/step_zero/nets.txt --tcl $@ > $(E32_DIR)/found_nets.log || { cat $(E32_DIR)/found_nets.log; exit 1; }
+
+# LAYOUT
+# The patch takes spare cells of the routed 3.1 top and routes only the nets
+# that it touches. The flow's final stage then writes the database, netlist
+# and parasitics, with no repair between.
+MACRO_LEFS_$(E32_TOP) := $(MACRO_LEFS_$(S31_TOP))
+MACRO_GDS_$(E32_TOP) := $(MACRO_GDS_$(S31_TOP))
+$(foreach c,$(CORNERS),$(eval MACRO_LIBS_$(E32_TOP)_$(c) := $(MACRO_LIBS_$(S31_TOP)_$(c))))
+MACRO_LIBS_$(E32_TOP) := $(MACRO_LIBS_$(S31_TOP))
+E32_ENV = SPEED_GRADE=$(G150_GRADE) LEVEL=$(TOP) FLOW_LEVEL=$(S31_TOP) BUILD_DIR=$(E32_DIR) NETLIST=$(E32_DIR)/synth.v \
+	SDC=$(SDC_$(TOP)) SHIFT_SDC=$(SHIFT_SDC_$(TOP)) $(call macro_env,$(S31_TOP))
+
+$(E32_DIR)/eco.sum: $(E32_START).odb $(E32_DIR)/found_nets.tcl $(E32_PATCH) flow/spare_eco.tcl $(S31_FLOW) \
+		$(wildcard flow/$(S31_TOP)/*.tcl) $(wildcard flow/$(G150_TOP)/*.tcl) $(wildcard flow/$(TOP)/*.tcl) $(FLOW_COMMON) \
+		$(SDC_FILES_$(TOP)) $(MACRO_LEFS_$(E32_TOP)) $(MACRO_LIBS_$(E32_TOP)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SDC_$(TOP)) grade $(G150_GRADE))
+
+$(E32_DIR)/eco.odb: $(E32_DIR)/eco.sum
+	@echo "spare eco of $(E32_TOP)"
+	@$(E32_ENV) ECO_START=$(E32_START).odb ECO_NETS=$(E32_DIR)/found_nets.tcl ECO_PATCH=$(E32_PATCH) \
+		$(call run_stage,flow/spare_eco.tcl,$(E32_DIR)/spare_eco.log)
+
+$(E32_DIR)/final.sum: $(E32_DIR)/eco.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES_$(TOP)) $(MACRO_LEFS_$(E32_TOP)) \
+		$(MACRO_LIBS_$(E32_TOP)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SDC_$(TOP)) grade $(G150_GRADE))
+
+$(E32_DIR)/final.odb: $(E32_DIR)/final.sum
+	@echo "final of $(E32_TOP)"
+	@$(E32_ENV) $(call run_stage,flow/final.tcl,$(E32_DIR)/final.log)
+
+# What the ECO changed against the 3.1 top, from the two DEFs
+$(E32_DIR)/reports/spare_eco_changes.rpt: $(E32_DIR)/final.odb scripts/eco_changes.py
+	@python3 scripts/eco_changes.py --start $(E32_START).def --final $(E32_DIR)/final.def --lef $(TECH_LEF) --out $@
+
+$(E32_DIR)/final.gds: $(E32_DIR)/final.odb flow/gds.py $(MACRO_GDS_$(E32_TOP))
+	@echo "gds of $(E32_TOP)"
+	@$(call run_gds,$(E32_DIR)/final.def,$@,$(CELL_LEF) $(MACRO_LEFS_$(E32_TOP)),$(CELL_GDS) $(MACRO_GDS_$(E32_TOP)),$(E32_DIR)/gds.log)
+
+# VIEWS
+# The abstract and one timing view for each corner, each in a session of its own
+$(E32_DIR)/views.sum: $(E32_DIR)/final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES_$(TOP)) FORCE
+	$(call stamp,$(filter-out FORCE,$^),final grade $(G150_GRADE))
+
+$(E32_DIR)/$(TOP).lef: $(E32_DIR)/views.sum
+	@echo "abstract of $(E32_TOP)"
+	@$(E32_ENV) VIEW_STAGE=final VIEW=lef VIEW_FILE=$@ $(call run_stage,flow/views.tcl,$(E32_DIR)/view_lef.log)
+
+$(E32_DIR)/$(TOP)_%.lib: $(E32_DIR)/views.sum
+	@echo "$* timing view of $(E32_TOP)"
+	@$(E32_ENV) VIEW_STAGE=final VIEW=$* VIEW_FILE=$@ $(call run_stage,flow/views.tcl,$(E32_DIR)/view_$*.log)
+
+.PHONY: eco32-nets eco32-eco eco32-final eco32-gds eco32-views eco32 eco32-power eco32-release eco32-signoff eco32-checks \
+	handoff-3.2 $(E32_TOP) $(E32_TOP)-gds
+eco32-nets: $(E32_DIR)/found_nets.tcl
+eco32-eco: $(E32_DIR)/eco.odb
+eco32-final: $(E32_DIR)/final.odb $(E32_DIR)/reports/spare_eco_changes.rpt
+eco32-gds: $(E32_DIR)/final.gds
+eco32-views: $(E32_DIR)/$(TOP).lef $(foreach c,$(CORNERS),$(E32_DIR)/$(TOP)_$(c).lib)
+eco32: eco32-gds eco32-final eco32-views
+$(E32_TOP) $(E32_TOP)-gds: eco32-gds
+
+eco32-power: $(E32_DIR)/final.odb
+	@python3 scripts/power_sources.py $(E32_DIR)/final.def $(E32_DIR)/power.toml
+	@cmp -s $(E32_DIR)/power.toml signoff/$(TOP).power.toml || \
+		{ echo "signoff/$(TOP).power.toml differs from the routed straps of $(E32_TOP)"; exit 1; }
+
+# RELEASE 3.2
+# The 3.1 partition with the ECO top, under the usual level names
+E32_RELEASE := $(BUILD)/release_3_2
+eco32-release:
+	@mkdir -p $(E32_RELEASE)/signoff
+	@ln -sfn ../$(S31_PARTITION) $(E32_RELEASE)/$(PARTITION)
+	@ln -sfn ../$(E32_TOP) $(E32_RELEASE)/$(TOP)
+	@ln -sfn ../../signoff/$(S31_PARTITION) $(E32_RELEASE)/signoff/$(PARTITION)
+	@ln -sfn ../../signoff/$(E32_TOP) $(E32_RELEASE)/signoff/$(TOP)
+
+eco32-signoff: eco32 eco32-src eco32-power
+	@signoff run signoff/$(E32_TOP).toml
+
+E32_CHECK_VARS = SPEED_GRADE=$(G150_GRADE) BUILD=$(E32_RELEASE) RTL_FILES="$(E32_RTL_FILES)" \
+	HANDOFF_FROM=$(E32_RELEASE)/. HANDOFF=$(E32_RELEASE)/handoff
+
+eco32-checks: eco32-release
+	@$(MAKE) -s -k $(E32_CHECK_VARS) checks
+
+handoff-3.2: eco32-release
+	@$(MAKE) -s $(E32_CHECK_VARS) HANDOFF=$(BUILD)/handoff_3_2 handoff-collect
+	@echo "release 3.2 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff_3_2/release.txt

@@ -136,7 +136,26 @@ proc area_of {inst} {
 # Fill and decap (spacers), taps and antenna diodes hold no logic that an ECO
 # would change, so only the other standard cells are measured against the
 # clusters. Macros and hardened partitions carry their own spares.
+# The logic is the cells of the synthesized netlist, where one is given, since
+# the buffers that placement and repair add along ports and wires change
+# nothing that an ECO would mend. Names are compared without their escapes.
 set excluded_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+set synthesized {}
+if {[info exists ::env(SPARE_NETLIST)] && $::env(SPARE_NETLIST) ne ""} {
+  if {[catch {open $::env(SPARE_NETLIST)} channel]} {
+    fail "cannot read the netlist '$::env(SPARE_NETLIST)'"
+  }
+  set synthesized [dict create]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\(} $line -> cell name]} {
+      dict set synthesized [string map {\\ {}} $name] 1
+    }
+  }
+  close $channel
+  if {[dict size $synthesized] == 0} {
+    fail "no cells in the netlist '$::env(SPARE_NETLIST)'"
+  }
+}
 set logic {}
 set unplaced {}
 set cell_area 0.0
@@ -156,6 +175,9 @@ foreach inst $instances {
   }
   if {![string match spare_* $name]} {
     if {[lsearch -exact $excluded_types $type] >= 0} {
+      continue
+    }
+    if {$synthesized ne "" && ![dict exists $synthesized [string map {\\ {}} $name]]} {
       continue
     }
     if {[$inst isPlaced]} {

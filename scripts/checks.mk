@@ -452,10 +452,10 @@ SPARE_DIR = $(CHECK_DIR)/spares
 SPARE_MIX := nor4_1:5 nand3_1:1 nand2_1:2 nor2_1:2 inv_1:2 mux2_1:1 xor2_1:1 a21oi_1:1 o21ai_1:1 dfrbpq_1:1 \
 	dlygate4sd3_1:1 buf_2:1 tie:7
 
-SPARE_CLUSTERS_$(PARTITION)_31 ?= 25
-SPARE_DISTANCE_$(PARTITION)_31 ?= 150
+SPARE_CLUSTERS_$(PARTITION)_31 ?= 42
+SPARE_DISTANCE_$(PARTITION)_31 ?= 220
 SPARE_LEFS_$(PARTITION)_31 ?= $(MACRO_LEFS_$(PARTITION))
-SPARE_CLUSTERS_$(TOP)_31 ?= 12
+SPARE_CLUSTERS_$(TOP)_31 ?= 15
 SPARE_DISTANCE_$(TOP)_31 ?= 250
 SPARE_LEFS_$(TOP)_31 ?= $(SPARE_BUILD)/$(PARTITION)_31/$(PARTITION).lef
 SPARE_CLUSTERS_$(E32_TOP) ?= $(SPARE_CLUSTERS_$(TOP)_31)
@@ -469,7 +469,7 @@ spare_def = $(or $(SPARE_DEF_$(1)),$(SPARE_BUILD)/$(1)/final.def)
 # OUT_DIR/LEVEL.txt, shown before the verdict. CLUSTERS takes the place of
 # the level's planned cluster count.
 run_spares = rm -f $(3)/$(1).txt; \
-	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" \
+	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" SPARE_NETLIST=$(SPARE_BUILD)/$(1)/synth.v \
 	SPARE_CLUSTERS="$(or $(4),$(SPARE_CLUSTERS_$(1)))" \
 	SPARE_DISTANCE="$(SPARE_DISTANCE_$(1))" SPARE_ECO="$(SPARE_ECO_$(1))" REPORT=$(3)/$(1).txt \
 	$(run_check_session) scripts/check_spares.tcl > $(3)/$(1).log 2>&1; \
