@@ -490,3 +490,78 @@ check-locked-bench-150 check-locked-bench-32:
 		failed=$$((failed + 1)); \
 	fi; \
 	$(call bench_count,$@)
+
+# SPARE CELLS
+# The final DEF of each level of releases 3.1 and 3.2 against the spare plan:
+# clusters, the mix in each, the largest distance from a logic cell to the
+# nearest cluster centre (SPARE_DISTANCE_<level>, in um), tie-offs and
+# placement status. Only a level marked as an ECO may have spares in use.
+# SPARE_BUILD is the build that holds the DEFs, and SPARE_DEF_<level> names
+# one file in place of a final DEF.
+SPARE_LEVELS ?= $(PARTITION)_31 $(TOP)_31 $(E32_TOP)
+SPARE_BUILD ?= $(BUILD)
+SPARE_DIR = $(CHECK_DIR)/spares
+SPARE_MIX := nor4_1:5 nand3_1:1 nand2_1:2 nor2_1:2 inv_1:2 mux2_1:1 xor2_1:1 a21oi_1:1 o21ai_1:1 dfrbpq_1:1 \
+	dlygate4sd3_1:1 buf_2:1 tie:7
+
+SPARE_CLUSTERS_$(PARTITION)_31 ?= 42
+SPARE_DISTANCE_$(PARTITION)_31 ?= 220
+SPARE_LEFS_$(PARTITION)_31 ?= $(MACRO_LEFS_$(PARTITION))
+SPARE_CLUSTERS_$(TOP)_31 ?= 15
+SPARE_DISTANCE_$(TOP)_31 ?= 250
+SPARE_LEFS_$(TOP)_31 ?= $(SPARE_BUILD)/$(PARTITION)_31/$(PARTITION).lef
+SPARE_CLUSTERS_$(E32_TOP) ?= $(SPARE_CLUSTERS_$(TOP)_31)
+SPARE_DISTANCE_$(E32_TOP) ?= $(SPARE_DISTANCE_$(TOP)_31)
+SPARE_LEFS_$(E32_TOP) ?= $(SPARE_LEFS_$(TOP)_31)
+SPARE_ECO_$(E32_TOP) ?= 1
+
+spare_def = $(or $(SPARE_DEF_$(1)),$(SPARE_BUILD)/$(1)/final.def)
+
+# $(call run_spares,LEVEL,DEF,OUT_DIR[,CLUSTERS]): the table in
+# OUT_DIR/LEVEL.txt, shown before the verdict. CLUSTERS takes the place of
+# the level's planned cluster count.
+run_spares = rm -f $(3)/$(1).txt; \
+	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" SPARE_NETLIST=$(SPARE_BUILD)/$(1)/synth.v \
+	SPARE_CLUSTERS="$(or $(4),$(SPARE_CLUSTERS_$(1)))" \
+	SPARE_DISTANCE="$(SPARE_DISTANCE_$(1))" SPARE_ECO="$(SPARE_ECO_$(1))" REPORT=$(3)/$(1).txt \
+	$(run_check_session) scripts/check_spares.tcl > $(3)/$(1).log 2>&1; \
+	status=$$?; test ! -f $(3)/$(1).txt || { cat $(3)/$(1).txt; echo; }; (exit $$status); \
+	$(call check_verdict,SPARES,$(3)/$(1).log)
+
+.PHONY: check-spares check-spares-case $(foreach level,$(SPARE_LEVELS),check-spares-$(level))
+
+check-spares:
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; \
+	$(foreach level,$(SPARE_LEVELS),( $(call run_spares,$(level),$(call spare_def,$(level)),$(SPARE_DIR)) ) || failed=1;) \
+	test $$failed = 0
+
+define spares_rule
+check-spares-$(1):
+	@mkdir -p $(SPARE_DIR)
+	@$$(call run_spares,$(1),$$(call spare_def,$(1)),$(SPARE_DIR))
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spares_rule,$(level))))
+
+# The partition's DEF with cluster c00 taken out, its components and their
+# pins on every net, must fail on the cluster count. The plan for this run is
+# the number of clusters in the DEF, so that the case holds whatever count
+# the plan sets. The header's component count is lowered to match, because
+# the check refuses a header that disagrees with the components.
+SPARE_CASE_LEVEL ?= $(PARTITION)_31
+SPARE_CASE_DIR = $(CASE_DIR)/spares
+SPARE_CASE_DEF = $(SPARE_CASE_DIR)/$(SPARE_CASE_LEVEL).def
+check-spares-case:
+	@rm -rf $(SPARE_CASE_DIR)
+	@mkdir -p $(SPARE_CASE_DIR)
+	@source=$(call spare_def,$(SPARE_CASE_LEVEL)); \
+	sed -n '/^COMPONENTS /,/^END COMPONENTS/p' $$source > $(SPARE_CASE_DIR)/components.txt || exit 1; \
+	clusters=$$(sed -n 's/^ *- spare_c\([0-9][0-9]\)_.*/\1/p' $(SPARE_CASE_DIR)/components.txt | sort -u | wc -l); \
+	removed=$$(grep -c '^ *- spare_c00_' $(SPARE_CASE_DIR)/components.txt); \
+	test "$$removed" -gt 0 || { echo "$$source holds no cluster c00"; exit 1; }; \
+	sed -f tests/cases/spares/cluster_removed.sed $$source \
+		| awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;$$/ && !done { $$2 -= removed; done = 1 } { print }' > $(SPARE_CASE_DEF); \
+	! ( $(call run_spares,$(SPARE_CASE_LEVEL),$(SPARE_CASE_DEF),$(SPARE_CASE_DIR),$$clusters) ) \
+		&& grep -q "^SPARES FAIL $(SPARE_CASE_LEVEL): $$((clusters - 1)) clusters, fewer than the plan's $$clusters$$" \
+			$(SPARE_CASE_DIR)/$(SPARE_CASE_LEVEL).log
+	@echo "tests/cases/spares/cluster_removed.sed fails as it must"
