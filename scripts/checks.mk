@@ -392,10 +392,12 @@ bench_count = echo "$(1): $$passed passed, $$failed failed"; test $$failed = 0
 netlists_ready = ready=1; \
 	set -- $(2); \
 	for netlist in $(1); do \
-		stamp=$${netlist%.v}.sum; rtl=$$1; shift; \
+		stamp=$${netlist%.v}.sum; rtl=$$1; test -z "$$rtl" || shift; \
 		if ! test -s $$netlist; then \
 			echo "EXTRA FAIL $$netlist is missing"; ready=0; \
-		elif ! { test -n "$$rtl" && test $$netlist -nt $$stamp && grep -q "^[0-9a-f]\{64\}  $$rtl/" $$stamp \
+		elif test -z "$$rtl"; then \
+			echo "EXTRA FAIL no source folder is given for $$netlist"; ready=0; \
+		elif ! { test $$netlist -nt $$stamp && grep -q "^[0-9a-f]\{64\}  $$rtl/" $$stamp \
 				&& grep "^[0-9a-f]\{64\}  $$rtl/" $$stamp | sha256sum -c --quiet --status; }; then \
 			echo "EXTRA FAIL $$netlist was not synthesized from $$rtl as it stands"; ready=0; \
 		fi; \
