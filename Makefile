@@ -246,10 +246,15 @@ $(BUILD)/%/$(PICTURE_STAGE).png: $(BUILD)/%/$(PICTURE_STAGE).odb flow/picture.tc
 
 pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png)
 
-# The README's picture: the routed top of the latest release beside one
-# routed partition
-doc-picture: $(BUILD)/$(G150_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(G150_PARTITION)/$(PICTURE_STAGE).png
-	@python3 scripts/layout_picture.py --out doc/layout.png $^
+# The README's picture: the routed top of release 3.1 beside one routed
+# partition, with the spare clusters marked. Release 3.2 differs from it in
+# wires alone.
+doc-picture: $(BUILD)/$(S31_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(S31_PARTITION)/$(PICTURE_STAGE).png scripts/mark_spares.py
+	@for level in $(S31_TOP) $(S31_PARTITION); do \
+		python3 scripts/mark_spares.py --def $(BUILD)/$$level/$(PICTURE_STAGE).def --picture $(BUILD)/$$level/$(PICTURE_STAGE).png \
+			--out $(BUILD)/$$level/spares.png || exit 1; \
+	done
+	@python3 scripts/layout_picture.py --out doc/layout.png $(BUILD)/$(S31_TOP)/spares.png $(BUILD)/$(S31_PARTITION)/spares.png
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_$(PARTITION) := $(CELL_LEF) $(SRAM_LEF)

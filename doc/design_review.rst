@@ -9,7 +9,9 @@ first review and S1 to S6 from the second. C1 to C5 come from a reading of the r
 for C1 to C5 of the flow. V1 to V5 come from a review of revision 1.1 (the plan, Revision 1.1) by a
 reviewer who was given only the specification and the change, and W1 to W5 from such a review of
 revision 2.0 (the plan, Revision 2.0). X1 to X4 come from such a review of revision 3.0 (the plan,
-Revision 3.0), which found no serious fault, and X5 from the extra testbench's check of the step-0 rule. The review of revision 2.0 worked each gate's cases by hand
+Revision 3.0), which found no serious fault, and X5 from the extra testbench's check of the step-0 rule.
+Y1 to Y12 come from such a review of revision 3.2 (the plan, Revision 3.2), which traced each case through
+the patched sequencer and also ran them in a simulation of its own. The review of revision 2.0 worked each gate's cases by hand
 and ran the 1.1 and 2.0 tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
 the top's gates were taken out again, which returns those registers to their 1.1 form, the host beat
 register aside, whose hold became an enable.
@@ -315,3 +317,78 @@ register aside, whose hold became an enable.
        logic is unchanged, so that release 3.0 keeps the function of release 2.0.
      - the extra testbench's step-0 case on the 2.0 and 3.0 RTL, with a checker that holds the jump between
        the interval and four cycles after it, and two mutants (a step of one LSB, a jump that does not wait)
+   * - Y1
+     - Step 0 within the band with intervals 0, 1, 2 and 1000, at the goal already, a ramp to 0.5 with
+       steering, both ramps of a band change, a grid that is not running, a step above the distance, a
+       reset in a ramp. Each does what revision 3.2 says.
+     - note
+     - None.
+     - the extra testbench's step-0 case of revision 3.2
+   * - Y2
+     - Only ``interval_over`` changes, only the ramp reads it, and it differs only with step 0 and an
+       interval of 2 or more. No proof that nothing else changes.
+     - note
+     - The locked bench and the 150 MHz bench pass unchanged on the 3.2 RTL and netlists, and the 3.1 rule's
+       checker runs on 3.1. No formal check of 3.1 against 3.2 under nonzero steps was written.
+     - the locked bench and the 150 MHz bench on 3.2
+   * - Y3
+     - The interface still gave the old rule, so a host or bench written from it expects the jump at the end
+       of the first interval, and 3.2 fails it for intervals of 2 or more.
+     - serious
+     - The interface gives the rule of 3.2 and of earlier releases, with the cycle of each, and says that
+       ``CHANGE_INTERVAL`` is not read with step 0.
+     - reading of the interface
+   * - Y4
+     - "In the first write-clock cycle of the ramp" leaves open whether the set-up cycle counts and which
+       signal carries the goal, so a jump in the set-up cycle or at the acceptance would fit the text.
+     - serious
+     - The plan and the interface count from the sequencer's acceptance: ``seq_ratio`` carries the goal from
+       cycle 3, against max(interval, 1) + 2 before.
+     - the extra testbench's checker, which requires that exact cycle
+   * - Y5
+     - The patch is applied to the 3.0 sources while the ECO is made on the 3.1 top, so either the
+       equivalence fails or 3.2 reverts a change of 3.1.
+     - minor
+     - Release 3.1 changes the layout alone, and its sources are those of 3.0. The plan says so.
+     - equivalence of the 3.2 netlist with its patched RTL
+   * - Y6
+     - With step 0 the grid runs at ``CHANGE_SWITCH`` and ``CHANGE_FIRST`` for a cycle or two, and a host
+       that used a long interval as a wait loses it.
+     - minor
+     - The plan and the integration notes state both, and that a step at or above the distance keeps the
+       earlier timing.
+     - reading of the notes
+   * - Y7
+     - The gate-level patch is the RTL change only if wired as intended, and the plan gave no pins.
+     - minor
+     - The plan lists each spare's inputs and output.
+     - equivalence of the routed 3.2 netlist with the patched RTL
+   * - Y8
+     - Size-1 spares take over every load of the compare, and the plan gave no timing for the chosen patch.
+     - minor
+     - The plan's result gives setup and hold of the patched top at sign-off.
+     - the sign-off run of release 3.2
+   * - Y9
+     - 32 nets and five tie nets are 37, and "as many again" is not 100.
+     - minor
+     - The plan counts 37 touched nets and allows about two neighbours each.
+     - reading of the plan
+   * - Y10
+     - Finding nets by random patterns proves nothing, and equivalence against the synthesized patched RTL
+       is netlist against netlist.
+     - minor
+     - The plan says that the search only finds nets, and that sign-off's RTL check compares the routed
+       netlist with the patched RTL itself.
+     - the equivalence and RTL checks of release 3.2
+   * - Y11
+     - Scan patterns, masks that change and simulation of the new rule on netlists were not mentioned.
+     - minor
+     - The plan and the release notes say that test patterns must be generated again and list the layers
+       that change. The extra case runs on the RTL, the benches on the netlists.
+     - reading of the notes
+   * - Y12
+     - A write-domain reset while the host's command toggle is 1 would make the sequencer carry out the last
+       command again, in the reviewer's own model of the host side.
+     - note
+     - None needed: the host's toggle resets on either reset (R5), so both ends of the crossing start at 0.
+     - the locked bench's reset cases

@@ -103,7 +103,7 @@ $(E32_DIR)/$(TOP)_%.lib: $(E32_DIR)/views.sum
 	@echo "$* timing view of $(E32_TOP)"
 	@$(E32_ENV) VIEW_STAGE=final VIEW=$* VIEW_FILE=$@ $(call run_stage,flow/views.tcl,$(E32_DIR)/view_$*.log)
 
-.PHONY: eco32-nets eco32-eco eco32-final eco32-gds eco32-views eco32 eco32-power eco32-release eco32-signoff eco32-checks \
+.PHONY: eco32-locked-bench eco32-nets eco32-eco eco32-final eco32-gds eco32-views eco32 eco32-power eco32-release eco32-signoff eco32-checks \
 	handoff-3.2 $(E32_TOP) $(E32_TOP)-gds
 eco32-nets: $(E32_DIR)/found_nets.tcl
 eco32-eco: $(E32_DIR)/eco.odb
@@ -140,3 +140,11 @@ eco32-checks: eco32-release
 handoff-3.2: eco32-release
 	@$(MAKE) -s $(E32_CHECK_VARS) HANDOFF=$(BUILD)/handoff_3_2 handoff-collect
 	@echo "release 3.2 from commit $$(git rev-parse --short HEAD)" > $(BUILD)/handoff_3_2/release.txt
+
+# LOCKED BENCH
+# The locked bench, with write clock A at 7.272 ns, on the 3.2 RTL and netlists
+# of the top, by the sign-off command's own function checks.
+eco32-locked-bench: eco32-src
+	@signoff run signoff/$(E32_TOP).toml --only $(G150_LOCKED_CHECKS) -D design=$(E32_TOP)_locked \
+		--out $(BUILD)/signoff/$(E32_TOP)_locked > $(BUILD)/signoff_$(E32_TOP)_locked.log 2>&1; \
+		status=$$?; tail -1 $(BUILD)/signoff_$(E32_TOP)_locked.log; exit $$status

@@ -54,6 +54,48 @@ proc loads_of {name} {
   return $loads
 }
 
+# The cell that drives a net, and the net on one pin of a cell
+proc driver_of {name} {
+  foreach iterm [[net_of $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "$::level: the net $name has no driver"
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  require {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} "[$inst getName] has no net on $pin"
+  return [[$iterm getNet] getName]
+}
+
+proc load_count {name} {
+  return [llength [loads_of $name]]
+}
+
+# The loads of a net, but for the cells that drive one of the other nets
+# named: where one polarity of a signal is made from the other, that inverter
+# stays on its net, or the patch would close a loop through it.
+proc loads_except {name others} {
+  set drivers {}
+  foreach other $others {
+    foreach iterm [[net_of $other] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[$iterm getInst] getName]
+      }
+    }
+  }
+  set loads {}
+  foreach iterm [loads_of $name] {
+    if {[lsearch -exact $drivers [[$iterm getInst] getName]] < 0} {
+      lappend loads $iterm
+    }
+  }
+  require {[llength $loads] > 0} "the net $name has no loads besides the drivers of $others"
+  return $loads
+}
+
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]

@@ -175,12 +175,14 @@ signoff-power: $(BUILD)/$(TOP)/final.odb
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
 
 # Every check runs, and the target fails at the end if any of them failed.
-# Releases 1.0 and 1.1 go in one lane, release 2.0 in another and release
-# 3.0 in a third, each run after the levels it holds. Each lane's output is
-# kept in a log of its own and shown when all are done.
+# Releases 1.0 and 1.1 go in one lane, release 2.0 in another, release 3.0
+# in a third and releases 3.1 and 3.2 in a fourth, each run after the levels
+# it holds. Each lane's output is kept in a log of its own and shown when all
+# are done.
 SIGNOFF_LANE_1 := $(PARTITION) $(TOP) $(ECO1)
 SIGNOFF_LANE_2 := $(LP_PARTITION) $(LP_TOP)
 SIGNOFF_LANE_3 := $(G150_LEVELS)
+SIGNOFF_LANE_4 := $(S31_LEVELS) $(E32_TOP)
 signoff_lane = s=0; for name in $(1); do \
 		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1 || s=1; \
 		tail -1 $(BUILD)/signoff_$$name.log; \
@@ -188,18 +190,20 @@ signoff_lane = s=0; for name in $(1); do \
 
 # Both lanes take the patched sources as made before them, so that neither
 # rewrites their stamps while the other reads them.
-SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied -o $(G150_SRC)/applied
+SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied -o $(G150_SRC)/applied -o $(E32_SRC)/applied
 
 signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power low-power-pins \
-		grade-150 grade-150-src grade-150-power
+		grade-150 grade-150-src grade-150-power spares spares-power eco32 eco32-src eco32-power
 	@status=0; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(BUILD)/signoff_lane_1.log 2>&1 & first=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(BUILD)/signoff_lane_2.log 2>&1 & second=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_3)) ) > $(BUILD)/signoff_lane_3.log 2>&1 & third=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_4)) ) > $(BUILD)/signoff_lane_4.log 2>&1 & fourth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
-	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log; \
+	wait $$fourth || status=1; \
+	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log $(BUILD)/signoff_lane_4.log; \
 	( s=0; $(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
 		$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
 		> $(BUILD)/checks_lane_1.log 2>&1 & first=$$!; \
@@ -209,10 +213,15 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) grade-150-checks handoff-3.0 check-extra-150 check-extra-mutants-150 \
 		check-locked-bench-150 grade-150-locked-bench $(foreach l,$(G150_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_3.log 2>&1 & third=$$!; \
+	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) spares-checks eco32-checks handoff-3.1 handoff-3.2 check-spares check-spares-case \
+		check-extra-32 check-extra-mutants-32 check-locked-bench-32 eco32-locked-bench \
+		$(foreach l,$(S31_LEVELS) $(E32_TOP),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
+		> $(BUILD)/checks_lane_4.log 2>&1 & fourth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
-	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log $(BUILD)/checks_lane_3.log; \
+	wait $$fourth || status=1; \
+	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log $(BUILD)/checks_lane_3.log $(BUILD)/checks_lane_4.log; \
 	exit $$status
 
 # EXTRA TESTBENCH
