@@ -74,13 +74,16 @@ function_check() {
 # the lanes, so that no two lanes ever rewrite them at once; the lanes take
 # them as they stand.
 shared_sources=(-o build/eco1/src/applied -o build/low_power/src/applied -o build/grade_150/src/applied
-  -o build/checks/extra/steering_tb.sv -o build/checks/extra_150/steering_tb.sv)
+  -o build/eco32/src/applied -o build/checks/extra/steering_tb.sv -o build/checks/extra_150/steering_tb.sv
+  -o build/checks/extra_32/steering_tb.sv)
 
 # PATCHED SOURCES
 step eco1_sources make -s eco1-src
 step low_power_sources make -s low-power-src
 step grade_150_sources make -s grade-150-src
-step extra_testbench_top make -s build/checks/extra/steering_tb.sv build/checks/extra_150/steering_tb.sv
+step eco32_sources make -s eco32-src
+step extra_testbench_top make -s build/checks/extra/steering_tb.sv build/checks/extra_150/steering_tb.sv \
+  build/checks/extra_32/steering_tb.sv
 
 # LANE 1: BENCH OF RELEASE 1.0
 # The sign-off command's function checks are most of the time, mutants above
@@ -99,9 +102,28 @@ lane_2() {
   step extra_mutants "${run[@]}" check-extra-mutants
 }
 
-# LANE 3: BENCH OF THE 2.0 TOP
+# LANE 3: BENCH OF THE 2.0 TOP, RELEASES 3.1 AND 3.2
+# Release 3.1 keeps the RTL and bench of 3.0, which lane 4 checks. The 3.2
+# top's bench runs without mutants, which only make signoff draws, since a
+# sixth top's mutants would take CI past 20 minutes. The 3.1 partition is
+# placed with its spares and checked against the spare plan, with its bad
+# input, once lane 5 has made the 3.0 netlist that it takes.
 lane_3() {
+  local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
+  local placed=(SPARE_DEF_track_partition_31=build/track_partition_31/detail_place.def)
+  local held=(-o build/track_partition_150/synth.sum -o build/track_partition_150/synth.v)
   step function_write_formatter_low_power function_check write_formatter_low_power
+  step eco32_top_synthesis "${run[@]}" eco32-synth
+  step early_write_formatter_32 signoff_step "$out/early_write_formatter_32.txt" signoff/write_formatter_32.toml \
+    --early build/write_formatter_32/synth.v --out "$out/early_write_formatter_32"
+  step bench_write_formatter_32 signoff_step "$out/bench_write_formatter_32.txt" signoff/write_formatter_32.toml \
+    --only lock,design,bench --out "$out/signoff_write_formatter_32"
+  step extra_rtl_32 "${run[@]}" check-extra-rtl-32
+  step extra_mutants_32 "${run[@]}" check-extra-mutants-32
+  step spares_partition_place after grade_150_partition_place "${run[@]}" "${held[@]}" track_partition_31-detail_place
+  step spares_partition_check "${run[@]}" "${placed[@]}" check-spares-track_partition_31 check-spares-case
+  step extra_netlist_32 after grade_150_partition_place "${run[@]}" "${held[@]}" check-extra-netlist-32
+  step locked_bench_32 "${run[@]}" check-locked-bench-32
 }
 
 # LANE 4: BENCH OF THE 3.0 TOP, AND THE EXTRA TESTBENCH ON 3.0
@@ -155,7 +177,7 @@ lane_5() {
 }
 
 # RUN
-steps=(eco1_sources low_power_sources grade_150_sources extra_testbench_top
+steps=(eco1_sources low_power_sources grade_150_sources eco32_sources extra_testbench_top
   function_track_partition function_write_formatter function_write_formatter_eco1
   function_track_partition_low_power function_write_formatter_low_power
   function_track_partition_150 function_write_formatter_150
@@ -164,7 +186,9 @@ steps=(eco1_sources low_power_sources grade_150_sources extra_testbench_top
   grade_150_partition_place grade_150_equivalence early_track_partition_150
   extra_rtl extra_mutants extra_rtl_150 extra_mutants_150
   top_synthesis early_write_formatter low_power_top_synthesis grade_150_top_synthesis early_write_formatter_150
-  extra_netlist extra_netlist_150 locked_bench_150 documents reset_state)
+  extra_netlist extra_netlist_150 locked_bench_150 documents reset_state
+  eco32_top_synthesis early_write_formatter_32 bench_write_formatter_32 extra_rtl_32 extra_mutants_32
+  spares_partition_place spares_partition_check extra_netlist_32 locked_bench_32)
 start=$SECONDS
 pids=()
 for number in 1 2 3 4 5; do
