@@ -459,8 +459,10 @@ A change whose ``CHANGE_BAND`` equals the band in use ramps within the band, and
 ``CHANGE_FIRST`` are then unused. A ``CHANGE_STEP`` of 0 moves the ratio to its goal in one step. From
 revision 3.2 the step comes in the first write-clock cycle of each ramp, and ``CHANGE_INTERVAL`` is not
 read: ``seq_ratio`` carries the goal from the third write-clock cycle after the one in which the
-sequencer accepts the change. In earlier releases it comes at the end of the first interval, from cycle
-max(``CHANGE_INTERVAL``, 1) + 2. A step at or above the distance to the goal keeps the earlier timing in
+sequencer accepts the change, and the partitions' ``seq_ratio`` from the fourth. In a band change the ramp
+on the new clock counts from the first cycle that broadcasts the new band with ``CHANGE_FIRST``, and the
+target follows two cycles after it. In earlier releases the step comes at the end of the first interval,
+from cycle max(``CHANGE_INTERVAL``, 1) + 2. A step at or above the distance to the goal keeps the earlier timing in
 every release. While the grid has not
 started (not running, or a start still waiting for every track to be primed) the ratio and band are set at
 once and the mux still switches. The start uses the ratio at which the last change ended, 0.5 after either

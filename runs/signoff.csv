@@ -31,6 +31,22 @@ track_partition_150,setup_slack_ns,0.451865
 track_partition_150,synth_cells,19865
 track_partition_150,timed_endpoints,32729
 track_partition_150,wire_length_um,1.89064e+06
+track_partition_31,bench_bit_cell_rate,32
+track_partition_31,bench_window_end_ns,21427
+track_partition_31,bench_window_start_ns,8095
+track_partition_31,cell_area_um2,477840
+track_partition_31,core_area_um2,1.38434e+06
+track_partition_31,die_area_um2,1.40449e+06
+track_partition_31,excepted_endpoints,818
+track_partition_31,exceptions,15
+track_partition_31,hold_slack_ns,0.059658
+track_partition_31,max_delays_ns,6.5
+track_partition_31,period_ns,8
+track_partition_31,power_mw,14.4507
+track_partition_31,setup_slack_ns,0.296589
+track_partition_31,synth_cells,19865
+track_partition_31,timed_endpoints,32729
+track_partition_31,wire_length_um,1.94499e+06
 track_partition_low_power,bench_bit_cell_rate,32
 track_partition_low_power,bench_window_end_ns,22822
 track_partition_low_power,bench_window_start_ns,8278
@@ -79,6 +95,38 @@ write_formatter_150,setup_slack_ns,0.559654
 write_formatter_150,synth_cells,4995
 write_formatter_150,timed_endpoints,12273
 write_formatter_150,wire_length_um,1.05218e+06
+write_formatter_31,bench_bit_cell_rate,32
+write_formatter_31,bench_window_end_ns,21427
+write_formatter_31,bench_window_start_ns,8095
+write_formatter_31,cell_area_um2,157891
+write_formatter_31,core_area_um2,6.56315e+06
+write_formatter_31,die_area_um2,6.61801e+06
+write_formatter_31,excepted_endpoints,982
+write_formatter_31,exceptions,29
+write_formatter_31,hold_slack_ns,0.103882
+write_formatter_31,max_delays_ns,6.5
+write_formatter_31,period_ns,8
+write_formatter_31,power_mw,73.4684
+write_formatter_31,setup_slack_ns,0.514322
+write_formatter_31,synth_cells,4995
+write_formatter_31,timed_endpoints,12273
+write_formatter_31,wire_length_um,1.05119e+06
+write_formatter_32,bench_bit_cell_rate,32
+write_formatter_32,bench_window_end_ns,21427
+write_formatter_32,bench_window_start_ns,8095
+write_formatter_32,cell_area_um2,157891
+write_formatter_32,core_area_um2,6.56315e+06
+write_formatter_32,die_area_um2,6.61801e+06
+write_formatter_32,excepted_endpoints,982
+write_formatter_32,exceptions,29
+write_formatter_32,hold_slack_ns,0.103873
+write_formatter_32,max_delays_ns,6.5
+write_formatter_32,period_ns,8
+write_formatter_32,power_mw,73.4717
+write_formatter_32,setup_slack_ns,0.261983
+write_formatter_32,synth_cells,4977
+write_formatter_32,timed_endpoints,12273
+write_formatter_32,wire_length_um,1.05593e+06
 write_formatter_eco1,bench_bit_cell_rate,32
 write_formatter_eco1,bench_window_end_ns,22822
 write_formatter_eco1,bench_window_start_ns,8278

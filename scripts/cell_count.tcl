@@ -67,6 +67,7 @@ set classes {
   repair         placed "repair buffers"
   hold           placed "hold buffers"
   tie            placed "tie cells"
+  spare          placed "spare cells and their tie cells"
   port           placed "port buffers"
   antenna        placed "antenna diodes"
   tap            apart  "taps"
@@ -86,7 +87,8 @@ set rules {
   clock_tree   {$kind eq "CORE" && $repeater && [regexp $::clock_tree_names $name]}
   repair       {$kind eq "CORE" && $source eq "TIMING" && $repeater && [regexp {^(rebuffer|fanout|load_slew|max_cap|max_length)[0-9]+$} $name]}
   hold         {$kind eq "CORE" && $source eq "TIMING" && $repeater && [regexp {(^|_)hold[0-9]+$} $name]}
-  tie          {$kind eq "CORE" && $tie}
+  tie          {$kind eq "CORE" && $tie && ![regexp {^spare_c[0-9]+_} $name]}
+  spare        {$kind eq "CORE" && $source eq "NONE" && [regexp {^spare_c[0-9]+_} $name]}
   port         {$kind eq "CORE" && $source eq "TIMING" && $repeater && [regexp {^(input|output)[0-9]+$} $name]}
   antenna      {$kind eq "CORE_ANTENNACELL"}
   tap          {$kind eq "CORE_WELLTAP"}

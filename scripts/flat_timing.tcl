@@ -250,13 +250,19 @@ proc tree_root {pin} {
 # LATENCY AT EVERY REGISTER AND SRAM CLOCK PIN
 # Every sink in this kit, flip-flop, latch or SRAM, acts on its rising input,
 # so that transition gives its latency. A sink that no clock reaches would
-# drop out of its domain unseen, and fails.
+# drop out of its domain unseen, and fails. A spare flop's clock is tied off,
+# so it belongs to no domain and is counted apart.
 set latency [dict create]
 set sink_root [dict create]
 set sink_cell [dict create]
 set sink_count 0
+set spare_count 0
 foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
   set name [get_full_name $pin]
+  if {[regexp {(^|/)spare_c[0-9]+_[^/]*/CLK$} $name] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr spare_count
+    continue
+  }
   dict set sink_root $name [tree_root $pin]
   dict set sink_cell $name [get_property [get_property $pin instance] ref_name]
   set clocked 0
@@ -444,5 +450,5 @@ foreach {key value} [list \
 }
 close $summary
 file rename -force $summary_file.new $summary_file
-puts [format "flat timing %s: setup WNS %.3f ns, hold WNS %.3f ns, insertion %.3f ns (%s), skew %.3f ns (%s), track skew %.3f ns" \
-  $session $setup_wns $hold_wns $worst_insertion $worst_insertion_clock $worst_skew $worst_skew_domain $track_skew]
+puts [format "flat timing %s: setup WNS %.3f ns, hold WNS %.3f ns, insertion %.3f ns (%s), skew %.3f ns (%s), track skew %.3f ns, %d spare flops with their clocks tied off" \
+  $session $setup_wns $hold_wns $worst_insertion $worst_insertion_clock $worst_skew $worst_skew_domain $track_skew $spare_count]

@@ -6,6 +6,8 @@ import sys
 PARTITION = "track_partition"
 LIMIT = 1000
 SCAN_CELL = re.compile(r"^\s*(sg13g2_sdf\w+)\s+\S+\s*\(", re.MULTILINE)
+PLAIN_FLOP = re.compile(r"^\s*(sg13g2_df\w+)\s+\\?(\S+)\s*\(", re.MULTILINE)
+SPARE = re.compile(r"^spare_c\d+_")
 MODULE = re.compile(r"^\s*module\s+(\w+)\b(.*?)^\s*endmodule\b", re.MULTILINE | re.DOTALL)
 
 
@@ -66,6 +68,15 @@ def check_module(modules, module):
     if scan_width(body, "scan_out", module) != width:
         fail(f"module {module} has unequal scan_in and scan_out")
     own = len(SCAN_CELL.findall(body))
+
+    # A plain flip-flop shifts nothing. Only a spare, whose clock is tied off,
+    # may stay out of the chains.
+    plain = [name for _, name in PLAIN_FLOP.findall(body)]
+    strays = [name for name in plain if not SPARE.match(name)]
+    if strays:
+        fail(f"module {module} has {len(strays)} flip-flops outside the chains that are not spares, such as {strays[0]}")
+    if plain:
+        print(f"scan lengths: {len(plain)} spare flip-flops of {module} stay out of the chains, their clocks tied off")
     return width, own
 
 
