@@ -107,7 +107,11 @@ $(E32_DIR)/$(TOP)_%.lib: $(E32_DIR)/views.sum
 	handoff-3.2 $(E32_TOP) $(E32_TOP)-gds
 eco32-nets: $(E32_DIR)/found_nets.tcl
 eco32-eco: $(E32_DIR)/eco.odb
-eco32-final: $(E32_DIR)/final.odb $(E32_DIR)/reports/spare_eco_changes.rpt
+# The scan chains are those of the 3.1 top, which the ECO leaves as they are.
+$(E32_DIR)/reports/scan_chains.tsv: $(BUILD)/$(S31_TOP)/reports/scan_chains.tsv $(E32_DIR)/eco.odb
+	@cp $< $@
+
+eco32-final: $(E32_DIR)/final.odb $(E32_DIR)/reports/spare_eco_changes.rpt $(E32_DIR)/reports/scan_chains.tsv
 eco32-gds: $(E32_DIR)/final.gds
 eco32-views: $(E32_DIR)/$(TOP).lef $(foreach c,$(CORNERS),$(E32_DIR)/$(TOP)_$(c).lib)
 eco32: eco32-gds eco32-final eco32-views
