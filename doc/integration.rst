@@ -6,11 +6,55 @@ The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its h
 west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
 ``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
 them. Every figure below comes from the hand-off views of release 1.1 (``make handoff`` in run R41) unless
-it names another run. Release 3.0 takes the place of release 2.0 with write clock A at 150 MHz, as
-release 2.0 took the place of release 1.1 with less power, and the changes of both are listed first, the
-newer first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
+it names another run. Release 3.2 takes the place of release 3.1 with one rule of the sequencer changed
+in the metal layers, release 3.1 that of release 3.0 with spare cells, release 3.0 that of release 2.0
+with write clock A at 150 MHz, and release 2.0 that of release 1.1 with less power. The changes are
+listed first, the newest first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
 of commit ``1065c90``, and those of release 3.0 come from run R54, the clean release run from commit ``cec1987``. Ports and
 registers are specified in the ports and registers document.
+
+Changes in release 3.2
+======================
+
+Release 3.2 is release 3.1 with one rule changed as a metal-only ECO of the top. The partition, the base
+layers of the top (every cell, its place and the fill), the clock tree, the pins, pin order, outline and
+feed points are those of release 3.1, which the sign-off command's frozen check confirms against the
+routed 3.1 top. The masks that change are Metal1 to Metal5 and Via1 to Via4, so a chip that has taken
+release 3.1 keeps its base masks.
+
+The host sees one change. A speed change with ``CHANGE_STEP`` of 0 now moves the ratio to its goal in the
+first write-clock cycle of each ramp, and ``CHANGE_INTERVAL`` is not read: the grid takes the goal in the
+same cycles as a change with an interval of 1 did before. Software that used a step of 0 with a long
+interval as a timed wait must wait by itself, and in a band change with step 0 the grid runs at
+``CHANGE_SWITCH`` and at ``CHANGE_FIRST`` for one or two cycles only. A step at or above the distance to
+the goal gives the earlier timing. Every other rule, latency and gap is that of release 3.0.
+
+The chip takes three more changes:
+
+* Timing views: the top's views are new. Its own setup slack is +0.262 ns (+0.514 ns in 3.1), in the
+  sequencer, and the hand-off check matched sign-off at every port. The chip must take the new views.
+* Test: ten spare cells now join the sequencer's logic, so the chip's scan test patterns must be
+  generated again. The scan chains and their lengths are those of 3.1.
+* Power: 73.47 mW on the sustained workload at the typical corner, as in 3.1.
+
+Changes in release 3.1
+======================
+
+Release 3.1 is a drop-in for release 3.0. Function, pins, pin order, shapes, layers, outline, partition
+column, power straps and feed points are those of 3.0, which the sign-off command's frozen check confirms
+against the 3.0 layouts. Both levels are new layouts, so every view is new. Each holds clusters of spare
+cells for later metal-only fixes: 42 clusters in each partition and 15 in the top's spine, 1,092 and 390
+cells, 2.46% and 2.65% of the cell area. The spares' inputs are tied low, and their flops are held in
+reset with their clocks tied off, so they draw leakage alone and never toggle. They stay out of the scan
+chains, whose lengths are unchanged.
+
+The chip sees these changes against the views of release 3.0:
+
+* Timing views: new at each corner. Setup slack inside the partition is +0.297 ns (+0.452 ns), and at
+  the top +0.514 ns (+0.560 ns), and flat hold in scan shift keeps 24 ps (52 ps). The port budgets are
+  checked again by the hand-off check, which matched sign-off at every port.
+* Cells: 117,103 placed cells in all (110,808), the difference being the spares and their tie cells.
+* Power: 73.47 mW on the sustained workload at the typical corner (72.16 mW).
 
 Changes in release 3.0
 ======================

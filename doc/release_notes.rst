@@ -2,6 +2,181 @@
 Release notes
 =============
 
+Version 3.2
+===========
+
+Release 3.2 changes one rule of the speed-change sequencer, as a metal-only ECO on the routed top of
+release 3.1. A change with ``CHANGE_STEP`` of 0 moves the ratio to its goal in the first write-clock cycle
+of each ramp, without waiting for ``CHANGE_INTERVAL`` cycles: ``seq_ratio`` carries the goal from the
+third cycle after the sequencer accepts the change, where release 3.1 waited until cycle
+max(``CHANGE_INTERVAL``, 1) + 2. In a band change both ramps follow the rule. Everything else is as in
+release 3.1, and the partition is the 3.1 partition.
+
+The ECO takes ten spare cells of cluster ``spare_c06`` in the spine and changes only wires and vias:
+no cell is added, removed, resized or moved, the fill and the clock tree stay, and pins, pin order and
+outline are those of 3.1, which the sign-off command's frozen check confirms against the routed 3.1 top
+(``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``, ``outline``). Equivalence proves the
+routed netlist equal to the synthesized patched RTL. The patch is ``eco/step_zero/rtl.patch``, and the
+stage is ``flow/spare_eco.tcl`` with ``eco/step_zero/spare_patch.tcl``.
+
+Release 3.2 is signed off by run R59 (``--record``) on the working build at commit ``43f56a2``: SIGNOFF
+PASS in ``band_a``, ``band_b`` and ``scan_shift``.
+
+Layers and spares
+-----------------
+
+From the ECO stage's report (``build/write_formatter_32/reports/spare_eco_changes.rpt``), shapes added or
+removed by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Metal1
+     - Via1
+     - Metal2
+     - Via2
+     - Metal3
+     - Via3
+     - Metal4
+     - Via4
+     - Metal5
+   * - shapes
+     - 140
+     - 140
+     - 1,467
+     - 508
+     - 866
+     - 245
+     - 438
+     - 136
+     - 112
+
+TopVia1, TopMetal1 and TopMetal2 keep their shapes, and so do the supply wiring and every base layer.
+The masks that change are Metal1 to Metal5 and Via1 to Via4. 38 nets changed pins and 98 nets were routed
+again, 60 of them neighbours that the router moved, one a host clock net of the spine's tree. The spares
+used and left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used
+     - Left
+   * - ``spare_c06``
+     - 5 ``nor4_1``, ``nand3_1``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``o21ai_1`` (10)
+     - ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1``, ``xor2_1``, ``a21oi_1``, ``dfrbpq_1``,
+       ``dlygate4sd3_1``, ``buf_2`` (9)
+   * - the top's other 14 clusters
+     - none
+     - 19 each, 266 in all
+   * - each partition's 42 clusters
+     - none
+     - 798
+
+Figures
+-------
+
+.. list-table:: Release 3.2 (run R59), with release 3.1 in parentheses
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Top
+   * - setup slack, worst of three modes and three corners
+     - +0.262 ns (+0.514 ns)
+   * - hold slack
+     - +0.104 ns (+0.104 ns)
+   * - flat setup and hold across the hierarchy
+     - +0.261 ns, +0.024 ns (+0.296 ns, +0.024 ns)
+   * - nets routed again, cells changed
+     - 98 (goal at most 100), 0
+   * - power on the sustained workload, typical corner (estimate)
+     - 73.47 mW in all (73.47 mW)
+   * - mutants caught, all modules and control logic
+     - 26 of 30 and 17 of 20, the survivors of 3.0
+
+The worst setup path now runs through the new OAI gate from the interval counter into
+``u_sequencer.seq_ratio_q``.
+
+Known weaknesses
+----------------
+
+* Neither bench that the sign-off command runs makes a step-0 change while the grid runs, so no mutant
+  of the draw can be caught in the new term. The extra testbench holds the rule to its cycle on the RTL,
+  and catches four mutants of it (the testbench notes). On netlists the model accepts a step-0 jump in
+  any cycle, so the netlist is tied to the rule by equivalence alone.
+* 98 nets were routed again against a goal of 100. The router moved 60 neighbours, among them one clock
+  net, whose timing sign-off read again.
+* The NOR2 that fed the compare's B1 is left in place without a load.
+* The spares in use join the logic that scan tests, so the chip's test patterns must be generated again.
+
+Version 3.1
+===========
+
+Release 3.1 is release 3.0 with spare cells designed into both levels, so that a later fix can be made
+in the metal layers alone. RTL, netlists, floorplans, pins, pin order, outlines, feed points and flow
+settings are those of release 3.0, which the sign-off command's frozen check confirms against the 3.0
+layouts, so the chip takes it in place of 3.0. Both levels are new layouts, ``track_partition_31`` and
+``write_formatter_31``.
+
+Each cluster holds 19 spare cells for the kinds of change that the plan lists (a 20-bit compare with
+zero, gates and a mux into a next state, a toggle, a flop with reset, a hold or wire buffer) and seven
+tie cells, 279.4 um2. The partition has 42 clusters, 2.46% of its cell area, and the top 15, 2.65%.
+Every synthesized cell lies within 198.6 um of a cluster in the partition (plan 220 um) and 224.5 um at
+the top (plan 250 um). The spares are ``FIXED`` with ``dont_touch``, their inputs are tied low, and the
+spare flops keep their clocks tied off and stay out of the scan chains.
+
+Release 3.1 is signed off by run R59 (``--record``) on the working build at commit ``43f56a2``: SIGNOFF
+PASS at both levels in ``band_a``, ``band_b`` and ``scan_shift``. The project's checks pass on it, and
+the spare-cell check (``make check-spares``) fails as it must on a partition with one cluster removed.
+
+.. list-table:: Release 3.1 (run R59), with release 3.0 (run R54) in parentheses
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, worst of three modes and three corners
+     - +0.297 ns (+0.452 ns)
+     - +0.514 ns (+0.560 ns)
+   * - hold slack
+     - +0.060 ns (+0.056 ns)
+     - +0.104 ns (+0.095 ns)
+   * - flat setup and hold across the hierarchy
+     -
+     - +0.296 ns, +0.024 ns (+0.451 ns, +0.052 ns)
+   * - clock insertion, skew within a domain, skew across the tracks
+     -
+     - 3.90 ns, 0.282 ns, 0.085 ns (3.73 ns, 0.335 ns, 0.056 ns)
+   * - power on the sustained workload, typical corner (estimate)
+     - 14.45 mW (14.16 mW)
+     - 73.47 mW in all (72.16 mW)
+   * - placed cells
+     - 27,097 (25,613)
+     - 8,715 (8,356), 117,103 in all (110,808)
+   * - starting utilization
+     - 53.2% (52.3%)
+     -
+   * - static IR drop, worst rail (estimate)
+     - 0.087% (0.081%)
+     - 0.190% (0.185%)
+   * - mutants caught, all modules and control logic
+     - 29 of 30 and 20 of 20
+     - 26 of 30 and 17 of 20
+
+Known weaknesses
+----------------
+
+* The partition's setup slack fell from +0.452 to +0.297 ns. The worst path is the band select's fanout
+  into the precompensation registers, which the legalizer placed around the spare blocks.
+* Flat hold in scan shift keeps 24 ps at the fast corner (52 ps in 3.0).
+* The top's PHY slot buffers along the east edge lie 1.3 mm from the nearest cluster. They are port
+  buffers, which the distance of the plan leaves out.
+* The weaknesses of release 3.0 stand.
+
+
 Version 3.0
 ===========
 

@@ -3,54 +3,59 @@
 The write formatter of a 16-track tape drive channel chip turns per-track write data from the buffer
 manager into precompensated bit-cell transition positions for the write-driver PHY, and keeps writing
 through a change of tape speed. It is built in IHP SG13G2 with a 137.5 MHz write clock, and in a faster
-grade with write clock A at 150 MHz. The top level, `write_formatter`, holds the parser, the speed-change
+grade with write clock A at 150 MHz, which from release 3.1 carries spare cells for metal-only fixes. The top level, `write_formatter`, holds the parser, the speed-change
 sequencer and the glitch-free write-clock mux in a west spine, beside four copies of the hardened
 partition `track_partition`, each of which serves four tracks with one two-port SRAM per track. The
 specification is [the plan](doc/plan.rst), and the ports and registers are in [the interface
 specification](doc/interface.rst).
 
-![The routed top with its four partitions (left) and one routed partition (right)](doc/layout.png)
+![The routed top with its four partitions (left) and one routed partition (right), spare clusters in red](doc/layout.png)
 
-The picture is written by `make doc-picture` from the layouts of run R51: the routed top of release 3.0.
+The picture is written by `make doc-picture` from the layouts of run R59: the routed top and partition of
+release 3.1, with each cluster of spare cells marked in red. Release 3.2 differs from it in wires alone.
 
 ## Targets and results
 
-Release 3.0 is the current release: the function of release 2.0 with write clock A at 150 MHz, as a
-drop-in for release 2.0 with the same pins, outlines and feed points. Its partition adds one pipeline
-stage, so the latency from the bit buffer to the pins is 7 cycles, the specification's limit, instead of
-6. Both levels are new layouts built from the 2.0 sources with the patch in `grade_150/`. It is signed off by run R54, `make signoff` from a clean clone of `cec1987`: SIGNOFF PASS at all seven
-levels (the 1.0 partition and top, the 1.1 ECO top, both 2.0 levels and both 3.0 levels) in every mode,
-with the lock check passing, and every project check passing on releases 1.0 to 3.0 ([record
-030](runs/030-release-3-0-signoff.rst)). The sign-off command's release bars (`--release`) passed at both
-3.0 levels (run R55, on the build of R54).
-Release 2.0 is signed off by run R47, `make signoff` from a clean clone of `1065c90`
-([record 028](runs/028-release-2-0-signoff.rst)), and the release notes list all releases.
+Release 3.2 is the current release: release 3.1 with one rule of the speed-change sequencer changed as a
+metal-only ECO. A change with `CHANGE_STEP` of 0 moves the ratio to its goal in the first write-clock cycle
+of each ramp, without waiting for `CHANGE_INTERVAL` (the plan, Revision 3.2). The ECO takes ten spare
+cells of the routed 3.1 top and changes wires and vias alone: no cell is added, moved or resized, and
+the base layers, clock tree, pins and outline are those of 3.1. Release 3.1 is release 3.0 with spare
+cells designed into both levels (the plan, Revision 3.1), a drop-in for 3.0 with the same pins, outlines
+and feed points. Both are signed off by run R59 at `43f56a2`: SIGNOFF PASS at the 3.1 partition, the 3.1
+top and the 3.2 top in every mode, with every project check passing on both releases ([record
+031](runs/031-release-3-1-spares-3-2-eco.rst)). Release 3.0 is signed off by run R54, `make signoff`
+from a clean clone of `cec1987` ([record 030](runs/030-release-3-0-signoff.rst)), and the release notes
+list all releases.
 
 Setup and hold are the sign-off command's worst slack over the three modes and the slow, typical and fast
 corners, on extracted parasitics. The clock figures come from the project's flat timing across the
-hierarchy (`make check-timing`). Each cell gives the partition's figure, then the top's.
+hierarchy (`make check-timing`). Each cell gives the partition's figure, then the top's. Release 3.2 keeps
+the 3.1 partition, so its first figure is the partition's of 3.1.
 
-| Target | Specification | Release 3.0, R54 at `cec1987` | Release 2.0, R47 at `1065c90` |
-|---|---|---|---|
-| Write clock A | 150 MHz (3.0), 137.5 MHz (2.0) | 6.666 ns | 7.272 ns |
-| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.452 ns, +0.560 ns | +0.251 ns, +0.588 ns |
-| Hold slack, 50 ps uncertainty | at least 0 | +0.056 ns, +0.095 ns | +0.055 ns, +0.096 ns |
-| Flat setup and hold across the hierarchy | at least 0 | +0.451 ns, +0.052 ns | +0.251 ns, +0.054 ns |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | 3.73 ns, write clock | 3.92 ns, write clock |
-| Skew within each clock domain | at most 0.7 ns | 0.34 ns, host clock | 0.44 ns, write clock B |
-| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | 0.056 ns | 0.081 ns |
-| Latency from the bit buffer to the pins, equal on all tracks | at most 7 cycles | 7 cycles | 6 cycles |
-| Every crossing and asynchronous input bounded | 6.5 ns (3.0), 7.0 ns (2.0) | met | met |
-| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all |
-| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.081%, 0.185% | 0.071%, 0.196% |
-| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean |
-| Power on the sustained workload, typical corner (estimate) | no goal in 3.0; at most 68.2 mW in 2.0 | 14.16 mW, 72.16 mW in all | 12.56 mW, 65.48 mW in all |
-| Throughput | 32 cells a cycle (4.8 and 4.4 Gb/s) | 32.0 cells a cycle | 32.0 cells a cycle |
-| Band switch under sustained load | no cell lost, repeated or shifted | passes on RTL and netlists | passes on RTL and netlists |
-| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 |
-| Pins, pin order and outline against the layout replaced | unchanged | unchanged (2.0) | unchanged (1.1) |
-| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 25,613, 8,356; 110,808 in all | 25,616, 8,567; 111,031 in all |
-| Starting utilization of a partition | 53% | 52.3% | 52.1% |
+| Target | Specification | Release 3.2, R59 | Release 3.1, R59 | Release 3.0, R54 at `cec1987` |
+|---|---|---|---|---|
+| Write clock A | 150 MHz | 6.666 ns | 6.666 ns | 6.666 ns |
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.297 ns, +0.262 ns | +0.297 ns, +0.514 ns | +0.452 ns, +0.560 ns |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.060 ns, +0.104 ns | +0.060 ns, +0.104 ns | +0.056 ns, +0.095 ns |
+| Flat setup and hold across the hierarchy | at least 0 | +0.261 ns, +0.024 ns | +0.296 ns, +0.024 ns | +0.451 ns, +0.052 ns |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | 3.90 ns, write clock | 3.90 ns, write clock | 3.73 ns, write clock |
+| Skew within each clock domain | at most 0.7 ns | 0.28 ns, host clock | 0.28 ns, host clock | 0.34 ns, host clock |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | 0.085 ns | 0.085 ns | 0.056 ns |
+| Latency from the bit buffer to the pins, equal on all tracks | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Every crossing and asynchronous input bounded | 6.5 ns | met | met | met |
+| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.087%, 0.190% | 0.087%, 0.190% | 0.081%, 0.185% |
+| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | clean |
+| Power on the sustained workload, typical corner (estimate) | no goal | 14.45 mW, 73.47 mW in all | 14.45 mW, 73.47 mW in all | 14.16 mW, 72.16 mW in all |
+| Throughput | 32 cells a cycle (4.8 Gb/s) | 32.0 cells a cycle | 32.0 cells a cycle | 32.0 cells a cycle |
+| Band switch under sustained load | no cell lost, repeated or shifted | passes on RTL and netlists | passes on RTL and netlists | passes on RTL and netlists |
+| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 |
+| Pins, pin order and outline against the layout replaced | unchanged | unchanged (3.1), base layers and clock tree too | unchanged (3.0) | unchanged (2.0) |
+| Spare cells: clusters, share of cell area, largest distance (plan) | 1 to 3% of cell area | as 3.1, 10 of the top's in use | 42 and 15; 2.46% and 2.65%; 198.6 um (220) and 224.5 um (250) | none |
+| Metal-only ECO: cells changed, nets routed again (plan) | none changed; at most 100 | 0; 98 | | |
+| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 27,097, 8,715; 117,103 in all | 27,097, 8,715; 117,103 in all | 25,613, 8,356; 110,808 in all |
+| Starting utilization of a partition | 53% | 53.2% | 53.2% | 52.3% |
 
 Figures that rest on the SRAM's typical Liberty alone (power, IR drop) are estimates; the SRAMs carry
 about 1.6 mW of either figure. DRC and LVS treat the SRAM as a black box, and metal density was not
@@ -60,6 +65,14 @@ checked. Release 1.1's figures (run R42) are in [the release notes](doc/release_
 
 Closed:
 
+- Release 3.2 moves the ratio for a step of 0 in the ramp's first cycle, made on the routed 3.1 top
+  with ten spare cells and new wires alone (run R59, commit `43f56a2`). A review of the revision found
+  two serious faults in the text, the interface's old rule and an undefined cycle, both fixed (design
+  review, Y1 to Y12). The extra testbench holds the rule to its cycle and fails on the 3.1 RTL and on
+  each of its mutants.
+- Release 3.1 carries 42 clusters of spare cells in each partition and 15 at the top, 2.46% and 2.65% of
+  the cell area, at the starting utilization of 53.2% (run R59). The spare-cell check fails as it must on
+  a partition with a cluster removed.
 - Release 3.0 meets every target at 150 MHz. Timing the 2.0 layouts under its constraints (run R49) showed
   one failing class, the partition's table read, add and re-slot in one cycle (-0.335 ns). The re-slot now
   takes both cycles from registers, which spends the cycle of latency that the plan kept in reserve, and
@@ -70,6 +83,15 @@ Closed:
 
 Open and known weaknesses:
 
+- Neither bench that the sign-off command runs makes a step-0 change while the grid runs, so its mutant
+  draw cannot catch a fault in the new rule of 3.2. The extra testbench does, on the RTL alone; the
+  netlists are tied to the rule by equivalence.
+- Release 3.2 routed 98 nets again against a goal of 100, among them 60 neighbours that the router moved
+  and one host clock net.
+- Release 3.1's partition keeps +0.297 ns of setup against +0.452 ns in 3.0, and flat hold in scan shift
+  24 ps at the fast corner (52 ps in 3.0).
+- The top's PHY slot buffers along the east edge lie 1.3 mm from the nearest spare cluster.
+- The spares in use in 3.2 join the logic that scan tests, so the chip's test patterns must be made again.
 - Release 3.0 has no latency in reserve. Its gap bounds and latency differ from 2.0's, which the chip's
   head-skew calibration and software must take (the integration notes).
 - The locked bench runs unchanged on release 3.0 with write clock A at 7.272 ns, and its gap bounds count
@@ -99,36 +121,53 @@ source, bench, coverage and mutant checks at both levels of releases 1.0, 2.0 an
 of 1.1, each partition of 1.0, 2.0 and 3.0 through detailed placement with its equivalence (for 2.0 also
 against release 1.1), the floorplan and scan check, each top's synthesis and the early sign-off checks,
 the extra testbench on the 2.0 and 3.0 sources and netlists with its mutants, the locked testbench on
-the 3.0 RTL and netlists, the four-state reset simulation, and a check that every document parses. The
-steps run in five lanes side by side, each on three cores of its own at a pinned thread count, and each
-step's log and verdict stay in `build/ci/`. From a clean clone of `f431fe7`, with an empty HOME and nothing else running, it took 1,161 s for 35
-steps (record 030). The four tops' function checks, mostly mutants, take 770 to 850 s each on three cores,
-so the run cannot come much under 15 minutes on this machine.
+the 3.0 RTL and netlists, the four-state reset simulation, and a check that every document parses. For
+release 3.2 it runs the top's synthesis and early checks, the sign-off command's source and bench checks,
+and the extra and locked testbenches on its RTL and netlists, and for release 3.1 the partition through
+detailed placement with its spares against the spare plan and the spare check's bad input. The steps run
+in five lanes side by side, each on three cores of its own at a pinned thread count, and each step's log
+and verdict stay in `build/ci/`. @CI_FIGURE@
+
+Three checks of releases 3.1 and 3.2 are left to `make signoff`, which runs them all. The sign-off
+command's mutants of the 3.2 top would be a fifth top's draw of about 800 s on three cores, in a lane
+that is already full, and would take CI past 20 minutes. The 3.1 levels' function checks are those of
+release 3.0, whose RTL and bench they keep, and CI runs them once, for 3.0. The spare check on the routed
+3.1 and 3.2 levels needs their full layouts.
 
     make check-extra check-extra-mutants
     make check-extra-150 check-extra-mutants-150 check-locked-bench-150
+    make check-extra-32 check-extra-mutants-32 check-locked-bench-32
 
-run the extra testbench in `tests/` on the sources and synthesized netlists of release 2.0 or 3.0, and
-require it to fail on each mutant in `tests/mutants/` ([the testbench notes](tb/README.rst)). The last
-target runs the locked testbench on the 3.0 RTL and netlists. Together they take about two minutes.
+run the extra testbench in `tests/` on the sources and synthesized netlists of release 2.0, 3.0 or 3.2,
+and require it to fail on each mutant in `tests/mutants/` ([the testbench notes](tb/README.rst)). The
+last target of each line runs the locked testbench on that release's RTL and netlists. Each line takes
+about two minutes.
+
+    make spares eco32 check-spares check-spares-case
+
+build both levels of release 3.1 with their spare cells and the 3.2 ECO on the routed 3.1 top, and check
+each level's spares against the plan, and the check against a partition with a cluster removed.
 
     make signoff
 
-builds releases 1.0 to 3.0 from synthesis to GDS, rerunning only the stages whose inputs changed: both
+builds releases 1.0 to 3.2 from synthesis to GDS, rerunning only the stages whose inputs changed: both
 levels of 1.0 with the partition's views, the ECO of 1.1 on the routed 1.0 top, both 2.0 levels from the
-sources patched with `low_power/`, and both 3.0 levels from the 2.0 sources patched with `grade_150/`. It
-checks the top's feed points against its routed straps and the 2.0 pin lists against the released
-layouts, runs the sign-off command on all seven levels in three lanes (1.0 and 1.1, 2.0, 3.0), then every
-check of the project's own on releases 1.0 to 3.0 with the extra testbench, the locked testbench's
-function checks on 3.0, collects the hand-off of releases 2.0 and 3.0 and draws the layout pictures. It
-fails at the end if any step failed, and is not part of CI. From a clean clone it took 84.5 minutes (run R54). `make layout-digests` then
-compares the final DEF and GDS of every level with `runs/layout_digests.txt`.
+sources patched with `low_power/`, both 3.0 levels from the 2.0 sources patched with `grade_150/`, both
+3.1 levels from the 3.0 netlists with their spares (`spares/`), and the 3.2 ECO on the routed 3.1 top
+(`eco/step_zero/`). It checks the top's feed points against its routed straps and the 2.0 pin lists
+against the released layouts, runs the sign-off command on all ten levels in four lanes (1.0 and 1.1,
+2.0, 3.0, 3.1 and 3.2), then every check of the project's own on releases 1.0 to 3.2 with the extra
+testbench and the spare check, the locked testbench's function checks on 3.0 and 3.2, collects the
+hand-off of releases 2.0, 3.0, 3.1 and 3.2 and draws the layout pictures. It fails at the end if any step
+failed, and is not part of CI. @SIGNOFF_FIGURE@ `make layout-digests` then compares the final DEF and GDS
+of every level with `runs/layout_digests.txt`.
 
     make handoff
-    make handoff-3.0
+    make handoff-3.0 handoff-3.1 handoff-3.2
 
-collect the views of release 2.0 in `build/handoff/` and of release 3.0 in `build/handoff_3_0/` for chip
-integration (`make handoff-1.1` those of release 1.1 in `build/handoff_1_1/`): for each level the GDS,
+collect the views of release 2.0 in `build/handoff/` and of releases 3.0 to 3.2 in `build/handoff_3_0/`
+to `build/handoff_3_2/` for chip integration (`make handoff-1.1` those of release 1.1 in
+`build/handoff_1_1/`): for each level the GDS,
 LEF, Liberty at the slow, typical and fast corners, the final netlist, the sign-off run's SPEF at each
 corner, stand-alone constraints of each mode and corner, and the IR report, with the skew report of the
 flat timing. They need the sign-off runs and the release's checks first. [The integration
@@ -155,7 +194,8 @@ and the GDS is streamed with KLayout's Python module.
 | `designs/` | the design descriptions that the sign-off configuration reads |
 | `doc/` | the plan, interface, constraints, integration notes, design review and release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `eco/` | the RTL and testbench patches of revision 1.1 and the make include of its ECO |
+| `eco/` | the RTL and testbench patches of revision 1.1 and the make include of its ECO, and the RTL patch, net list and spare-cell patch of revision 3.2 with the make include of its metal-only ECO |
 | `low_power/` | the RTL patch of revision 2.0, the released pin lists and the make include of release 2.0 |
 | `grade_150/` | the RTL patch of revision 3.0 (write clock A at 150 MHz) and the make include of release 3.0 |
+| `spares/` | the make include of release 3.1, whose spare cells `flow/spare_cells.tcl` makes and places |
 | `tools/` | everything that names the flow's tools |
