@@ -674,6 +674,61 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 463,516; 154,271
      - 030
+   * - R56
+     - first build of release 3.1, spare cells at both levels
+     - both 3.1 levels
+     - GDS; the top first stopped in detailed placement on spares across a region edge
+     - +0.244, +0.434
+     - 0
+     - +0.057, +0.136
+     - n/r
+     - 0
+     - 477,840; 157,891
+     - 031
+   * - R57
+     - sign-off of the 3.1 partition
+     - 3.1 partition
+     - SIGNOFF FAIL on the record alone, every other check passed
+     - +0.297
+     - 0
+     - +0.060
+     - n/r
+     - 0 (sign-off)
+     - 477,840
+     - 031
+   * - R58
+     - five wirings of the 3.2 patch on the routed 3.1 top, one sign-off run
+     - 3.2 top
+     - final stage; the third wiring's sign-off failed on a loop
+     - +0.012, -0.265, +0.430, -0.380, +0.168
+     - 0 to -1.471
+     - +0.136
+     - n/r
+     - 0
+     - 157,891
+     - 031
+   * - R59
+     - releases 3.1 and 3.2 signed off with ``--record``
+     - 3.1 partition, 3.1 top, 3.2 top
+     - SIGNOFF PASS at all three
+     - +0.297, +0.514, +0.262
+     - 0
+     - +0.060, +0.104, +0.104
+     - n/r
+     - 0 (sign-off)
+     - 477,840; 157,891; 157,891
+     - 031
+   * - R60
+     - the project's checks on releases 3.1 and 3.2
+     - both releases
+     - every check passed after three checks learned to take spares
+     - +0.296, +0.261 (flat)
+     - 0
+     - +0.024, +0.024 (flat)
+     - n/r
+     - n/r
+     - n/r
+     - 031
 
 Sources
 -------
@@ -759,3 +814,13 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``b8308f9``
    * - R54, R55
      - ``cec1987``
+   * - R56
+     - ``9de19c4``, whose region rule came after the top's first try on the working copy
+   * - R57
+     - ``9de19c4``
+   * - R58
+     - the working copy before ``3d5f74a``, then ``3d5f74a`` to ``43f56a2``
+   * - R59
+     - ``43f56a2``
+   * - R60
+     - ``6f179ce``, then ``54cf4d5``
