@@ -151,7 +151,7 @@ check-utilization-case:
 # LAYOUT DIGESTS
 # The final DEF and GDS of every level, so that one clean build can be held
 # against another. runs/layout_digests.txt holds those of the last release run.
-LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS) $(G150_LEVELS)
+LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS) $(G150_LEVELS) $(S31_LEVELS) $(E32_TOP)
 .PHONY: layout-digests
 layout-digests:
 	@cd $(BUILD) && { echo "# final DEF and GDS of each level, written by make layout-digests"; \
