@@ -127,8 +127,8 @@ and the extra and locked testbenches on its RTL and netlists, and for release 3.
 detailed placement with its spares against the spare plan and the spare check's bad input. The steps run
 in five lanes side by side, each on three cores of its own at a pinned thread count, and each step's log
 and verdict stay in `build/ci/`. From a clean clone of `99c745a`, with an empty HOME and nothing else running, it took 814 s for 45
-steps (run R61, record 032). The four tops' function checks, mostly mutants, take about 640 to 800 s each
-on three cores, so the run cannot come much under 14 minutes on this machine.
+steps (run R61, record 032). The four tops' function checks, mostly mutants, take 570 to 650 s each
+on three cores, and the lanes take 613 to 814 s, the longest the one with release 3.2.
 
 Three checks of releases 3.1 and 3.2 are left to `make signoff`, which runs them all. The sign-off
 command's mutants of the 3.2 top would be a fifth top's draw of about 800 s on three cores, in a lane
