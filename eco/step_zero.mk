@@ -114,7 +114,7 @@ $(E32_DIR)/reports/scan_chains.tsv: $(BUILD)/$(S31_TOP)/reports/scan_chains.tsv 
 eco32-final: $(E32_DIR)/final.odb $(E32_DIR)/reports/spare_eco_changes.rpt $(E32_DIR)/reports/scan_chains.tsv
 eco32-gds: $(E32_DIR)/final.gds
 eco32-views: $(E32_DIR)/$(TOP).lef $(foreach c,$(CORNERS),$(E32_DIR)/$(TOP)_$(c).lib)
-eco32: eco32-gds eco32-final eco32-views
+eco32: eco32-gds eco32-final eco32-views eco32-synth
 $(E32_TOP) $(E32_TOP)-gds: eco32-gds
 
 eco32-power: $(E32_DIR)/final.odb
