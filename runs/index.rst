@@ -729,6 +729,39 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 031
+   * - R61
+     - CI from a clean clone with an empty HOME, releases 3.1 and 3.2 in it
+     - both levels of every release
+     - 45 of 45 steps passed in 814 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 032
+   * - R62
+     - releases 1.0 to 3.2, make signoff, clean clone beside the project
+     - all ten levels
+     - SIGNOFF PASS at nine with lock, every own check on 1.0 to 3.1; the 3.2 top lacked its reference netlist
+     - +0.893, +0.705, +0.269, +0.251, +0.588, +0.452, +0.560, +0.297, +0.514, +0.262
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096, +0.056, +0.095, +0.060, +0.104, +0.104
+     - n/r
+     - 0 (sign-off)
+     - n/r
+     - 032
+   * - R63, R64
+     - release bars of 3.1 on R62's build; the 3.2 top's sign-off, checks and release bars again
+     - 3.1 levels, 3.2 top
+     - see record 032
+     - +0.297, +0.514, +0.262
+     - 0
+     - +0.060, +0.104, +0.104
+     - n/r
+     - 0 (sign-off)
+     - 477,840; 157,891; 157,891
+     - 032
 
 Sources
 -------
@@ -824,3 +857,9 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``43f56a2``
    * - R60
      - ``6f179ce``, then ``54cf4d5``
+   * - R61
+     - ``99c745a``
+   * - R62, R63
+     - ``cb36c18``
+   * - R64
+     - ``d2eb518`` on the build of R62

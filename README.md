@@ -24,7 +24,11 @@ the base layers, clock tree, pins and outline are those of 3.1. Release 3.1 is r
 cells designed into both levels (the plan, Revision 3.1), a drop-in for 3.0 with the same pins, outlines
 and feed points. Both are signed off by run R59 at `43f56a2`: SIGNOFF PASS at the 3.1 partition, the 3.1
 top and the 3.2 top in every mode, with every project check passing on both releases ([record
-031](runs/031-release-3-1-spares-3-2-eco.rst)). Release 3.0 is signed off by run R54, `make signoff`
+031](runs/031-release-3-1-spares-3-2-eco.rst)). The clean release run R62, `make signoff` from a clean
+clone of `cb36c18`, rebuilt every level with the same layouts and signed off nine of the ten levels, with
+the lock check passing and every project check passing on releases 1.0 to 3.1. It found that the build did
+not synthesize the patched 3.2 RTL, the ECO's reference, and R64 repeated the 3.2 top's part on its build
+once that was fixed (`d2eb518`, [record 032](runs/032-release-3-1-3-2-signoff.rst)). Release 3.0 is signed off by run R54, `make signoff`
 from a clean clone of `cec1987` ([record 030](runs/030-release-3-0-signoff.rst)), and the release notes
 list all releases.
 
@@ -161,7 +165,8 @@ against the released layouts, runs the sign-off command on all ten levels in fou
 2.0, 3.0, 3.1 and 3.2), then every check of the project's own on releases 1.0 to 3.2 with the extra
 testbench and the spare check, the locked testbench's function checks on 3.0 and 3.2, collects the
 hand-off of releases 2.0, 3.0, 3.1 and 3.2 and draws the layout pictures. It fails at the end if any step
-failed, and is not part of CI. @SIGNOFF_FIGURE@ `make layout-digests` then compares the final DEF and GDS
+failed, and is not part of CI. From a clean clone of `cb36c18` it took 74.3 minutes (run R62, [record
+032](runs/032-release-3-1-3-2-signoff.rst)), which found the 3.2 reference netlist missing from the build. `make layout-digests` then compares the final DEF and GDS
 of every level with `runs/layout_digests.txt`.
 
     make handoff
