@@ -75,5 +75,6 @@ checks ran again::
   PASS  mutants      2 of 2 items passed, 285 s
 
 Its figures equal R59's: setup +0.262 ns, hold +0.104 ns, 98 nets routed again and no cell changed.
-The release bars on the 3.2 top (``--release``, on the same build) had not finished when this record
-was written, and are not claimed here.
+The release bars on the same build then passed at the 3.2 top too::
+
+  SIGNOFF PASS write_formatter_32: 32 passed; not applicable: rebuilt, faults

@@ -28,7 +28,8 @@ top and the 3.2 top in every mode, with every project check passing on both rele
 clone of `cb36c18`, rebuilt every level with the same layouts and signed off nine of the ten levels, with
 the lock check passing and every project check passing on releases 1.0 to 3.1. It found that the build did
 not synthesize the patched 3.2 RTL, the ECO's reference, and R64 repeated the 3.2 top's part on its build
-once that was fixed (`d2eb518`, [record 032](runs/032-release-3-1-3-2-signoff.rst)). Release 3.0 is signed off by run R54, `make signoff`
+once that was fixed (`d2eb518`, [record 032](runs/032-release-3-1-3-2-signoff.rst)): SIGNOFF PASS, every
+3.2 check passing, and the release bars (`--release`) passing at all three new levels. Release 3.0 is signed off by run R54, `make signoff`
 from a clean clone of `cec1987` ([record 030](runs/030-release-3-0-signoff.rst)), and the release notes
 list all releases.
 
