@@ -236,6 +236,9 @@ include spares/spares.mk
 # RELEASE 3.2
 include eco/step_zero.mk
 
+# RELEASE 4.0
+include deep_fifo/deep_fifo.mk
+
 # PICTURES
 PICTURE_WIDTH ?= 1200
 PICTURE_STAGE ?= final

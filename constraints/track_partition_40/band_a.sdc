@@ -1,0 +1,1 @@
+source constraints/track_partition/band_a.sdc

@@ -1,0 +1,1 @@
+source constraints/track_partition/scan_shift.sdc

@@ -1,0 +1,1 @@
+source flow/track_partition/clock_tree.tcl

@@ -1,0 +1,2 @@
+source flow/track_partition/floorplan.tcl
+create_spares $spare_clusters

@@ -1,0 +1,1 @@
+place_spares $spare_clusters $spare_tile

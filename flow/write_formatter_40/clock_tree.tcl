@@ -1,0 +1,1 @@
+source flow/write_formatter/clock_tree.tcl

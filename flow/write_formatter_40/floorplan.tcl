@@ -1,0 +1,2 @@
+source flow/write_formatter/floorplan.tcl
+create_spares $spare_clusters
