@@ -336,6 +336,10 @@ EXTRA_MUTANT_RELEASES_step_zero_old_clock_only := eco32
 EXTRA_MUTANT_TEST_step_zero_not_old_clock := step_zero_first_cycle
 EXTRA_MUTANT_FAILURE_step_zero_not_old_clock := sequencer: a ramp step on the old clock came late
 EXTRA_MUTANT_RELEASES_step_zero_not_old_clock := eco32
+# The early capture patches the sources of release 4.0 alone, which have no
+# extra testbench. The sign-off bench on that RTL fails on it, through the
+# assertion of the two-cycle read.
+EXTRA_MUTANT_RELEASES_capture_one_cycle_early := deep_fifo
 EXTRA_MUTANT_TEST_latency_one_less := step_zero_jump
 EXTRA_MUTANT_FAILURE_latency_one_less := write pipeline: a transition is at the pins
 EXTRA_MUTANT_SHIFT_latency_one_less := -1
