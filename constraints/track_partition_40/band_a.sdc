@@ -1,1 +1,4 @@
 source constraints/track_partition/band_a.sdc
+
+# Two-cycle SRAM read
+source constraints/track_partition_40/sram_read.sdc
