@@ -88,7 +88,7 @@ Top-level ports
      - in
      - 1
      -
-     - 137.5 MHz and 100 MHz write clocks
+     - 137.5 MHz (150 MHz from release 3.0) and 100 MHz write clocks
    * - ``scan_clk``
      - in
      - 1
@@ -124,7 +124,8 @@ track 4k+j. Slot 0 holds the earlier transition of the cycle. Position p places 
 write-clock period after the start of the cycle to which the slot belongs. An unused slot has valid 0 and
 position 0. Slots change with the rising edge of the write clock and are valid from 1.6 ns before to 0.8 ns
 after each rising edge of the forwarded clock at the pins. A cell taken from the bit buffer reaches the
-pins 6 write-clock cycles later plus its track's trim, on every track alike.
+pins 6 write-clock cycles later in releases 1.0 to 2.0, and 7 from release 3.0 on, release 4.0 included,
+plus its track's trim, on every track alike.
 
 Partition ports
 ===============
@@ -160,7 +161,9 @@ the top never overrides. Its ports are on the west edge unless noted.
      - out
      - 4
      - ``host_clk``
-     - registered, per track, room for every beat that the top's pipeline can still deliver
+     - registered, per track, room for every beat that the top's pipeline can still deliver. High while
+       the track holds at most 252 words (508 in release 4.0), counting both words of a beat from the
+       cycle in which it arrives.
    * - ``cfg_valid``
      - in
      - 1
@@ -495,10 +498,11 @@ anything. Writes to other unused addresses are ignored without setting it.
 Host rules
 ==========
 
-* Every track must stay within ``LEAD_LIMIT`` (118) beats of every other, counted since both FIFOs were
-  last empty. Before a start, no track is sent more than 125 beats. The derivation is in
-  the plan, section Run control. A stream that breaks either rule can hang the ingress until a
-  reset.
+* Every track must stay within ``LEAD_LIMIT`` beats of every other, counted since both FIFOs were last
+  empty. Before a start, no track is sent more than ``7 + LEAD_LIMIT`` beats. ``LEAD_LIMIT`` is 118 beats
+  in releases 1.0 to 3.2, so 125 before a start, and 246 beats in release 4.0, so 253 before a start. The
+  derivation is in the plan, sections Run control and Revision 4.0. A stream that breaks either rule can
+  hang the ingress until a reset.
 * A track is primed once it has been sent 8 beats since its FIFO was last empty.
 * Commands may follow each other in consecutive beats; the ingress spaces them 8 host cycles apart.
 * A configuration packet carries at most 8 reads, and ``m_axis_tready`` never waits on ``s_axis``.
@@ -551,7 +555,9 @@ Requests that meet
    * - a sticky bit set by an event as the host clears it
      - the bit stays set
    * - a data beat for a track whose FIFO is full
-     - held until the track has room, with every beat behind it
+     - held until the track has room, with every beat behind it. With nothing read, a track takes 127
+       beats in releases 1.0 to 3.2 and 255 in release 4.0 when its beats are spaced, and one more when
+       they come every second cycle, which fills its SRAM (256 and 512 words).
    * - a configuration beat during a stop
      - taken if it comes before the first held data beat, otherwise it waits until ``stop_done``
    * - a beat offered during either reset
