@@ -6,12 +6,50 @@ The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its h
 west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
 ``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
 them. Every figure below comes from the hand-off views of release 1.1 (``make handoff`` in run R41) unless
-it names another run. Release 3.2 takes the place of release 3.1 with one rule of the sequencer changed
-in the metal layers, release 3.1 that of release 3.0 with spare cells, release 3.0 that of release 2.0
-with write clock A at 150 MHz, and release 2.0 that of release 1.1 with less power. The changes are
-listed first, the newest first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
+it names another run. Release 4.0 follows release 3.2 with FIFOs twice as deep, but is not a drop-in,
+since its outline and pins are new. Release 3.2 takes the place of release 3.1 with one rule of the
+sequencer changed in the metal layers, release 3.1 that of release 3.0 with spare cells, release 3.0
+that of release 2.0 with write clock A at 150 MHz, and release 2.0 that of release 1.1 with less power.
+The changes are listed first, the newest first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
 of commit ``1065c90``, and those of release 3.0 come from run R54, the clean release run from commit ``cec1987``. Ports and
 registers are specified in the ports and registers document.
+
+Changes in release 4.0
+======================
+
+Release 4.0 is release 3.2 with each track's FIFO a two-port 512x32 SRAM
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``) in place of the 256x32, so that each track holds 512 words instead
+of 256. The function, the speed grade (write clock A at 150 MHz), the ports, the registers and the
+commands are those of release 3.2, the step-0 rule included. The new SRAM is 685.49 x 219.77 um against
+702.83 x 136.97 um, so the partition and the top are laid out anew. Release 4.0 is therefore not a
+drop-in. Its outline, pins, pin order, feed points and every view will be given here after its first
+layout run, and so will its power, IR drop and scan chain lengths. The floorplan keeps the rules of the
+earlier releases: host pins on the west edge, each partition's PHY pins on the east edge level with it,
+the partitions in a column with a west spine, and TopMetal2 for power alone.
+
+The host sees these changes:
+
+* The buffer manager may pause longer. A track at the full level covers the grid at ratio 0.5 for
+  53.75 us in band A and 80.64 us in band B before it stalls it, against 26.45 us and 39.68 us in
+  release 3.2. At a larger ratio the pause grows in proportion to the ratio.
+* ``LEAD_LIMIT`` is 246 beats instead of 118, and before a start no track may be sent more than 253
+  beats instead of 125. A stream that breaks either rule can still hang the ingress until a reset.
+* With nothing read, a full track takes 255 beats when its beats are spaced and 256 when they come every
+  second cycle (127 and 128 in release 3.2).
+
+Every other rule, latency and gap is that of release 3.2. The latency from the bit buffer to the pins is
+still 7 write-clock cycles plus the track's trim, equal on every track, although each SRAM read now takes
+two cycles, because the extra cycle lies ahead of the bit buffer. The band-switch gap is that of release
+3.0.
+
+The chip must also expect:
+
+* Test: each partition has 40 flip-flops more (10 for each track), so its chain lengths change, and the
+  tester's patterns must be generated again.
+* Timing views: each SRAM read is timed over two cycles inside the partition, which the chip does not
+  see. The block's timing rests on the 512x32's Liberty views at the three corners, and its power and IR
+  drop on the typical view alone, so those two stay estimates as before.
+* Hand-off: ``make handoff-4.0`` writes ``build/handoff_4_0/``, with the files listed below.
 
 Changes in release 3.2
 ======================
@@ -344,11 +382,12 @@ corners. The PHY captures on that rising edge.
 * The board or package wiring from the pins to the PHY must match each partition's slots to its forwarded
   clock, because any mismatch is charged to that window.
 * Latency from the bit buffer to the pins is 6 write-clock cycles plus the track's trim in releases 1.0
-  to 2.0, and 7 cycles plus the trim in release 3.0. It is equal on every track, which the PHY's
-  head-skew calibration assumes.
+  to 2.0, and 7 cycles plus the trim from release 3.0 on, release 4.0 included. It is equal on every
+  track, which the PHY's head-skew calibration assumes.
 * A band switch leaves a gap in which no slot is valid, of 131.9 to 222.5 ns in releases 1.0 to 2.0 and
-  of 131.0 to 230.3 ns in release 3.0. The forwarded clock changes frequency within that gap without a
-  short pulse. It stays high for the mux's dead time, because the muxed clock stops low.
+  of 131.0 to 230.3 ns from release 3.0 on, release 4.0 included. The forwarded clock changes frequency
+  within that gap without a short pulse. It stays high for the mux's dead time, because the muxed clock
+  stops low.
 
 Resets
 ======
