@@ -143,6 +143,104 @@ proc spare_targets {cluster_count tile} {
   return $targets
 }
 
+# LATTICE
+# Before placement the clusters stand on a checkerboard over the core: a site
+# at every other crossing of a grid whose outer lines run on the core's edges
+# and whose pitch is at most the one given. Every point of the core then lies
+# within that pitch of a site (Manhattan). A site off the rows moves to the
+# nearest row, and one that comes within half a pitch of an earlier site is
+# left out.
+proc spare_lattice {pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x0 [expr {[$core xMin] / double($dbu)}]
+  set y0 [expr {[$core yMin] / double($dbu)}]
+  set columns [expr {int(ceil([$core dx] / double($dbu) / $pitch))}]
+  set lines [expr {int(ceil([$core dy] / double($dbu) / $pitch))}]
+  set step_x [expr {[$core dx] / double($dbu) / $columns}]
+  set step_y [expr {[$core dy] / double($dbu) / $lines}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+  set sites {}
+  for {set line 0} {$line <= $lines} {incr line} {
+    for {set column [expr {$line % 2}]} {$column <= $columns} {incr column 2} {
+      set x [expr {$x0 + $column * $step_x}]
+      set y [expr {$y0 + $line * $step_y}]
+      set nearest Inf
+      foreach row $rows {
+        lassign $row row_x0 row_y0 row_x1 row_y1
+        set row_x [expr {min(max($x, $row_x0), $row_x1)}]
+        set row_y [expr {min(max($y, $row_y0), $row_y1)}]
+        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set site [list $row_x $row_y]
+        }
+      }
+      lassign $site site_x site_y
+      set kept 1
+      foreach other $sites {
+        if {abs([lindex $other 0] - $site_x) + abs([lindex $other 1] - $site_y) < $pitch / 2.0} {
+          set kept 0
+          break
+        }
+      }
+      if {$kept} {
+        lappend sites [list $site_x $site_y "$column $line"]
+      }
+    }
+  }
+  return $sites
+}
+
+# The largest Manhattan distance from a row to the nearest cluster centre, with
+# the point and the cluster, sampled along the middle of every row.
+proc spare_reach {{step 5.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  for {set index 0} {[llength [set cells [spare_cells_of [spare_cluster_name $index]]]] > 0} {incr index} {
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend centres [spare_cluster_name $index] [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+  }
+  set worst [list -1 0 0 ""]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set row_x0 [expr {[$box xMin] / double($dbu)}]
+    set row_x1 [expr {[$box xMax] / double($dbu)}]
+    for {set x $row_x0} {$x < $row_x1 + $step} {set x [expr {$x + $step}]} {
+      set x [expr {min($x, $row_x1)}]
+      set nearest Inf
+      foreach {cluster cx cy} $centres {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set nearest_cluster $cluster
+        }
+      }
+      if {$nearest > [lindex $worst 0]} {
+        set worst [list $nearest $x $y $nearest_cluster]
+      }
+    }
+  }
+  return $worst
+}
+
 # FREE SPOTS
 # A cluster takes a block of adjacent rows in the rows that the floorplan left,
 # clear of placement blockages and of the clusters already placed. A block is
@@ -209,14 +307,25 @@ proc spare_box_free {x0 y0 x1 y1 taken} {
   return 1
 }
 
-proc place_spares {cluster_count tile} {
+# Targets come from the logic by tile, unless a list of them is given, such as
+# the sites of a lattice.
+proc place_spares {cluster_count tile {targets {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set blocks [spare_blocks]
   set taken {}
   set index 0
-  foreach target [spare_targets $cluster_count $tile] {
+  set origin "the centre of its logic"
+  set kind tile
+  if {[llength $targets] == 0} {
+    set targets [spare_targets $cluster_count $tile]
+  } else {
+    require {[llength $targets] == $cluster_count} "[llength $targets] spare sites for $cluster_count clusters"
+    set origin "its site"
+    set kind site
+  }
+  foreach target $targets {
     lassign $target target_x target_y key
     set cluster [spare_cluster_name $index]
     set cells [spare_cells_of $cluster]
@@ -282,8 +391,8 @@ proc place_spares {cluster_count tile} {
       join_region $inst
       incr x $cell_width
     }
-    puts [format "spares: %s at (%.1f, %.1f) um for tile %s, %.1f um from the centre of its logic" $cluster \
-      [expr {($bx + $width / 2.0) / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] $key [expr {$best_distance / $dbu}]]
+    puts [format "spares: %s at (%.1f, %.1f) um for %s %s, %.1f um from %s" $cluster \
+      [expr {($bx + $width / 2.0) / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] $kind $key [expr {$best_distance / $dbu}] $origin]
     incr index
   }
 }
