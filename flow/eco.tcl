@@ -32,8 +32,9 @@ extract_corners
 
 # MODES AND CORNERS
 # Repair sees every check that sign-off times, with each mode's own port
-# budgets and forwarded clocks.
-set scenes [define_scenes [concat {*}[lmap mode $eco_modes {list $mode [file join constraints $level $mode.sdc]}]] \
+# budgets and forwarded clocks, from the folder of the level's constraints.
+set constraints_dir [file dirname $::env(SDC)]
+set scenes [define_scenes [concat {*}[lmap mode $eco_modes {list $mode [file join $constraints_dir $mode.sdc]}]] \
   $eco_corners 1]
 read_rc_settings $scenes
 
