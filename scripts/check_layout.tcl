@@ -19,8 +19,11 @@ set max_channel_width 40.0
 set partition_halo_least 20.0     ;# SRAM halo inside a partition
 
 # SETTINGS
+# A level of a later release is named by the level with its release, such as
+# track_partition_40, and reads its own settings and limits.
 source flow/kit.tcl
 source flow/$level/settings.tcl
+set partition [string match track_partition* $level]
 
 # LOCKED LIMITS
 set limits_file signoff/$level.limits.toml
@@ -165,7 +168,7 @@ set placed [read_def $placed_def]
 lassign [dict get $placed die] die_x0 die_y0 die_x1 die_y1
 
 # MACROS
-set macro_master [expr {$level eq "track_partition" ? $sram_master : $partition_master}]
+set macro_master [expr {$partition ? $sram_master : $partition_master}]
 set macros {}
 dict for {name component} [dict get $placed components] {
   if {[lindex $component 0] eq $macro_master} {
@@ -173,7 +176,7 @@ dict for {name component} [dict get $placed components] {
   }
 }
 set macros [lsort -dictionary $macros]
-set expected [expr {$level eq "track_partition" ? $sram_count : $partition_count}]
+set expected [expr {$partition ? $sram_count : $partition_count}]
 if {[llength $macros] != $expected} {
   fail "macros: [llength $macros] of $macro_master, expected $expected"
 }
@@ -204,7 +207,7 @@ foreach a $macros {
 }
 
 # MACRO ORIENTATION AND ARRANGEMENT
-if {$level eq "track_partition"} {
+if {$partition} {
 
   # Facing pairs: R0 (N) above MX (FS), pin edges a band apart.
   set by_height [lsort -real -decreasing -index 1 [lmap name $macros {list $name [lindex [dict get $macro_boxes $name] 1]}]]
@@ -260,6 +263,18 @@ foreach row [dict get $placed rows] {
     }
   }
 }
+# A west channel, where the settings give one, holds no row beside a macro.
+if {[info exists west_channel_width]} {
+  foreach row [dict get $placed rows] {
+    lassign $row x y width
+    foreach name $macros {
+      lassign [dict get $macro_boxes $name] macro_x0 macro_y0 - macro_y1
+      if {$x < $macro_x0 - $halo - 1e-6 && $y < $macro_y1 + $halo && $y + $row_height > $macro_y0 - $halo} {
+        fail "keep-out: the row at ($x, $y) lies in the west channel beside $name"
+      }
+    }
+  }
+}
 set intruders 0
 dict for {name component} [dict get $placed components] {
   if {[lindex $component 0] eq $macro_master} {
@@ -290,7 +305,7 @@ dict for {name component} [dict get $floorplan components] {
 }
 set utilization [expr {$area / $core_area}]
 puts [format "utilization at the floorplan: %.3f" $utilization]
-if {$level eq "track_partition"} {
+if {$partition} {
   if {abs($utilization - $start_utilization) > $utilization_tolerance} {
     fail [format "utilization: %.3f at the floorplan, expected %.2f" $utilization $start_utilization]
   }
@@ -330,7 +345,7 @@ dict for {name pin} [dict get $placed pins] {
     fail "pins: $name on $layer, above $limit_top_layer"
   }
   set edge [edge_of $x $y]
-  set east [expr {$level eq "track_partition" ? [string match "$slot_port*" $name] || $name eq $forwarded_clock_port \
+  set east [expr {$partition ? [string match "$slot_port*" $name] || $name eq $forwarded_clock_port \
     : [regexp {^phy[0-9]+_} $name]}]
   if {$east} {
     lappend east_pins [list $name $y]
@@ -347,11 +362,11 @@ dict for {name pin} [dict get $placed pins] {
   }
   foreach macro $macros {
     lassign [dict get $macro_boxes $macro] - y0 - y1
-    if {$level eq "track_partition" && $y > $y0 && $y < $y1} {
+    if {$partition && $y > $y0 && $y < $y1} {
       fail "pins: $name stands in front of $macro"
     }
   }
-  if {$level eq "write_formatter"} {
+  if {!$partition} {
     set middle [expr {($die_y0 + $die_y1) / 2.0}]
     if {abs($y - $middle) > $west_pin_span / 2 + 1.0} {
       fail "pins: $name is [format %.0f [expr {$y - $middle}]] um from mid-height"
@@ -362,7 +377,7 @@ dict for {name pin} [dict get $placed pins] {
 # East pins of the partition go north to south in track order, with the
 # forwarded clock between the second and third tracks. Those of the top stand
 # level with their partition.
-if {$level eq "track_partition"} {
+if {$partition} {
   set slots {}
   foreach entry $east_pins {
     lassign $entry name y
