@@ -210,5 +210,36 @@ d40-placed-equivalence:
 	@$(call run_equivalence,$(PARTITION),$(BUILD)/$(D40_PARTITION)/detail_place.v,$(realpath $(BUILD))/$(D40_PARTITION)/equivalence,$(EQUIVALENCE_CLOCKS_$(PARTITION)),$(BUILD)/$(D40_PARTITION)/synth/stages)
 
 deep-fifo-ci-place: $(D40_PARTITION)-detail_place
-	@tclsh scripts/check_layout.tcl $(PARTITION) $(BUILD)/$(D40_PARTITION)/floorplan.def \
+	@tclsh scripts/check_layout.tcl $(D40_PARTITION) $(BUILD)/$(D40_PARTITION)/floorplan.def \
 		$(BUILD)/$(D40_PARTITION)/detail_place.def $(CELL_LEF) $(D40_SRAM_LEF)
+
+# SPARE CELLS
+# The partition's spares against the plan of release 3.1, with every placed
+# cell measured, port and repair buffers included.
+D40_SPARE_LEVELS := $(D40_PARTITION)
+SPARE_CLUSTERS_$(D40_PARTITION) ?= 32
+SPARE_DISTANCE_$(D40_PARTITION) ?= 220
+SPARE_LEFS_$(D40_PARTITION) ?= $(D40_SRAM_LEF)
+SPARE_ALL_CELLS_$(D40_PARTITION) ?= 1
+
+# The floorplan check must fail on the placed partition with one row added in
+# its west channel, on that row alone.
+D40_CHECK_CASE_DIR = $(BUILD)/checks/cases/check_layout_40
+.PHONY: deep-fifo-check-case
+deep-fifo-check-case: $(D40_PARTITION)-detail_place
+	@mkdir -p $(D40_CHECK_CASE_DIR)
+	@awk -f tests/cases/check_layout/west_channel_row.awk $(BUILD)/$(D40_PARTITION)/detail_place.def \
+		$(BUILD)/$(D40_PARTITION)/detail_place.def > $(D40_CHECK_CASE_DIR)/west_channel_row.def
+	@tclsh scripts/check_layout.tcl $(D40_PARTITION) $(BUILD)/$(D40_PARTITION)/floorplan.def \
+		$(D40_CHECK_CASE_DIR)/west_channel_row.def $(CELL_LEF) $(D40_SRAM_LEF) > $(D40_CHECK_CASE_DIR)/check.log; status=$$?; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL ' $(D40_CHECK_CASE_DIR)/check.log) -eq 1 ] && \
+		grep -q '^FAIL keep-out: the row at .* lies in the west channel beside ' $(D40_CHECK_CASE_DIR)/check.log; then \
+		echo "tests/cases/check_layout/west_channel_row.awk fails as it must"; \
+	else \
+		cat $(D40_CHECK_CASE_DIR)/check.log; echo "tests/cases/check_layout/west_channel_row.awk: the check did not fail on the west channel row alone"; exit 1; \
+	fi
+
+# The spare check on the partition with its cluster c00 taken out
+.PHONY: deep-fifo-spares-case
+deep-fifo-spares-case:
+	@$(MAKE) -s SPARE_CASE_LEVEL=$(D40_PARTITION) check-spares-case

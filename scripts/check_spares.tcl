@@ -139,8 +139,10 @@ proc area_of {inst} {
 # The logic is the cells of the synthesized netlist, where one is given, since
 # the buffers that placement and repair add along ports and wires change
 # nothing that an ECO would mend. Names are compared without their escapes.
+# Without a netlist every placed cell counts, port and repair buffers included.
 set excluded_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
 set synthesized {}
+set measured "logic cells"
 if {[info exists ::env(SPARE_NETLIST)] && $::env(SPARE_NETLIST) ne ""} {
   if {[catch {open $::env(SPARE_NETLIST)} channel]} {
     fail "cannot read the netlist '$::env(SPARE_NETLIST)'"
@@ -155,6 +157,8 @@ if {[info exists ::env(SPARE_NETLIST)] && $::env(SPARE_NETLIST) ne ""} {
   if {[dict size $synthesized] == 0} {
     fail "no cells in the netlist '$::env(SPARE_NETLIST)'"
   }
+} else {
+  set measured "placed cells, port and repair buffers included"
 }
 set logic {}
 set unplaced {}
@@ -433,9 +437,9 @@ if {[llength $used_list] > 0} {
 set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
 lappend lines "" [format "Spare area: %.1f um2 of %.1f um2 of standard cells without fill and decap, %.2f%%" $spare_area $cell_area $share]
 if {$worst_distance >= 0} {
-  lappend lines [format "Largest distance: %.1f um (Manhattan) from %s (%s) at (%.1f, %.1f) to the centre of c%s, over %d logic cells; %d beyond the plan's %s um" \
+  lappend lines [format "Largest distance: %.1f um (Manhattan) from %s (%s) at (%.1f, %.1f) to the centre of c%s, over %d %s; %d beyond the plan's %s um" \
     $worst_distance [$worst_cell getName] [[$worst_cell getMaster] getName] $worst_x $worst_y $worst_cluster \
-    [llength $logic] $beyond $distance_limit]
+    [llength $logic] $measured $beyond $distance_limit]
   if {$worst_distance > $distance_limit} {
     failure [format "%.1f um from %s at (%.1f, %.1f) to the nearest cluster c%s, beyond the plan's %s um (%d cells beyond)" \
       $worst_distance [$worst_cell getName] $worst_x $worst_y $worst_cluster $distance_limit $beyond]

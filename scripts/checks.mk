@@ -507,9 +507,11 @@ check-locked-bench-150 check-locked-bench-32:
 # clusters, the mix in each, the largest distance from a logic cell to the
 # nearest cluster centre (SPARE_DISTANCE_<level>, in um), tie-offs and
 # placement status. Only a level marked as an ECO may have spares in use.
+# SPARE_ALL_CELLS_<level> measures every placed cell in place of those of the
+# synthesized netlist.
 # SPARE_BUILD is the build that holds the DEFs, and SPARE_DEF_<level> names
 # one file in place of a final DEF.
-SPARE_LEVELS ?= $(PARTITION)_31 $(TOP)_31 $(E32_TOP)
+SPARE_LEVELS ?= $(PARTITION)_31 $(TOP)_31 $(E32_TOP) $(D40_SPARE_LEVELS)
 SPARE_BUILD ?= $(BUILD)
 SPARE_DIR = $(CHECK_DIR)/spares
 SPARE_MIX := nor4_1:5 nand3_1:1 nand2_1:2 nor2_1:2 inv_1:2 mux2_1:1 xor2_1:1 a21oi_1:1 o21ai_1:1 dfrbpq_1:1 \
@@ -532,7 +534,7 @@ spare_def = $(or $(SPARE_DEF_$(1)),$(SPARE_BUILD)/$(1)/final.def)
 # OUT_DIR/LEVEL.txt, shown before the verdict. CLUSTERS takes the place of
 # the level's planned cluster count.
 run_spares = rm -f $(3)/$(1).txt; \
-	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" SPARE_NETLIST=$(SPARE_BUILD)/$(1)/synth.v \
+	LEVEL=$(1) DEF=$(2) MACRO_LEFS="$(SPARE_LEFS_$(1))" SPARE_MIX="$(SPARE_MIX)" SPARE_NETLIST=$(if $(SPARE_ALL_CELLS_$(1)),,$(SPARE_BUILD)/$(1)/synth.v) \
 	SPARE_CLUSTERS="$(or $(4),$(SPARE_CLUSTERS_$(1)))" \
 	SPARE_DISTANCE="$(SPARE_DISTANCE_$(1))" SPARE_ECO="$(SPARE_ECO_$(1))" REPORT=$(3)/$(1).txt \
 	$(run_check_session) scripts/check_spares.tcl > $(3)/$(1).log 2>&1; \
