@@ -222,6 +222,10 @@ SPARE_DISTANCE_$(D40_PARTITION) ?= 220
 SPARE_LEFS_$(D40_PARTITION) ?= $(D40_SRAM_LEF)
 SPARE_ALL_CELLS_$(D40_PARTITION) ?= 1
 
+.PHONY: deep-fifo-check-spares
+deep-fifo-check-spares:
+	@$(MAKE) -s SPARE_LEVELS="$(D40_SPARE_LEVELS)" check-spares
+
 # The floorplan check must fail on the placed partition with one row added in
 # its west channel, on that row alone.
 D40_CHECK_CASE_DIR = $(BUILD)/checks/cases/check_layout_40

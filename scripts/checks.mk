@@ -515,7 +515,9 @@ check-locked-bench-150 check-locked-bench-32:
 # synthesized netlist.
 # SPARE_BUILD is the build that holds the DEFs, and SPARE_DEF_<level> names
 # one file in place of a final DEF.
-SPARE_LEVELS ?= $(PARTITION)_31 $(TOP)_31 $(E32_TOP) $(D40_SPARE_LEVELS)
+# Release 4.0 is checked by deep-fifo-check-spares, apart from make signoff,
+# which builds releases 1.0 to 3.2.
+SPARE_LEVELS ?= $(PARTITION)_31 $(TOP)_31 $(E32_TOP)
 SPARE_BUILD ?= $(BUILD)
 SPARE_DIR = $(CHECK_DIR)/spares
 SPARE_MIX := nor4_1:5 nand3_1:1 nand2_1:2 nor2_1:2 inv_1:2 mux2_1:1 xor2_1:1 a21oi_1:1 o21ai_1:1 dfrbpq_1:1 \
@@ -558,7 +560,7 @@ check-spares-$(1):
 	@mkdir -p $(SPARE_DIR)
 	@$$(call run_spares,$(1),$$(call spare_def,$(1)),$(SPARE_DIR))
 endef
-$(foreach level,$(SPARE_LEVELS),$(eval $(call spares_rule,$(level))))
+$(foreach level,$(sort $(SPARE_LEVELS) $(D40_SPARE_LEVELS)),$(eval $(call spares_rule,$(level))))
 
 # The partition's DEF with cluster c00 taken out, its components and their
 # pins on every net, must fail on the cluster count. The plan for this run is
