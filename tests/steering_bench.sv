@@ -29,6 +29,23 @@ package steering_bench;
   localparam int STEP_BITS = 20;
   localparam int FIRST_CYCLE_BEATS = 125;
 
+  // FULL FIFO OF RELEASE 4.0
+  // in_ready stays high while the words reserved are at most FIFO_DEPTH - READY_WORDS, 512 - 4 = 508,
+  // and falls on the beat that passes them, beat 255 with nothing read.
+  localparam int FULL_WORDS = 508;
+  localparam int FULL_BEATS = FULL_WORDS / 2 + 1;
+  localparam int FIFO_WORDS = 512;
+  localparam int FULL_TRACK = 6;
+  localparam int FULL_BURST_BEATS = 250;        // back to back, below the full level
+  localparam int FULL_RECORD_BEATS = 320;       // 640 words through each track, past the wrap at 512
+  localparam int SETTLE_CYCLES = 10;            // host cycles that let in_ready settle after a beat
+  localparam int HOLD_CYCLES = 1000;            // host cycles that a beat past the full level waits
+  localparam int READY_LAG_CYCLES = 4;          // host cycles from a beat to the in_ready that counts it
+
+  // Set by the full_fifo case while the write clock stands, read by tests/fifo_level_check.sv
+  bit fill_armed = 0;
+  int fill_falls = 0;
+
   // Directed cases of the extra testbench, run through the locked bench's stimulus and model.
   class extra_bench extends formatter_bench;
 
@@ -219,6 +236,143 @@ package steering_bench;
       finish_record();
     endtask
 
+    // FULL FIFO
+    // Offers beat `number` of a track and waits until it is taken, for at most `limit` host cycles.
+    task offer_beat(int track, int number, int limit, output bit taken);
+      int previous;
+      int waited;
+      previous = model.taken[track].size();
+      ingress.push_back('{data: feeding.beats[track][number], dest: 4'(track), user: 1'b0, last: 1'b0});
+      waited = 0;
+      while (model.taken[track].size() == previous && waited < limit) begin
+        @(host_edge);
+        waited++;
+      end
+      taken = model.taken[track].size() > previous;
+    endtask
+
+    task wait_sent(int limit, output bit sent);
+      int waited;
+      waited = 0;
+      while ((plan_track.size() > 0 || ingress.size() > 0 || offering) && waited < limit) begin
+        @(host_edge);
+        waited++;
+      end
+      sent = waited < limit;
+    endtask
+
+    // One track is filled to the full level while the write clock stands, in band B with wclk_b stopped,
+    // so that no word is read and the start waits at the sequencer. Near the level the track's beats
+    // are offered one at a time, so that none is in flight when in_ready falls. The level checker holds
+    // in_ready to the level at the partition. The other tracks still take beats, and the host then
+    // pushes the track's next beats until the ingress holds one. Once the clock runs, the grid drains
+    // and every track writes 640 words, and the model checks every cell across the wrap at 512.
+    task test_full_fifo();
+      record data;
+      bit [TRACKS-1:0] others;
+      bit ok;
+      int base;
+      int count;
+      int status;
+      int first[TRACKS];
+      int trims[TRACKS];
+      foreach (trims[t]) trims[t] = $urandom_range(31);
+      set_trims(trims);
+      others = ~(TRACKS'(1) << FULL_TRACK);
+
+      speed_change(RATIO_HALF, 32'h00800, 1, 1, 32'h0a000, RATIO_HALF);
+      wait_changed();
+      wclk_b_on = 0;
+      -> controls;
+      host_wait(40);
+
+      data = make_record(FULL_RECORD_BEATS);
+      model.new_record(data);
+      feeding = data;
+      pace_ns = 0;
+      foreach (first[t]) first[t] = model.taken[t].size();
+      start_run();
+      wait_ingress_empty();
+      fill_armed = 1;
+      fill_falls = 0;
+      plan_tracks(others, 0, PRIMED_BEATS);
+      wait_sent(2000, ok);
+      if (!ok) fail("the other tracks did not take their first beats with the write clock stopped");
+
+      // back to back, then one beat at a time up to the one that passes the level
+      base = first[FULL_TRACK];
+      plan_tracks(TRACKS'(1) << FULL_TRACK, 0, FULL_BURST_BEATS);
+      wait_sent(4 * FULL_BURST_BEATS, ok);
+      count = model.taken[FULL_TRACK].size() - base;
+      if (!ok) fail($sformatf("track %0d stopped taking beats after %0d of %0d sent back to back, %0d are due", FULL_TRACK,
+                              count, FULL_BURST_BEATS, FULL_BEATS));
+      for (int i = FULL_BURST_BEATS; ok && i < FULL_BEATS; i++) begin
+        host_wait(SETTLE_CYCLES);
+        offer_beat(FULL_TRACK, i, HOLD_CYCLES, ok);
+        count = model.taken[FULL_TRACK].size() - base;
+        if (!ok) fail($sformatf("track %0d stopped taking beats after %0d, %0d are due", FULL_TRACK, count, FULL_BEATS));
+      end
+      host_wait(SETTLE_CYCLES);
+      if (ok && fill_falls != 1) fail($sformatf("the level checker saw %0d in_ready falls at %0d words, 1 is due", fill_falls,
+                                                2 * FULL_BEATS));
+
+      // at the full level every other track still takes a beat
+      if (ok) begin
+        plan_tracks(others, PRIMED_BEATS, PRIMED_BEATS + 1);
+        wait_sent(200, ok);
+        if (!ok) fail($sformatf("another track did not take a beat while track %0d was full", FULL_TRACK));
+      end
+
+      // The host pushes on. The parser holds the next beat, and the port takes only what the skid
+      // buffer holds behind it.
+      if (ok) begin
+        int held;
+        held = FULL_BEATS;
+        do begin
+          offer_beat(FULL_TRACK, held, HOLD_CYCLES, ok);
+          if (ok) held++;
+        end while (ok && held < FULL_RECORD_BEATS);
+        ok = !ok;
+        if (!ok) fail($sformatf("track %0d took every beat with nothing read", FULL_TRACK));
+        $display("full_fifo: in_ready of track %0d fell on beat %0d (%0d words); the ingress took %0d beats and held the next for %0d host cycles",
+                 FULL_TRACK, FULL_BEATS, 2 * FULL_BEATS, held, HOLD_CYCLES);
+      end
+      fill_armed = 0;
+
+      // The clock runs again. Each track goes on from its next beat, round robin, the filled track
+      // ahead by what it took at the full level, within the lead limit.
+      wclk_b_on = 1;
+      -> controls;
+      plan_track.delete();
+      plan_beat.delete();
+      begin
+        int next[TRACKS];
+        int lead;
+        foreach (next[t]) next[t] = model.taken[t].size() - first[t];
+        foreach (ingress[i]) next[ingress[i].dest]++;
+        if (offering) next[offered.dest]++;
+        lead = next[FULL_TRACK] - next[(FULL_TRACK + 1) % TRACKS];
+        for (int i = next[(FULL_TRACK + 1) % TRACKS]; i < FULL_RECORD_BEATS; i++) begin
+          for (int t = 0; t < TRACKS; t++) begin
+            int number;
+            number = t == FULL_TRACK ? i + lead : i;
+            if (number < next[t] || number >= FULL_RECORD_BEATS) continue;
+            plan_track.push_back(t);
+            plan_beat.push_back(number);
+          end
+        end
+      end
+      wait_plan_sent();
+      count = model.taken[FULL_TRACK].size() - base;
+      if (count != FULL_RECORD_BEATS) fail($sformatf("track %0d took %0d beats of its record of %0d", FULL_TRACK, count, FULL_RECORD_BEATS));
+      stop_run();
+      wait_stopped();
+      read_status(status);
+      if (status[UNDERFLOW]) fail("underflow after the full FIFO drained");
+      $display("full_fifo: %0d words written through track %0d, %0d past the wrap at %0d", 2 * count, FULL_TRACK,
+               2 * count - FIFO_WORDS, FIFO_WORDS);
+    endtask
+
     task run_case();
       void'($urandom(seed));
       power_on();
@@ -228,6 +382,10 @@ package steering_bench;
         "command_load": test_command_load();
         "step_zero_jump": test_step_zero_jump();
         "step_zero_first_cycle": test_step_zero_first_cycle();
+        "full_fifo": test_full_fifo();
+        // the bench's own runs with step 0, for the mutants of its rule in release 4.0
+        "band_switch": test_band_switch();
+        "ramp": test_ramp();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       host_wait(20);
