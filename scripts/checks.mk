@@ -226,7 +226,7 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 
 # EXTRA TESTBENCH
 # Directed cases beside the locked bench, on the sources and the synthesized
-# netlists of releases 2.0, 3.0 and 3.2. The harness is the release's locked
+# netlists of releases 2.0, 3.0, 3.2 and 4.0. The harness is the release's locked
 # one with its bench class replaced. The bound checkers need the sequencer's,
 # the host registers' and the write pipeline's own signals, so they run on the
 # RTL alone, with the extra cases and with every run of the release's locked
@@ -246,30 +246,38 @@ extra_checkers = tests/sequencer_load_check.sv tests/command_hold_check.sv $(EXT
 # The targets of release 2.0 carry no suffix. Its netlists are synthesized
 # when needed, while those of releases 3.0 and 3.2 come from their own flows
 # alone. Release 3.2 pairs the partition of release 3.0, synthesized from the
-# 3.0 sources, with the top synthesized from its own.
-EXTRA_RELEASES := low_power grade_150 eco32
+# 3.0 sources, with the top synthesized from its own. Release 4.0 takes both
+# netlists from its own flow, on the 512-word SRAM.
+EXTRA_RELEASES := low_power grade_150 eco32 deep_fifo
 EXTRA_SUFFIX_low_power :=
 EXTRA_SUFFIX_grade_150 := -150
 EXTRA_SUFFIX_eco32 := -32
+EXTRA_SUFFIX_deep_fifo := -40
 EXTRA_NAME_low_power := extra
 EXTRA_NAME_grade_150 := extra_150
 EXTRA_NAME_eco32 := extra_32
+EXTRA_NAME_deep_fifo := extra_40
 EXTRA_SRC_low_power := $(LP_SRC)
 EXTRA_SRC_grade_150 := $(G150_SRC)
 EXTRA_SRC_eco32 := $(E32_SRC)
+EXTRA_SRC_deep_fifo := $(D40_SRC)
 EXTRA_RTL_low_power = $(LP_RTL_FILES)
 EXTRA_RTL_grade_150 = $(G150_RTL_FILES)
 EXTRA_RTL_eco32 = $(E32_RTL_FILES)
+EXTRA_RTL_deep_fifo = $(D40_RTL_FILES)
 EXTRA_NETLISTS_low_power := $(BUILD)/$(LP_PARTITION)/synth.v $(BUILD)/$(LP_TOP)/synth.v
 EXTRA_NETLISTS_grade_150 := $(BUILD)/$(G150_PARTITION)/synth.v $(BUILD)/$(G150_TOP)/synth.v
 EXTRA_NETLISTS_eco32 := $(BUILD)/$(G150_PARTITION)/synth.v $(E32_DIR)/synth.v
+EXTRA_NETLISTS_deep_fifo := $(BUILD)/$(D40_PARTITION)/synth.v $(BUILD)/$(D40_TOP)/synth.v
 EXTRA_NETLIST_SOURCES_eco32 := $(G150_SRC)/rtl $(E32_SRC)/rtl
 EXTRA_SYNTHESIS_low_power := $(EXTRA_NETLISTS_low_power)
 EXTRA_SYNTHESIS_grade_150 :=
 EXTRA_SYNTHESIS_eco32 :=
+EXTRA_SYNTHESIS_deep_fifo :=
 EXTRA_LATENCY_low_power := 6
 EXTRA_LATENCY_grade_150 := 7
 EXTRA_LATENCY_eco32 := 7
+EXTRA_LATENCY_deep_fifo := 7
 
 # Release 3.2 moves the ratio of a change with step 0 in the first cycle of
 # the ramp, so its ramps are held to their cycles by another checker, with a
@@ -277,7 +285,17 @@ EXTRA_LATENCY_eco32 := 7
 EXTRA_RAMP_CHECK_low_power := tests/step_zero_check.sv
 EXTRA_RAMP_CHECK_grade_150 := tests/step_zero_check.sv
 EXTRA_RAMP_CHECK_eco32 := tests/ramp_cycle_check.sv
+EXTRA_RAMP_CHECK_deep_fifo := tests/ramp_cycle_check.sv
 EXTRA_TESTS_eco32 := $(EXTRA_TESTS) step_zero_first_cycle
+
+# Release 4.0 doubles the FIFO. Its case fills one track to the full level
+# before the grid runs, checked at the ports and by a checker bound to every
+# partition, which the netlists keep as a module of their own, so the checker
+# runs with the cases on the RTL and on the netlists. Its runs simulate the
+# 512-word SRAM.
+EXTRA_TESTS_deep_fifo := $(EXTRA_TESTS_eco32) full_fifo
+EXTRA_CASE_CHECKERS_deep_fifo := tests/fifo_level_check.sv
+$(foreach kind,check-extra-rtl check-extra-netlist check-extra-mutants check-locked-bench,$(kind)-40): SRAM := $(D40_SRAM)
 
 # The release of the target at hand, set for each target below
 EXTRA_NAME = $(EXTRA_NAME_$(EXTRA_RELEASE))
@@ -288,7 +306,7 @@ EXTRA_NETLIST_SOURCES = $(or $(EXTRA_NETLIST_SOURCES_$(EXTRA_RELEASE)),$(foreach
 EXTRA_RELEASE_TESTS = $(or $(EXTRA_TESTS_$(EXTRA_RELEASE)),$(EXTRA_TESTS))
 EXTRA_HARNESS = $(CHECK_DIR)/$(EXTRA_NAME)/steering_tb.sv
 EXTRA_LOCKED_BENCH = $(EXTRA_SRC)/tb/wf_model.sv $(EXTRA_SRC)/tb/wf_bench.sv
-EXTRA_BENCH = $(EXTRA_LOCKED_BENCH) tests/steering_bench.sv $(EXTRA_HARNESS)
+EXTRA_BENCH = $(EXTRA_LOCKED_BENCH) tests/steering_bench.sv $(EXTRA_HARNESS) $(EXTRA_CASE_CHECKERS_$(EXTRA_RELEASE))
 EXTRA_CHECKERS = $(call extra_checkers,$(EXTRA_LATENCY_$(EXTRA_RELEASE)),$(EXTRA_RELEASE))
 
 # Each of the four write pipelines must close an RTL run with its count at the
@@ -304,9 +322,10 @@ EXTRA_LATENCY_LINE = ^write pipeline: [0-9]* transitions of [0-9]* cells checked
 # EXTRA_MUTANT_FAILURE_mutant_release). The latency mutants patch nothing and
 # set the latency checker one cycle off instead. The source mutants patch
 # nothing and take the RTL of another release: the RTL of releases 3.0 and 3.1
-# under the checkers of release 3.2.
+# under the checkers of release 3.2, and the RTL of release 3.2 under the case
+# of release 4.0, which brings its own file list and SRAM model.
 EXTRA_LATENCY_MUTANTS := latency_one_less latency_one_more
-EXTRA_SOURCE_MUTANTS := step_zero_rule_3_1
+EXTRA_SOURCE_MUTANTS := step_zero_rule_3_1 release_3_2
 EXTRA_MUTANTS := $(basename $(notdir $(wildcard tests/mutants/*.patch))) $(EXTRA_LATENCY_MUTANTS) $(EXTRA_SOURCE_MUTANTS)
 EXTRA_MUTANT_TEST_shadow_phase_bit9 := steer_after_high
 EXTRA_MUTANT_FAILURE_shadow_phase_bit9 := no grid history stands at ratio 08000 in band 0 with the phase in [16/64
@@ -317,31 +336,54 @@ EXTRA_MUTANT_FAILURE_command_copy_load := host registers: command data changed w
 EXTRA_MUTANT_TEST_step_zero_one_lsb := step_zero_jump
 EXTRA_MUTANT_FAILURE_step_zero_one_lsb := sequencer: a change with step 0 passed through ratio
 EXTRA_MUTANT_FAILURE_step_zero_one_lsb_eco32 := sequencer: a ramp within the band passed through ratio
+EXTRA_MUTANT_FAILURE_step_zero_one_lsb_deep_fifo := $(EXTRA_MUTANT_FAILURE_step_zero_one_lsb_eco32)
 EXTRA_MUTANT_TEST_step_zero_no_wait := step_zero_jump
 EXTRA_MUTANT_FAILURE_step_zero_no_wait := sequencer: a jump with step 0 came before its interval
 EXTRA_MUTANT_FAILURE_step_zero_no_wait_eco32 := sequencer: a ramp step within the band came early
+EXTRA_MUTANT_FAILURE_step_zero_no_wait_deep_fifo := $(EXTRA_MUTANT_FAILURE_step_zero_no_wait_eco32)
 EXTRA_MUTANT_TEST_pipeline_extra_stage := step_zero_jump
 EXTRA_MUTANT_FAILURE_pipeline_extra_stage := write pipeline: a transition is at the pins
-EXTRA_MUTANT_RELEASES_pipeline_extra_stage := grade_150 eco32
+EXTRA_MUTANT_RELEASES_pipeline_extra_stage := grade_150 eco32 deep_fifo
 EXTRA_MUTANT_TEST_step_zero_rule_3_1 := step_zero_first_cycle
 EXTRA_MUTANT_FAILURE_step_zero_rule_3_1 := sequencer: a ramp step within the band came late
 EXTRA_MUTANT_SOURCE_step_zero_rule_3_1 := $(G150_SRC)
 EXTRA_MUTANT_RELEASES_step_zero_rule_3_1 := eco32
 EXTRA_MUTANT_TEST_step_zero_compare_bit19 := step_zero_first_cycle
 EXTRA_MUTANT_FAILURE_step_zero_compare_bit19 := sequencer: a ramp step within the band came early
-EXTRA_MUTANT_RELEASES_step_zero_compare_bit19 := eco32
+EXTRA_MUTANT_RELEASES_step_zero_compare_bit19 := eco32 deep_fifo
 EXTRA_MUTANT_TEST_step_zero_old_clock_only := step_zero_first_cycle
 EXTRA_MUTANT_FAILURE_step_zero_old_clock_only := sequencer: a ramp step on the new clock came late
-EXTRA_MUTANT_RELEASES_step_zero_old_clock_only := eco32
+EXTRA_MUTANT_RELEASES_step_zero_old_clock_only := eco32 deep_fifo
 EXTRA_MUTANT_TEST_step_zero_not_old_clock := step_zero_first_cycle
 EXTRA_MUTANT_FAILURE_step_zero_not_old_clock := sequencer: a ramp step on the old clock came late
-EXTRA_MUTANT_RELEASES_step_zero_not_old_clock := eco32
+EXTRA_MUTANT_RELEASES_step_zero_not_old_clock := eco32 deep_fifo
 EXTRA_MUTANT_TEST_latency_one_less := step_zero_jump
 EXTRA_MUTANT_FAILURE_latency_one_less := write pipeline: a transition is at the pins
 EXTRA_MUTANT_SHIFT_latency_one_less := -1
 EXTRA_MUTANT_TEST_latency_one_more := step_zero_jump
 EXTRA_MUTANT_FAILURE_latency_one_more := write pipeline: a transition is at the pins
 EXTRA_MUTANT_SHIFT_latency_one_more := 1
+
+# Release 4.0: the sign-off bench's own runs catch the rule of release 3.1 and
+# the step 0 rule on one ramp alone, by the model's window and the new clock's
+# cycle, the full-FIFO case catches the 3.2 RTL, whose in_ready falls at half
+# the level, and a write address that wraps at 256 words.
+EXTRA_MUTANT_TEST_step_zero_interval_only := ramp
+EXTRA_MUTANT_FAILURE_step_zero_interval_only := a change with step 0 has not reached ratio
+EXTRA_MUTANT_RELEASES_step_zero_interval_only := deep_fifo
+EXTRA_MUTANT_TEST_step_zero_old_clock_only_deep_fifo := band_switch
+EXTRA_MUTANT_FAILURE_step_zero_old_clock_only_deep_fifo := a band change with step 0: the grid runs at
+EXTRA_MUTANT_TEST_step_zero_not_old_clock_deep_fifo := band_switch
+EXTRA_MUTANT_FAILURE_step_zero_not_old_clock_deep_fifo := a change with step 0 has not reached ratio 0b333
+EXTRA_MUTANT_TEST_release_3_2 := full_fifo
+EXTRA_MUTANT_FAILURE_release_3_2 := track 6 stopped taking beats after
+EXTRA_MUTANT_SOURCE_release_3_2 := $(E32_SRC)
+EXTRA_MUTANT_RTL_release_3_2 = $(patsubst $(E32_SRC)/%,$(D40_SRC)/%,$(E32_RTL_FILES))
+EXTRA_MUTANT_MODELS_release_3_2 := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
+EXTRA_MUTANT_RELEASES_release_3_2 := deep_fifo
+EXTRA_MUTANT_TEST_fifo_address_wrap_256 := full_fifo
+EXTRA_MUTANT_FAILURE_fifo_address_wrap_256 := east pins match no grid history
+EXTRA_MUTANT_RELEASES_fifo_address_wrap_256 := deep_fifo
 
 # The mutants and their cases at the release of the target at hand
 EXTRA_RELEASE_MUTANTS = $(foreach mutant,$(EXTRA_MUTANTS),\
@@ -364,7 +406,7 @@ $(foreach release,$(EXTRA_RELEASES),$(eval $(call extra_release,$(release))))
 extra_targets = $(foreach release,$(EXTRA_RELEASES),$(1)$(EXTRA_SUFFIX_$(release)))
 
 .PHONY: $(foreach kind,check-extra check-extra-rtl check-extra-netlist check-extra-mutants,$(call extra_targets,$(kind))) \
-	check-locked-bench-150 check-locked-bench-32
+	check-locked-bench-150 check-locked-bench-32 check-locked-bench-40
 
 # HARNESS
 $(foreach release,$(EXTRA_RELEASES),$(CHECK_DIR)/$(EXTRA_NAME_$(release))/steering_tb.sv):
@@ -450,8 +492,8 @@ extra_mutant = test -n '$(call mutant_test,$(1))' && test -n '$(call mutant_fail
 	$(if $(filter $(1),$(EXTRA_LATENCY_MUTANTS) $(EXTRA_SOURCE_MUTANTS)),,patch --quiet --no-backup-if-mismatch -p1 -d $$copy < tests/mutants/$(1).patch \
 		|| { echo "tests/mutants/$(1).patch does not apply"; exit 1; };) \
 	latency=$$(( $(EXTRA_LATENCY_$(EXTRA_RELEASE)) + $(or $(EXTRA_MUTANT_SHIFT_$(1)),0) )); \
-	files="$(patsubst $(EXTRA_SRC)/%,$$copy/%,$(EXTRA_RTL))"; \
-	for file in $$copy/rtl/*.sv; do test -e $(EXTRA_SRC)/rtl/$$(basename $$file) || files="$$files $$file"; done; \
+	files="$(patsubst $(EXTRA_SRC)/%,$$copy/%,$(or $(EXTRA_MUTANT_RTL_$(1)),$(EXTRA_RTL))) $(EXTRA_MUTANT_MODELS_$(1))"; \
+	for file in $$copy/rtl/*.sv; do case " $$files " in *" $$file "*) ;; *) test -e $(EXTRA_SRC)/rtl/$$(basename $$file) || files="$$files $$file";; esac; done; \
 	missed=0; \
 	for seed in $(EXTRA_SEEDS); do \
 		log=$$copy/$(call mutant_test,$(1)).$$seed.log; \
@@ -478,7 +520,7 @@ $(call extra_targets,check-extra-mutants):
 		else missed=$$((missed + 1)); fi;) \
 	echo "$@: $$caught passed, $$missed failed"; test $$missed = 0
 
-# LOCKED BENCH ON RELEASES 3.0 AND 3.2
+# LOCKED BENCH ON RELEASES 3.0, 3.2 AND 4.0
 # The bench of release 2.0, with write clock A at 7.272 ns, runs as the
 # sign-off command runs it, with no checker bound, on the release's RTL and
 # netlists. Its runs are those of the 2.0 design file.
@@ -488,8 +530,10 @@ check-locked-bench-150: EXTRA_RELEASE := grade_150
 check-locked-bench-150: $(LP_SRC)/applied $(G150_SRC)/applied
 check-locked-bench-32: EXTRA_RELEASE := eco32
 check-locked-bench-32: $(LP_SRC)/applied $(G150_SRC)/applied $(E32_SRC)/applied
+check-locked-bench-40: EXTRA_RELEASE := deep_fifo
+check-locked-bench-40: $(LP_SRC)/applied $(D40_SRC)/applied
 
-check-locked-bench-150 check-locked-bench-32:
+check-locked-bench-150 check-locked-bench-32 check-locked-bench-40:
 	@test "$$(grep -o '+test=[a-z_]*' designs/$(LP_TOP).json | sed 's/^+test=//' | xargs)" = "$(strip $(EXTRA_LOCKED_TESTS))" \
 		|| { echo "EXTRA_LOCKED_TESTS differs from the runs of designs/$(LP_TOP).json"; exit 1; }
 	@passed=0; failed=0; \
