@@ -42,6 +42,12 @@ package steering_bench;
   localparam int HOLD_CYCLES = 1000;            // host cycles that a beat past the full level waits
   localparam int READY_LAG_CYCLES = 4;          // host cycles from a beat to the in_ready that counts it
 
+  // RESETS OF RELEASE 4.0
+  localparam int DEEP_LEAD_BEATS = 200;         // beats the deep track leads by, within the lead limit
+  localparam int DEEP_WRAP_BEATS = 300;         // its beats taken before the reset, 600 words
+  localparam int DEEP_RECORD_BEATS = 320;
+  localparam int AFTER_RESET_BEATS = 20;
+
   // Set by the full_fifo case while the write clock stands, read by tests/fifo_level_check.sv
   bit fill_armed = 0;
   int fill_falls = 0;
@@ -373,6 +379,107 @@ package steering_bench;
                2 * count - FIFO_WORDS, FIFO_WORDS);
     endtask
 
+    // RESETS WITH DEEP FIFOS
+    // Each reset alone and both together, at the minimum length, in band A and in band B, in mid-traffic
+    // while one track's FIFO holds about 400 words and its write pointer has passed the wrap at 512. The
+    // stream goes on in the first cycle after the reset with a data beat of the next record for that
+    // track and a read behind it, and the model checks every cell of that record, so that no word from
+    // before the reset is left in any FIFO.
+    task test_deep_resets();
+      int trims[TRACKS];
+      foreach (trims[t]) trims[t] = $urandom_range(31);
+      set_trims(trims);
+      for (int round = 0; round < 6; round++) begin
+        record data;
+        record next;
+        bit host;
+        bit write_clock;
+        bit band;
+        int deep;
+        int taken;
+        int polls;
+        int trim_before;
+        int status;
+        bit ok;
+        bit [32:0] word;
+        host = round % 3 != 1;
+        write_clock = round % 3 != 0;
+        band = round >= 3;
+        deep = (5 + 7 * round) % TRACKS;
+        if (band != band_in_use) begin
+          speed_change(RATIO_HALF, 32'h00800, 1, band, 32'h0a000, RATIO_HALF);
+          wait_changed();
+        end
+
+        // the deep track first, then round robin with the deep track ahead
+        data = make_record(DEEP_RECORD_BEATS);
+        model.new_record(data);
+        feeding = data;
+        pace_ns = 0;
+        for (int i = 0; i < DEEP_LEAD_BEATS; i++) begin
+          plan_track.push_back(deep);
+          plan_beat.push_back(i);
+        end
+        for (int i = 0; i < DEEP_RECORD_BEATS; i++) begin
+          for (int t = 0; t < TRACKS; t++) begin
+            int number;
+            number = t == deep ? i + DEEP_LEAD_BEATS : i;
+            if (number >= DEEP_RECORD_BEATS) continue;
+            plan_track.push_back(t);
+            plan_beat.push_back(number);
+          end
+        end
+        while (model.taken[(deep + 1) % TRACKS].size() < PRIMED_BEATS) @(host_edge);
+        start_run();
+        polls = 0;
+        do begin
+          host_wait(10);
+          polls++;
+          taken = model.taken[deep].size();
+        end while (taken < DEEP_WRAP_BEATS && polls < 10000);
+        if (taken < DEEP_WRAP_BEATS) fail($sformatf("track %0d took %0d beats, %0d are due before the reset", deep, taken,
+                                                    DEEP_WRAP_BEATS));
+        #(host_period * 0.1 * $urandom_range(9, 1));
+
+        // the reset, between two host edges, then a data beat and a read in the first cycle after it
+        trim_before = shadow_trim[3];
+        apply_reset(host, write_clock, RESET_MIN_NS);
+        if (host) foreach (trims[t]) trims[t] = 0;
+        next = make_record(AFTER_RESET_BEATS);
+        model.new_record(next);
+        feeding = next;
+        ingress.push_back('{data: next.beats[deep][0], dest: 4'(deep), user: 1'b0, last: 1'b0});
+        ingress.push_back(config_beat(0, 0, 3, REG_TRIM, 0));
+        wait_returned(1, ok);
+        if (ok) begin
+          word = returned.pop_front();
+          if (word[31:0] != (host ? 0 : trim_before)) begin
+            fail($sformatf("trim after a %s reset in round %0d reads %0d", host ? "host" : "write-clock", round, word[31:0]));
+          end
+        end
+        read_status(status);
+        if (status[3:0] != 0 || host && status != 0) fail($sformatf("STATUS %04h after the reset of round %0d", status, round));
+        clear_status();
+        $display("deep_resets: round %0d, %s reset of %0.0f ns in band %s with track %0d at %0d beats (%0d words)",
+                 round, host && write_clock ? "both" : host ? "host" : "write-clock", RESET_MIN_NS, band ? "B" : "A", deep,
+                 taken, 2 * taken);
+
+        // the rest of the record after the reset
+        for (int t = 0; t < TRACKS; t++) begin
+          if (t == deep) continue;
+          plan_track.push_back(t);
+          plan_beat.push_back(0);
+        end
+        plan_round_robin(1, PRIMED_BEATS);
+        start_run();
+        plan_round_robin(PRIMED_BEATS, AFTER_RESET_BEATS);
+        wait_plan_sent();
+        stop_run();
+        wait_stopped();
+        if (host) set_trims(trims);
+      end
+    endtask
+
     task run_case();
       void'($urandom(seed));
       power_on();
@@ -383,6 +490,7 @@ package steering_bench;
         "step_zero_jump": test_step_zero_jump();
         "step_zero_first_cycle": test_step_zero_first_cycle();
         "full_fifo": test_full_fifo();
+        "deep_resets": test_deep_resets();
         // the bench's own runs with step 0, for the mutants of its rule in release 4.0
         "band_switch": test_band_switch();
         "ramp": test_ramp();
