@@ -240,7 +240,7 @@ EXTRA_LOCKED_TESTS := workload band_switch ramp precompensation run_control conf
 # checker expecting LATENCY cycles from the bit buffer to the pins, and the
 # release's checker of the ramp's cycles
 extra_checkers = tests/sequencer_load_check.sv tests/command_hold_check.sv $(EXTRA_RAMP_CHECK_$(2)) \
-	+define+LATENCY_CYCLES=$(1) tests/latency_check.sv
+	$(EXTRA_RESET_CHECK_$(2)) +define+LATENCY_CYCLES=$(1) tests/latency_check.sv
 
 # RELEASES
 # The targets of release 2.0 carry no suffix. Its netlists are synthesized
@@ -288,13 +288,16 @@ EXTRA_RAMP_CHECK_eco32 := tests/ramp_cycle_check.sv
 EXTRA_RAMP_CHECK_deep_fifo := tests/ramp_cycle_check.sv
 EXTRA_TESTS_eco32 := $(EXTRA_TESTS) step_zero_first_cycle
 
-# Release 4.0 doubles the FIFO. Its case fills one track to the full level
+# Release 4.0 doubles the FIFO. Its cases fill one track to the full level
 # before the grid runs, checked at the ports and by a checker bound to every
-# partition, which the netlists keep as a module of their own, so the checker
-# runs with the cases on the RTL and on the netlists. Its runs simulate the
-# 512-word SRAM.
-EXTRA_TESTS_deep_fifo := $(EXTRA_TESTS_eco32) full_fifo
+# partition, and apply each reset with a deep FIFO whose pointer has wrapped.
+# The netlists keep the partition as a module of its own, so the level
+# checker runs with the cases on the RTL and on the netlists, and the reset
+# checker of in_ready in every run of the release, the locked bench's
+# included. The runs simulate the 512-word SRAM.
+EXTRA_TESTS_deep_fifo := $(EXTRA_TESTS_eco32) full_fifo deep_resets
 EXTRA_CASE_CHECKERS_deep_fifo := tests/fifo_level_check.sv
+EXTRA_RESET_CHECK_deep_fifo := tests/ready_reset_check.sv
 $(foreach kind,check-extra-rtl check-extra-netlist check-extra-mutants check-locked-bench,$(kind)-40): SRAM := $(D40_SRAM)
 
 # The release of the target at hand, set for each target below
@@ -367,7 +370,10 @@ EXTRA_MUTANT_SHIFT_latency_one_more := 1
 # Release 4.0: the sign-off bench's own runs catch the rule of release 3.1 and
 # the step 0 rule on one ramp alone, by the model's window and the new clock's
 # cycle, the full-FIFO case catches the 3.2 RTL, whose in_ready falls at half
-# the level, and a write address that wraps at 256 words.
+# the level, and a write address that wraps at 256 words, and the reset
+# checker two survivors of the sign-off command's draw: one track's in_ready
+# that does not wait for the flush, and a host FIFO reset that asserts a cycle
+# late.
 EXTRA_MUTANT_TEST_step_zero_interval_only := ramp
 EXTRA_MUTANT_FAILURE_step_zero_interval_only := a change with step 0 has not reached ratio
 EXTRA_MUTANT_RELEASES_step_zero_interval_only := deep_fifo
@@ -381,6 +387,12 @@ EXTRA_MUTANT_SOURCE_release_3_2 := $(E32_SRC)
 EXTRA_MUTANT_RTL_release_3_2 = $(patsubst $(E32_SRC)/%,$(D40_SRC)/%,$(E32_RTL_FILES))
 EXTRA_MUTANT_MODELS_release_3_2 := $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
 EXTRA_MUTANT_RELEASES_release_3_2 := deep_fifo
+EXTRA_MUTANT_TEST_flush_done_one_track := deep_resets
+EXTRA_MUTANT_FAILURE_flush_done_one_track := the tracks of a partition leave the flush apart
+EXTRA_MUTANT_RELEASES_flush_done_one_track := deep_fifo
+EXTRA_MUTANT_TEST_host_fifo_reset_late := deep_resets
+EXTRA_MUTANT_FAILURE_host_fifo_reset_late := is high during a reset
+EXTRA_MUTANT_RELEASES_host_fifo_reset_late := deep_fifo
 EXTRA_MUTANT_TEST_fifo_address_wrap_256 := full_fifo
 EXTRA_MUTANT_FAILURE_fifo_address_wrap_256 := east pins match no grid history
 EXTRA_MUTANT_RELEASES_fifo_address_wrap_256 := deep_fifo
@@ -468,7 +480,8 @@ $(call extra_targets,check-extra-rtl):
 $(call extra_targets,check-extra-netlist):
 	@passed=0; failed=0; \
 	if $(call netlists_ready,$(EXTRA_NETLISTS),$(EXTRA_NETLIST_SOURCES)); then \
-		$(call bench_runs,$(EXTRA_NAME)/netlist,steering_tb,$(EXTRA_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) $(EXTRA_BENCH),$(EXTRA_RELEASE_TESTS),$(EXTRA_SEEDS)); \
+		$(call bench_runs,$(EXTRA_NAME)/netlist,steering_tb,$(EXTRA_SRC)/rtl/wf_pkg.sv $(EXTRA_NETLISTS) $(EXTRA_BENCH) \
+			$(EXTRA_RESET_CHECK_$(EXTRA_RELEASE)),$(EXTRA_RELEASE_TESTS),$(EXTRA_SEEDS)); \
 	else \
 		failed=$$((failed + 1)); \
 	fi; \
