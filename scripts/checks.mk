@@ -393,6 +393,11 @@ EXTRA_MUTANT_RELEASES_flush_done_one_track := deep_fifo
 EXTRA_MUTANT_TEST_host_fifo_reset_late := deep_resets
 EXTRA_MUTANT_FAILURE_host_fifo_reset_late := is high during a reset
 EXTRA_MUTANT_RELEASES_host_fifo_reset_late := deep_fifo
+# The capture of the two-cycle SRAM read one cycle early reads the same words
+# in a simulation without delays, so only the read side's assertion fails on
+# it, and the failure names that file.
+EXTRA_MUTANT_TEST_capture_one_cycle_early := step_zero_jump
+EXTRA_MUTANT_FAILURE_capture_one_cycle_early := elastic_fifo_read.sv:
 EXTRA_MUTANT_TEST_fifo_address_wrap_256 := full_fifo
 EXTRA_MUTANT_FAILURE_fifo_address_wrap_256 := east pins match no grid history
 EXTRA_MUTANT_RELEASES_fifo_address_wrap_256 := deep_fifo
