@@ -173,10 +173,14 @@ deep-fifo-signoff: deep-fifo deep-fifo-src deep-fifo-power
 	tail -1 $(BUILD)/signoff_$(D40_TOP).log; \
 	exit $$status
 
+# Flat timing reads the partition's two-cycle SRAM read in the bands.
+D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:constraints/$(D40_PARTITION)/sram_read.sdc
+
 # The release's checks read the constraints at its grade, its SRAM's views,
 # and keep their hand-off files in its own folder.
 D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_RTL_FILES)" $(D40_SRAM_VARS) \
 	SDC_$(PARTITION)=$(D40_SDC_$(D40_PARTITION)) SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
+	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 
 deep-fifo-checks: deep-fifo-release

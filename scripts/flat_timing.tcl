@@ -117,6 +117,17 @@ foreach line [split [capture {report_parasitic_annotation -report_unannotated}] 
 # The top's constraints create the forwarded clocks once the tree is built.
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# A partition's own exceptions inside it, such as the two-cycle SRAM read of
+# release 4.0, come as MODE:FILE pairs and are read in their modes alone.
+if {[info exists ::env(FLAT_EXCEPTIONS)]} {
+  foreach pair $::env(FLAT_EXCEPTIONS) {
+    lassign [split $pair :] exception_mode exception_file
+    if {$exception_mode eq $mode} {
+      source [require_file $exception_file]
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 
 # SLACK
