@@ -20,8 +20,8 @@ set phy_pin_pitch 7.56
 set phy_pin_layer Metal3
 
 # SPARE CELLS
-set spare_reach 250.0                 ;# um from a cluster's centre, Manhattan
-set spare_reach_margin 10.0           ;# um of the reach kept for a block off the spine's middle
+set spare_distance 250.0              ;# um from a cluster's centre to any cell, Manhattan
+set spare_margin 10.0                 ;# um kept for a block that stands off the spine's middle
 
 # CLOCK TREE
 set spine_lead {host 0.3 write 0.45}  ;# ns the spine's registers stay ahead of the stages' mean, before routing

@@ -1,9 +1,9 @@
 # SPARE COVER
-# A cluster reaches every cell within spare_reach of its centre, Manhattan, so
+# A cluster reaches every cell within spare_distance of its centre, Manhattan, so
 # one that stands at x in a strip of the core from x_min to x_max covers the
 # strip's whole width over the reach less its farther side, above and below.
 proc spare_cover {x x_min x_max} {
-  return [expr {$::spare_reach - max($x - $x_min, $x_max - $x)}]
+  return [expr {$::spare_distance - max($x - $x_min, $x_max - $x)}]
 }
 
 # The spine's logic stands in its regions and between them, so it spans from
@@ -32,7 +32,7 @@ proc spine_span {} {
 # with a margin for a block that cannot stand at the spine's middle.
 proc spine_cluster_count {} {
   lassign [spine_span] x_min x_max y_min y_max
-  set share [expr {2 * ($::spare_reach - ($x_max - $x_min) / 2 - $::spare_reach_margin)}]
+  set share [expr {2 * ($::spare_distance - ($x_max - $x_min) / 2 - $::spare_margin)}]
   return [expr {int(ceil(($y_max - $y_min) / $share))}]
 }
 
