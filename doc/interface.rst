@@ -556,8 +556,10 @@ Requests that meet
      - the bit stays set
    * - a data beat for a track whose FIFO is full
      - held until the track has room, with every beat behind it. With nothing read, a track takes 127
-       beats in releases 1.0 to 3.2 and 255 in release 4.0 when its beats are spaced, and one more when
-       they come every second cycle, which fills its SRAM (256 and 512 words).
+       beats in releases 1.0 to 3.2 and 255 in release 4.0 when its beats come at least four host cycles
+       apart with the write clock stopped, and one more when they come two or three cycles apart, which
+       fills its SRAM (256 and 512 words). With the write clock running and no start, the read side holds
+       two words in the bit buffer, so the track takes one beat more in each case.
    * - a configuration beat during a stop
      - taken if it comes before the first held data beat, otherwise it waits until ``stop_done``
    * - a beat offered during either reset
