@@ -11,7 +11,10 @@ reviewer who was given only the specification and the change, and W1 to W5 from 
 revision 2.0 (the plan, Revision 2.0). X1 to X4 come from such a review of revision 3.0 (the plan,
 Revision 3.0), which found no serious fault, and X5 from the extra testbench's check of the step-0 rule.
 Y1 to Y12 come from such a review of revision 3.2 (the plan, Revision 3.2), which traced each case through
-the patched sequencer and also ran them in a simulation of its own. The review of revision 2.0 worked each gate's cases by hand
+the patched sequencer and also ran them in a simulation of its own. Z1 to Z11 come from such a review of
+revision 4.0 (the plan, Revision 4.0), given the drafts of its floorplans from the first layout run. It
+found no case that loses, repeats or shifts a bit cell, and recomputed the levels, the two-cycle read and
+its slacks without a fault. The review of revision 2.0 worked each gate's cases by hand
 and ran the 1.1 and 2.0 tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
 the top's gates were taken out again, which returns those registers to their 1.1 form, the host beat
 register aside, whose hold became an enable.
@@ -392,3 +395,58 @@ register aside, whose hold became an enable.
      - note
      - None needed: the host's toggle resets on either reset (R5), so both ends of the crossing start at 0.
      - the locked bench's reset cases
+   * - Z1
+     - Flat hold in scan shift fails by 34 ps at the fast corner from a partition's write tree into its host tree. The scan clock reaches a partition's ``wclk`` and ``host_clk`` pins through two test muxes and two roots at the top, so the partitions' equal arrivals do not cover a path inside one.
+     - serious
+     - Open at RTL freeze. Each partition's scan-clock arrival at ``wclk`` against ``host_clk`` is to be balanced within its shift hold margin, or given to the partition's scan-shift constraints as latency.
+     - the project's flat timing of release 4.0, listed in ``signoff/pending``
+   * - Z2
+     - The two-cycle exception stood only in the partition's constraints, so flat timing checked the read in one cycle (-0.95 ns), and the hand-off constraints lack it.
+     - minor
+     - Flat timing reads the partition's own exceptions in the bands (``FLAT_EXCEPTIONS``). The hand-off constraints of 4.0 are left to the release.
+     - the project's flat timing of release 4.0
+   * - Z3
+     - The outline is sized on the netlist before the 1,210 synthesis buffers are removed, so the floorplan holds 52.4% and not 53%.
+     - minor
+     - None at this pass: the outline is sized as in releases 1.0 to 3.2 (53.1% at the sizing). Sizing on the cells that the floorplan keeps is left to closure.
+     - the floorplan and scan check of release 4.0
+   * - Z4
+     - The east strip grows to 48 um to hold two-row spare blocks, wider than a plain 40 um channel, and it holds logic.
+     - minor
+     - Open. A four-row cluster block of about 20 um would fit the 24 um strip of release 3.x.
+     - the 4.0 top's floorplan
+   * - Z5
+     - The top draft quoted the PHY window of 137.5 MHz (trail 1.82 ns, lead 2.79 ns); at 150 MHz it is 1.53 and 2.48 ns, and the data's delay less the clock's is 1.18 to 1.47 ns, not 0.3 to 0.6 ns.
+     - minor
+     - The plan gives the 150 MHz window. Sign-off times the PHY ports at the 150 MHz grade.
+     - the port budgets of the 4.0 top's sign-off
+   * - Z6
+     - The partition's clock skew of 0.256 ns exceeds the partition tree's 0.20 ns share of the 0.7 ns domain budget.
+     - minor
+     - Open. The domain skew is measured flat across the hierarchy against 0.7 ns.
+     - the project's flat timing of release 4.0
+   * - Z7
+     - The top's insertion table does not add up (3.70 ns of segments against 3.83 ns), the partition's host arrival of 1.52 ns exceeds its 1.5 ns segment, and band B is missing.
+     - minor
+     - The insertion figures are taken from the flat timing of the 4.0 run in both bands.
+     - the project's flat timing of release 4.0
+   * - Z8
+     - The top has no IR result, and some feed points lie at strap ends inside the die, which the chip grid cannot reach.
+     - minor
+     - Open. The sign-off command's IR check of the 4.0 top gives the drop. Interior strap ends are to be dropped from the feed points.
+     - the IR check of the 4.0 top's sign-off
+   * - Z9
+     - The full track's beat count holds only for beats at least four cycles apart with the write clock stopped.
+     - minor
+     - The interface and the plan give the counts for each spacing and with the write clock running.
+     - the extra testbench's full-FIFO case
+   * - Z10
+     - The SRAM read budget lacked hold at the slow corner and port A.
+     - minor
+     - Both are met by wide margins on the Liberty (hold at slow about 6 ns). Sign-off times every corner.
+     - the 4.0 partition's sign-off
+   * - Z11
+     - Figures that disagree: die area 1,841,242 um2, 352.44 um between the SRAM edges of the middle zone, the provisional east pin spread, a cluster's reach of 15.0 um, and 193 west pins with ten scan pins.
+     - minor
+     - The die area is corrected. The other figures are those of the provisional top and are replaced by the run's.
+     - reading of the plan
