@@ -259,6 +259,14 @@ doc-picture: $(BUILD)/$(S31_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(S31_PARTITION)/
 	done
 	@python3 scripts/layout_picture.py --out doc/layout.png $(BUILD)/$(S31_TOP)/spares.png $(BUILD)/$(S31_PARTITION)/spares.png
 
+# The picture of release 4.0 in the same form, from its first full pass
+doc-picture-40: $(BUILD)/$(D40_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(D40_PARTITION)/$(PICTURE_STAGE).png scripts/mark_spares.py
+	@for level in $(D40_TOP) $(D40_PARTITION); do \
+		python3 scripts/mark_spares.py --def $(BUILD)/$$level/$(PICTURE_STAGE).def --picture $(BUILD)/$$level/$(PICTURE_STAGE).png \
+			--out $(BUILD)/$$level/spares.png || exit 1; \
+	done
+	@python3 scripts/layout_picture.py --out doc/layout_40.png $(BUILD)/$(D40_TOP)/spares.png $(BUILD)/$(D40_PARTITION)/spares.png
+
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_$(PARTITION) := $(CELL_LEF) $(SRAM_LEF)
 CHECK_LEFS_$(TOP) := $(CELL_LEF) $(PARTITION_LEF)

@@ -75,31 +75,40 @@ function_check() {
 # them as they stand.
 shared_sources=(-o build/eco1/src/applied -o build/low_power/src/applied -o build/grade_150/src/applied
   -o build/eco32/src/applied -o build/checks/extra/steering_tb.sv -o build/checks/extra_150/steering_tb.sv
-  -o build/checks/extra_32/steering_tb.sv)
+  -o build/checks/extra_32/steering_tb.sv -o build/deep_fifo/src/applied)
 
 # PATCHED SOURCES
 step eco1_sources make -s eco1-src
 step low_power_sources make -s low-power-src
 step grade_150_sources make -s grade-150-src
 step eco32_sources make -s eco32-src
+step deep_fifo_sources make -s deep-fifo-src
 step extra_testbench_top make -s build/checks/extra/steering_tb.sv build/checks/extra_150/steering_tb.sv \
   build/checks/extra_32/steering_tb.sv
 
-# LANE 1: BENCH OF RELEASE 1.0
+# LANE 1: BENCH OF RELEASE 1.0, AND THE 4.0 TOP
 # The sign-off command's function checks are most of the time, mutants above
-# all, so each of the first four lanes holds one top.
+# all, so each of the first four lanes holds one top. The 4.0 top's bench runs
+# without mutants, which make deep-fifo-signoff draws, as for release 3.2.
 lane_1() {
+  local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
   step function_write_formatter function_check write_formatter
   step function_track_partition function_check track_partition
+  step deep_fifo_top_synthesis "${run[@]}" write_formatter_40-synth
+  step early_write_formatter_40 signoff_step "$out/early_write_formatter_40.txt" signoff/write_formatter_40.toml \
+    --early build/write_formatter_40/synth.v --out "$out/early_write_formatter_40"
+  step bench_write_formatter_40 signoff_step "$out/bench_write_formatter_40.txt" signoff/write_formatter_40.toml \
+    --only lock,design,bench --out "$out/signoff_write_formatter_40"
 }
 
-# LANE 2: BENCH OF RELEASE 1.1, AND THE EXTRA TESTBENCH ON 2.0
+# LANE 2: BENCH OF RELEASE 1.1, THE EXTRA TESTBENCH ON 2.0, THE 4.0 PARTITION'S BENCH
 # The extra testbench on the 2.0 RTL, and on each of its mutants.
 lane_2() {
   local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
   step function_write_formatter_eco1 function_check write_formatter_eco1
   step extra_rtl "${run[@]}" check-extra-rtl
   step extra_mutants "${run[@]}" check-extra-mutants
+  step function_track_partition_40 function_check track_partition_40
 }
 
 # LANE 3: BENCH OF THE 2.0 TOP, RELEASES 3.1 AND 3.2
@@ -126,12 +135,18 @@ lane_3() {
   step locked_bench_32 "${run[@]}" check-locked-bench-32
 }
 
-# LANE 4: BENCH OF THE 3.0 TOP, AND THE EXTRA TESTBENCH ON 3.0
+# LANE 4: BENCH OF THE 3.0 TOP, THE EXTRA TESTBENCH ON 3.0, THE 4.0 PARTITION PLACED
+# The 4.0 partition through detailed placement with its floorplan and scan
+# check, its equivalence and its early check.
 lane_4() {
   local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
   step function_write_formatter_150 function_check write_formatter_150
   step extra_rtl_150 "${run[@]}" check-extra-rtl-150
   step extra_mutants_150 "${run[@]}" check-extra-mutants-150
+  step deep_fifo_partition_place "${run[@]}" deep-fifo-ci-place
+  step deep_fifo_equivalence "${run[@]}" track_partition_40-placed-equivalence
+  step early_track_partition_40 signoff_step "$out/early_track_partition_40.txt" signoff/track_partition_40.toml \
+    --early build/track_partition_40/detail_place.def --out "$out/early_track_partition_40"
 }
 
 # LANE 5: PARTITIONS, THE TOPS' SYNTHESIS, DOCUMENTS AND RTL CHECKS
@@ -177,7 +192,7 @@ lane_5() {
 }
 
 # RUN
-steps=(eco1_sources low_power_sources grade_150_sources eco32_sources extra_testbench_top
+steps=(eco1_sources low_power_sources grade_150_sources eco32_sources deep_fifo_sources extra_testbench_top
   function_track_partition function_write_formatter function_write_formatter_eco1
   function_track_partition_low_power function_write_formatter_low_power
   function_track_partition_150 function_write_formatter_150
@@ -188,7 +203,9 @@ steps=(eco1_sources low_power_sources grade_150_sources eco32_sources extra_test
   top_synthesis early_write_formatter low_power_top_synthesis grade_150_top_synthesis early_write_formatter_150
   extra_netlist extra_netlist_150 locked_bench_150 documents reset_state
   eco32_top_synthesis early_write_formatter_32 bench_write_formatter_32 extra_rtl_32 extra_mutants_32
-  spares_partition_place spares_partition_check extra_netlist_32 locked_bench_32)
+  spares_partition_place spares_partition_check extra_netlist_32 locked_bench_32
+  deep_fifo_top_synthesis early_write_formatter_40 bench_write_formatter_40 function_track_partition_40
+  deep_fifo_partition_place deep_fifo_equivalence early_track_partition_40)
 start=$SECONDS
 pids=()
 for number in 1 2 3 4 5; do
