@@ -47,6 +47,23 @@ track_partition_31,setup_slack_ns,0.296589
 track_partition_31,synth_cells,19865
 track_partition_31,timed_endpoints,32729
 track_partition_31,wire_length_um,1.94499e+06
+track_partition_40,bench_bit_cell_rate,32
+track_partition_40,bench_window_end_ns,21427
+track_partition_40,bench_window_start_ns,8095
+track_partition_40,cell_area_um2,478252
+track_partition_40,core_area_um2,1.81777e+06
+track_partition_40,die_area_um2,1.84124e+06
+track_partition_40,excepted_endpoints,1362
+track_partition_40,exceptions,17
+track_partition_40,hold_slack_ns,0.061903
+track_partition_40,max_delays_ns,6.5
+track_partition_40,multicycles,3
+track_partition_40,period_ns,8
+track_partition_40,power_mw,14.5878
+track_partition_40,setup_slack_ns,0.373347
+track_partition_40,synth_cells,20054
+track_partition_40,timed_endpoints,33073
+track_partition_40,wire_length_um,2.07358e+06
 track_partition_low_power,bench_bit_cell_rate,32
 track_partition_low_power,bench_window_end_ns,22822
 track_partition_low_power,bench_window_start_ns,8278
