@@ -144,6 +144,22 @@ write_formatter_32,setup_slack_ns,0.261983
 write_formatter_32,synth_cells,4977
 write_formatter_32,timed_endpoints,12273
 write_formatter_32,wire_length_um,1.05593e+06
+write_formatter_40,bench_bit_cell_rate,32
+write_formatter_40,bench_window_end_ns,21427
+write_formatter_40,bench_window_start_ns,8095
+write_formatter_40,cell_area_um2,162815
+write_formatter_40,core_area_um2,8.69306e+06
+write_formatter_40,die_area_um2,8.76133e+06
+write_formatter_40,excepted_endpoints,982
+write_formatter_40,exceptions,29
+write_formatter_40,hold_slack_ns,0.083634
+write_formatter_40,max_delays_ns,6.5
+write_formatter_40,period_ns,8
+write_formatter_40,power_mw,73.8753
+write_formatter_40,setup_slack_ns,0.511304
+write_formatter_40,synth_cells,4977
+write_formatter_40,timed_endpoints,12273
+write_formatter_40,wire_length_um,1.32166e+06
 write_formatter_eco1,bench_bit_cell_rate,32
 write_formatter_eco1,bench_window_end_ns,22822
 write_formatter_eco1,bench_window_start_ns,8278
