@@ -19,8 +19,10 @@ outline are those of 3.1, which the sign-off command's frozen check confirms aga
 routed netlist equal to the synthesized patched RTL. The patch is ``eco/step_zero/rtl.patch``, and the
 stage is ``flow/spare_eco.tcl`` with ``eco/step_zero/spare_patch.tcl``.
 
-Release 3.2 is signed off by run R59 (``--record``) on the working build at commit ``43f56a2``: SIGNOFF
-PASS in ``band_a``, ``band_b`` and ``scan_shift``.
+Release 3.2 was first signed off by run R59 (``--record``) on the working build at commit ``43f56a2``:
+SIGNOFF PASS in ``band_a``, ``band_b`` and ``scan_shift``. The clean release run R67, ``make signoff`` from a
+clean clone of ``1efde81``, signs it off with every other level, and its release bars passed in R68
+(record 033).
 
 Layers and spares
 -----------------
@@ -130,6 +132,8 @@ spare flops keep their clocks tied off and stay out of the scan chains.
 Release 3.1 is signed off by run R59 (``--record``) on the working build at commit ``43f56a2``: SIGNOFF
 PASS at both levels in ``band_a``, ``band_b`` and ``scan_shift``. The project's checks pass on it, and
 the spare-cell check (``make check-spares``) fails as it must on a partition with one cluster removed.
+The clean release run R67 at ``1efde81`` signs off both levels again with every other level, with the same
+layouts, and the release bars passed at both in R68 (record 033).
 
 .. list-table:: Release 3.1 (run R59), with release 3.0 (run R54) in parentheses
    :header-rows: 1

@@ -22,16 +22,14 @@ of each ramp, without waiting for `CHANGE_INTERVAL` (the plan, Revision 3.2). Th
 cells of the routed 3.1 top and changes wires and vias alone: no cell is added, moved or resized, and
 the base layers, clock tree, pins and outline are those of 3.1. Release 3.1 is release 3.0 with spare
 cells designed into both levels (the plan, Revision 3.1), a drop-in for 3.0 with the same pins, outlines
-and feed points. Both are signed off by run R59 at `43f56a2`: SIGNOFF PASS at the 3.1 partition, the 3.1
-top and the 3.2 top in every mode, with every project check passing on both releases ([record
-031](runs/031-release-3-1-spares-3-2-eco.rst)). The clean release run R62, `make signoff` from a clean
-clone of `cb36c18`, rebuilt every level with the same layouts and signed off nine of the ten levels, with
-the lock check passing and every project check passing on releases 1.0 to 3.1. It found that the build did
-not synthesize the patched 3.2 RTL, the ECO's reference, and R64 repeated the 3.2 top's part on its build
-once that was fixed (`d2eb518`, [record 032](runs/032-release-3-1-3-2-signoff.rst)): SIGNOFF PASS, every
-3.2 check passing, and the release bars (`--release`) passing at all three new levels. Release 3.0 is signed off by run R54, `make signoff`
-from a clean clone of `cec1987` ([record 030](runs/030-release-3-0-signoff.rst)), and the release notes
-list all releases.
+and feed points. Releases 1.0 to 3.2 are signed off together by run R67, `make signoff` from a clean
+clone of `1efde81`: SIGNOFF PASS at all ten levels in every mode with the lock check passing, every
+project check passing on releases 1.0 to 3.2 with every bad input failing as it must, the layouts of
+every level equal to `runs/layout_digests.txt`, and the release bars (`--release`) passing at the 3.1
+partition, the 3.1 top and the 3.2 top in R68 ([record 033](runs/033-releases-3-1-3-2-clean-signoff.rst)).
+The first sign-off of 3.1 and 3.2 was R59 at `43f56a2` ([record 031](runs/031-release-3-1-spares-3-2-eco.rst)).
+Release 3.0 was first signed off by run R54 ([record 030](runs/030-release-3-0-signoff.rst)), and the
+release notes list all releases.
 
 Setup and hold are the sign-off command's worst slack over the three modes and the slow, typical and fast
 corners, on extracted parasitics. The clock figures come from the project's flat timing across the
