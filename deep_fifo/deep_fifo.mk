@@ -180,7 +180,7 @@ D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:
 # and keep their hand-off files in its own folder.
 D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_RTL_FILES)" $(D40_SRAM_VARS) \
 	SDC_$(PARTITION)=$(D40_SDC_$(D40_PARTITION)) SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
-	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" \
+	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 
 deep-fifo-checks: deep-fifo-release
@@ -218,9 +218,13 @@ deep-fifo-ci-place: $(D40_PARTITION)-detail_place
 		$(BUILD)/$(D40_PARTITION)/detail_place.def $(CELL_LEF) $(D40_SRAM_LEF)
 
 # SPARE CELLS
-# The partition's spares against the plan of release 3.1, with every placed
+# Both levels' spares against the plan of release 3.1, with every placed
 # cell measured, port and repair buffers included.
-D40_SPARE_LEVELS := $(D40_PARTITION)
+D40_SPARE_LEVELS := $(D40_PARTITION) $(D40_TOP)
+SPARE_CLUSTERS_$(D40_TOP) ?= 19
+SPARE_DISTANCE_$(D40_TOP) ?= 250
+SPARE_LEFS_$(D40_TOP) ?= $(D40_PARTITION_LEF)
+SPARE_ALL_CELLS_$(D40_TOP) ?= 1
 SPARE_CLUSTERS_$(D40_PARTITION) ?= 32
 SPARE_DISTANCE_$(D40_PARTITION) ?= 220
 SPARE_LEFS_$(D40_PARTITION) ?= $(D40_SRAM_LEF)

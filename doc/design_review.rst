@@ -398,8 +398,8 @@ register aside, whose hold became an enable.
    * - Z1
      - Flat hold in scan shift fails by 34 ps at the fast corner from a partition's write tree into its host tree. The scan clock reaches a partition's ``wclk`` and ``host_clk`` pins through two test muxes and two roots at the top, so the partitions' equal arrivals do not cover a path inside one.
      - serious
-     - Open at RTL freeze. Each partition's scan-clock arrival at ``wclk`` against ``host_clk`` is to be balanced within its shift hold margin, or given to the partition's scan-shift constraints as latency.
-     - the project's flat timing of release 4.0, listed in ``signoff/pending``
+     - Open at RTL freeze. On sign-off's extraction the path keeps 16 ps (run R71), and the 34 ps miss was on the flow's extraction of a provisional partition. Each partition's scan-clock arrival at ``wclk`` against ``host_clk`` is to be balanced within its shift hold margin, or given to the partition's scan-shift constraints as latency.
+     - the project's flat timing of release 4.0 (run R71)
    * - Z2
      - The two-cycle exception stood only in the partition's constraints, so flat timing checked the read in one cycle (-0.95 ns), and the hand-off constraints lack it.
      - minor

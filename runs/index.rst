@@ -762,6 +762,94 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 477,840; 157,891; 157,891
      - 032
+   * - R65
+     - releases 1.0 to 3.2, make signoff, clean clone of a commit before the 4.0 limits
+     - all ten levels
+     - lock check failed at every level; stopped
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 033
+   * - R66
+     - the same from a clean clone beside runs of release 4.0
+     - all ten levels
+     - tool time-outs under a load of about 100; stopped
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 033
+   * - R67
+     - releases 1.0 to 3.2, make signoff, clean clone on nine cores of its own
+     - all ten levels
+     - SIGNOFF PASS at all ten with lock, every own check on 1.0 to 3.2, layouts equal to the digests
+     - +0.893, +0.705, +0.269, +0.251, +0.588, +0.452, +0.560, +0.297, +0.514, +0.262
+     - 0
+     - +0.076, +0.133, +0.091, +0.055, +0.096, +0.056, +0.095, +0.060, +0.104, +0.104
+     - n/r
+     - 0 (sign-off)
+     - n/r
+     - 033
+   * - R68
+     - release bars on R67's build
+     - 3.1 levels, 3.2 top
+     - RELEASE_ROW
+     - +0.297, +0.514, +0.262
+     - 0
+     - +0.060, +0.104, +0.104
+     - n/r
+     - 0 (sign-off)
+     - 477,840; 157,891; 157,891
+     - 033
+   * - R69
+     - release 4.0, first full pass, sign-off with record
+     - partition
+     - SIGNOFF PASS
+     - +0.373
+     - 0
+     - +0.062
+     - 0
+     - 0 (sign-off)
+     - 478,252
+     - 034
+   * - R70
+     - release 4.0, first full pass, sign-off with record
+     - top
+     - SIGNOFF PASS
+     - +0.511
+     - 0
+     - +0.084
+     - 0
+     - 0 (sign-off)
+     - 162,815
+     - 034
+   * - R71
+     - release 4.0, the project's checks
+     - both levels
+     - CHECKS_ROW
+     - +0.373 (flat)
+     - 0
+     - +0.016 (flat)
+     - n/r
+     - n/r
+     - n/r
+     - 034
+   * - R72
+     - CI with release 4.0, clean clone
+     - CI
+     - CI_ROW
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 034
 
 Sources
 -------
@@ -863,3 +951,15 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``cb36c18``
    * - R64
      - ``d2eb518`` on the build of R62
+   * - R65
+     - ``626dd45``
+   * - R66
+     - ``a9fffcf``
+   * - R67, R68
+     - ``1efde81``
+   * - R69, R70
+     - ``89e11d8`` on the working build
+   * - R71
+     - ``a233afa`` on the working build
+   * - R72
+     - ``a233afa``

@@ -85,7 +85,7 @@ handoff-constraints: $(HANDOFF_SDCS)
 # A summary of the sign-off run's static analysis of both rails, with the feed
 # points that it took: the top's power configuration, the partition's own
 # TopMetal1 pins.
-HANDOFF_FEED_POINTS_$(TOP) := signoff/$(TOP).power.toml
+HANDOFF_FEED_POINTS_$(TOP) ?= signoff/$(TOP).power.toml
 
 define handoff_ir_rule
 $(HANDOFF_WORK)/$(1)/ir_report.txt: scripts/handoff_ir.py signoff/$(1).limits.toml $(HANDOFF_FEED_POINTS_$(1)) \

@@ -36,35 +36,44 @@ corners, on extracted parasitics. The clock figures come from the project's flat
 hierarchy (`make check-timing`). Each cell gives the partition's figure, then the top's. Release 3.2 keeps
 the 3.1 partition, so its first figure is the partition's of 3.1.
 
-| Target | Specification | Release 3.2, R59 | Release 3.1, R59 | Release 3.0, R54 at `cec1987` |
-|---|---|---|---|---|
-| Write clock A | 150 MHz | 6.666 ns | 6.666 ns | 6.666 ns |
-| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.297 ns, +0.262 ns | +0.297 ns, +0.514 ns | +0.452 ns, +0.560 ns |
-| Hold slack, 50 ps uncertainty | at least 0 | +0.060 ns, +0.104 ns | +0.060 ns, +0.104 ns | +0.056 ns, +0.095 ns |
-| Flat setup and hold across the hierarchy | at least 0 | +0.261 ns, +0.024 ns | +0.296 ns, +0.024 ns | +0.451 ns, +0.052 ns |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | 3.90 ns, write clock | 3.90 ns, write clock | 3.73 ns, write clock |
-| Skew within each clock domain | at most 0.7 ns | 0.28 ns, host clock | 0.28 ns, host clock | 0.34 ns, host clock |
-| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | 0.085 ns | 0.085 ns | 0.056 ns |
-| Latency from the bit buffer to the pins, equal on all tracks | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Every crossing and asynchronous input bounded | 6.5 ns | met | met | met |
-| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all |
-| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.087%, 0.190% | 0.087%, 0.190% | 0.081%, 0.185% |
-| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | clean |
-| Power on the sustained workload, typical corner (estimate) | no goal | 14.45 mW, 73.47 mW in all | 14.45 mW, 73.47 mW in all | 14.16 mW, 72.16 mW in all |
-| Throughput | 32 cells a cycle (4.8 Gb/s) | 32.0 cells a cycle | 32.0 cells a cycle | 32.0 cells a cycle |
-| Band switch under sustained load | no cell lost, repeated or shifted | passes on RTL and netlists | passes on RTL and netlists | passes on RTL and netlists |
-| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 |
-| Pins, pin order and outline against the layout replaced | unchanged | unchanged (3.1), base layers and clock tree too | unchanged (3.0) | unchanged (2.0) |
-| Spare cells: clusters, share of cell area, largest distance (plan) | 1 to 3% of cell area | as 3.1, 10 of the top's in use | 42 and 15; 2.46% and 2.65%; 198.6 um (220) and 224.5 um (250) | none |
-| Metal-only ECO: cells changed, nets routed again (plan) | none changed; at most 100 | 0; 98 | | |
-| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 27,097, 8,715; 117,103 in all | 27,097, 8,715; 117,103 in all | 25,613, 8,356; 110,808 in all |
-| Starting utilization of a partition | 53% | 53.2% | 53.2% | 52.3% |
+| Target | Specification | Release 4.0, R69 to R71, not signed off | Release 3.2, R59 and R67 | Release 3.1, R59 and R67 | Release 3.0, R54 at `cec1987` |
+|---|---|---|---|---|---|
+| Write clock A | 150 MHz | 6.666 ns | 6.666 ns | 6.666 ns | 6.666 ns |
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.373 ns, +0.511 ns | +0.297 ns, +0.262 ns | +0.297 ns, +0.514 ns | +0.452 ns, +0.560 ns |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.062 ns, +0.084 ns | +0.060 ns, +0.104 ns | +0.060 ns, +0.104 ns | +0.056 ns, +0.095 ns |
+| Flat setup and hold across the hierarchy | at least 0 | +0.373 ns, +0.016 ns | +0.261 ns, +0.024 ns | +0.296 ns, +0.024 ns | +0.451 ns, +0.052 ns |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | 4.01 ns, write clock | 3.90 ns, write clock | 3.90 ns, write clock | 3.73 ns, write clock |
+| Skew within each clock domain | at most 0.7 ns | 0.33 ns, write clock B | 0.28 ns, host clock | 0.28 ns, host clock | 0.34 ns, host clock |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | 0.116 ns | 0.085 ns | 0.085 ns | 0.056 ns |
+| Latency from the bit buffer to the pins, equal on all tracks | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Every crossing and asynchronous input bounded | 6.5 ns | met | met | met | met |
+| Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 931; 25 in all | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.075%, 0.190% | 0.087%, 0.190% | 0.087%, 0.190% | 0.081%, 0.185% |
+| DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | clean | clean |
+| Power on the sustained workload, typical corner (estimate) | no goal | 14.59 mW, 73.88 mW in all | 14.45 mW, 73.47 mW in all | 14.45 mW, 73.47 mW in all | 14.16 mW, 72.16 mW in all |
+| Throughput | 32 cells a cycle (4.8 Gb/s) | 32.0 cells a cycle | 32.0 cells a cycle | 32.0 cells a cycle | 32.0 cells a cycle |
+| Band switch under sustained load | no cell lost, repeated or shifted | passes on RTL and netlists | passes on RTL and netlists | passes on RTL and netlists | passes on RTL and netlists |
+| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,841,242 and 8,761,328 um2, no goal yet | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 |
+| Pins, pin order and outline against the layout replaced | unchanged | new outlines and pins | unchanged (3.1), base layers and clock tree too | unchanged (3.0) | unchanged (2.0) |
+| Spare cells: clusters, share of cell area, largest distance (plan) | 1 to 3% of cell area | 32 and 19; 1.87% and 3.26%; 180.2 um (220) and 254.2 um (250, missed by one cell), every placed cell | as 3.1, 10 of the top's in use | 42 and 15; 2.46% and 2.65%; 198.6 um (220) and 224.5 um (250) | none |
+| Metal-only ECO: cells changed, nets routed again (plan) | none changed; at most 100 |  | 0; 98 |  |  |
+| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 27,020, 8,972; 117,052 in all | 27,097, 8,715; 117,103 in all | 27,097, 8,715; 117,103 in all | 25,613, 8,356; 110,808 in all |
+| Starting utilization of a partition | 53% | 52.4% (53.1% at the sizing) | 53.2% | 53.2% | 52.3% |
 
 Figures that rest on the SRAM's typical Liberty alone (power, IR drop) are estimates; the SRAMs carry
 about 1.6 mW of either figure. DRC and LVS treat the SRAM as a black box, and metal density was not
 checked. Release 1.1's figures (run R42) are in [the release notes](doc/release_notes.rst).
 
 ## Status
+
+Release 4.0 is at RTL freeze and not yet signed off. It is release 3.2 with each track's FIFO a two-port
+512x32 SRAM, read over two cycles (the plan, Revision 4.0), on new outlines: a partition of 1,261.92 x
+1,459.08 um (1,841,242 um2, 52.4% starting utilization in its floorplan, 53.1% as the outline is sized)
+and a top of 1,469.76 x 5,961.06 um (8,761,328 um2). At the first full pass the sign-off command passed
+at both levels in every mode (runs R69 and R70, `--record`, on the working build of `89e11d8`), and the project's checks ran on it (R71, [record 034](runs/034-release-4-0-first-pass.rst)).
+It is not signed off because no clean `make signoff` has built it, its release bars have not run, and the
+outline has not yet joined the locked limits. The RTL is frozen at `1efde81`, whose patch
+`deep_fifo/rtl.patch` the first full pass built.
 
 Closed:
 
@@ -86,6 +95,15 @@ Closed:
 
 Open and known weaknesses:
 
+- Release 4.0: flat hold in scan shift keeps 16 ps at the fast corner, between a partition's write tree
+  and its host tree, which the top's two test muxes feed through different roots (design review, Z1).
+  The hand-off constraints of the partition do not carry the two-cycle SRAM read yet (Z2). The east
+  strip is 48 um wide to hold spare blocks (Z4). The top's spares take 3.26% of its cell area, above the
+  plan's 3%, and one repair buffer lies 254.2 um from its nearest cluster against the plan's 250 um
+  (`signoff/pending`). The partition's clock skew of 0.256 ns exceeds its 0.20 ns share of the domain budget (Z6),
+  while the flat domain skew is 0.33 ns. Interior strap ends stand among the top's feed points (Z8).
+- Release 4.0 is not part of `make signoff` yet, which builds releases 1.0 to 3.2. `make deep-fifo-signoff`
+  and `make deep-fifo-checks` build and check it.
 - Neither bench that the sign-off command runs makes a step-0 change while the grid runs, so its mutant
   draw cannot catch a fault in the new rule of 3.2. The extra testbench does, on the RTL alone; the
   netlists are tied to the rule by equivalence.
