@@ -24,8 +24,11 @@ Release 4.0 is release 3.2 with each track's FIFO a two-port 512x32 SRAM
 of 256. The function, the speed grade (write clock A at 150 MHz), the ports, the registers and the
 commands are those of release 3.2, the step-0 rule included. The new SRAM is 685.49 x 219.77 um against
 702.83 x 136.97 um, so the partition and the top are laid out anew. Release 4.0 is therefore not a
-drop-in. Its outline, pins, pin order, feed points and every view will be given here after its first
-layout run, and so will its power, IR drop and scan chain lengths. The floorplan keeps the rules of the
+drop-in. At its RTL freeze (runs R69 to R71, record 034) the partition is 1,261.92 x 1,459.08 um and
+the top 1,469.76 x 5,961.06 um, the top's feed points are listed in ``signoff/write_formatter_40.power.toml``
+(198 on VDD, 202 on VSS), the workload draws 73.88 mW in all (typical corner, estimate), IR drop is
+0.075% in a partition and 0.190% at the top, and the 25 chains hold at most 931 flops. These figures and
+the views may still change until the release is signed off. The floorplan keeps the rules of the
 earlier releases: host pins on the west edge, each partition's PHY pins on the east edge level with it,
 the partitions in a column with a west spine, and TopMetal2 for power alone.
 
@@ -36,8 +39,9 @@ The host sees these changes:
   release 3.2. At a larger ratio the pause grows in proportion to the ratio.
 * ``LEAD_LIMIT`` is 246 beats instead of 118, and before a start no track may be sent more than 253
   beats instead of 125. A stream that breaks either rule can still hang the ingress until a reset.
-* With nothing read, a full track takes 255 beats when its beats are spaced and 256 when they come every
-  second cycle (127 and 128 in release 3.2).
+* With nothing read and the write clock stopped, a full track takes 255 beats when they come at least
+  four host cycles apart and 256 when they come closer (127 and 128 in release 3.2), and one beat more
+  with the write clock running.
 
 Every other rule, latency and gap is that of release 3.2. The latency from the bit buffer to the pins is
 still 7 write-clock cycles plus the track's trim, equal on every track, although each SRAM read now takes

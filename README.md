@@ -186,6 +186,14 @@ failed, and is not part of CI. From a clean clone of `cb36c18` it took 74.3 minu
 032](runs/032-release-3-1-3-2-signoff.rst)), which found the 3.2 reference netlist missing from the build. `make layout-digests` then compares the final DEF and GDS
 of every level with `runs/layout_digests.txt`.
 
+    make deep-fifo-signoff deep-fifo-checks deep-fifo-check-spares
+    make check-extra-40 check-extra-mutants-40 check-locked-bench-40
+
+build both levels of release 4.0 from the 3.2 sources patched with `deep_fifo/`, run the sign-off command
+on them, then the project's checks, the spare check of both levels, and the extra and locked testbenches
+on the 4.0 RTL and netlists. `make doc-picture-40` draws [both 4.0 levels](doc/layout_40.png) with
+their spare clusters, from the layouts of runs R69 and R70.
+
     make handoff
     make handoff-3.0 handoff-3.1 handoff-3.2
 
@@ -222,4 +230,5 @@ and the GDS is streamed with KLayout's Python module.
 | `low_power/` | the RTL patch of revision 2.0, the released pin lists and the make include of release 2.0 |
 | `grade_150/` | the RTL patch of revision 3.0 (write clock A at 150 MHz) and the make include of release 3.0 |
 | `spares/` | the make include of release 3.1, whose spare cells `flow/spare_cells.tcl` makes and places |
+| `deep_fifo/` | the RTL and testbench patches of revision 4.0 (512-word FIFOs) and the make include of its levels |
 | `tools/` | everything that names the flow's tools |
