@@ -798,7 +798,7 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
    * - R68
      - release bars on R67's build
      - 3.1 levels, 3.2 top
-     - RELEASE_ROW
+     - SIGNOFF PASS at all three with --release
      - +0.297, +0.514, +0.262
      - 0
      - +0.060, +0.104, +0.104
@@ -831,7 +831,7 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
    * - R71
      - release 4.0, the project's checks
      - both levels
-     - CHECKS_ROW
+     - every check passes but the top's spare distance (254.2 um against 250 um)
      - +0.373 (flat)
      - 0
      - +0.016 (flat)
