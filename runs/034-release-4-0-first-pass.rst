@@ -77,6 +77,21 @@ lists, and both bad inputs of 4.0 failed as they must::
   tests/cases/spares/cluster_removed.sed fails as it must
   tests/cases/check_layout/west_channel_row.awk fails as it must
 
+R72: CI with release 4.0
+------------------------
+
+``.ci/run`` from a clean clone of ``a233afa`` with an empty HOME::
+
+  ci: 53 passed, 0 failed, 1831 s in the lanes
+
+Every step passed, the eight of release 4.0 among them: its sources, the top's synthesis (1 s), early
+check (24 s) and bench (38 s), the partition's function checks with mutants and coverage (234 s), and the
+partition placed with its floorplan and scan check (18 s), equivalence (4 s) and early check (67 s). The
+run is no measurement of CI's time. The release bars of R68 and the checks of R71 ran beside it, and the
+1.0 top's function checks took 1,476 s against 572 s in R61. The 4.0 steps add 386 s of work, of which
+234 s fall in lane 2, which took 674 s in R61, so the longest lane should stay near 910 s on a quiet
+machine. That estimate was not measured.
+
 Before and after
 ----------------
 

@@ -842,7 +842,7 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
    * - R72
      - CI with release 4.0, clean clone
      - CI
-     - CI_ROW
+     - 53 of 53 steps passed in 1,832 s, with other runs beside it
      - n/r
      - n/r
      - n/r

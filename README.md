@@ -102,6 +102,8 @@ Open and known weaknesses:
   plan's 3%, and one repair buffer lies 254.2 um from its nearest cluster against the plan's 250 um
   (`signoff/pending`). The partition's clock skew of 0.256 ns exceeds its 0.20 ns share of the domain budget (Z6),
   while the flat domain skew is 0.33 ns. Interior strap ends stand among the top's feed points (Z8).
+- CI with release 4.0 passed every step (R72) but was not timed on a quiet machine, so the 20-minute
+  target is not shown for it.
 - Release 4.0 is not part of `make signoff` yet, which builds releases 1.0 to 3.2. `make deep-fifo-signoff`
   and `make deep-fifo-checks` build and check it.
 - Neither bench that the sign-off command runs makes a step-0 change while the grid runs, so its mutant
@@ -148,7 +150,9 @@ and the extra and locked testbenches on its RTL and netlists, and for release 3.
 detailed placement with its spares against the spare plan and the spare check's bad input. The steps run
 in five lanes side by side, each on three cores of its own at a pinned thread count, and each step's log
 and verdict stay in `build/ci/`. From a clean clone of `99c745a`, with an empty HOME and nothing else running, it took 814 s for 45
-steps (run R61, record 032). The four tops' function checks, mostly mutants, take 570 to 650 s each
+steps (run R61, record 032). With release 4.0 in it, 53 steps passed from a clean clone of `a233afa` (run R72,
+record 034), in 1,832 s with other runs beside it, so that figure measures nothing. A quiet run was not made, and the 4.0 steps add
+about 390 s of work to the lanes. The four tops' function checks, mostly mutants, take 570 to 650 s each
 on three cores, and the lanes take 613 to 814 s, the longest the one with release 3.2.
 
 Three checks of releases 3.1 and 3.2 are left to `make signoff`, which runs them all. The sign-off
