@@ -52,3 +52,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline of RTL freeze with the 512x32 FIFOs (1,261.92 x 1,459.08 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 1842000

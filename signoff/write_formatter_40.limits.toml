@@ -94,3 +94,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_bit_cell_rate"
 min = 32
+
+# Outline of RTL freeze, four 512-word partitions in a column with 40 um channels (1,469.76 x 5,961.06 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 8762000
