@@ -219,9 +219,10 @@ deep-fifo-ci-place: $(D40_PARTITION)-detail_place
 
 # SPARE CELLS
 # Both levels' spares against the plan of release 3.1, with every placed
-# cell measured, port and repair buffers included.
+# cell measured, port and repair buffers included. The top holds 18 clusters
+# along the spine and one beside each PHY group.
 D40_SPARE_LEVELS := $(D40_PARTITION) $(D40_TOP)
-SPARE_CLUSTERS_$(D40_TOP) ?= 19
+SPARE_CLUSTERS_$(D40_TOP) ?= 22
 SPARE_DISTANCE_$(D40_TOP) ?= 250
 SPARE_LEFS_$(D40_TOP) ?= $(D40_PARTITION_LEF)
 SPARE_ALL_CELLS_$(D40_TOP) ?= 1

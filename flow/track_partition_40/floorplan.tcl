@@ -3,9 +3,25 @@
 # counts them.
 create_spares $spare_clusters
 
-# SIZE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# SYNTHESIS BUFFERS
+# Buffer trees from synthesis are rebuilt by repair after placement, so they
+# go before the size is taken, and the outline holds the cells that the
+# floorplan keeps. Cells instantiated in the RTL keep their names.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_buf_* [$master getName]] && [regexp {(^|[./])_[0-9]+_$} [$inst getName]]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+if {[llength $synthesis_buffers] > 0} {
+  remove_buffers {*}$synthesis_buffers
+}
+
+# SIZE
 set srams {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -86,20 +102,6 @@ lassign [spare_reach] reach reach_x reach_y reach_cluster
 puts [format "spares: every row within %.1f um of a cluster centre, the farthest at (%.1f, %.1f) from %s" \
   $reach $reach_x $reach_y $reach_cluster]
 require {$reach <= $spare_distance} "a row lies [format %.1f $reach] um from the nearest cluster, beyond $spare_distance um"
-
-# SYNTHESIS BUFFERS
-# Buffer trees from synthesis are rebuilt by repair after placement. Cells
-# instantiated in the RTL keep their names and are left alone.
-set synthesis_buffers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match sg13g2_buf_* [$master getName]] && [regexp {(^|[./])_[0-9]+_$} [$inst getName]]} {
-    lappend synthesis_buffers [$inst getName]
-  }
-}
-if {[llength $synthesis_buffers] > 0} {
-  remove_buffers {*}$synthesis_buffers
-}
 
 # EAST PINS
 # Slots go north to south in track order, each track's bits inside its quarter

@@ -53,7 +53,9 @@ require {$covered >= $spine_y_max} [format "the spine above %.1f um is beyond re
 
 # STRIP CLUSTERS
 # Each PHY group takes the next cluster, in the strip's rows at the height of
-# its forwarded clock, and must reach the port buffers at either end.
+# its forwarded clock, and must reach the port buffers at either end. Their
+# blocks take four rows, so that they stay narrow.
+set ::spare_row_count $strip_spare_rows
 set core_x_max [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 set index $spine_clusters
 foreach inst $partitions {

@@ -3,9 +3,9 @@ source flow/spare_cells.tcl
 
 # FLOORPLAN
 # The east strip holds the PHY port buffers and a spare cluster beside each
-# partition's PHY pins, so it is as wide as a cluster's block with the
-# partition's halo and a few sites to spare.
-set port_strip_width 48.0
+# partition's PHY pins. Its clusters are laid in four rows, so that the strip
+# stays a plain channel with room for the port buffers beside the block.
+set port_strip_width 32.0
 
 # The reset synchronizers and the underflow flags stand in the middle region
 # with the clock muxes. Outside it the legalizer put them beyond the region's
@@ -22,6 +22,8 @@ set phy_pin_layer Metal3
 # SPARE CELLS
 set spare_distance 250.0              ;# um from a cluster's centre to any cell, Manhattan
 set spare_margin 10.0                 ;# um kept for a block that stands off the spine's middle
+set strip_spare_rows 4
 
 # CLOCK TREE
 set spine_lead {host 0.3 write 0.45}  ;# ns the spine's registers stay ahead of the stages' mean, before routing
+set partition_leaf_cell sg13g2_buf_8  ;# the leaf at each partition clock pin

@@ -6,19 +6,14 @@ proc spare_cover {x x_min x_max} {
   return [expr {$::spare_distance - max($x - $x_min, $x_max - $x)}]
 }
 
-# The spine's logic stands in its regions and between them, so it spans from
-# the lowest region to the highest, over the spine's rows. In microns.
+# The spine's rows, in microns. Repair and the tree can place a cell in any
+# of them, beyond the regions too, so the clusters cover the core's height.
 proc spine_span {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set y_min inf
-  set y_max -inf
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      set y_min [expr {min($y_min, [$box yMin] / double($dbu))}]
-      set y_max [expr {max($y_max, [$box yMax] / double($dbu))}]
-    }
-  }
+  set core [$block getCoreArea]
+  set y_min [expr {[$core yMin] / double($dbu)}]
+  set y_max [expr {[$core yMax] / double($dbu)}]
   set x_max inf
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::partition_master} {
