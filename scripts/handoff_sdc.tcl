@@ -65,10 +65,16 @@ set constraint_commands {
 }
 set query_commands {
   get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
-  all_inputs all_outputs all_clocks all_registers
+  all_inputs all_outputs all_clocks all_registers get_fanin get_fanout
 }
 set queries [dict create]
 set records {}
+
+# A query that takes the objects of another, or a fanout, is written as the
+# names of what it found. Object handles mean nothing in another session, and
+# a fanout is no SDC query.
+set handle_pattern {_[0-9a-f]+_p_[A-Za-z]+}
+set name_queries {Pin get_pins Port get_ports Instance get_cells Net get_nets Clock get_clocks}
 
 proc query {command words} {
   set call [list $command {*}$words]
@@ -78,8 +84,31 @@ proc query {command words} {
   if {$result eq ""} {
     fail "$command $words matches nothing"
   }
-  dict set ::queries $result "\[$call\]"
+  if {[regexp $::handle_pattern $call]} {
+    dict set ::queries $result [object_names $result]
+  } else {
+    dict set ::queries $result "\[$call\]"
+  }
   return $result
+}
+
+proc object_names {objects} {
+  set names [dict create]
+  foreach object $objects {
+    if {![regexp {_p_([A-Za-z]+)$} $object -> type] || ![dict exists $::name_queries $type]} {
+      fail "cannot name the object $object"
+    }
+    set command [dict get $::name_queries $type]
+    if {$type eq "Pin" && [$object is_top_level_port]} {
+      set command get_ports
+    }
+    dict lappend names $command [expr {$type eq "Clock" ? [get_name $object] : [get_full_name $object]}]
+  }
+  set parts [lmap {command list} $names { string cat "\[$command " [list [lsort -dictionary $list]] "\]" }]
+  if {[llength $parts] == 1} {
+    return [lindex $parts 0]
+  }
+  return "\[concat [join $parts]\]"
 }
 
 # The timer reads the command of each frame above it as a list, to find the
@@ -104,6 +133,7 @@ proc source_constraints {file} {
     return
   }
   $::reader eval [list real_source $file]
+  lappend ::records [list [file normalize $file] end {} {}]
 }
 
 set reader [interp create]
@@ -204,29 +234,18 @@ proc written {argument} {
   if {[dict exists $::queries $argument]} {
     return [dict get $::queries $argument]
   }
-  if {[regexp {_[0-9a-f]+_p_[A-Za-z]+} $argument]} {
+  if {[regexp $::handle_pattern $argument]} {
     fail "an object that no query of the SDC names: $argument"
   }
   return [list $argument]
 }
 
-set references [dict create]
-set text {}
-set read_to [dict create]
-foreach record $records {
-  lassign $record file line command words
-
-  # Comments between the last line written and this one, a blank line ahead
-  # of each group
-  if {![dict exists $read_to $file]} {
-    set handle [open $file]
-    dict set source_lines $file [split [read $handle] \n]
-    close $handle
-    dict set read_to $file 0
-  }
+# The comments of lines FIRST to LAST, a blank line ahead of each group
+proc comments {lines first last} {
+  set text {}
   set group {}
-  for {set number [expr {[dict get $read_to $file] + 1}]} {$number < $line} {incr number} {
-    set content [string trim [lindex [dict get $source_lines $file] $number-1]]
+  for {set number $first} {$number <= $last} {incr number} {
+    set content [string trim [lindex $lines $number-1]]
     if {[string match #* $content]} {
       lappend group $content
     } elseif {[llength $group]} {
@@ -237,6 +256,34 @@ foreach record $records {
   if {[llength $group]} {
     lappend text "" {*}$group
   }
+  return $text
+}
+
+set references [dict create]
+set text {}
+set read_to [dict create]
+foreach record $records {
+  lassign $record file line command words
+  if {![dict exists $read_to $file]} {
+    set handle [open $file]
+    dict set source_lines $file [split [read $handle] \n]
+    close $handle
+    dict set read_to $file 0
+  }
+  set lines [dict get $source_lines $file]
+
+  # A file that sources others keeps the comments below its last source or
+  # constraint, such as the reason why a mode has no exception.
+  if {$line eq "end"} {
+    set sources [lsearch -all -regexp $lines {^\s*source\s}]
+    if {[llength $sources]} {
+      set last [expr {max([dict get $read_to $file], [lindex $sources end] + 1)}]
+      lappend text {*}[comments $lines [expr {$last + 1}] [llength $lines]]
+    }
+    continue
+  }
+
+  lappend text {*}[comments $lines [expr {[dict get $read_to $file] + 1}] [expr {$line - 1}]]
   if {$line > [dict get $read_to $file]} {
     dict set read_to $file $line
   }
@@ -279,4 +326,4 @@ if {[regexp -line {^\s*source\s} $output]} {
 set handle [open $out_file w]
 puts -nonewline $handle $output
 close $handle
-puts "HANDOFF SDC PASS $session: [llength $records] constraints, [dict size $references] clocks resolved, in $out_file"
+puts "HANDOFF SDC PASS $session: [llength [lsearch -all -exact -not -index 1 $records end]] constraints, [dict size $references] clocks resolved, in $out_file"
