@@ -177,9 +177,12 @@ deep-fifo-signoff: deep-fifo deep-fifo-src deep-fifo-power
 D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:constraints/$(D40_PARTITION)/sram_read.sdc
 
 # The release's checks read the constraints at its grade, its SRAM's views,
-# and keep their hand-off files in its own folder.
+# and keep their hand-off files in its own folder. The partition's SDC is
+# passed with its mode unexpanded, in quotes, so that the hand-off writes
+# each mode from its own file.
 D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_RTL_FILES)" $(D40_SRAM_VARS) \
-	SDC_$(PARTITION)=$(D40_SDC_$(D40_PARTITION)) SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
+	'SDC_$(PARTITION)=constraints/$(D40_PARTITION)/$$(MODE).sdc' SDC_FILES_$(PARTITION)="$(D40_SDC_FILES_$(D40_PARTITION))" \
+	SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
 	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 

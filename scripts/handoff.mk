@@ -49,6 +49,10 @@ handoff_signoff_timing = $(HANDOFF_LEVEL_SIGNOFF_$(1))/timing/$(2)/$(HANDOFF_KIT
 # One file for each level, mode and corner, written in the plain open timer
 # from the level's netlist and the sign-off parasitics, with the port budgets
 # that the committed SDC counts from a reference register given as numbers.
+# Each mode's file is read from the level's own SDC of that mode, the one that
+# the flow and the sign-off run read, so that a release's exceptions reach
+# the hand-off.
+handoff_mode_sdc = $(let MODE,$(2),$(SDC_$(1)))
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 	$(HANDOFF_WORK)/$(level)/$(mode)_$(corner).sdc)))
 
@@ -64,11 +68,11 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_sources_rule,$(level))))
 
 define handoff_sdc_rule
 $(HANDOFF_WORK)/$(1)/$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/sources.sum $(HANDOFF_LEVEL_FROM_$(1))/final.v $(call handoff_spef,$(1),$(3)) \
-		$(call handoff_signoff_timing,$(1),$(2),$(3))/sta.tsv $(SDC_FILES_$(1)) scripts/handoff_sdc.tcl \
-		$(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
+		$(call handoff_signoff_timing,$(1),$(2),$(3))/sta.tsv $(call handoff_mode_sdc,$(1),$(2)) $(SDC_FILES_$(1)) \
+		scripts/handoff_sdc.tcl $(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
 	@mkdir -p $$(@D)
 	@echo "hand-off constraints of $(1), $(2), $(3) corner"
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1)/$(2).sdc SDC_HELPER=$(SDC_HELPER) HANDOFF_SDC=$$@ \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(call handoff_mode_sdc,$(1),$(2)) SDC_HELPER=$(SDC_HELPER) HANDOFF_SDC=$$@ \
 		LIBERTY="$(HANDOFF_LIBS_$(1)_$(3))" NETLIST=$(HANDOFF_LEVEL_FROM_$(1))/final.v \
 		SPEF=$(call handoff_spef,$(1),$(3)) SIGNOFF_TIMING=$(call handoff_signoff_timing,$(1),$(2),$(3)) \
 		TOLERANCE_NS=$(HANDOFF_TOLERANCE) $$(run_handoff_timer) scripts/handoff_sdc.tcl > $$@.log 2>&1 \
