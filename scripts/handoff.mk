@@ -148,9 +148,12 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COR
 # HAND-OFF TIMING
 # Each level, mode and corner is timed in a session that reads only the
 # hand-off's netlist, Liberty, parasitics and constraints, and every port's
-# worst setup and hold slack is held against the sign-off run's. The table
-# gives each bus and check the worst slacks, the most that a port is kinder
-# than at sign-off and the most that it is more pessimistic.
+# worst setup and hold slack is held against the sign-off run's. So is the
+# worst slack of every endpoint inside the level, which fails a hand-off file
+# that lacks an exception of the sign-off constraints. The table gives each
+# bus and check, and the level's own endpoints as one group for each check,
+# the worst slacks, the most that a slack is kinder than at sign-off and the
+# most that it is more pessimistic.
 HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
 
 handoff_view_libs_$(PARTITION) = $(HANDOFF_LIBS_$(PARTITION)_$(1))
@@ -159,7 +162,8 @@ handoff_view_libs_$(TOP) = $($(HANDOFF_KIT_$(1))_LIB) $(HANDOFF)/$(PARTITION)/$(
 # $(call run_handoff_timing,LEVEL,MODE,CORNER,SDC,OUT_STEM)
 run_handoff_timing = LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBERTY="$(call handoff_view_libs_$(1),$(3))" \
 	NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(strip $(4)) \
-	REFERENCE=$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).tsv TOLERANCE_NS=$(HANDOFF_TOLERANCE) \
+	REFERENCE=$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).tsv SIGNOFF_TIMING=$(call handoff_signoff_timing,$(1),$(2),$(3)) \
+	TOLERANCE_NS=$(HANDOFF_TOLERANCE) \
 	PESSIMISM_NS=$(HANDOFF_PESSIMISM) OUT_FILE=$(strip $(5)).tsv \
 	$(run_handoff_timer) scripts/handoff_timing.tcl > $(strip $(5)).log 2>&1
 

@@ -42,6 +42,34 @@ if {![dict size $theirs]} {
   fail "no port slacks in $reference"
 }
 
+# SIGN-OFF ENDPOINT SLACKS
+# The worst setup and hold slack of every endpoint inside the level, a
+# register's or a macro's pin, from the sign-off run's table
+set signoff_facts [require_file [file join $::env(SIGNOFF_TIMING) sta.tsv]]
+set signoff_internal {}
+set handle [open $signoff_facts]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "slack"} {
+    continue
+  }
+  if {[llength $fields] != 7 || [lindex $fields 3] ni {0 1} || ![string is double -strict [lindex $fields 4]]} {
+    fail "$signoff_facts: cannot read '$line'"
+  }
+  lassign $fields kind side role is_port slack end start
+  if {$is_port} {
+    continue
+  }
+  set key $end,[dict get {max setup min hold} $side]
+  if {![dict exists $signoff_internal $key] || $slack < [lindex [dict get $signoff_internal $key] 0]} {
+    dict set signoff_internal $key [list $slack $start]
+  }
+}
+close $handle
+if {![dict size $signoff_internal]} {
+  fail "no endpoint slacks inside the level in $signoff_facts"
+}
+
 # HAND-OFF VIEWS
 foreach liberty $::env(LIBERTY) {
   read_liberty [require_file $liberty]
@@ -114,6 +142,61 @@ dict for {key values} $ours {
     [expr {max($most, $difference)}] [expr {min($least, $difference)}]]
 }
 
+set port_groups [dict size $groups]
+
+# ENDPOINT SLACKS INSIDE THE LEVEL
+# Held to the same bounds against the sign-off run, so that a hand-off file
+# that lacks an exception of the sign-off constraints, or adds one, fails
+# even where the ports time alike. A register whose worst path starts at a
+# port may differ as that port does.
+set internal {}
+foreach {side check} {max setup min hold} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000000] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set key [get_full_name $pin],$check
+    set slack [expr {[$end slack] * 1e9}]
+    if {![dict exists $internal $key] || $slack < [lindex [dict get $internal $key] 0]} {
+      dict set internal $key [list $slack [get_full_name [get_property $end startpoint]]]
+    }
+  }
+}
+foreach key [dict keys $signoff_internal] {
+  if {![dict exists $internal $key]} {
+    fail "[string map {, { }} $key] is timed at sign-off and not in the hand-off"
+  }
+}
+foreach key [dict keys $internal] {
+  if {![dict exists $signoff_internal $key]} {
+    fail "[string map {, { }} $key] is timed in the hand-off and not at sign-off"
+  }
+}
+
+set internal_kinder {}
+set internal_harsher {}
+dict for {key values} $internal {
+  lassign [split $key ,] end check
+  lassign $values slack start
+  set signoff_slack [lindex [dict get $signoff_internal $key] 0]
+  set difference [expr {$slack - $signoff_slack}]
+  set row [format "%s %s: %.4f ns here, %.4f ns at sign-off (%+.4f), from %s" \
+    $end $check $slack $signoff_slack $difference $start]
+  if {$difference > $tolerance} {
+    lappend internal_kinder [list $difference $row]
+  } elseif {-$difference > $pessimism} {
+    lappend internal_harsher [list [expr {-$difference}] $row]
+  }
+  set group_key [list internal endpoint $check]
+  if {![dict exists $groups $group_key]} {
+    dict set groups $group_key [list 0 $slack $signoff_slack $difference $difference]
+  }
+  lassign [dict get $groups $group_key] count worst signoff_worst most least
+  dict set groups $group_key [list [incr count] [expr {min($worst, $slack)}] [expr {min($signoff_worst, $signoff_slack)}] \
+    [expr {max($most, $difference)}] [expr {min($least, $difference)}]]
+}
+
 set handle [open $out_file w]
 foreach group_key [lsort [dict keys $groups]] {
   lassign $group_key group direction check
@@ -125,16 +208,25 @@ foreach group_key [lsort [dict keys $groups]] {
 close $handle
 
 # The ten worst of each kind, for the log
-foreach list [list $kinder $harsher] {
+foreach list [list $kinder $harsher $internal_kinder $internal_harsher] {
   foreach entry [lrange [lsort -real -decreasing -index 0 $list] 0 9] {
     puts [lindex $entry 1]
   }
 }
-foreach {list words bound} [list $kinder "kinder than sign-off" $tolerance $harsher "more pessimistic than sign-off" $pessimism] {
+set verdicts {}
+foreach {list words bound checks} [list \
+    $kinder "kinder than sign-off" $tolerance "[dict size $ours] port checks" \
+    $harsher "more pessimistic than sign-off" $pessimism "[dict size $ours] port checks" \
+    $internal_kinder "kinder than sign-off" $tolerance "[dict size $internal] endpoint checks inside the level" \
+    $internal_harsher "more pessimistic than sign-off" $pessimism "[dict size $internal] endpoint checks inside the level"] {
   if {[llength $list]} {
     lassign [lindex [lsort -real -decreasing -index 0 $list] 0] most row
-    fail [format "%s by more than %s ns at %d of %d port checks, the most at %s (%.4f ns)" \
-      $words $bound [llength $list] [dict size $ours] [lindex [split $row :] 0] $most]
+    lappend verdicts [format "%s by more than %s ns at %d of %s, the most at %s (%.4f ns)" \
+      $words $bound [llength $list] $checks [lindex [split $row :] 0] $most]
   }
 }
-puts "HANDOFF TIMING PASS $session: [dict size $ours] port checks in [dict size $groups] groups"
+if {[llength $verdicts]} {
+  fail [join $verdicts "; "]
+}
+puts "HANDOFF TIMING PASS $session: [dict size $ours] port checks in $port_groups groups,\
+  [dict size $internal] endpoint checks inside the level"
