@@ -17,7 +17,7 @@ D40_RTL_FILES = $(D40_SRC)/rtl/wf_pkg.sv $(filter-out %/wf_pkg.sv,$(sort $(wildc
 	$(filter-out %_pkg.sv,$(sort $(wildcard $(D40_SRC)/rtl/*.sv)))
 
 .PHONY: deep-fifo-src deep-fifo deep-fifo-views deep-fifo-power deep-fifo-release deep-fifo-signoff deep-fifo-checks \
-	deep-fifo-locked-bench handoff-4.0 $(foreach l,$(D40_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
+	deep-fifo-locked-bench deep-fifo-handoff-case handoff-4.0 $(foreach l,$(D40_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
 
 # PATCHED SOURCES
 $(D40_SRC).sum: $(E32_SRC)/applied $(D40_PATCHES) FORCE
@@ -186,8 +186,18 @@ D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_
 	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 
+# The hand-off check must fail on the partition's band A file at the slow
+# corner with the two-cycle read's multicycle paths taken out, at each of the
+# 128 capture registers, and does so with the release's checks.
+D40_HANDOFF_CASE_VARS = HANDOFF_CASE_LEVEL=$(PARTITION) HANDOFF_CASE_MODE=band_a HANDOFF_CASES=two_cycle_read_dropped
+HANDOFF_CASE_two_cycle_read_dropped := more pessimistic than sign-off by more than [0-9.]* ns at 128 of [0-9]* endpoint checks \
+	inside the level, the most at g_track.[0-3].\.u_read\.capture_q.* setup
+
 deep-fifo-checks: deep-fifo-release
-	@$(MAKE) -s -k $(D40_CHECK_VARS) checks
+	@$(MAKE) -s -k $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) checks check-handoff-case
+
+deep-fifo-handoff-case: deep-fifo-release
+	@$(MAKE) -s $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) check-handoff-case
 
 handoff-4.0: deep-fifo-release
 	@$(MAKE) -s $(D40_CHECK_VARS) HANDOFF=$(BUILD)/handoff_4_0 handoff-collect

@@ -188,22 +188,24 @@ check-handoff: handoff-views $(HANDOFF_REFERENCES)
 # corner: one names a port that the top does not have, one gives the input
 # budgets from the clock pin instead of from the reference register, one makes
 # a single input 5 ps kinder than at sign-off and one makes another 60 ps more
-# pessimistic.
+# pessimistic. A release can take the cases of another level and mode.
 HANDOFF_CASE_DIR = $(CHECK_DIR)/cases/handoff
-HANDOFF_CASE_SDC = $(HANDOFF)/$(TOP)/constraints/band_a_slow.sdc
-HANDOFF_CASES := unknown_port budget_from_pin one_port_kinder one_port_pessimistic
+HANDOFF_CASE_LEVEL ?= $(TOP)
+HANDOFF_CASE_MODE ?= band_a
+HANDOFF_CASE_SDC = $(HANDOFF)/$(HANDOFF_CASE_LEVEL)/constraints/$(HANDOFF_CASE_MODE)_slow.sdc
+HANDOFF_CASES ?= unknown_port budget_from_pin one_port_kinder one_port_pessimistic
 HANDOFF_CASE_unknown_port := does not read cleanly
 HANDOFF_CASE_budget_from_pin := kinder than sign-off
 HANDOFF_CASE_one_port_kinder := kinder than sign-off by more than [0-9.]* ns at 1 of [0-9]* port checks, the most at s_axis_tvalid input setup
 HANDOFF_CASE_one_port_pessimistic := more pessimistic than sign-off by more than [0-9.]* ns at 1 of [0-9]* port checks, the most at s_axis_tlast input setup
 
-check-handoff-case: handoff-views $(HANDOFF_WORK)/reference/$(TOP)_band_a_slow.tsv
+check-handoff-case: handoff-views $(HANDOFF_WORK)/reference/$(HANDOFF_CASE_LEVEL)_$(HANDOFF_CASE_MODE)_slow.tsv
 	@rm -rf $(HANDOFF_CASE_DIR)
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	@$(foreach case,$(HANDOFF_CASES),\
 		( sed -f tests/cases/handoff/$(case).sed $(HANDOFF_CASE_SDC) > $(HANDOFF_CASE_DIR)/$(case).sdc \
 			&& ! cmp -s $(HANDOFF_CASE_SDC) $(HANDOFF_CASE_DIR)/$(case).sdc \
-			&& ! ( $(call run_handoff_timing,$(TOP),band_a,slow,$(HANDOFF_CASE_DIR)/$(case).sdc,$(HANDOFF_CASE_DIR)/$(case)) ) \
+			&& ! ( $(call run_handoff_timing,$(HANDOFF_CASE_LEVEL),$(HANDOFF_CASE_MODE),slow,$(HANDOFF_CASE_DIR)/$(case).sdc,$(HANDOFF_CASE_DIR)/$(case)) ) \
 			&& grep -h '^HANDOFF TIMING FAIL .*$(HANDOFF_CASE_$(case))' $(HANDOFF_CASE_DIR)/$(case).log ) \
 		|| { echo "tests/cases/handoff/$(case).sed does not fail as it must"; exit 1; }; \
 		echo "tests/cases/handoff/$(case).sed fails as it must";)
