@@ -148,9 +148,13 @@ deep-fifo-views: $(D40_VIEWS_$(D40_PARTITION)) $(D40_VIEWS_$(D40_TOP))
 deep-fifo: $(D40_TOP)-gds deep-fifo-views
 
 # The chip grid feeds the top of release 4.0 at the ends of its TopMetal2
-# straps, as in release 1.0, on its own outline.
+# straps, as in release 1.0, on its own outline. Only the ends within the
+# top's west and east core margin of the die's edge count, because the two
+# short VSS straps in the channels end inside the die, where the chip grid
+# cannot reach.
+D40_FEED_MARGIN := 4.8
 deep-fifo-power: $(BUILD)/$(D40_TOP)/final.odb
-	@python3 scripts/power_sources.py $(BUILD)/$(D40_TOP)/final.def $(BUILD)/$(D40_TOP)/power.toml
+	@python3 scripts/power_sources.py --edge-margin $(D40_FEED_MARGIN) $(BUILD)/$(D40_TOP)/final.def $(BUILD)/$(D40_TOP)/power.toml
 	@cmp -s $(BUILD)/$(D40_TOP)/power.toml signoff/$(D40_TOP).power.toml || \
 		{ echo "signoff/$(D40_TOP).power.toml differs from the routed straps of $(D40_TOP)"; exit 1; }
 
