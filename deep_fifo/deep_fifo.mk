@@ -187,21 +187,22 @@ D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:
 D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_RTL_FILES)" $(D40_SRAM_VARS) \
 	'SDC_$(PARTITION)=constraints/$(D40_PARTITION)/$$(MODE).sdc' SDC_FILES_$(PARTITION)="$(D40_SDC_FILES_$(D40_PARTITION))" \
 	SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
-	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml \
+	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml HANDOFF_FEED_MARGIN_$(TOP)=$(D40_FEED_MARGIN) \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 
 # The hand-off check must fail on the partition's band A file at the slow
 # corner with the two-cycle read's multicycle paths taken out, at each of the
-# 128 capture registers, and does so with the release's checks.
+# 128 capture registers. This case and that of the top's IR report run with
+# the release's checks.
 D40_HANDOFF_CASE_VARS = HANDOFF_CASE_LEVEL=$(PARTITION) HANDOFF_CASE_MODE=band_a HANDOFF_CASES=two_cycle_read_dropped
 HANDOFF_CASE_two_cycle_read_dropped := more pessimistic than sign-off by more than [0-9.]* ns at 128 of [0-9]* endpoint checks \
 	inside the level, the most at g_track.[0-3].\.u_read\.capture_q.* setup
 
 deep-fifo-checks: deep-fifo-release
-	@$(MAKE) -s -k $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) checks check-handoff-case
+	@$(MAKE) -s -k $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) checks check-handoff-case check-handoff-ir-case
 
 deep-fifo-handoff-case: deep-fifo-release
-	@$(MAKE) -s $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) check-handoff-case
+	@$(MAKE) -s $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) check-handoff-case check-handoff-ir-case
 
 handoff-4.0: deep-fifo-release
 	@$(MAKE) -s $(D40_CHECK_VARS) HANDOFF=$(BUILD)/handoff_4_0 handoff-collect

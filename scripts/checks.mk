@@ -83,7 +83,7 @@ CASE_ROOT = $(CASE_DIR)/utilization/root
 .PHONY: check-cases check-reset-case check-scan-case check-timing-case check-utilization-case
 
 check-cases: check-reset-case check-scan-case check-timing-case check-utilization-case check-cells-case \
-	check-handoff-case
+	check-handoff-case check-handoff-ir-case
 
 check-reset-case:
 	@rm -rf $(CASE_DIR)/reset

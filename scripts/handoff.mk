@@ -88,7 +88,8 @@ handoff-constraints: $(HANDOFF_SDCS)
 # IR REPORTS
 # A summary of the sign-off run's static analysis of both rails, with the feed
 # points that it took: the top's power configuration, the partition's own
-# TopMetal1 pins.
+# TopMetal1 pins. HANDOFF_FEED_MARGIN_$(TOP) is set when only the strap ends
+# within that margin of the die's edge feed the top.
 HANDOFF_FEED_POINTS_$(TOP) ?= signoff/$(TOP).power.toml
 
 define handoff_ir_rule
@@ -97,9 +98,26 @@ $(HANDOFF_WORK)/$(1)/ir_report.txt: scripts/handoff_ir.py signoff/$(1).limits.to
 	@mkdir -p $$(@D)
 	@python3 scripts/handoff_ir.py --level $(1) --ir-dir $(HANDOFF_LEVEL_SIGNOFF_$(1))/ir \
 		--def $(HANDOFF_LEVEL_SIGNOFF_$(1))/layout/final.def --limits signoff/$(1).limits.toml \
-		$(addprefix --feed-points ,$(HANDOFF_FEED_POINTS_$(1))) --out $$@
+		$(addprefix --feed-points ,$(HANDOFF_FEED_POINTS_$(1))) $(addprefix --feed-edge-margin ,$(HANDOFF_FEED_MARGIN_$(1))) --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_ir_rule,$(level))))
+
+# The report must fail on the top's feed points with the first VSS point moved
+# to y = 0, where no strap of the analysis lies, with the count unchanged.
+HANDOFF_IR_CASE_DIR = $(CHECK_DIR)/cases/handoff_ir
+.PHONY: check-handoff-ir-case
+check-handoff-ir-case: $(HANDOFF_WORK)/$(TOP)/ir_report.txt
+	@rm -rf $(HANDOFF_IR_CASE_DIR)
+	@mkdir -p $(HANDOFF_IR_CASE_DIR)
+	@sed -f tests/cases/handoff/feed_point_off_strap.sed $(HANDOFF_FEED_POINTS_$(TOP)) > $(HANDOFF_IR_CASE_DIR)/power.toml
+	@! cmp -s $(HANDOFF_FEED_POINTS_$(TOP)) $(HANDOFF_IR_CASE_DIR)/power.toml \
+		&& ! python3 scripts/handoff_ir.py --level $(TOP) --ir-dir $(HANDOFF_LEVEL_SIGNOFF_$(TOP))/ir \
+			--def $(HANDOFF_LEVEL_SIGNOFF_$(TOP))/layout/final.def --limits signoff/$(TOP).limits.toml \
+			--feed-points $(HANDOFF_IR_CASE_DIR)/power.toml --out $(HANDOFF_IR_CASE_DIR)/ir_report.txt \
+			> $(HANDOFF_IR_CASE_DIR)/report.log 2>&1 \
+		&& grep -h '^IR REPORT FAIL: VSS: the analysis has no feed point at TopMetal2 ([0-9.]*, 0.00)' $(HANDOFF_IR_CASE_DIR)/report.log \
+		|| { cat $(HANDOFF_IR_CASE_DIR)/report.log; echo "tests/cases/handoff/feed_point_off_strap.sed does not fail as it must"; exit 1; }
+	@echo "tests/cases/handoff/feed_point_off_strap.sed fails as it must"
 
 # COLLECTION
 # With the default HANDOFF_FROM the flow first brings both levels and their

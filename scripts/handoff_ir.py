@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--feed-points", help="power configuration with the sources of the top")
+    parser.add_argument("--feed-edge-margin", type=float, help="the sources are the strap ends within this many um of the die's edge")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -131,8 +132,15 @@ def main():
                  for layer, *corners in SOURCE.findall(setting(script, "sources"))]
         if not boxes:
             fail(f"no feed points for {rail} in {folder / f'{rail}.tcl'}")
-        if options.feed_points and len(configured.get(rail, [])) != len(boxes):
-            fail(f"{rail}: {len(boxes)} feed points in the analysis, {len(configured.get(rail, []))} in {options.feed_points}")
+        if options.feed_points:
+            points = configured.get(rail, [])
+            if len(points) != len(boxes):
+                fail(f"{rail}: {len(boxes)} feed points in the analysis, {len(points)} in {options.feed_points}")
+            # Each point must lie in one of the analysis's squares, to the 0.01 um it is written to.
+            for layer, x, y in points:
+                if not any(box[0] == layer and box[1] - 0.005 <= x <= box[3] + 0.005 and box[2] - 0.005 <= y <= box[4] + 0.005
+                           for box in boxes):
+                    fail(f"{rail}: the analysis has no feed point at {layer} ({x:.2f}, {y:.2f}) of {options.feed_points}")
         feeds[rail] = boxes
         drop, node = worst_node(folder / f"{rail}.voltage.csv", rail, supply)
         reported = log_figure(log, "Worstcase IR drop")
@@ -152,7 +160,10 @@ def main():
              ""]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
     lines += ["", "Feed points assumed by the analysis"]
-    if options.feed_points:
+    if options.feed_points and options.feed_edge_margin is not None:
+        lines.append(f"The chip grid joins the top at the ends of its TopMetal2 straps within {options.feed_edge_margin:.2f} um of the")
+        lines.append("die's edge, at the points that the top's power configuration lists. Strap ends inside the die have none.")
+    elif options.feed_points:
         lines.append("The chip grid joins the top at both ends of each TopMetal2 strap, at the points that the top's")
         lines.append("power configuration lists.")
     else:
