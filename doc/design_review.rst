@@ -403,8 +403,8 @@ register aside, whose hold became an enable.
    * - Z2
      - The two-cycle exception stood only in the partition's constraints, so flat timing checked the read in one cycle (-0.95 ns), and the hand-off constraints lack it.
      - minor
-     - Flat timing reads the partition's own exceptions in the bands (``FLAT_EXCEPTIONS``). The hand-off constraints of 4.0 are left to the release.
-     - the project's flat timing of release 4.0
+     - Flat timing reads the partition's own exceptions in the bands (``FLAT_EXCEPTIONS``). The hand-off constraints of each mode are now written from the level's own SDC of that mode, so the partition's band files carry the exception with its reason, and the hand-off check holds every endpoint inside the level against sign-off.
+     - the project's flat timing of release 4.0, and the hand-off check with its case ``tests/cases/handoff/two_cycle_read_dropped.sed``
    * - Z3
      - The outline is sized on the netlist before the 1,210 synthesis buffers are removed, so the floorplan holds 52.4% and not 53%.
      - minor
@@ -433,8 +433,8 @@ register aside, whose hold became an enable.
    * - Z8
      - The top has no IR result, and some feed points lie at strap ends inside the die, which the chip grid cannot reach.
      - minor
-     - Open. The sign-off command's IR check of the 4.0 top gives the drop. Interior strap ends are to be dropped from the feed points.
-     - the IR check of the 4.0 top's sign-off
+     - Open for the drop, which the sign-off command's IR check of the 4.0 top gives. The feed points are now the strap ends at the die's edge alone, 198 on each net.
+     - ``make deep-fifo-power`` and the hand-off IR report, which holds every feed point to the analysis; the IR check of the 4.0 top's sign-off
    * - Z9
      - The full track's beat count holds only for beats at least four cycles apart with the write clock stopped.
      - minor

@@ -26,7 +26,7 @@ commands are those of release 3.2, the step-0 rule included. The new SRAM is 685
 702.83 x 136.97 um, so the partition and the top are laid out anew. Release 4.0 is therefore not a
 drop-in. At its RTL freeze (runs R69 to R71, record 034) the partition is 1,261.92 x 1,459.08 um and
 the top 1,469.76 x 5,961.06 um, the top's feed points are listed in ``signoff/write_formatter_40.power.toml``
-(198 on VDD, 202 on VSS), the workload draws 73.88 mW in all (typical corner, estimate), IR drop is
+(198 on each net, at the die's edge alone), the workload draws 73.88 mW in all (typical corner, estimate), IR drop is
 0.075% in a partition and 0.190% at the top, and the 25 chains hold at most 931 flops. These figures and
 the views may still change until the release is signed off. The floorplan keeps the rules of the
 earlier releases: host pins on the west edge, each partition's PHY pins on the east edge level with it,
@@ -53,7 +53,8 @@ The chip must also expect:
 * Test: each partition has 40 flip-flops more (10 for each track), so its chain lengths change, and the
   tester's patterns must be generated again.
 * Timing views: each SRAM read is timed over two cycles inside the partition, which the chip does not
-  see. The block's timing rests on the 512x32's Liberty views at the three corners, and its power and IR
+  see. The partition's hand-off constraints carry that exception in both bands with its reason, and
+  those of scan shift say why it has none there. The block's timing rests on the 512x32's Liberty views at the three corners, and its power and IR
   drop on the typical view alone, so those two stay estimates as before.
 * Hand-off: ``make handoff-4.0`` writes ``build/handoff_4_0/``, with the files listed below.
 

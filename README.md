@@ -97,11 +97,11 @@ Open and known weaknesses:
 
 - Release 4.0: flat hold in scan shift keeps 16 ps at the fast corner, between a partition's write tree
   and its host tree, which the top's two test muxes feed through different roots (design review, Z1).
-  The hand-off constraints of the partition do not carry the two-cycle SRAM read yet (Z2). The east
-  strip is 48 um wide to hold spare blocks (Z4). The top's spares take 3.26% of its cell area, above the
+  The east strip is 48 um wide to hold spare blocks (Z4). The top's spares take 3.26% of its cell area, above the
   plan's 3%, and one repair buffer lies 254.2 um from its nearest cluster against the plan's 250 um
   (`signoff/pending`). The partition's clock skew of 0.256 ns exceeds its 0.20 ns share of the domain budget (Z6),
-  while the flat domain skew is 0.33 ns. Interior strap ends stand among the top's feed points (Z8).
+  while the flat domain skew is 0.33 ns. The top's feed points now leave out the strap ends inside the
+  die, and its IR figure of R70 was taken with them (Z8).
 - CI with release 4.0 passed every step (R72) but was not timed on a quiet machine, so the 20-minute
   target is not shown for it.
 - Release 4.0 is not part of `make signoff` yet, which builds releases 1.0 to 3.2. `make deep-fifo-signoff`
