@@ -17,7 +17,7 @@ D40_RTL_FILES = $(D40_SRC)/rtl/wf_pkg.sv $(filter-out %/wf_pkg.sv,$(sort $(wildc
 	$(filter-out %_pkg.sv,$(sort $(wildcard $(D40_SRC)/rtl/*.sv)))
 
 .PHONY: deep-fifo-src deep-fifo deep-fifo-views deep-fifo-power deep-fifo-release deep-fifo-signoff deep-fifo-checks \
-	deep-fifo-locked-bench handoff-4.0 $(foreach l,$(D40_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
+	deep-fifo-locked-bench deep-fifo-handoff-case handoff-4.0 $(foreach l,$(D40_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
 
 # PATCHED SOURCES
 $(D40_SRC).sum: $(E32_SRC)/applied $(D40_PATCHES) FORCE
@@ -148,9 +148,13 @@ deep-fifo-views: $(D40_VIEWS_$(D40_PARTITION)) $(D40_VIEWS_$(D40_TOP))
 deep-fifo: $(D40_TOP)-gds deep-fifo-views
 
 # The chip grid feeds the top of release 4.0 at the ends of its TopMetal2
-# straps, as in release 1.0, on its own outline.
+# straps, as in release 1.0, on its own outline. Only the ends within the
+# top's west and east core margin of the die's edge count, because the two
+# short VSS straps in the channels end inside the die, where the chip grid
+# cannot reach.
+D40_FEED_MARGIN := 4.8
 deep-fifo-power: $(BUILD)/$(D40_TOP)/final.odb
-	@python3 scripts/power_sources.py $(BUILD)/$(D40_TOP)/final.def $(BUILD)/$(D40_TOP)/power.toml
+	@python3 scripts/power_sources.py --edge-margin $(D40_FEED_MARGIN) $(BUILD)/$(D40_TOP)/final.def $(BUILD)/$(D40_TOP)/power.toml
 	@cmp -s $(BUILD)/$(D40_TOP)/power.toml signoff/$(D40_TOP).power.toml || \
 		{ echo "signoff/$(D40_TOP).power.toml differs from the routed straps of $(D40_TOP)"; exit 1; }
 
@@ -177,14 +181,28 @@ deep-fifo-signoff: deep-fifo deep-fifo-src deep-fifo-power
 D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:constraints/$(D40_PARTITION)/sram_read.sdc
 
 # The release's checks read the constraints at its grade, its SRAM's views,
-# and keep their hand-off files in its own folder.
+# and keep their hand-off files in its own folder. The partition's SDC is
+# passed with its mode unexpanded, in quotes, so that the hand-off writes
+# each mode from its own file.
 D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_RTL_FILES)" $(D40_SRAM_VARS) \
-	SDC_$(PARTITION)=$(D40_SDC_$(D40_PARTITION)) SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
-	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml \
+	'SDC_$(PARTITION)=constraints/$(D40_PARTITION)/$$(MODE).sdc' SDC_FILES_$(PARTITION)="$(D40_SDC_FILES_$(D40_PARTITION))" \
+	SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
+	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml HANDOFF_FEED_MARGIN_$(TOP)=$(D40_FEED_MARGIN) \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 
+# The hand-off check must fail on the partition's band A file at the slow
+# corner with the two-cycle read's multicycle paths taken out, at each of the
+# 128 capture registers. This case and that of the top's IR report run with
+# the release's checks.
+D40_HANDOFF_CASE_VARS = HANDOFF_CASE_LEVEL=$(PARTITION) HANDOFF_CASE_MODE=band_a HANDOFF_CASES=two_cycle_read_dropped
+HANDOFF_CASE_two_cycle_read_dropped := more pessimistic than sign-off by more than [0-9.]* ns at 128 of [0-9]* endpoint checks \
+	inside the level, the most at g_track.[0-3].\.u_read\.capture_q.* setup
+
 deep-fifo-checks: deep-fifo-release
-	@$(MAKE) -s -k $(D40_CHECK_VARS) checks
+	@$(MAKE) -s -k $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) checks check-handoff-case check-handoff-ir-case
+
+deep-fifo-handoff-case: deep-fifo-release
+	@$(MAKE) -s $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) check-handoff-case check-handoff-ir-case
 
 handoff-4.0: deep-fifo-release
 	@$(MAKE) -s $(D40_CHECK_VARS) HANDOFF=$(BUILD)/handoff_4_0 handoff-collect

@@ -49,6 +49,10 @@ handoff_signoff_timing = $(HANDOFF_LEVEL_SIGNOFF_$(1))/timing/$(2)/$(HANDOFF_KIT
 # One file for each level, mode and corner, written in the plain open timer
 # from the level's netlist and the sign-off parasitics, with the port budgets
 # that the committed SDC counts from a reference register given as numbers.
+# Each mode's file is read from the level's own SDC of that mode, the one that
+# the flow and the sign-off run read, so that a release's exceptions reach
+# the hand-off.
+handoff_mode_sdc = $(let MODE,$(2),$(SDC_$(1)))
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
 	$(HANDOFF_WORK)/$(level)/$(mode)_$(corner).sdc)))
 
@@ -64,11 +68,11 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_sources_rule,$(level))))
 
 define handoff_sdc_rule
 $(HANDOFF_WORK)/$(1)/$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/sources.sum $(HANDOFF_LEVEL_FROM_$(1))/final.v $(call handoff_spef,$(1),$(3)) \
-		$(call handoff_signoff_timing,$(1),$(2),$(3))/sta.tsv $(SDC_FILES_$(1)) scripts/handoff_sdc.tcl \
-		$(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
+		$(call handoff_signoff_timing,$(1),$(2),$(3))/sta.tsv $(call handoff_mode_sdc,$(1),$(2)) $(SDC_FILES_$(1)) \
+		scripts/handoff_sdc.tcl $(filter $(HANDOFF_FROM)/%,$(HANDOFF_LIBS_$(1)_$(3)))
 	@mkdir -p $$(@D)
 	@echo "hand-off constraints of $(1), $(2), $(3) corner"
-	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1)/$(2).sdc SDC_HELPER=$(SDC_HELPER) HANDOFF_SDC=$$@ \
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(call handoff_mode_sdc,$(1),$(2)) SDC_HELPER=$(SDC_HELPER) HANDOFF_SDC=$$@ \
 		LIBERTY="$(HANDOFF_LIBS_$(1)_$(3))" NETLIST=$(HANDOFF_LEVEL_FROM_$(1))/final.v \
 		SPEF=$(call handoff_spef,$(1),$(3)) SIGNOFF_TIMING=$(call handoff_signoff_timing,$(1),$(2),$(3)) \
 		TOLERANCE_NS=$(HANDOFF_TOLERANCE) $$(run_handoff_timer) scripts/handoff_sdc.tcl > $$@.log 2>&1 \
@@ -84,7 +88,8 @@ handoff-constraints: $(HANDOFF_SDCS)
 # IR REPORTS
 # A summary of the sign-off run's static analysis of both rails, with the feed
 # points that it took: the top's power configuration, the partition's own
-# TopMetal1 pins.
+# TopMetal1 pins. HANDOFF_FEED_MARGIN_$(TOP) is set when only the strap ends
+# within that margin of the die's edge feed the top.
 HANDOFF_FEED_POINTS_$(TOP) ?= signoff/$(TOP).power.toml
 
 define handoff_ir_rule
@@ -93,9 +98,26 @@ $(HANDOFF_WORK)/$(1)/ir_report.txt: scripts/handoff_ir.py signoff/$(1).limits.to
 	@mkdir -p $$(@D)
 	@python3 scripts/handoff_ir.py --level $(1) --ir-dir $(HANDOFF_LEVEL_SIGNOFF_$(1))/ir \
 		--def $(HANDOFF_LEVEL_SIGNOFF_$(1))/layout/final.def --limits signoff/$(1).limits.toml \
-		$(addprefix --feed-points ,$(HANDOFF_FEED_POINTS_$(1))) --out $$@
+		$(addprefix --feed-points ,$(HANDOFF_FEED_POINTS_$(1))) $(addprefix --feed-edge-margin ,$(HANDOFF_FEED_MARGIN_$(1))) --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_ir_rule,$(level))))
+
+# The report must fail on the top's feed points with the first VSS point moved
+# to y = 0, where no strap of the analysis lies, with the count unchanged.
+HANDOFF_IR_CASE_DIR = $(CHECK_DIR)/cases/handoff_ir
+.PHONY: check-handoff-ir-case
+check-handoff-ir-case: $(HANDOFF_WORK)/$(TOP)/ir_report.txt
+	@rm -rf $(HANDOFF_IR_CASE_DIR)
+	@mkdir -p $(HANDOFF_IR_CASE_DIR)
+	@sed -f tests/cases/handoff/feed_point_off_strap.sed $(HANDOFF_FEED_POINTS_$(TOP)) > $(HANDOFF_IR_CASE_DIR)/power.toml
+	@! cmp -s $(HANDOFF_FEED_POINTS_$(TOP)) $(HANDOFF_IR_CASE_DIR)/power.toml \
+		&& ! python3 scripts/handoff_ir.py --level $(TOP) --ir-dir $(HANDOFF_LEVEL_SIGNOFF_$(TOP))/ir \
+			--def $(HANDOFF_LEVEL_SIGNOFF_$(TOP))/layout/final.def --limits signoff/$(TOP).limits.toml \
+			--feed-points $(HANDOFF_IR_CASE_DIR)/power.toml --out $(HANDOFF_IR_CASE_DIR)/ir_report.txt \
+			> $(HANDOFF_IR_CASE_DIR)/report.log 2>&1 \
+		&& grep -h '^IR REPORT FAIL: VSS: the analysis has no feed point at TopMetal2 ([0-9.]*, 0.00)' $(HANDOFF_IR_CASE_DIR)/report.log \
+		|| { cat $(HANDOFF_IR_CASE_DIR)/report.log; echo "tests/cases/handoff/feed_point_off_strap.sed does not fail as it must"; exit 1; }
+	@echo "tests/cases/handoff/feed_point_off_strap.sed fails as it must"
 
 # COLLECTION
 # With the default HANDOFF_FROM the flow first brings both levels and their
@@ -144,9 +166,12 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(COR
 # HAND-OFF TIMING
 # Each level, mode and corner is timed in a session that reads only the
 # hand-off's netlist, Liberty, parasitics and constraints, and every port's
-# worst setup and hold slack is held against the sign-off run's. The table
-# gives each bus and check the worst slacks, the most that a port is kinder
-# than at sign-off and the most that it is more pessimistic.
+# worst setup and hold slack is held against the sign-off run's. So is the
+# worst slack of every endpoint inside the level, which fails a hand-off file
+# that lacks an exception of the sign-off constraints. The table gives each
+# bus and check, and the level's own endpoints as one group for each check,
+# the worst slacks, the most that a slack is kinder than at sign-off and the
+# most that it is more pessimistic.
 HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
 
 handoff_view_libs_$(PARTITION) = $(HANDOFF_LIBS_$(PARTITION)_$(1))
@@ -155,7 +180,8 @@ handoff_view_libs_$(TOP) = $($(HANDOFF_KIT_$(1))_LIB) $(HANDOFF)/$(PARTITION)/$(
 # $(call run_handoff_timing,LEVEL,MODE,CORNER,SDC,OUT_STEM)
 run_handoff_timing = LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBERTY="$(call handoff_view_libs_$(1),$(3))" \
 	NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(strip $(4)) \
-	REFERENCE=$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).tsv TOLERANCE_NS=$(HANDOFF_TOLERANCE) \
+	REFERENCE=$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).tsv SIGNOFF_TIMING=$(call handoff_signoff_timing,$(1),$(2),$(3)) \
+	TOLERANCE_NS=$(HANDOFF_TOLERANCE) \
 	PESSIMISM_NS=$(HANDOFF_PESSIMISM) OUT_FILE=$(strip $(5)).tsv \
 	$(run_handoff_timer) scripts/handoff_timing.tcl > $(strip $(5)).log 2>&1
 
@@ -180,22 +206,24 @@ check-handoff: handoff-views $(HANDOFF_REFERENCES)
 # corner: one names a port that the top does not have, one gives the input
 # budgets from the clock pin instead of from the reference register, one makes
 # a single input 5 ps kinder than at sign-off and one makes another 60 ps more
-# pessimistic.
+# pessimistic. A release can take the cases of another level and mode.
 HANDOFF_CASE_DIR = $(CHECK_DIR)/cases/handoff
-HANDOFF_CASE_SDC = $(HANDOFF)/$(TOP)/constraints/band_a_slow.sdc
-HANDOFF_CASES := unknown_port budget_from_pin one_port_kinder one_port_pessimistic
+HANDOFF_CASE_LEVEL ?= $(TOP)
+HANDOFF_CASE_MODE ?= band_a
+HANDOFF_CASE_SDC = $(HANDOFF)/$(HANDOFF_CASE_LEVEL)/constraints/$(HANDOFF_CASE_MODE)_slow.sdc
+HANDOFF_CASES ?= unknown_port budget_from_pin one_port_kinder one_port_pessimistic
 HANDOFF_CASE_unknown_port := does not read cleanly
 HANDOFF_CASE_budget_from_pin := kinder than sign-off
 HANDOFF_CASE_one_port_kinder := kinder than sign-off by more than [0-9.]* ns at 1 of [0-9]* port checks, the most at s_axis_tvalid input setup
 HANDOFF_CASE_one_port_pessimistic := more pessimistic than sign-off by more than [0-9.]* ns at 1 of [0-9]* port checks, the most at s_axis_tlast input setup
 
-check-handoff-case: handoff-views $(HANDOFF_WORK)/reference/$(TOP)_band_a_slow.tsv
+check-handoff-case: handoff-views $(HANDOFF_WORK)/reference/$(HANDOFF_CASE_LEVEL)_$(HANDOFF_CASE_MODE)_slow.tsv
 	@rm -rf $(HANDOFF_CASE_DIR)
 	@mkdir -p $(HANDOFF_CASE_DIR)
 	@$(foreach case,$(HANDOFF_CASES),\
 		( sed -f tests/cases/handoff/$(case).sed $(HANDOFF_CASE_SDC) > $(HANDOFF_CASE_DIR)/$(case).sdc \
 			&& ! cmp -s $(HANDOFF_CASE_SDC) $(HANDOFF_CASE_DIR)/$(case).sdc \
-			&& ! ( $(call run_handoff_timing,$(TOP),band_a,slow,$(HANDOFF_CASE_DIR)/$(case).sdc,$(HANDOFF_CASE_DIR)/$(case)) ) \
+			&& ! ( $(call run_handoff_timing,$(HANDOFF_CASE_LEVEL),$(HANDOFF_CASE_MODE),slow,$(HANDOFF_CASE_DIR)/$(case).sdc,$(HANDOFF_CASE_DIR)/$(case)) ) \
 			&& grep -h '^HANDOFF TIMING FAIL .*$(HANDOFF_CASE_$(case))' $(HANDOFF_CASE_DIR)/$(case).log ) \
 		|| { echo "tests/cases/handoff/$(case).sed does not fail as it must"; exit 1; }; \
 		echo "tests/cases/handoff/$(case).sed fails as it must";)
