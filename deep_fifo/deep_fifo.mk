@@ -17,7 +17,7 @@ D40_RTL_FILES = $(D40_SRC)/rtl/wf_pkg.sv $(filter-out %/wf_pkg.sv,$(sort $(wildc
 	$(filter-out %_pkg.sv,$(sort $(wildcard $(D40_SRC)/rtl/*.sv)))
 
 .PHONY: deep-fifo-src deep-fifo deep-fifo-views deep-fifo-power deep-fifo-release deep-fifo-signoff deep-fifo-checks \
-	deep-fifo-locked-bench deep-fifo-handoff-case handoff-4.0 $(foreach l,$(D40_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
+	deep-fifo-locked-bench deep-fifo-handoff-case deep-fifo-pin-window-case handoff-4.0 $(foreach l,$(D40_LEVELS),$(l) $(foreach s,synth $(STAGES) gds,$(l)-$(s)))
 
 # PATCHED SOURCES
 $(D40_SRC).sum: $(E32_SRC)/applied $(D40_PATCHES) FORCE
@@ -177,8 +177,11 @@ deep-fifo-signoff: deep-fifo deep-fifo-src deep-fifo-power
 	tail -1 $(BUILD)/signoff_$(D40_TOP).log; \
 	exit $$status
 
-# Flat timing reads the partition's two-cycle SRAM read in the bands.
+# Flat timing reads the partition's two-cycle SRAM read in the bands, and in
+# scan shift holds each copy's clock pins to the window of arrivals that the
+# partition's scan-shift constraints allow.
 D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:constraints/$(D40_PARTITION)/sram_read.sdc
+D40_PIN_WINDOW := 0.1
 
 # The release's checks read the constraints at its grade, its SRAM's views,
 # and keep their hand-off files in its own folder. The partition's SDC is
@@ -187,7 +190,8 @@ D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:
 D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_RTL_FILES)" $(D40_SRAM_VARS) \
 	'SDC_$(PARTITION)=constraints/$(D40_PARTITION)/$$(MODE).sdc' SDC_FILES_$(PARTITION)="$(D40_SDC_FILES_$(D40_PARTITION))" \
 	SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
-	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml HANDOFF_FEED_MARGIN_$(TOP)=$(D40_FEED_MARGIN) \
+	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" SHIFT_PIN_WINDOW=$(D40_PIN_WINDOW) \
+	HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml HANDOFF_FEED_MARGIN_$(TOP)=$(D40_FEED_MARGIN) \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 
 # The hand-off check must fail on the partition's band A file at the slow
@@ -203,6 +207,9 @@ deep-fifo-checks: deep-fifo-release
 
 deep-fifo-handoff-case: deep-fifo-release
 	@$(MAKE) -s $(D40_CHECK_VARS) $(D40_HANDOFF_CASE_VARS) check-handoff-case check-handoff-ir-case
+
+deep-fifo-pin-window-case: deep-fifo-release
+	@$(MAKE) -s $(D40_CHECK_VARS) check-pin-window-case
 
 handoff-4.0: deep-fifo-release
 	@$(MAKE) -s $(D40_CHECK_VARS) HANDOFF=$(BUILD)/handoff_4_0 handoff-collect

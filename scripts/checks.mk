@@ -131,6 +131,21 @@ endif
 		$(CASE_DIR)/timing_chain/scan_shift_slow.log
 	@echo "tests/cases/flat_timing/register_before_test_mux.sed fails as it must"
 
+# A window of pin arrivals narrower than the top keeps to must fail the flat
+# scan-shift timing of a release whose partition constraints give one. The
+# case reads the layouts as they are, with the window at 5 ps.
+NARROW_PIN_WINDOW := 0.005
+.PHONY: check-pin-window-case
+check-pin-window-case:
+	@rm -rf $(CASE_DIR)/pin_window
+	@mkdir -p $(CASE_DIR)/pin_window
+	@! ( export SHIFT_PIN_WINDOW=$(NARROW_PIN_WINDOW); $(call run_flat_timing,scan_shift,fast,$(CASE_DIR)/pin_window,\
+		$(call flat_netlist,$(TOP)),$(call flat_netlist,$(PARTITION)),\
+		$(call flat_spef,$(TOP),fast),$(call flat_spef,$(PARTITION),fast)) )
+	@grep -q "^FLAT TIMING FAIL scan_shift_fast: u_partition_[0-9]: wclk arrives -*[0-9.]* ns after host_clk, beyond the partition's window of $(NARROW_PIN_WINDOW) ns$$" \
+		$(CASE_DIR)/pin_window/scan_shift_fast.log
+	@echo "a pin window of $(NARROW_PIN_WINDOW) ns fails as it must"
+
 # The partition's floorplan is rebuilt by the flow in a copy of the project,
 # from the synthesized netlist at hand, with the patched settings. The copy
 # takes the folder of every make include, so that a release added later is
@@ -151,7 +166,7 @@ check-utilization-case:
 # LAYOUT DIGESTS
 # The final DEF and GDS of every level, so that one clean build can be held
 # against another. runs/layout_digests.txt holds those of the last release run.
-LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS) $(G150_LEVELS) $(S31_LEVELS) $(E32_TOP)
+LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS) $(G150_LEVELS) $(S31_LEVELS) $(E32_TOP) $(D40_LEVELS)
 .PHONY: layout-digests
 layout-digests:
 	@cd $(BUILD) && { echo "# final DEF and GDS of each level, written by make layout-digests"; \
@@ -176,13 +191,14 @@ signoff-power: $(BUILD)/$(TOP)/final.odb
 
 # Every check runs, and the target fails at the end if any of them failed.
 # Releases 1.0 and 1.1 go in one lane, release 2.0 in another, release 3.0
-# in a third and releases 3.1 and 3.2 in a fourth, each run after the levels
-# it holds. Each lane's output is kept in a log of its own and shown when all
+# in a third, releases 3.1 and 3.2 in a fourth and release 4.0 in a fifth,
+# each run after the levels it holds. Each lane's output is kept in a log of its own and shown when all
 # are done.
 SIGNOFF_LANE_1 := $(PARTITION) $(TOP) $(ECO1)
 SIGNOFF_LANE_2 := $(LP_PARTITION) $(LP_TOP)
 SIGNOFF_LANE_3 := $(G150_LEVELS)
 SIGNOFF_LANE_4 := $(S31_LEVELS) $(E32_TOP)
+SIGNOFF_LANE_5 := $(D40_LEVELS)
 signoff_lane = s=0; for name in $(1); do \
 		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1 || s=1; \
 		tail -1 $(BUILD)/signoff_$$name.log; \
@@ -190,20 +206,25 @@ signoff_lane = s=0; for name in $(1); do \
 
 # Both lanes take the patched sources as made before them, so that neither
 # rewrites their stamps while the other reads them.
-SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied -o $(G150_SRC)/applied -o $(E32_SRC)/applied
+SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied -o $(G150_SRC)/applied -o $(E32_SRC)/applied \
+	-o $(D40_SRC)/applied
 
 signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power low-power-pins \
-		grade-150 grade-150-src grade-150-power spares spares-power eco32 eco32-src eco32-power
+		grade-150 grade-150-src grade-150-power spares spares-power eco32 eco32-src eco32-power \
+		deep-fifo deep-fifo-src deep-fifo-power
 	@status=0; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(BUILD)/signoff_lane_1.log 2>&1 & first=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(BUILD)/signoff_lane_2.log 2>&1 & second=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_3)) ) > $(BUILD)/signoff_lane_3.log 2>&1 & third=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_4)) ) > $(BUILD)/signoff_lane_4.log 2>&1 & fourth=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_LANE_5)) ) > $(BUILD)/signoff_lane_5.log 2>&1 & fifth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	wait $$fourth || status=1; \
-	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log $(BUILD)/signoff_lane_4.log; \
+	wait $$fifth || status=1; \
+	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log $(BUILD)/signoff_lane_4.log \
+		$(BUILD)/signoff_lane_5.log; \
 	( s=0; $(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
 		$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
 		> $(BUILD)/checks_lane_1.log 2>&1 & first=$$!; \
@@ -217,11 +238,17 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 		check-extra-32 check-extra-mutants-32 check-locked-bench-32 eco32-locked-bench \
 		$(foreach l,$(S31_LEVELS) $(E32_TOP),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_4.log 2>&1 & fourth=$$!; \
+	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) deep-fifo-checks deep-fifo-check-spares deep-fifo-spares-case deep-fifo-check-case \
+		deep-fifo-pin-window-case handoff-4.0 check-extra-40 check-extra-mutants-40 check-locked-bench-40 \
+		deep-fifo-locked-bench $(foreach l,$(D40_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
+		> $(BUILD)/checks_lane_5.log 2>&1 & fifth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	wait $$fourth || status=1; \
-	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log $(BUILD)/checks_lane_3.log $(BUILD)/checks_lane_4.log; \
+	wait $$fifth || status=1; \
+	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log $(BUILD)/checks_lane_3.log $(BUILD)/checks_lane_4.log \
+		$(BUILD)/checks_lane_5.log; \
 	exit $$status
 
 # EXTRA TESTBENCH
@@ -627,7 +654,7 @@ $(foreach level,$(sort $(SPARE_LEVELS) $(D40_SPARE_LEVELS)),$(eval $(call spares
 # the plan sets. The header's component count is lowered to match, because
 # the check refuses a header that disagrees with the components.
 SPARE_CASE_LEVEL ?= $(PARTITION)_31
-SPARE_CASE_DIR = $(CASE_DIR)/spares
+SPARE_CASE_DIR = $(CASE_DIR)/spares/$(SPARE_CASE_LEVEL)
 SPARE_CASE_DEF = $(SPARE_CASE_DIR)/$(SPARE_CASE_LEVEL).def
 check-spares-case:
 	@rm -rf $(SPARE_CASE_DIR)

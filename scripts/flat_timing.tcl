@@ -435,6 +435,46 @@ lappend clock_rows [list tracks $write_clock - - $track_registers $earliest $mea
 puts $report [format "%-14s %10d %12.4f %12.4f   skew %.4f ns" all $track_registers $latest $earliest $track_skew]
 close $report
 
+# PARTITION CLOCK PINS IN SHIFT
+# Where a partition's constraints time the paths between its two trees across
+# a window of scan-clock arrivals at its wclk and host_clk pins, the top must
+# keep every copy within it. A pin's arrival is the earliest at the cells that
+# it drives inside the partition.
+if {$mode eq "scan_shift" && [info exists ::env(SHIFT_PIN_WINDOW)]} {
+  set window $::env(SHIFT_PIN_WINDOW)
+  if {![string is double -strict $window] || $window <= 0} {
+    fail "the pin window '$window' is not a positive number of ns"
+  }
+  foreach partition $partitions {
+    set pin_arrival [dict create]
+    foreach port {wclk host_clk} {
+      set loads [get_pins -quiet -leaf -of_objects [get_nets -quiet $partition/$port] -filter "direction == input"]
+      if {[llength $loads] == 0} {
+        fail "no cells behind $partition/$port"
+      }
+      set earliest inf
+      foreach load $loads {
+        foreach entry [arrivals $load] {
+          lassign $entry clock edge rise_max
+          if {$clock eq "scan_clk" && $edge eq "^"} {
+            set earliest [expr {min($earliest, $rise_max - [dict get $edge_time scan_clk ^])}]
+          }
+        }
+      }
+      if {$earliest == inf} {
+        fail "no scan clock at $partition/$port"
+      }
+      dict set pin_arrival $port $earliest
+    }
+    set difference [expr {[dict get $pin_arrival wclk] - [dict get $pin_arrival host_clk]}]
+    puts [format "shift pins %s: wclk %.4f ns, host_clk %.4f ns, wclk later by %.4f ns, window %.3f ns" \
+      $partition [dict get $pin_arrival wclk] [dict get $pin_arrival host_clk] $difference $window]
+    if {abs($difference) > $window} {
+      fail [format "%s: wclk arrives %.4f ns after host_clk, beyond the partition's window of %.3f ns" $partition $difference $window]
+    }
+  }
+}
+
 # SUMMARY
 # The summary is written after the rows of the skew report, so that it never
 # stands beside a clocks file left incomplete.

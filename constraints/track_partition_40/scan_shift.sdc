@@ -5,9 +5,7 @@ source constraints/track_partition/scan_shift.sdc
 
 # CLOCK PIN ARRIVALS
 # The top brings the scan clock to wclk up to 0.1 ns before or after host_clk, through two test muxes and two
-# trunks, so paths between the partition's two trees are timed across that window: host_clk is held at the
-# window's middle and wclk may arrive anywhere in it. Paths within one tree keep their common window as
-# reconvergence credit.
-set_clock_latency -source 0.100 -clock scan_clk [get_ports host_clk]
-set_clock_latency -source -early 0.0 -clock scan_clk [get_ports wclk]
-set_clock_latency -source -late 0.200 -clock scan_clk [get_ports wclk]
+# trunks. The window is the clock's source latency, so paths between the partition's two trees are timed with
+# either port up to 0.1 ns late, while paths within one tree keep it as reconvergence credit.
+set_clock_latency -source -early 0.0 [get_clocks scan_clk]
+set_clock_latency -source -late 0.100 [get_clocks scan_clk]
