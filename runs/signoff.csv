@@ -50,20 +50,20 @@ track_partition_31,wire_length_um,1.94499e+06
 track_partition_40,bench_bit_cell_rate,32
 track_partition_40,bench_window_end_ns,21427
 track_partition_40,bench_window_start_ns,8095
-track_partition_40,cell_area_um2,478252
-track_partition_40,core_area_um2,1.81777e+06
-track_partition_40,die_area_um2,1.84124e+06
+track_partition_40,cell_area_um2,478073
+track_partition_40,core_area_um2,1.79883e+06
+track_partition_40,die_area_um2,1.82216e+06
 track_partition_40,excepted_endpoints,1362
 track_partition_40,exceptions,17
-track_partition_40,hold_slack_ns,0.061903
+track_partition_40,hold_slack_ns,0.047807
 track_partition_40,max_delays_ns,6.5
 track_partition_40,multicycles,3
 track_partition_40,period_ns,8
-track_partition_40,power_mw,14.5878
-track_partition_40,setup_slack_ns,0.373347
+track_partition_40,power_mw,14.4495
+track_partition_40,setup_slack_ns,0.367236
 track_partition_40,synth_cells,20054
 track_partition_40,timed_endpoints,33073
-track_partition_40,wire_length_um,2.07358e+06
+track_partition_40,wire_length_um,2.06591e+06
 track_partition_low_power,bench_bit_cell_rate,32
 track_partition_low_power,bench_window_end_ns,22822
 track_partition_low_power,bench_window_start_ns,8278
@@ -147,19 +147,19 @@ write_formatter_32,wire_length_um,1.05593e+06
 write_formatter_40,bench_bit_cell_rate,32
 write_formatter_40,bench_window_end_ns,21427
 write_formatter_40,bench_window_start_ns,8095
-write_formatter_40,cell_area_um2,162815
-write_formatter_40,core_area_um2,8.69306e+06
-write_formatter_40,die_area_um2,8.76133e+06
+write_formatter_40,cell_area_um2,164390
+write_formatter_40,core_area_um2,8.51141e+06
+write_formatter_40,die_area_um2,8.57897e+06
 write_formatter_40,excepted_endpoints,982
 write_formatter_40,exceptions,29
-write_formatter_40,hold_slack_ns,0.083634
+write_formatter_40,hold_slack_ns,0.104835
 write_formatter_40,max_delays_ns,6.5
 write_formatter_40,period_ns,8
-write_formatter_40,power_mw,73.8753
-write_formatter_40,setup_slack_ns,0.511304
+write_formatter_40,power_mw,73.455
+write_formatter_40,setup_slack_ns,0.476005
 write_formatter_40,synth_cells,4977
 write_formatter_40,timed_endpoints,12273
-write_formatter_40,wire_length_um,1.32166e+06
+write_formatter_40,wire_length_um,1.3267e+06
 write_formatter_eco1,bench_bit_cell_rate,32
 write_formatter_eco1,bench_window_end_ns,22822
 write_formatter_eco1,bench_window_start_ns,8278
