@@ -448,7 +448,7 @@ if {$mode eq "scan_shift" && [info exists ::env(SHIFT_PIN_WINDOW)]} {
   foreach partition $partitions {
     set pin_arrival [dict create]
     foreach port {wclk host_clk} {
-      set loads [get_pins -quiet -leaf -of_objects [get_nets -quiet $partition/$port] -filter "direction == input"]
+      set loads [get_pins -quiet -of_objects [get_nets -quiet $partition/$port] -filter "direction == input"]
       if {[llength $loads] == 0} {
         fail "no cells behind $partition/$port"
       }

@@ -218,8 +218,17 @@ proc resolve {command words} {
     dict set ::references $clock [list $name $early $late]
   }
   lassign [dict get $::references $clock] name early late
+
+  # A clock with a source latency already launches and captures the port at
+  # that latency, so the budget takes the arrival behind the clock's source.
+  # Every source of a clock carries the same latency.
+  set sources [get_property [get_clocks $clock] sources]
+  if {[llength $sources] == 0} {
+    fail "$clock has no source"
+  }
+  lassign [edge_arrival $clock [lindex $sources 0]] source_early source_late
   set late_side [expr {"-max" in $flags}]
-  set arrival [expr {$late_side ? $late : $early}]
+  set arrival [expr {$late_side ? $late - $source_late : $early - $source_early}]
   set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
   set exact [expr "$budget $sign $arrival"]
   if {$late_side} {
