@@ -14,7 +14,8 @@ Y1 to Y12 come from such a review of revision 3.2 (the plan, Revision 3.2), whic
 the patched sequencer and also ran them in a simulation of its own. Z1 to Z11 come from such a review of
 revision 4.0 (the plan, Revision 4.0), given the drafts of its floorplans from the first layout run. It
 found no case that loses, repeats or shifts a bit cell, and recomputed the levels, the two-cycle read and
-its slacks without a fault. The review of revision 2.0 worked each gate's cases by hand
+its slacks without a fault. Z12 and Z13 come from the first full pass of release 4.0 (its spare check and
+sign-off), and were taken up in its closure with the review's rows. The review of revision 2.0 worked each gate's cases by hand
 and ran the 1.1 and 2.0 tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
 the top's gates were taken out again, which returns those registers to their 1.1 form, the host beat
 register aside, whose hold became an enable.
@@ -398,8 +399,8 @@ register aside, whose hold became an enable.
    * - Z1
      - Flat hold in scan shift fails by 34 ps at the fast corner from a partition's write tree into its host tree. The scan clock reaches a partition's ``wclk`` and ``host_clk`` pins through two test muxes and two roots at the top, so the partitions' equal arrivals do not cover a path inside one.
      - serious
-     - Open at RTL freeze. On sign-off's extraction the path keeps 16 ps (run R71), and the 34 ps miss was on the flow's extraction of a provisional partition. Each partition's scan-clock arrival at ``wclk`` against ``host_clk`` is to be balanced within its shift hold margin, or given to the partition's scan-shift constraints as latency.
-     - the project's flat timing of release 4.0 (run R71)
+     - The tree builder had given partition 2's ``wclk`` pin a weaker leaf, 40 ps later than the other copies at the slow corner. Every leaf at a partition clock pin is now the same cell, kept from repair, so the copies' ``wclk`` pins arrive within 5 ps. The partition's scan-shift constraints give the scan clock a source latency window of 0.1 ns, so its own sign-off times the paths between its two trees with either pin up to 0.1 ns late, and flat timing holds every copy's pins to that window. A shift-only delay at the host test mux's scan input was tried and dropped, since its routed effect (70 ps a buffer, 170 ps for two) was far from what placement estimated. Flat hold in scan shift went from +16 ps (run R71) to +37 ps (run R78).
+     - the partition's sign-off in scan shift (run R76); the project's flat timing with its pin window and the case of 5 ps (run R78)
    * - Z2
      - The two-cycle exception stood only in the partition's constraints, so flat timing checked the read in one cycle (-0.95 ns), and the hand-off constraints lack it.
      - minor
@@ -408,13 +409,13 @@ register aside, whose hold became an enable.
    * - Z3
      - The outline is sized on the netlist before the 1,210 synthesis buffers are removed, so the floorplan holds 52.4% and not 53%.
      - minor
-     - None at this pass: the outline is sized as in releases 1.0 to 3.2 (53.1% at the sizing). Sizing on the cells that the floorplan keeps is left to closure.
-     - the floorplan and scan check of release 4.0
+     - The synthesis buffers are taken out before the outline is sized, so the floorplan holds 53.0%. The die is 1,261.92 x 1,443.96 um (1,822,164 um2).
+     - the utilization check of release 4.0 (run R78)
    * - Z4
      - The east strip grows to 48 um to hold two-row spare blocks, wider than a plain 40 um channel, and it holds logic.
      - minor
-     - Open. A four-row cluster block of about 20 um would fit the 24 um strip of release 3.x.
-     - the 4.0 top's floorplan
+     - The strip's clusters are laid in four rows (22.6 x 15.1 um), and the strip is 32 um wide. Its port buffers stay within 250 um of their cluster (the spare check).
+     - the 4.0 top's floorplan and spare check (run R78)
    * - Z5
      - The top draft quoted the PHY window of 137.5 MHz (trail 1.82 ns, lead 2.79 ns); at 150 MHz it is 1.53 and 2.48 ns, and the data's delay less the clock's is 1.18 to 1.47 ns, not 0.3 to 0.6 ns.
      - minor
@@ -423,8 +424,8 @@ register aside, whose hold became an enable.
    * - Z6
      - The partition's clock skew of 0.256 ns exceeds the partition tree's 0.20 ns share of the 0.7 ns domain budget.
      - minor
-     - Open. The domain skew is measured flat across the hierarchy against 0.7 ns.
-     - the project's flat timing of release 4.0
+     - The 0.256 ns of run R69 is the sign-off command's largest spread of register arrivals over every clock and mode, and came from the scan clock across both trees. Over its own write-clock registers, capture registers included, the partition spreads 0.160 ns at the slow corner and 0.087 ns at the fast one (run R76), within the share. The plan's shares now also count the SRAMs' read clocks, which lead their capture registers by design, and add up to the flat domain figure in both bands and at both corners (the plan, Revision 4.0, Closure).
+     - the project's flat timing of release 4.0 (run R78)
    * - Z7
      - The top's insertion table does not add up (3.70 ns of segments against 3.83 ns), the partition's host arrival of 1.52 ns exceeds its 1.5 ns segment, and band B is missing.
      - minor
@@ -433,7 +434,7 @@ register aside, whose hold became an enable.
    * - Z8
      - The top has no IR result, and some feed points lie at strap ends inside the die, which the chip grid cannot reach.
      - minor
-     - Open for the drop, which the sign-off command's IR check of the 4.0 top gives. The feed points are now the strap ends at the die's edge alone, 198 on each net.
+     - The feed points are the strap ends at the die's edge alone, 198 on ``VDD`` and 197 on ``VSS``. The sign-off command's IR check of the 4.0 top gives 0.175% from them (run R77), and the hand-off IR report reads the same points.
      - ``make deep-fifo-power`` and the hand-off IR report, which holds every feed point to the analysis; the IR check of the 4.0 top's sign-off
    * - Z9
      - The full track's beat count holds only for beats at least four cycles apart with the write clock stopped.
@@ -450,3 +451,13 @@ register aside, whose hold became an enable.
      - minor
      - The die area is corrected. The other figures are those of the provisional top and are replaced by the run's.
      - reading of the plan
+   * - Z12
+     - Run R71 left one repair buffer of the top's spine 254.2 um from its nearest spare cluster, against 250 um. The clusters covered only the span of the spine's regions, and repair placed the buffer above the highest region.
+     - minor
+     - The spine's clusters cover every row of its height, 18 of them and one at each PHY group. The farthest placed cell lies 236.5 um from a cluster (3.74% of the cell area).
+     - the spare check of release 4.0 (run R78) and its case with a cluster removed
+   * - Z13
+     - The partition's worst setup path is the band select's fanout into the precompensation registers, at +0.373 ns in run R69.
+     - minor
+     - No change. After closure it keeps +0.367 ns at sign-off (run R76), after +0.210 ns in one build whose placement drove the table read through weaker cells.
+     - the partition's sign-off (runs R75 and R76)

@@ -24,11 +24,11 @@ Release 4.0 is release 3.2 with each track's FIFO a two-port 512x32 SRAM
 of 256. The function, the speed grade (write clock A at 150 MHz), the ports, the registers and the
 commands are those of release 3.2, the step-0 rule included. The new SRAM is 685.49 x 219.77 um against
 702.83 x 136.97 um, so the partition and the top are laid out anew. Release 4.0 is therefore not a
-drop-in. At its RTL freeze (runs R69 to R71, record 034) the partition is 1,261.92 x 1,459.08 um and
-the top 1,469.76 x 5,961.06 um, the top's feed points are listed in ``signoff/write_formatter_40.power.toml``
-(198 on each net, at the die's edge alone), the workload draws 73.88 mW in all (typical corner, estimate), IR drop is
-0.075% in a partition and 0.190% at the top, and the 25 chains hold at most 931 flops. These figures and
-the views may still change until the release is signed off. The floorplan keeps the rules of the
+drop-in. As released (record 035) the partition is 1,261.92 x 1,443.96 um and the top 1,453.92 x
+5,900.58 um, the top's feed points are listed in ``signoff/write_formatter_40.power.toml`` (198 on
+``VDD`` and 197 on ``VSS``, all at the die's west and east edges), the workload draws 73.46 mW in all
+(typical corner, estimate), IR drop is 0.097% in a partition and 0.175% at the top, and the 25 chains
+hold at most 931 flops. The floorplan keeps the rules of the
 earlier releases: host pins on the west edge, each partition's PHY pins on the east edge level with it,
 the partitions in a column with a west spine, and TopMetal2 for power alone.
 
@@ -56,6 +56,10 @@ The chip must also expect:
   see. The partition's hand-off constraints carry that exception in both bands with its reason, and
   those of scan shift say why it has none there. The block's timing rests on the 512x32's Liberty views at the three corners, and its power and IR
   drop on the typical view alone, so those two stay estimates as before.
+* Scan shift: inside the block, each partition is signed off with the scan clock reaching its ``wclk``
+  and ``host_clk`` pins up to 0.1 ns apart (a source latency of 0 to 0.1 ns on ``scan_clk`` in its
+  hand-off constraints of scan shift), and the block's top keeps them within 22 ps. The chip sees no
+  change at the block's pins.
 * Hand-off: ``make handoff-4.0`` writes ``build/handoff_4_0/``, with the files listed below.
 
 Changes in release 3.2

@@ -2,6 +2,32 @@
 Release notes
 =============
 
+Version 4.0
+===========
+
+Release 4.0 is release 3.2 with each track's FIFO a two-port 512x32 SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``),
+so that a track holds 512 words instead of 256 (the plan, Revision 4.0). The SRAM read takes two
+write-clock cycles, with its address held and a qualified capture. Function, speed grade (write clock A at
+150 MHz), ports, registers and commands are those of release 3.2, the step-0 rule included.
+
+Release 4.0 is not a drop-in for 3.2:
+
+* Outlines: the partition is 1,261.92 x 1,443.96 um (1,822,164 um2) and the top 1,453.92 x 5,900.58 um
+  (8,579,077 um2), against 1,259.52 x 1,115.10 um and 1,443.36 x 4,585.14 um. The top's PHY pins stand in
+  one group of 57 for each partition, centred on its forwarded clock, and its feed points are 198 on
+  ``VDD`` and 197 on ``VSS`` at the die's edge.
+* Chains: each partition holds 40 flip-flops more, in five chains of at most 931, so the tester's patterns
+  must be made again.
+* Host: a track at the full level covers the grid at ratio 0.5 for 53.75 us in band A and 80.64 us in
+  band B before it stalls it (26.45 and 39.68 us in 3.2). ``LEAD_LIMIT`` is 246 beats and no track may get
+  more than 253 beats before a start.
+* Hand-off constraints: the partition's files of both bands carry the two-cycle read as a multicycle path
+  on the 128 read-data endpoints, with its reason, and those of scan shift say why the read keeps one cycle
+  there and give the scan clock's window between the partition's two clock pins.
+
+Release 4.0 is signed off by run R79, ``make signoff`` from a clean clone of ``6d4736e`` (record 035),
+with its release bars in run R80. Its figures are in the README and in the plan's Closure of Revision 4.0.
+
 Version 3.2
 ===========
 

@@ -850,6 +850,94 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 034
+   * - R73
+     - CI before closure, clean clone, quiet
+     - CI
+     - 18 of 53 steps failed on the lock check alone, 1,051 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 035
+   * - R74
+     - release 4.0 closure builds (outline, spares, clock-pin leaves, scan-shift window)
+     - both levels
+     - GDS, several builds
+     - +0.551 to +0.205, partition
+     - 0
+     - +0.062, partition
+     - 0
+     - 0
+     - n/r
+     - 035
+   * - R75
+     - release 4.0 closure, sign-off with the window on the ports
+     - both levels
+     - SIGNOFF FAIL: sdc (partition), top run beside the partition's
+     - +0.210
+     - 0
+     - +0.059
+     - 0
+     - 0 (sign-off)
+     - 477,850; 161,980
+     - 035
+   * - R76
+     - release 4.0 closure, sign-off with record
+     - partition
+     - SIGNOFF PASS
+     - +0.367
+     - 0
+     - +0.048
+     - 0
+     - 0 (sign-off)
+     - 478,073
+     - 035
+   * - R77
+     - release 4.0 closure, sign-off with record
+     - top
+     - SIGNOFF PASS
+     - +0.476
+     - 0
+     - +0.105
+     - 0
+     - 0 (sign-off)
+     - 164,390
+     - 035
+   * - R78
+     - release 4.0 closure, the project's checks
+     - both levels
+     - every check and case passes
+     - +0.367 (flat)
+     - 0
+     - +0.037 (flat)
+     - n/r
+     - n/r
+     - n/r
+     - 035
+   * - R79
+     - make signoff from a clean clone, releases 1.0 to 4.0
+     - all twelve levels
+     - SIGNOFF PASS at all twelve, every check passes, 8,115 s
+     - +0.367, +0.476 (4.0)
+     - 0
+     - +0.048, +0.105 (4.0)
+     - 0
+     - 0 (sign-off)
+     - 478,073; 164,390 (4.0)
+     - 035
+   * - R80
+     - release 4.0, release bars
+     - both 4.0 levels
+     - SIGNOFF PASS at both with --release
+     - +0.367, +0.476
+     - 0
+     - +0.048, +0.105
+     - 0
+     - 0 (sign-off)
+     - 478,073; 164,390
+     - 035
 
 Sources
 -------
@@ -963,3 +1051,15 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``a233afa`` on the working build
    * - R72
      - ``a233afa``
+   * - R73
+     - ``6453eac``
+   * - R74
+     - the working copy from ``aad69cd`` to ``1d11d01``
+   * - R75
+     - the working copy before ``1d11d01``
+   * - R76, R77
+     - ``1d11d01`` on the working build
+   * - R78
+     - ``1d11d01``, then ``df56e19`` on the build of R76 and R77
+   * - R79, R80
+     - ``6d4736e``

@@ -9,20 +9,23 @@ partition `track_partition`, each of which serves four tracks with one two-port 
 specification is [the plan](doc/plan.rst), and the ports and registers are in [the interface
 specification](doc/interface.rst).
 
-![The routed top with its four partitions (left) and one routed partition (right), spare clusters in red](doc/layout.png)
+![The routed top of release 4.0 with its four partitions (left) and one routed partition (right), spare clusters in red](doc/layout_40.png)
 
-The picture is written by `make doc-picture` from the layouts of run R59: the routed top and partition of
-release 3.1, with each cluster of spare cells marked in red. Release 3.2 differs from it in wires alone.
+The picture is written by `make doc-picture-40` from the layouts of run R79: the routed top and partition
+of release 4.0, with each cluster of spare cells marked in red. `make doc-picture` draws [release
+3.1](doc/layout.png) from the layouts of run R59, which release 3.2 changes in wires alone.
 
 ## Targets and results
 
-Release 3.2 is the current release: release 3.1 with one rule of the speed-change sequencer changed as a
+Release 4.0 is the current release: release 3.2 with FIFOs of 512 words, on new outlines (Status, below).
+Release 3.2 is release 3.1 with one rule of the speed-change sequencer changed as a
 metal-only ECO. A change with `CHANGE_STEP` of 0 moves the ratio to its goal in the first write-clock cycle
 of each ramp, without waiting for `CHANGE_INTERVAL` (the plan, Revision 3.2). The ECO takes ten spare
 cells of the routed 3.1 top and changes wires and vias alone: no cell is added, moved or resized, and
 the base layers, clock tree, pins and outline are those of 3.1. Release 3.1 is release 3.0 with spare
 cells designed into both levels (the plan, Revision 3.1), a drop-in for 3.0 with the same pins, outlines
-and feed points. Releases 1.0 to 3.2 are signed off together by run R67, `make signoff` from a clean
+and feed points. Releases 1.0 to 4.0 are signed off together by run R79 (Status, below), and releases 1.0
+to 3.2 were before by run R67, `make signoff` from a clean
 clone of `1efde81`: SIGNOFF PASS at all ten levels in every mode with the lock check passing, every
 project check passing on releases 1.0 to 3.2 with every bad input failing as it must, the layouts of
 every level equal to `runs/layout_digests.txt`, and the release bars (`--release`) passing at the 3.1
@@ -36,29 +39,29 @@ corners, on extracted parasitics. The clock figures come from the project's flat
 hierarchy (`make check-timing`). Each cell gives the partition's figure, then the top's. Release 3.2 keeps
 the 3.1 partition, so its first figure is the partition's of 3.1.
 
-| Target | Specification | Release 4.0, R69 to R71, not signed off | Release 3.2, R59 and R67 | Release 3.1, R59 and R67 | Release 3.0, R54 at `cec1987` |
+| Target | Specification | Release 4.0, R79 at `6d4736e` | Release 3.2, R59 and R67 | Release 3.1, R59 and R67 | Release 3.0, R54 at `cec1987` |
 |---|---|---|---|---|---|
 | Write clock A | 150 MHz | 6.666 ns | 6.666 ns | 6.666 ns | 6.666 ns |
-| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.373 ns, +0.511 ns | +0.297 ns, +0.262 ns | +0.297 ns, +0.514 ns | +0.452 ns, +0.560 ns |
-| Hold slack, 50 ps uncertainty | at least 0 | +0.062 ns, +0.084 ns | +0.060 ns, +0.104 ns | +0.060 ns, +0.104 ns | +0.056 ns, +0.095 ns |
-| Flat setup and hold across the hierarchy | at least 0 | +0.373 ns, +0.016 ns | +0.261 ns, +0.024 ns | +0.296 ns, +0.024 ns | +0.451 ns, +0.052 ns |
-| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | 4.01 ns, write clock | 3.90 ns, write clock | 3.90 ns, write clock | 3.73 ns, write clock |
-| Skew within each clock domain | at most 0.7 ns | 0.33 ns, write clock B | 0.28 ns, host clock | 0.28 ns, host clock | 0.34 ns, host clock |
-| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | 0.116 ns | 0.085 ns | 0.085 ns | 0.056 ns |
+| Setup slack, with 5% OCV and 3% uncertainty | at least 0 | +0.367 ns, +0.476 ns | +0.297 ns, +0.262 ns | +0.297 ns, +0.514 ns | +0.452 ns, +0.560 ns |
+| Hold slack, 50 ps uncertainty | at least 0 | +0.048 ns, +0.105 ns | +0.060 ns, +0.104 ns | +0.060 ns, +0.104 ns | +0.056 ns, +0.095 ns |
+| Flat setup and hold across the hierarchy | at least 0 | +0.367 ns, +0.037 ns | +0.261 ns, +0.024 ns | +0.296 ns, +0.024 ns | +0.451 ns, +0.052 ns |
+| Clock insertion delay, pin to flop or SRAM | at most 5.1 ns | 3.77 ns, write clock | 3.90 ns, write clock | 3.90 ns, write clock | 3.73 ns, write clock |
+| Skew within each clock domain | at most 0.7 ns | 0.33 ns, write clock | 0.28 ns, host clock | 0.28 ns, host clock | 0.34 ns, host clock |
+| Write-clock skew across the 16 tracks' output registers | at most 0.5 ns | 0.079 ns | 0.085 ns | 0.085 ns | 0.056 ns |
 | Latency from the bit buffer to the pins, equal on all tracks | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Every crossing and asynchronous input bounded | 6.5 ns | met | met | met | met |
 | Scan chains | at most 1,000 flops, none across a partition | 5 chains, longest 931; 25 in all | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all | 5 chains, longest 925; 25 in all |
-| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.075%, 0.190% | 0.087%, 0.190% | 0.087%, 0.190% | 0.081%, 0.185% |
+| Static IR drop per rail (estimate) | 1.5% per level, 3% in all | 0.097%, 0.175% | 0.087%, 0.190% | 0.087%, 0.190% | 0.081%, 0.185% |
 | DRC (main and extra rules) and LVS | clean, no waiver | clean | clean | clean | clean |
-| Power on the sustained workload, typical corner (estimate) | no goal | 14.59 mW, 73.88 mW in all | 14.45 mW, 73.47 mW in all | 14.45 mW, 73.47 mW in all | 14.16 mW, 72.16 mW in all |
+| Power on the sustained workload, typical corner (estimate) | no goal | 14.45 mW, 73.46 mW in all | 14.45 mW, 73.47 mW in all | 14.45 mW, 73.47 mW in all | 14.16 mW, 72.16 mW in all |
 | Throughput | 32 cells a cycle (4.8 Gb/s) | 32.0 cells a cycle | 32.0 cells a cycle | 32.0 cells a cycle | 32.0 cells a cycle |
 | Band switch under sustained load | no cell lost, repeated or shifted | passes on RTL and netlists | passes on RTL and netlists | passes on RTL and netlists | passes on RTL and netlists |
-| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 | 1,841,242 and 8,761,328 um2, no goal yet | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 |
+| Die area (outline goal) | at most 1,405,000 and 6,620,000 um2 (4.0: 1,842,000 and 8,762,000 um2) | 1,822,164 and 8,579,077 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 | 1,404,491 and 6,618,008 um2 |
 | Pins, pin order and outline against the layout replaced | unchanged | new outlines and pins | unchanged (3.1), base layers and clock tree too | unchanged (3.0) | unchanged (2.0) |
-| Spare cells: clusters, share of cell area, largest distance (plan) | 1 to 3% of cell area | 32 and 19; 1.87% and 3.26%; 180.2 um (220) and 254.2 um (250, missed by one cell), every placed cell | as 3.1, 10 of the top's in use | 42 and 15; 2.46% and 2.65%; 198.6 um (220) and 224.5 um (250) | none |
+| Spare cells: clusters, share of cell area, largest distance (plan) | 1 to 3% of cell area | 32 and 22; 1.87% and 3.74%; 183.8 um (220) and 236.5 um (250), every placed cell | as 3.1, 10 of the top's in use | 42 and 15; 2.46% and 2.65%; 198.6 um (220) and 224.5 um (250) | none |
 | Metal-only ECO: cells changed, nets routed again (plan) | none changed; at most 100 |  | 0; 98 |  |  |
-| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 27,020, 8,972; 117,052 in all | 27,097, 8,715; 117,103 in all | 27,097, 8,715; 117,103 in all | 25,613, 8,356; 110,808 in all |
-| Starting utilization of a partition | 53% | 52.4% (53.1% at the sizing) | 53.2% | 53.2% | 52.3% |
+| Placed cells, fill and macros left out (estimate, not a limit) | about 83,000 in all | 26,837, 9,034; 116,382 in all | 27,097, 8,715; 117,103 in all | 27,097, 8,715; 117,103 in all | 25,613, 8,356; 110,808 in all |
+| Starting utilization of a partition | 53% | 53.0% | 53.2% | 53.2% | 52.3% |
 
 Figures that rest on the SRAM's typical Liberty alone (power, IR drop) are estimates; the SRAMs carry
 about 1.6 mW of either figure. DRC and LVS treat the SRAM as a black box, and metal density was not
@@ -66,17 +69,26 @@ checked. Release 1.1's figures (run R42) are in [the release notes](doc/release_
 
 ## Status
 
-Release 4.0 is at RTL freeze and not yet signed off. It is release 3.2 with each track's FIFO a two-port
-512x32 SRAM, read over two cycles (the plan, Revision 4.0), on new outlines: a partition of 1,261.92 x
-1,459.08 um (1,841,242 um2, 52.4% starting utilization in its floorplan, 53.1% as the outline is sized)
-and a top of 1,469.76 x 5,961.06 um (8,761,328 um2). At the first full pass the sign-off command passed
-at both levels in every mode (runs R69 and R70, `--record`, on the working build of `89e11d8`), and the project's checks ran on it (R71, [record 034](runs/034-release-4-0-first-pass.rst)).
-It is not signed off because no clean `make signoff` has built it, its release bars have not run, and the
-outline has not yet joined the locked limits. The RTL is frozen at `1efde81`, whose patch
-`deep_fifo/rtl.patch` the first full pass built.
+Release 4.0 is the current release, signed off with every earlier one by run R79, `make signoff` from a
+clean clone of `6d4736e`: SIGNOFF PASS at all twelve levels in every mode with the lock check passing
+(the 4.0 die goals included), every project check passing on releases 1.0 to 4.0 with every bad input
+failing as it must, and the layouts of releases 1.0 to 3.2 equal to `runs/layout_digests.txt`. Its release
+bars (`--release`) passed at both 4.0 levels in run R80 ([record 035](runs/035-release-4-0-closure.rst)).
+It is release 3.2 with each track's FIFO a two-port 512x32 SRAM, read over two cycles (the plan, Revision
+4.0), on new outlines: a partition of 1,261.92 x 1,443.96 um (1,822,164 um2, 53.0% starting utilization)
+and a top of 1,453.92 x 5,900.58 um (8,579,077 um2). It is not a drop-in for 3.2 (the release notes). The
+RTL is frozen at `1efde81`, and closure changed only the flow's scripts and the partition's scan-shift
+constraints (the plan, Revision 4.0, Closure).
 
 Closed:
 
+- Release 4.0's closure: flat hold in scan shift between a partition's two trees went from +16 to +37 ps,
+  with every partition clock pin's leaf one cell and a window of 0.1 ns between the two pins in the
+  partition's own constraints (Z1); the hand-off constraints carry the two-cycle read, and the hand-off
+  check fails without it (Z2); the partition starts at 53.0% (Z3); the east strip is 32 um (Z4); the
+  shares of the write-clock skew count the SRAMs' read clocks and add up to the flat figure (Z6); the
+  feed points are the strap ends at the die's edge, from which the top's IR drop is 0.175% (Z8); and every
+  placed cell of the top lies within 236.5 um of a spare cluster (Z12).
 - Release 3.2 moves the ratio for a step of 0 in the ramp's first cycle, made on the routed 3.1 top
   with ten spare cells and new wires alone (run R59, commit `43f56a2`). A review of the revision found
   two serious faults in the text, the interface's old rule and an undefined cycle, both fixed (design
@@ -95,17 +107,12 @@ Closed:
 
 Open and known weaknesses:
 
-- Release 4.0: flat hold in scan shift keeps 16 ps at the fast corner, between a partition's write tree
-  and its host tree, which the top's two test muxes feed through different roots (design review, Z1).
-  The east strip is 48 um wide to hold spare blocks (Z4). The top's spares take 3.26% of its cell area, above the
-  plan's 3%, and one repair buffer lies 254.2 um from its nearest cluster against the plan's 250 um
-  (`signoff/pending`). The partition's clock skew of 0.256 ns exceeds its 0.20 ns share of the domain budget (Z6),
-  while the flat domain skew is 0.33 ns. The top's feed points now leave out the strap ends inside the
-  die, and its IR figure of R70 was taken with them (Z8).
-- CI with release 4.0 passed every step (R72) but was not timed on a quiet machine, so the 20-minute
-  target is not shown for it.
-- Release 4.0 is not part of `make signoff` yet, which builds releases 1.0 to 3.2. `make deep-fifo-signoff`
-  and `make deep-fifo-checks` build and check it.
+- Release 4.0's top spares take 3.74% of its cell area, beyond the spare plan's 1 to 3%. Covering every
+  row of the spine within 250 um takes 18 clusters and the PHY groups four more, so the share and the
+  distance cannot both be met at this outline, and the distance was kept. The partition's worst path keeps +0.367 ns, and one build on the way
+  left +0.210 ns there, with its placement driving the table read through weaker cells.
+- The tops of releases 1.0 to 3.2 keep three feed points at strap ends inside the die, which the chip
+  grid cannot reach. Their layouts and sign-off stay as released.
 - Neither bench that the sign-off command runs makes a step-0 change while the grid runs, so its mutant
   draw cannot catch a fault in the new rule of 3.2. The extra testbench does, on the RTL alone; the
   netlists are tied to the rule by equivalence.
@@ -177,32 +184,32 @@ each level's spares against the plan, and the check against a partition with a c
 
     make signoff
 
-builds releases 1.0 to 3.2 from synthesis to GDS, rerunning only the stages whose inputs changed: both
+builds releases 1.0 to 4.0 from synthesis to GDS, rerunning only the stages whose inputs changed: both
 levels of 1.0 with the partition's views, the ECO of 1.1 on the routed 1.0 top, both 2.0 levels from the
 sources patched with `low_power/`, both 3.0 levels from the 2.0 sources patched with `grade_150/`, both
-3.1 levels from the 3.0 netlists with their spares (`spares/`), and the 3.2 ECO on the routed 3.1 top
-(`eco/step_zero/`). It checks the top's feed points against its routed straps and the 2.0 pin lists
-against the released layouts, runs the sign-off command on all ten levels in four lanes (1.0 and 1.1,
-2.0, 3.0, 3.1 and 3.2), then every check of the project's own on releases 1.0 to 3.2 with the extra
-testbench and the spare check, the locked testbench's function checks on 3.0 and 3.2, collects the
-hand-off of releases 2.0, 3.0, 3.1 and 3.2 and draws the layout pictures. It fails at the end if any step
-failed, and is not part of CI. From a clean clone of `cb36c18` it took 74.3 minutes (run R62, [record
-032](runs/032-release-3-1-3-2-signoff.rst)), which found the 3.2 reference netlist missing from the build. `make layout-digests` then compares the final DEF and GDS
+3.1 levels from the 3.0 netlists with their spares (`spares/`), the 3.2 ECO on the routed 3.1 top
+(`eco/step_zero/`), and both 4.0 levels from the 3.2 sources patched with `deep_fifo/`. It checks the top's feed points against its routed straps and the 2.0 pin lists
+against the released layouts, runs the sign-off command on all twelve levels in five lanes (1.0 and 1.1,
+2.0, 3.0, 3.1 and 3.2, 4.0), then every check of the project's own on releases 1.0 to 4.0 with the extra
+testbench and the spare check, the locked testbench's function checks on 3.0, 3.2 and 4.0, collects the
+hand-off of releases 2.0, 3.0, 3.1, 3.2 and 4.0 and draws the layout pictures. It fails at the end if any step
+failed, and is not part of CI. From a clean clone of `6d4736e`, with nothing else running, it took 135
+minutes (run R79, [record 035](runs/035-release-4-0-closure.rst)). `make layout-digests` then compares the final DEF and GDS
 of every level with `runs/layout_digests.txt`.
 
-    make deep-fifo-signoff deep-fifo-checks deep-fifo-check-spares
+    make deep-fifo-signoff deep-fifo-checks deep-fifo-check-spares deep-fifo-pin-window-case
     make check-extra-40 check-extra-mutants-40 check-locked-bench-40
 
-build both levels of release 4.0 from the 3.2 sources patched with `deep_fifo/`, run the sign-off command
-on them, then the project's checks, the spare check of both levels, and the extra and locked testbenches
-on the 4.0 RTL and netlists. `make doc-picture-40` draws [both 4.0 levels](doc/layout_40.png) with
-their spare clusters, from the layouts of runs R69 and R70.
+build both levels of release 4.0 alone, run the sign-off command on them, then the project's checks with
+their bad inputs, the spare check of both levels, and the extra and locked testbenches on the 4.0 RTL and
+netlists. `make doc-picture-40` draws [both 4.0 levels](doc/layout_40.png) with their spare clusters,
+from the layouts of run R79.
 
     make handoff
-    make handoff-3.0 handoff-3.1 handoff-3.2
+    make handoff-3.0 handoff-3.1 handoff-3.2 handoff-4.0
 
-collect the views of release 2.0 in `build/handoff/` and of releases 3.0 to 3.2 in `build/handoff_3_0/`
-to `build/handoff_3_2/` for chip integration (`make handoff-1.1` those of release 1.1 in
+collect the views of release 2.0 in `build/handoff/` and of releases 3.0 to 4.0 in `build/handoff_3_0/`
+to `build/handoff_4_0/` for chip integration (`make handoff-1.1` those of release 1.1 in
 `build/handoff_1_1/`): for each level the GDS,
 LEF, Liberty at the slow, typical and fast corners, the final netlist, the sign-off run's SPEF at each
 corner, stand-alone constraints of each mode and corner, and the IR report, with the skew report of the
