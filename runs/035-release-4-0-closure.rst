@@ -203,3 +203,15 @@ On R79's build, ``--release`` at both 4.0 levels side by side, each with a folde
   SIGNOFF PASS write_formatter_40: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``signoff/pending`` is empty.
+
+R81: CI on a quiet machine
+--------------------------
+
+``.ci/run`` from a clean clone of ``06e2986`` with an empty HOME, once R80 had ended and nothing else ran::
+
+  ci: 53 passed, 0 failed, 1081 s in the lanes
+  ci rc=0 in 1081 s
+
+That is 18.0 minutes, within the 20 aimed at, so the lanes stay as they are. The four tops' function
+checks set the longest lanes (741 to 837 s each on three cores), and the 4.0 partition's function check
+took 235 s. The record's own commits after ``06e2986`` change documents alone.

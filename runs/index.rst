@@ -938,6 +938,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 478,073; 164,390
      - 035
+   * - R81
+     - CI with release 4.0, clean clone, quiet
+     - CI
+     - 53 of 53 steps passed in 1,081 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 035
 
 Sources
 -------
@@ -1063,3 +1074,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``1d11d01``, then ``df56e19`` on the build of R76 and R77
    * - R79, R80
      - ``6d4736e``
+   * - R81
+     - ``06e2986``

@@ -111,6 +111,10 @@ Open and known weaknesses:
   row of the spine within 250 um takes 18 clusters and the PHY groups four more, so the share and the
   distance cannot both be met at this outline, and the distance was kept. The partition's worst path keeps +0.367 ns, and one build on the way
   left +0.210 ns there, with its placement driving the table read through weaker cells.
+- Release 4.0's partition is signed off in scan shift with its two clock pins up to 0.1 ns apart, so its
+  worst hold is now in scan shift, +0.048 ns against +0.066 ns in the bands, and shift repair added 115
+  hold buffers. The top keeps the pins
+  within 22 ps, and a shift-only delay that would centre them was dropped because placement misjudged it.
 - The tops of releases 1.0 to 3.2 keep three feed points at strap ends inside the die, which the chip
   grid cannot reach. Their layouts and sign-off stay as released.
 - Neither bench that the sign-off command runs makes a step-0 change while the grid runs, so its mutant
@@ -154,13 +158,15 @@ the extra testbench on the 2.0 and 3.0 sources and netlists with its mutants, th
 the 3.0 RTL and netlists, the four-state reset simulation, and a check that every document parses. For
 release 3.2 it runs the top's synthesis and early checks, the sign-off command's source and bench checks,
 and the extra and locked testbenches on its RTL and netlists, and for release 3.1 the partition through
-detailed placement with its spares against the spare plan and the spare check's bad input. The steps run
+detailed placement with its spares against the spare plan and the spare check's bad input. For release
+4.0 it runs the sign-off command's source, bench, coverage and mutant checks at the partition, the top's
+synthesis, early checks and bench, and the partition through detailed placement with its equivalence,
+floorplan and scan check and early checks. The steps run
 in five lanes side by side, each on three cores of its own at a pinned thread count, and each step's log
-and verdict stay in `build/ci/`. From a clean clone of `99c745a`, with an empty HOME and nothing else running, it took 814 s for 45
-steps (run R61, record 032). With release 4.0 in it, 53 steps passed from a clean clone of `a233afa` (run R72,
-record 034), in 1,832 s with other runs beside it, so that figure measures nothing. A quiet run was not made, and the 4.0 steps add
-about 390 s of work to the lanes. The four tops' function checks, mostly mutants, take 570 to 650 s each
-on three cores, and the lanes take 613 to 814 s, the longest the one with release 3.2.
+and verdict stay in `build/ci/`. With release 4.0 in it, 53 steps passed in 1,081 s from a clean clone of `06e2986`
+with an empty HOME and nothing else running (run R81, [record 035](runs/035-release-4-0-closure.rst)),
+within the 20 minutes aimed at. The four tops' function checks, mostly mutants, take 741 to 837 s each
+on three cores and set the longest lanes. Before release 4.0, 45 steps took 814 s (run R61).
 
 Three checks of releases 3.1 and 3.2 are left to `make signoff`, which runs them all. The sign-off
 command's mutants of the 3.2 top would be a fifth top's draw of about 800 s on three cores, in a lane
