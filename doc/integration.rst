@@ -13,7 +13,8 @@ that of release 2.0 with write clock A at 150 MHz, and release 2.0 that of relea
 The changes are listed first, the newest first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
 of commit ``1065c90``, and those of release 3.0 come from run R54, the clean release run from commit ``cec1987``. The hand-off
 files of releases 3.1 and 3.2 are those of run R67, ``make signoff`` from a clean clone of commit ``1efde81``, which signs off
-releases 1.0 to 3.2 together (record 033). Ports and
+releases 1.0 to 3.2 together (record 033), and those of release 4.0 are those of run R79, ``make signoff`` from a clean clone
+of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). Ports and
 registers are specified in the ports and registers document.
 
 Changes in release 4.0
