@@ -93,6 +93,18 @@ help:
 	@echo "  grade-150-checks          the project's checks on release 3.0"
 	@echo "  grade-150-locked-bench    the sign-off command's function checks of release 3.0 with the locked bench"
 	@echo "  handoff-3.0               the hand-off views of release 3.0 in $(BUILD)/handoff_3_0"
+	@echo "  two-rows-power            the 5.0 top's feed points against signoff/$(T50_TOP).power.toml"
+	@echo "  two-rows-release          links in $(BUILD)/release_5_0 to the 4.0 partition and the 5.0 top"
+	@echo "  two-rows-checks           the project's checks on release 5.0"
+	@echo "  two-rows-pin-window-case  flat scan-shift timing of release 5.0 must fail with a 5 ps pin window"
+	@echo "  two-rows-check-spares, two-rows-spares-case"
+	@echo "                            the 5.0 top against its spare plan, and the check on one cluster taken out"
+	@echo "  two-rows-floorplan-check, two-rows-floorplan-case"
+	@echo "                            outline, pin sides and order, partition orientations and layers of the"
+	@echo "                            5.0 top at T50_FLOORPLAN_STAGE (final), and the check on its bad inputs"
+	@echo "  two-rows-ci-floorplan     the 5.0 top's floorplan on views of the placed 4.0 partition, and its check"
+	@echo "  handoff-5.0               the hand-off views of release 5.0 in $(BUILD)/handoff_5_0"
+	@echo "  two-rows, doc-picture-50  the 5.0 top to GDS and views, and doc/layout_50.png from it and a partition"
 	@echo "  LEVEL-STAGE               one level up to one stage, for LEVEL in $(LEVELS)"
 	@echo "                            and STAGE in synth $(STAGES) gds"
 	@echo "                            or LEVEL in $(LP_LEVELS) $(G150_LEVELS)"
@@ -114,8 +126,8 @@ help:
 	@echo "  check-timing              flat timing and clock targets across both levels, on the sign-off run"
 	@echo "  ci                        the checks of continuous integration"
 	@echo "  check-handoff             the hand-off constraints in a plain timer against sign-off"
-	@echo "  signoff                   releases 1.0 to 3.0 to GDS, the sign-off command at all seven levels,"
-	@echo "                            every own check on releases 1.0, 1.1, 2.0 and 3.0"
+	@echo "  signoff                   releases 1.0 to 5.0 to GDS, the sign-off command at all thirteen levels,"
+	@echo "                            every own check on releases 1.0 to 5.0"
 	@echo "  layout-digests            digests of every level's final DEF and GDS, held against runs/layout_digests.txt"
 	@echo "  clean                     remove $(BUILD)/$(PARTITION) and $(BUILD)/$(TOP)"
 	@echo "Variables: MODE=$(MODE), THREADS=$(THREADS), VIEW_STAGE=$(VIEW_STAGE), RTL_FILES, SDC_<level>,"
@@ -239,6 +251,9 @@ include eco/step_zero.mk
 # RELEASE 4.0
 include deep_fifo/deep_fifo.mk
 
+# RELEASE 5.0
+include two_rows/two_rows.mk
+
 # PICTURES
 PICTURE_WIDTH ?= 1200
 PICTURE_STAGE ?= final
@@ -266,6 +281,14 @@ doc-picture-40: $(BUILD)/$(D40_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(D40_PARTITIO
 			--out $(BUILD)/$$level/spares.png || exit 1; \
 	done
 	@python3 scripts/layout_picture.py --out doc/layout_40.png $(BUILD)/$(D40_TOP)/spares.png $(BUILD)/$(D40_PARTITION)/spares.png
+
+# The picture of release 5.0 in the same form: its top beside the 4.0 partition
+doc-picture-50: $(BUILD)/$(T50_TOP)/$(PICTURE_STAGE).png $(BUILD)/$(D40_PARTITION)/$(PICTURE_STAGE).png scripts/mark_spares.py
+	@for level in $(T50_TOP) $(D40_PARTITION); do \
+		python3 scripts/mark_spares.py --def $(BUILD)/$$level/$(PICTURE_STAGE).def --picture $(BUILD)/$$level/$(PICTURE_STAGE).png \
+			--out $(BUILD)/$$level/spares.png || exit 1; \
+	done
+	@python3 scripts/layout_picture.py --out doc/layout_50.png $(BUILD)/$(T50_TOP)/spares.png $(BUILD)/$(D40_PARTITION)/spares.png
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEFS_$(PARTITION) := $(CELL_LEF) $(SRAM_LEF)

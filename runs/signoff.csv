@@ -160,6 +160,22 @@ write_formatter_40,setup_slack_ns,0.476005
 write_formatter_40,synth_cells,4977
 write_formatter_40,timed_endpoints,12273
 write_formatter_40,wire_length_um,1.3267e+06
+write_formatter_50,bench_bit_cell_rate,32
+write_formatter_50,bench_window_end_ns,21427
+write_formatter_50,bench_window_start_ns,8095
+write_formatter_50,cell_area_um2,177387
+write_formatter_50,core_area_um2,8.58928e+06
+write_formatter_50,die_area_um2,8.6399e+06
+write_formatter_50,excepted_endpoints,982
+write_formatter_50,exceptions,29
+write_formatter_50,hold_slack_ns,0.103121
+write_formatter_50,max_delays_ns,6.5
+write_formatter_50,period_ns,8
+write_formatter_50,power_mw,75.1907
+write_formatter_50,setup_slack_ns,0.515515
+write_formatter_50,synth_cells,4977
+write_formatter_50,timed_endpoints,12273
+write_formatter_50,wire_length_um,1.71082e+06
 write_formatter_eco1,bench_bit_cell_rate,32
 write_formatter_eco1,bench_window_end_ns,22822
 write_formatter_eco1,bench_window_start_ns,8278

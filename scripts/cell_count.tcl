@@ -68,7 +68,7 @@ set classes {
   hold           placed "hold buffers"
   tie            placed "tie cells"
   spare          placed "spare cells and their tie cells"
-  port           placed "port buffers"
+  port           placed "port buffers and PHY drivers"
   antenna        placed "antenna diodes"
   tap            apart  "taps"
   fill           apart  "fill"
@@ -89,7 +89,8 @@ set rules {
   hold         {$kind eq "CORE" && $source eq "TIMING" && $repeater && [regexp {(^|_)hold[0-9]+$} $name]}
   tie          {$kind eq "CORE" && $tie && ![regexp {^spare_c[0-9]+_} $name]}
   spare        {$kind eq "CORE" && $source eq "NONE" && [regexp {^spare_c[0-9]+_} $name]}
-  port         {$kind eq "CORE" && $source eq "TIMING" && $repeater && [regexp {^(input|output)[0-9]+$} $name]}
+  port         {$kind eq "CORE" && $repeater && (($source eq "TIMING" && [regexp {^(input|output)[0-9]+$|_port[0-9]+$} $name])
+                || ($source eq "NONE" && [regexp {^far_driver_} $name]))}
   antenna      {$kind eq "CORE_ANTENNACELL"}
   tap          {$kind eq "CORE_WELLTAP"}
   fill         {$kind eq "CORE_SPACER" && [string match $::fill_cells $master]}

@@ -1,0 +1,1 @@
+source flow/write_formatter/global_route.tcl

@@ -1,0 +1,1 @@
+source flow/write_formatter/power_grid.tcl

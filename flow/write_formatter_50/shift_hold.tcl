@@ -1,0 +1,1 @@
+source flow/write_formatter/shift_hold.tcl
