@@ -166,7 +166,7 @@ check-utilization-case:
 # LAYOUT DIGESTS
 # The final DEF and GDS of every level, so that one clean build can be held
 # against another. runs/layout_digests.txt holds those of the last release run.
-LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS) $(G150_LEVELS) $(S31_LEVELS) $(E32_TOP) $(D40_LEVELS)
+LAYOUT_LEVELS = $(PARTITION) $(TOP) $(ECO1) $(LP_LEVELS) $(G150_LEVELS) $(S31_LEVELS) $(E32_TOP) $(D40_LEVELS) $(T50_LEVELS)
 .PHONY: layout-digests
 layout-digests:
 	@cd $(BUILD) && { echo "# final DEF and GDS of each level, written by make layout-digests"; \
@@ -191,14 +191,16 @@ signoff-power: $(BUILD)/$(TOP)/final.odb
 
 # Every check runs, and the target fails at the end if any of them failed.
 # Releases 1.0 and 1.1 go in one lane, release 2.0 in another, release 3.0
-# in a third, releases 3.1 and 3.2 in a fourth and release 4.0 in a fifth,
-# each run after the levels it holds. Each lane's output is kept in a log of its own and shown when all
-# are done.
+# in a third, releases 3.1 and 3.2 in a fourth and releases 4.0 and 5.0 in a
+# fifth, since the 5.0 top's sign-off reads the report of the 4.0 partition.
+# The checks of each release run after the levels it holds, in the same five
+# lanes and a sixth for release 5.0. Each lane's output is kept in a log of
+# its own and shown when all are done.
 SIGNOFF_LANE_1 := $(PARTITION) $(TOP) $(ECO1)
 SIGNOFF_LANE_2 := $(LP_PARTITION) $(LP_TOP)
 SIGNOFF_LANE_3 := $(G150_LEVELS)
 SIGNOFF_LANE_4 := $(S31_LEVELS) $(E32_TOP)
-SIGNOFF_LANE_5 := $(D40_LEVELS)
+SIGNOFF_LANE_5 := $(D40_LEVELS) $(T50_LEVELS)
 signoff_lane = s=0; for name in $(1); do \
 		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1 || s=1; \
 		tail -1 $(BUILD)/signoff_$$name.log; \
@@ -211,7 +213,7 @@ SIGNOFF_HELD_SOURCES = -o $(ECO1_SRC)/applied -o $(LP_SRC)/applied -o $(G150_SRC
 
 signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-power-power low-power-pins \
 		grade-150 grade-150-src grade-150-power spares spares-power eco32 eco32-src eco32-power \
-		deep-fifo deep-fifo-src deep-fifo-power
+		deep-fifo deep-fifo-src deep-fifo-power two-rows two-rows-power
 	@status=0; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_1)) ) > $(BUILD)/signoff_lane_1.log 2>&1 & first=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(BUILD)/signoff_lane_2.log 2>&1 & second=$$!; \
@@ -242,13 +244,17 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 		deep-fifo-pin-window-case handoff-4.0 check-extra-40 check-extra-mutants-40 check-locked-bench-40 \
 		deep-fifo-locked-bench $(foreach l,$(D40_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_5.log 2>&1 & fifth=$$!; \
+	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) two-rows-checks two-rows-pin-window-case two-rows-check-spares two-rows-spares-case \
+		two-rows-floorplan-check two-rows-floorplan-case handoff-5.0 $(BUILD)/$(T50_TOP)/$(PICTURE_STAGE).png \
+		> $(BUILD)/checks_lane_6.log 2>&1 & sixth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	wait $$fourth || status=1; \
 	wait $$fifth || status=1; \
+	wait $$sixth || status=1; \
 	cat $(BUILD)/checks_lane_1.log $(BUILD)/checks_lane_2.log $(BUILD)/checks_lane_3.log $(BUILD)/checks_lane_4.log \
-		$(BUILD)/checks_lane_5.log; \
+		$(BUILD)/checks_lane_5.log $(BUILD)/checks_lane_6.log; \
 	exit $$status
 
 # EXTRA TESTBENCH

@@ -149,9 +149,13 @@ lane_4() {
     --early build/track_partition_40/detail_place.def --out "$out/early_track_partition_40"
 }
 
-# LANE 5: PARTITIONS, THE TOPS' SYNTHESIS, DOCUMENTS AND RTL CHECKS
+# LANE 5: PARTITIONS, THE TOPS' SYNTHESIS, DOCUMENTS AND RTL CHECKS, THE 5.0 TOP
 # The tops' function checks take the other lanes about 800 s on three cores,
-# so the benches of the 2.0 and 3.0 partitions close this lane.
+# so the benches of the 2.0 and 3.0 partitions come late in this lane, and
+# the 5.0 top's synthesis, early check and floorplan check end it. That
+# floorplan reads views written from the 4.0 partition's placed database, and
+# waits until lane 4 has placed the partition and checked its equivalence, so
+# that no two lanes check the partition's stamps at once.
 # Each partition through detailed placement, with its netlist against its RTL
 # (the 2.0 netlist also against release 1.1's, which is the 1.0 partition's)
 # and its constraints before routing, then each top's synthesis and its
@@ -189,6 +193,10 @@ lane_5() {
   step locked_bench_150 "${run[@]}" check-locked-bench-150
   step function_track_partition_low_power function_check track_partition_low_power
   step function_track_partition_150 function_check track_partition_150
+  step two_rows_top_synthesis "${run[@]}" write_formatter_50-synth
+  step early_write_formatter_50 signoff_step "$out/early_write_formatter_50.txt" signoff/write_formatter_50.toml \
+    --early build/write_formatter_50/synth.v --out "$out/early_write_formatter_50"
+  step two_rows_floorplan after deep_fifo_equivalence "${run[@]}" two-rows-ci-floorplan
 }
 
 # RUN
@@ -205,7 +213,8 @@ steps=(eco1_sources low_power_sources grade_150_sources eco32_sources deep_fifo_
   eco32_top_synthesis early_write_formatter_32 bench_write_formatter_32 extra_rtl_32 extra_mutants_32
   spares_partition_place spares_partition_check extra_netlist_32 locked_bench_32
   deep_fifo_top_synthesis early_write_formatter_40 bench_write_formatter_40 function_track_partition_40
-  deep_fifo_partition_place deep_fifo_equivalence early_track_partition_40)
+  deep_fifo_partition_place deep_fifo_equivalence early_track_partition_40
+  two_rows_top_synthesis early_write_formatter_50 two_rows_floorplan)
 start=$SECONDS
 pids=()
 for number in 1 2 3 4 5; do
