@@ -15,7 +15,9 @@ the patched sequencer and also ran them in a simulation of its own. Z1 to Z11 co
 revision 4.0 (the plan, Revision 4.0), given the drafts of its floorplans from the first layout run. It
 found no case that loses, repeats or shifts a bit cell, and recomputed the levels, the two-cycle read and
 its slacks without a fault. Z12 and Z13 come from the first full pass of release 4.0 (its spare check and
-sign-off), and were taken up in its closure with the review's rows. The review of revision 2.0 worked each gate's cases by hand
+sign-off), and were taken up in its closure with the review's rows. T1 to T13 come from such a review of
+revision 5.0 (the plan, Revision 5.0), given the plan as written from the layout of run R84, after the
+first floorplans had been tried. Its findings were taken into the layouts of runs R85 to R87. The review of revision 2.0 worked each gate's cases by hand
 and ran the 1.1 and 2.0 tops in lockstep on every bench run with four seeds, and found no functional fault. It saw the patch before
 the top's gates were taken out again, which returns those registers to their 1.1 form, the host beat
 register aside, whose hold became an enable.
@@ -461,3 +463,95 @@ register aside, whose hold became an enable.
      - minor
      - No change. After closure it keeps +0.367 ns at sign-off (run R76), after +0.210 ns in one build whose placement drove the table read through weaker cells.
      - the partition's sign-off (runs R75 and R76)
+   * - T1
+     - The far PHY groups have nothing that keeps their data matched to their forwarded clock. Partition 2's
+       worst slot keeps +0.099 ns of setup (band A, slow, run R84) on one 1,396 um wire from a buffer into a
+       ``buf_1``, and the forwarded clock is one ``buf_4`` driving about 2,000 um.
+     - serious
+     - Each far data pin and forwarded clock drives one ``sg13g2_buf_8`` placed beside the pin, kept from
+       repair once the tree is built. The worst far slots keep +0.414 and +0.428 ns (run R85), and +0.599
+       and +0.606 ns with the near stages moved (run R87), the near ones +0.578 and +0.581 ns. Repeaters at a fixed pitch along the whole way, as the review proposed, are not built.
+     - the sign-off command's PHY window at every mode and corner (runs R85, R87 and R90)
+   * - T2
+     - The spares take 4.44% of the top's cell area against 1 to 3%. With the mix of release 3.1 no
+       layout of this floorplan can meet it: 3% of the top's cells allows 19 clusters (run R87), and the areas
+       to reach need at least 23.
+     - serious
+     - Not met. The rows of the spine, the column channel and the strip beyond the pins that they serve are
+       blocked, which takes the count from 33 to 27 (runs R83 and R84). A lighter mix for the channel and
+       strip clusters, whose cells are repeaters and port buffers, would give 2.3 to 2.9%, but needs the
+       spare plan and the spare check to carry two mixes. Listed as a weakness of release 5.0.
+     - the spare check at 250 um (runs R88 and R90)
+   * - T3
+     - The flat clock targets are not measured: the plan gives only the ``wclk`` pins' arrivals, from the
+       flow's extraction.
+     - serious
+     - The project's flat timing runs on release 5.0 in every mode and at both corners: insertion, skew
+       within each domain, the track skew and every copy's pin window in scan shift.
+     - flat timing and the pin-window case (runs R88 and R90)
+   * - T4
+     - The write clock's H is unequal: its repeater stays at the host H's middle while its taps stand 12 um
+       west, and it runs 12 um above the pins' middle, so its arms differ by up to 49 um between copies.
+     - minor
+     - The write clock's H stands 12 um west of the host clock's at the same height, with its repeater at
+       its own taps' middle.
+     - runs R86 and R87 (clock tree log)
+   * - T5
+     - The PHY window in scan shift is not defined in the revision.
+     - minor
+     - The revision gives it: in scan shift the slots keep the tester's budget against the scan clock
+       (0.4 to 3.6 ns in, 0 to 3.6 ns out), as in release 4.0.
+     - the sign-off command's scan_shift mode
+   * - T6
+     - The row channel's net count does not add up against the partitions' pin list.
+     - minor
+     - The table is counted again and the groups corrected.
+     - the plan
+   * - T7
+     - The row channel of 151.2 um is not derived, and a channel of 113.4 um with the soft blockages was
+       never built.
+     - minor
+     - The revision derives the width from the nets and repeater rows it carries. The narrower channel with
+       the blockages stays untried.
+     - the plan
+   * - T8
+     - ``phy1_slot[0]`` runs on Metal5 in the 3.78 um between the core and the die's edge, where the chip
+       routes.
+     - minor
+     - In the layout of run R87 no signal wire runs in the north or south margin. The west margin of 4.8 um
+       holds about 14.6 mm of wire of 73 nets, and the east margin 1.3 mm, as the 4.0 top holds 11 and 1.5
+       mm: the router uses the margins beside the pins. No routing blockage is set there, and the chip must
+       keep clear of the block's outline as the LEF's obstructions give it.
+     - a scan of the routed DEF (run R87)
+   * - T9
+     - The far groups reach the PHY 0.80 to 0.85 ns after the near ones (run R84).
+     - minor
+     - With the far drivers the far forwarded clocks arrive 0.46 to 0.56 ns after the near ones at the slow
+       corner and 0.23 to 0.28 ns at the fast corner (run R87). Each group is source-synchronous with its
+       own forwarded clock, and the integration notes give every group's clock arrival and window.
+     - the integration notes of release 5.0
+   * - T10
+     - The IR arithmetic is an estimate that matches sign-off too closely to be more than a bound, and
+       ``VSS`` reads 28% below ``VDD`` without a reason.
+     - minor
+     - The revision presents the strap drop as a bound and gives sign-off's figures.
+     - the sign-off command's IR check
+   * - T11
+     - The near partitions' stage regions stand 2 um in front of the far partitions' PHY pins and forwarded
+       clocks.
+     - minor
+     - The near stages stand at the column channel's east side, beside the near partitions' west pins.
+       The far groups' worst setup rose from +0.414 and +0.428 ns to +0.599 and +0.606 ns.
+     - runs R86 and R87
+   * - T12
+     - The revision gives no crossing or bounded-delay figure for the new top.
+     - minor
+     - The sign-off command's crossing and bounded-delay checks pass at the new top, as at 4.0.
+     - runs R85, R87 and R90
+   * - T13
+     - Smaller derivations: the spine width over its rows, the largest row channel (54 rows, 204.12 um),
+       the requirement of plain channels no wider than 40 um, and the reason for R0.
+     - minor
+     - The revision derives the spine over its regions, gives 204.12 um, states that the two-row outline
+       replaces the 40 um channels of the column, and gives pin order as the reason for R0.
+     - the plan

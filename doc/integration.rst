@@ -4,18 +4,231 @@ Write formatter: integration notes
 
 The write formatter is one hard macro, ``write_formatter``, in IHP SG13G2. Its host interface is on the
 west edge and its PHY interface on the east edge. It holds four copies of the hardened partition
-``track_partition``, of four tracks each, stacked north to south, and its own logic in a spine west of
-them. Every figure below comes from the hand-off views of release 1.1 (``make handoff`` in run R41) unless
-it names another run. Release 4.0 follows release 3.2 with FIFOs twice as deep, but is not a drop-in,
+``track_partition``, of four tracks each, stacked north to south up to release 4.0 and in two rows of two
+from release 5.0, and its own logic in a spine west of them. Every figure below comes from the hand-off
+views of release 1.1 (``make handoff`` in run R41) unless it names another run. Release 5.0 places the
+partition of release 4.0 in two rows of two on a new outline, with the same pin names and function, and is
+not a drop-in for 4.0. Release 4.0 follows release 3.2 with FIFOs twice as deep, but is not a drop-in,
 since its outline and pins are new. Release 3.2 takes the place of release 3.1 with one rule of the
-sequencer changed in the metal layers, release 3.1 that of release 3.0 with spare cells, release 3.0
-that of release 2.0 with write clock A at 150 MHz, and release 2.0 that of release 1.1 with less power.
-The changes are listed first, the newest first. The hand-off files of release 2.0 are those of run R47, ``make signoff`` from a clean clone
-of commit ``1065c90``, and those of release 3.0 come from run R54, the clean release run from commit ``cec1987``. The hand-off
-files of releases 3.1 and 3.2 are those of run R67, ``make signoff`` from a clean clone of commit ``1efde81``, which signs off
-releases 1.0 to 3.2 together (record 033), and those of release 4.0 are those of run R79, ``make signoff`` from a clean clone
-of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). Ports and
-registers are specified in the ports and registers document.
+sequencer changed in the metal layers, release 3.1 that of release 3.0 with spare cells, release 3.0 that
+of release 2.0 with write clock A at 150 MHz, and release 2.0 that of release 1.1 with less power. The
+changes are listed first, the newest first. The hand-off files of release 2.0 are those of run R47,
+``make signoff`` from a clean clone of commit ``1065c90``, and those of release 3.0 come from run R54, the
+clean release run from commit ``cec1987``. The hand-off files of releases 3.1 and 3.2 are those of run
+R67, ``make signoff`` from a clean clone of commit ``1efde81``, which signs off releases 1.0 to 3.2
+together (record 033), and those of release 4.0 are those of run R79, ``make signoff`` from a clean clone
+of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). The hand-off files of
+release 5.0 will be those of its clean ``make signoff``, which has not completed. Ports and registers are specified in the ports and registers document.
+
+Changes in release 5.0
+======================
+
+Release 5.0 is release 4.0 on a new outline, for a region at most 3,100 um tall. The pin names, the
+function, the registers and every rule, latency and gap are those of release 4.0, and the block holds the
+released 4.0 partition four times, unchanged, with the same views. Release 5.0 is not a drop-in for 4.0,
+since the outline, the place of every pin, the feed points and every view of the top are new. The figures in
+this section come from the routed top of the working build and its sign-off run.
+
+The die is 2,835.84 x 3,046.68 um (8,639,897 um2), against 1,453.92 x 5,900.58 um, with its origin at the
+lower left corner. The core is inset by 4.8 um on the west and east edges and by 3.78 um on the south and
+north edges, as before. The partitions stand in two rows of two, each 1,261.92 x 1,443.96 um and every one
+in R0, so that each keeps the pin order and the clock pins of release 4.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 26 16
+
+   * - Partition, tracks
+     - Place
+     - Lower left corner
+     - Orientation
+   * - ``u_partition_0``, 0 to 3
+     - north row, east column
+     - (1,536.96, 1,598.94) um
+     - R0
+   * - ``u_partition_1``, 4 to 7
+     - north row, west column
+     - (155.04, 1,598.94) um
+     - R0
+   * - ``u_partition_2``, 8 to 11
+     - south row, west column
+     - (155.04, 3.78) um
+     - R0
+   * - ``u_partition_3``, 12 to 15
+     - south row, east column
+     - (1,536.96, 3.78) um
+     - R0
+
+The top's own logic stands in a spine of 150.24 um west of the west column, in a column channel of 120 um
+(x = 1,416.96 to 1,536.96 um), in a row channel of 151.2 um (y = 1,447.74 to 1,598.94 um) and in a strip of
+32 um along the east edge for the port buffers.
+
+Pins of release 5.0
+-------------------
+
+Heights are those of the pins' centres. Each PHY group runs from ``slot[0]`` at its north end to
+``slot[55]`` at its south end, with the forwarded clock between ``slot[27]`` and ``slot[28]``, and the
+groups follow in the order of release 4.0, track 0 northmost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 10 24
+
+   * - Edge, height
+     - Ports
+     - Count
+     - Layer
+   * - west, 1,223.46 to 1,823.22 um
+     - ``s_axis_*``, ``m_axis_*``, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 165
+     - Metal3 (113) and Metal5 (52)
+   * - east, 2,109.24 to 2,532.60 um at a pitch of 7.56 um
+     - ``phy0_slot[55:0]``, ``phy0_fwd_clk`` at 2,320.92 um
+     - 57
+     - Metal3
+   * - east, 1,524.60 to 1,665.72 um at a pitch of 2.52 um
+     - ``phy1_slot[55:0]``, ``phy1_fwd_clk`` at 1,595.16 um
+     - 57
+     - Metal3
+   * - east, 1,380.96 to 1,522.08 um at a pitch of 2.52 um
+     - ``phy2_slot[55:0]``, ``phy2_fwd_clk`` at 1,451.52 um
+     - 57
+     - Metal3
+   * - east, 514.08 to 937.44 um at a pitch of 7.56 um
+     - ``phy3_slot[55:0]``, ``phy3_fwd_clk`` at 725.76 um
+     - 57
+     - Metal3
+   * - whole outline
+     - ``VDD``, ``VSS``
+     - 50 and 51 straps
+     - TopMetal2
+
+In release 4.0 the west pins spanned 2,650.62 to 3,249.54 um, on Metal3 (106) and Metal5 (59), and the PHY
+groups stood at 4,963.14 to 5,386.50, 3,481.38 to 3,904.74, 1,999.62 to 2,422.98 and 517.86 to 941.22 um,
+all at 7.56 um. Groups 0 and 3 now stand level with their partitions as before. Groups 1 and 2 stand side by
+side at the east end of the row channel, above and below the core's mid-height of 1,523.34 um.
+
+Far PHY groups
+--------------
+
+The PHY pins of partitions 0 and 3 face the east strip, and their wires run straight east to the port
+buffers, 39 um for the forwarded clock and 155 to 430 um for a slot. Those of partitions 1 and 2 face the
+column channel, so their slots and forwarded clocks cross the block. Each of these 114 pins drives an
+``sg13g2_buf_8`` placed beside it and kept from repair, and from there the wires run along the column
+channel to the row channel and east along it to their port buffers in the strip. A far forwarded clock has
+about 2,140 um of wire and passes its driver and its port buffer, and a far slot has 1,630 to 3,210 um and
+passes 4 to 8 cells (routed DEF).
+
+The forwarded clocks reach their ports as the table gives, counted from the falling edge of ``wclk_a`` at
+its pin, since each forwarded clock is the write clock inverted. The range runs from the early to the late
+arrival with the 5% OCV of sign-off, on the sign-off run's database and extraction. In band B each arrives
+5 to 17 ps earlier, counted from ``wclk_b``.
+
+.. list-table:: Forwarded clocks at their ports, band A, in ns
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Group
+     - Slow
+     - Fast
+   * - 0, near
+     - 3.600 to 3.995
+     - 1.548 to 1.715
+   * - 1, far
+     - 4.108 to 4.557
+     - 1.798 to 1.992
+   * - 2, far
+     - 4.070 to 4.514
+     - 1.779 to 1.970
+   * - 3, near
+     - 3.608 to 4.005
+     - 1.554 to 1.722
+
+At the pins the slots of every group are valid from 1.6 ns before to 0.8 ns after each rising edge of that
+group's own forwarded clock, in both bands and at both corners, as in release 4.0. The table gives the
+slack that the worst slot of each group leaves in that window, at the slow and then the fast corner.
+
+.. list-table:: PHY window slack, worst slot of each group, slow and fast corner, in ns
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Band A, setup
+     - Band A, hold
+     - Band B, setup
+     - Band B, hold
+   * - 0, near
+     - +0.581, +1.182
+     - +2.772, +2.582
+     - +2.150, +2.748
+     - +4.437, +4.250
+   * - 1, far
+     - +0.606, +1.155
+     - +2.626, +2.520
+     - +2.175, +2.722
+     - +4.291, +4.188
+   * - 2, far
+     - +0.599, +1.144
+     - +2.627, +2.510
+     - +2.168, +2.710
+     - +4.292, +4.178
+   * - 3, near
+     - +0.578, +1.175
+     - +2.770, +2.582
+     - +2.146, +2.741
+     - +4.435, +4.250
+
+By the first table, the forwarded clocks of groups 1 and 2, and their slots with them, reach the pins 0.46
+to 0.56 ns after those of groups 0 and 3 at the slow corner and 0.23 to 0.28 ns after at the fast corner,
+while each group keeps its window. Each group is source-synchronous with its own forwarded clock, so the
+PHY must capture every group on its own clock, and must not take a far group on a near group's clock or
+assume the four forwarded clocks in phase. The offset changes with the corner, from about 2 to about 5 of
+the 64 position steps of a band A cycle, so a calibration made at one corner does not remove it. The board
+or package wiring must still match each group's slots to its forwarded clock.
+
+Layers, feed points and IR drop
+-------------------------------
+
+The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for power, as before. At sign-off no
+net stands above TopMetal1, and 38,666 um of signal wire lie on TopMetal1. The chip must not route over the
+block on Metal1 to TopMetal2.
+
+The supply pins are 50 ``VDD`` and 51 ``VSS`` straps of TopMetal2, 5.0 um wide, that run east to west across
+the whole die from x = 4.80 to 2,831.04 um at a pitch of 60 um for each net. The lower edges of the ``VDD``
+straps lie at 51.28 + 60n um and those of ``VSS`` at 21.28 + 60n um, and no strap starts inside the die. The
+chip grid must join every strap at both of its ends, at the die's west and east edges and nowhere else: 100
+points on ``VDD`` and 102 on ``VSS``, against 198 and 197 in release 4.0. The sign-off analysis feeds the
+block at exactly these points, listed in ``signoff/write_formatter_50.power.toml``.
+
+From these points the top's static drop is at most 4.66 mV (0.389%) on ``VDD`` and 2.91 mV (0.243%) on
+``VSS``, against 0.175% in release 4.0. Both worst points lie at the driver of ``phy1_fwd_clk`` in the
+column channel (x = 1,422.7 um, y = 2,321 to 2,324 um), near the middle of the straps. The partition keeps
+its 0.097%, so the block takes about 0.49% of the 3% per rail, and the top stays within its share of 1.5%.
+The workload draws 75.19 mW at the typical corner (73.46 mW in release 4.0): 57.80 mW in the four
+partitions (14.45 mW each) and 17.39 mW in the top's own cells. Power and IR drop rest on the SRAM's
+typical view, so both are estimates.
+
+Changes for the chip
+--------------------
+
+To take release 5.0 in place of release 4.0 the chip must:
+
+* Floorplan: give the block a region of 2,835.84 x 3,046.68 um, and route the host side and the PHYs to
+  the new pins. Every pin moves, the west pins stand in a new order, and 67 of them change layer between
+  Metal3 and Metal5, so the chip's routing to the block is made anew.
+* PHY: lay out the wiring to groups 1 and 2 anew at their pitch of 2.52 um, match it within each group,
+  and capture each group on its own forwarded clock, with the far groups' offset above.
+* Power: join the 202 strap ends at the die's west and east edges in place of the 395 of release 4.0.
+* Timing views: take the new views at each corner. The top's own setup slack is +0.516 ns and its hold
+  slack +0.103 ns. The west budgets count from the mean arrival of ``host_clk`` at the port registers,
+  2.650 ns at the slow corner, 1.662 ns at the typical and 1.111 ns at the fast corner (2.709, 1.703 and
+  1.143 ns in release 4.0), so the chip's host clock tree target moves with it. The scan budgets count
+  from ``scan_clk``'s 3.265, 2.010 and 1.310 ns (3.018, 1.883 and 1.248 ns).
+* Test: the top's five chains keep their lengths (530, 530, 5, 5 and 376), but their flops follow the new
+  placement, so the tester's patterns for them must be generated again. The partitions' chains are those of
+  release 4.0.
+* Hand-off: ``make handoff-5.0`` writes ``build/handoff_5_0/``, with the files listed below.
 
 Changes in release 4.0
 ======================

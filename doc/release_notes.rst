@@ -2,6 +2,136 @@
 Release notes
 =============
 
+Version 5.0
+===========
+
+Release 5.0 is release 4.0 on a new outline, for a chip whose floorplan leaves the formatter a region at
+most 3,100 um tall (the plan, Revision 5.0). Pin names, function, testbench and constraints are those of
+release 4.0, and the RTL is still frozen at ``1efde81`` with the patches in ``deep_fifo/``. The partition is
+the released ``track_partition_40``, unchanged, and its layout is equal to its digest in
+``runs/layout_digests.txt``. The one new level is the top, ``write_formatter_50``, which places that
+partition four times in two rows of two, every copy in R0, so that each keeps the pin order and the clock
+pins of release 4.0.
+
+Release 5.0 is not a drop-in for 4.0:
+
+* Floorplan: the top is 2,835.84 x 3,046.68 um (8,639,897 um2), against 1,453.92 x 5,900.58 um
+  (8,579,077 um2) with the partitions in one column. Partitions 0 and 1 form the north row and 2 and 3 the
+  south row. Partitions 0 and 3 stand in the east column beside the PHY pins, 1 and 2 in the west column
+  beside the spine, with a column channel of 120 um and a row channel of 151.2 um between them.
+* Pins: the 165 host-side ports stand on the west edge from 1,223.46 to 1,823.22 um, on Metal3 (113) and
+  Metal5 (52). The PHY groups keep the order of 4.0, track 0 northmost. Groups 0 and 3 stand level with
+  their partitions at the pitch of 7.56 um, as in 4.0, and groups 1 and 2 side by side at the east end of
+  the row channel at 2.52 um.
+* Far PHY drivers: every PHY pin of partitions 1 and 2 drives an ``sg13g2_buf_8`` placed beside it and kept
+  from repair, 114 in all, so that a far group's slots and its forwarded clock start from equal drive on
+  their way across the block.
+* Grid feed: 50 ``VDD`` and 51 ``VSS`` straps of TopMetal2 run across the whole die from west to east, and
+  the chip grid feeds them at both ends alone, 100 points on ``VDD`` and 102 on ``VSS`` (198 and 197 in
+  4.0), listed in ``signoff/write_formatter_50.power.toml``.
+* Clock trunk: the host and the write clock each reach the four copies through an H. A repeater at the
+  middle of the row channel drives a tap at the spine's east side and one in the column channel, and each
+  tap drives a branch at the clock pins of the two copies in its column. The write clock's H stands 12 um
+  west of the host clock's.
+* Spares: 27 clusters of 26 cells lie along the spine, the column channel, both halves of the row channel
+  and the east strip, against 22 in the spine and strip of 4.0.
+
+Release 5.0 passes the sign-off command on the working build (run R87, recorded) and every project check
+with its bad inputs (run R88), at the code of ``2ec6413`` (record 036). Its clean ``make signoff`` of all
+thirteen levels has not completed, so it is not yet released.
+
+Figures
+-------
+
+.. list-table:: Top of release 5.0 (runs R87 and R88), with release 4.0 (run R79) in parentheses
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Top
+   * - setup and hold slack, every mode and corner
+     - +0.516 ns, +0.103 ns (+0.476 ns, +0.105 ns)
+   * - PHY window, worst setup in band A at the slow corner
+     - +0.578 ns in the near groups, +0.599 ns in the far groups (+0.569 ns)
+   * - static IR drop, worst rail (estimate)
+     - 0.389% (0.175%)
+   * - power on the sustained workload, typical corner (estimate)
+     - 75.19 mW in all (73.46 mW)
+   * - placed cells of the top, fill and partitions left out
+     - 9,852 (9,034)
+   * - scan chains of the top
+     - 530, 530, 5, 5 and 376 flops (the same)
+   * - spare cells
+     - 27 clusters, 4.25% of the top's cell area, every placed cell within 242.6 um (22, 3.74%, 236.5 um)
+   * - flat setup and hold across both levels
+     - +0.367 ns, +0.042 ns (+0.367 ns, +0.037 ns)
+   * - insertion, skew within each domain, track skew
+     - 3.83 ns, 0.635 ns, 0.101 ns (3.77 ns, 0.33 ns, 0.079 ns)
+   * - DRC and LVS
+     - clean
+   * - throughput
+     - 32.0 cells a cycle (the same)
+   * - die area
+     - 8,639,897 um2 (8,579,077 um2)
+
+The partition is that of release 4.0, with its figures. The top's worst setup path is the sequencer's
+ratio step (band A, slow corner), and its worst hold path runs from the underflow flags into
+``UNDERFLOW_TRACKS`` in scan shift at the fast corner. In scan shift every copy's ``wclk`` pin stands
+within -28 to +27 ps of its ``host_clk`` pin, inside the partition's window of 0.1 ns. The
+far groups' slots and forwarded clocks reach the pins 0.46 to 0.56 ns after the near groups' at the slow
+corner and 0.23 to 0.28 ns after at the fast corner, and every group keeps the same window against its own
+forwarded clock (the integration notes). The worst IR drop lies at the far PHY drivers, which stand in one
+column in the column channel, near the middle of the straps.
+
+Builds and checks
+-----------------
+
+``two_rows/two_rows.mk`` holds the make rules of release 5.0 and ``two_rows/checks.mk`` those of its checks.
+``flow/write_formatter_50`` holds the top's floorplan, clock trunk and spare settings, and shares the spine
+regions, the trunk buffers, the leaf trees and the grid with the earlier tops in ``flow/write_formatter``.
+The top is built from the 4.0 sources by the rules of release 4.0 and reads the partition through its
+released views. ``make signoff`` signs it off as the thirteenth level, in the lane of both 4.0 levels and
+after them, because its sign-off reads the 4.0 partition's report, and runs its checks in a sixth lane.
+The targets ::
+
+    make two-rows two-rows-power two-rows-checks two-rows-pin-window-case
+    make two-rows-check-spares two-rows-spares-case two-rows-floorplan-check two-rows-floorplan-case
+
+build the top to GDS with its views, hold its feed points to ``signoff/write_formatter_50.power.toml``, run
+the project's checks on release 5.0 with flat timing across both levels, the pin window's failing case, the
+spare check with its bad input, and the floorplan check with its bad inputs. The floorplan check holds the
+outline, the pin sides and order, the partitions' orientations and the routing layers, and must fail on a
+copy mirrored with one PHY port moved west, and on one TopMetal1 wire moved to TopMetal2. ``make
+handoff-5.0`` collects the hand-off in ``build/handoff_5_0/``, and ``make doc-picture-50`` draws
+``doc/layout_50.png``. CI runs the new top's synthesis and early checks, and its floorplan on views of the
+placed 4.0 partition with the floorplan check.
+
+Known weaknesses
+----------------
+
+* The top's spares take 4.25% of its cell area, beyond the spare plan's 1 to 3%. The share follows the
+  length of the areas to be reached within 250 um, which needs 27 clusters of the mix of release 3.1
+  (design review, T2).
+* The write domain's skew is 0.635 ns against 0.7 ns. The spine's lead of 0.45 ns, set in release 4.0 for
+  delay cells whose routed wires came out longer than placement estimated, is reached in full on this
+  outline. A lead of 0.2 ns was tried on a trial build and not signed off.
+* One tie-high cell in the east strip drives 713 reset pins through 129 repair buffers and about 41 mm of
+  wire, across the row channel five times. Nothing in the flow keeps a tie cell near its loads.
+* The row channel of 151.2 um was kept from the first floorplan. Its wires use 42% of its tracks, and a
+  narrower channel with the soft blockages was not built.
+* A stage's content stamp names the build folder, and make's ``-o`` does not hold a prerequisite under
+  ``.SECONDARY``, so a second build folder over the same levels rebuilds them (with equal layouts).
+* The top's IR drop is 0.389%, more than twice the 0.175% of release 4.0, because the straps are twice as
+  long and are fed at their ends alone. It stays within the top's share of 1.5%.
+* Each far forwarded clock runs about 2,140 um on one wire from its driver to its port buffer, while its
+  slots pass 4 to 8 cells over 1,630 to 3,210 um. The window holds at the slow and fast corners, but data
+  and clock are not built alike, so the match rests on the timing at those corners.
+* The far groups come 0.23 to 0.56 ns after the near ones, depending on the corner, which the PHY must take
+  group by group.
+* No latency is left in reserve, and the top keeps no clock gate of its own, as in release 4.0.
+* Metal density and the SRAMs' insides are not checked, and power and IR drop rest on the SRAM's typical
+  view.
+
 Version 4.0
 ===========
 
@@ -25,8 +155,71 @@ Release 4.0 is not a drop-in for 3.2:
   on the 128 read-data endpoints, with its reason, and those of scan shift say why the read keeps one cycle
   there and give the scan clock's window between the partition's two clock pins.
 
+The RTL is frozen at ``1efde81``. Closure changed only the flow's scripts and the partition's scan-shift
+constraints (the plan, Revision 4.0, Closure).
+
 Release 4.0 is signed off by run R79, ``make signoff`` from a clean clone of ``6d4736e`` (record 035),
-with its release bars in run R80. Its figures are in the README and in the plan's Closure of Revision 4.0.
+with its release bars at both 4.0 levels in run R80. R79 signs off every earlier release with it, and
+took 135 minutes with nothing else running. It gave SIGNOFF PASS at all twelve levels in every mode, with
+the lock check and the 4.0 die goals passing. Every project check passed on releases 1.0 to 4.0, every
+bad input failed as it must, and the layouts of releases 1.0 to 3.2 were equal to
+``runs/layout_digests.txt``. The figures of 4.0 are in the README and in the plan's Closure of Revision
+4.0.
+
+Closure
+-------
+
+Closure took release 4.0 from its first full pass to release:
+
+* Flat hold in scan shift between a partition's two trees went from +16 to +37 ps. Every partition clock
+  pin's leaf is one cell, and the partition's own constraints give a window of 0.1 ns between its two
+  clock pins (design review, Z1).
+* The hand-off constraints carry the two-cycle read, and the hand-off check fails without it (Z2).
+* The partition starts at 53.0% (Z3).
+* The east strip is 32 um (Z4).
+* The shares of the write-clock skew count the SRAMs' read clocks and add up to the flat figure (Z6).
+* The feed points are the strap ends at the die's edge, from which the top's IR drop is 0.175% (Z8).
+* Every placed cell of the top lies within 236.5 um of a spare cluster (Z12).
+
+Builds and checks
+-----------------
+
+``deep_fifo/`` holds the RTL and testbench patches of revision 4.0 and the make include of its levels.
+``make signoff`` builds both 4.0 levels from the 3.2 sources patched with it, runs the locked testbench's
+function checks on 4.0 as on 3.0 and 3.2, and collects the hand-off of 4.0 in ``build/handoff_4_0/``
+(``make handoff-4.0``). The targets ::
+
+    make deep-fifo-signoff deep-fifo-checks deep-fifo-check-spares deep-fifo-pin-window-case
+    make check-extra-40 check-extra-mutants-40 check-locked-bench-40
+
+build both levels of release 4.0 alone, run the sign-off command on them, then the project's checks with
+their bad inputs, the spare check of both levels, and the extra and locked testbenches on the 4.0 RTL and
+netlists. ``make doc-picture-40`` draws ``doc/layout_40.png`` from the layouts of run R79: the routed top
+of release 4.0 with its four partitions on the left, one routed partition on the right, and each cluster
+of spare cells marked in red.
+
+CI runs the sign-off command's source, bench, coverage and mutant checks at the 4.0 partition, the top's
+synthesis, early checks and bench, and the partition through detailed placement with its equivalence,
+floorplan and scan check and early checks. With release 4.0 in it, 53 steps passed in 1,081 s from a
+clean clone of ``06e2986`` with an empty HOME and nothing else running (run R81, record 035), within the
+20 minutes aimed at. Before release 4.0, 45 steps took 814 s (run R61). The four tops' function checks,
+mostly mutants, take 741 to 837 s each on three cores and set the longest lanes.
+
+Known weaknesses
+----------------
+
+* The top's spares take 3.74% of its cell area, beyond the spare plan's 1 to 3%. Covering every row of
+  the spine within 250 um takes 18 clusters and the PHY groups four more, so the share and the distance
+  cannot both be met at this outline, and the distance was kept.
+* The partition's worst path keeps +0.367 ns. One build on the way left +0.210 ns there, with its
+  placement driving the table read through weaker cells.
+* The partition is signed off in scan shift with its two clock pins up to 0.1 ns apart, so its worst hold
+  is now in scan shift, +0.048 ns against +0.066 ns in the bands, and shift repair added 115 hold buffers.
+  The top keeps the pins within 22 ps. A shift-only delay that would centre them was dropped, because
+  placement misjudged it.
+* No latency is left in reserve, and the top keeps no clock gate of its own, as in release 3.0.
+* Metal density and the SRAMs' insides are not checked, and power and IR drop rest on the SRAM's typical
+  view.
 
 Version 3.2
 ===========
@@ -35,8 +228,11 @@ Release 3.2 changes one rule of the speed-change sequencer, as a metal-only ECO 
 release 3.1. A change with ``CHANGE_STEP`` of 0 moves the ratio to its goal in the first write-clock cycle
 of each ramp, without waiting for ``CHANGE_INTERVAL`` cycles: ``seq_ratio`` carries the goal from the
 third cycle after the sequencer accepts the change, where release 3.1 waited until cycle
-max(``CHANGE_INTERVAL``, 1) + 2. In a band change both ramps follow the rule. Everything else is as in
-release 3.1, and the partition is the 3.1 partition.
+max(``CHANGE_INTERVAL``, 1) + 2 (the plan, Revision 3.2). In a band change both ramps follow the rule.
+Everything else is as in release 3.1, and the partition is the 3.1 partition. A review of the revision
+found two serious faults in the text, the interface's old rule and an undefined cycle, and both were fixed
+(design review, Y1 to Y12). The extra testbench holds the rule to its cycle, and fails on the 3.1 RTL and
+on each of its mutants.
 
 The ECO takes ten spare cells of cluster ``spare_c06`` in the spine and changes only wires and vias:
 no cell is added, removed, resized or moved, the fill and the clock tree stay, and pins, pin order and
@@ -46,9 +242,12 @@ routed netlist equal to the synthesized patched RTL. The patch is ``eco/step_zer
 stage is ``flow/spare_eco.tcl`` with ``eco/step_zero/spare_patch.tcl``.
 
 Release 3.2 was first signed off by run R59 (``--record``) on the working build at commit ``43f56a2``:
-SIGNOFF PASS in ``band_a``, ``band_b`` and ``scan_shift``. The clean release run R67, ``make signoff`` from a
-clean clone of ``1efde81``, signs it off with every other level, and its release bars passed in R68
-(record 033).
+SIGNOFF PASS in ``band_a``, ``band_b`` and ``scan_shift`` (record 031). The clean release run R67, ``make
+signoff`` from a clean clone of ``1efde81``, signs it off with every other level of releases 1.0 to 3.2.
+It gave SIGNOFF PASS at all ten levels in every mode, with the lock check passing. Every project check
+passed on releases 1.0 to 3.2, every bad input failed as it must, and the layouts of every level were
+equal to ``runs/layout_digests.txt``. The release bars (``--release``) passed at the 3.1 partition, the 3.1
+top and the 3.2 top in R68 (record 033).
 
 Layers and spares
 -----------------
@@ -123,6 +322,28 @@ Figures
      - 73.47 mW in all (73.47 mW)
    * - mutants caught, all modules and control logic
      - 26 of 30 and 17 of 20, the survivors of 3.0
+   * - clock insertion, skew within a domain, skew across the tracks
+     - 3.90 ns write clock, 0.28 ns host clock, 0.085 ns (the same)
+   * - static IR drop, worst rail (estimate)
+     - 0.190% (0.190%)
+   * - placed cells
+     - 8,715, 117,103 in all (the same)
+   * - DRC and LVS
+     - clean
+   * - latency from the bit buffer to the pins
+     - 7 cycles (the same)
+   * - every crossing and asynchronous input bounded to 6.5 ns
+     - met
+   * - scan chains
+     - 5 in each partition, the longest of 925, and 25 in all (the same)
+   * - throughput
+     - 32.0 cells a cycle (the same)
+   * - band switch under sustained load
+     - passes on RTL and netlists
+   * - die area
+     - 6,618,008 um2 (the same)
+
+The partition is that of release 3.1, with its figures and its die of 1,404,491 um2.
 
 The worst setup path now runs through the new OAI gate from the interval counter into
 ``u_sequencer.seq_ratio_q``.
@@ -138,15 +359,48 @@ Known weaknesses
   net, whose timing sign-off read again.
 * The NOR2 that fed the compare's B1 is left in place without a load.
 * The spares in use join the logic that scan tests, so the chip's test patterns must be generated again.
+* The top keeps three feed points at strap ends inside the die, as do the tops of releases 1.0 to 3.1,
+  and the chip grid cannot reach them. Their layouts and sign-off stay as released, and release 4.0
+  feeds the top at the die's edge.
+
+Builds and checks
+-----------------
+
+``eco/step_zero/`` holds the RTL patch, the net list and the spare-cell patch of revision 3.2, and
+``eco/`` the make include of its metal-only ECO. ``make signoff`` makes the ECO on the routed 3.1 top,
+runs the locked testbench's function checks on 3.2, and collects the hand-off of 3.1 and 3.2 in
+``build/handoff_3_1/`` and ``build/handoff_3_2/`` (``make handoff-3.1 handoff-3.2``). The targets ::
+
+    make spares eco32 check-spares check-spares-case
+    make check-extra-32 check-extra-mutants-32 check-locked-bench-32
+
+build both levels of release 3.1 with their spare cells and the 3.2 ECO on the routed 3.1 top, check each
+level's spares against the plan, and the check against a partition with a cluster removed. The second
+line runs the extra testbench in ``tests/`` on the sources and synthesized netlists of release 3.2,
+requires it to fail on each mutant in ``tests/mutants/`` (the testbench notes), and runs the locked
+testbench on the 3.2 RTL and netlists, in about two minutes.
+
+CI runs the top's synthesis and early checks of release 3.2, the sign-off command's source and bench
+checks, and the extra and locked testbenches on its RTL and netlists. For release 3.1 it runs the
+partition through detailed placement with its spares against the spare plan, and the spare check's bad
+input. Three checks of releases 3.1 and 3.2 are left to ``make signoff``, which runs them all:
+
+* The sign-off command's mutants of the 3.2 top would be a fifth top's draw of about 800 s on three cores,
+  in a lane that is already full, and would take CI past 20 minutes.
+* The 3.1 levels' function checks are those of release 3.0, whose RTL and bench they keep, and CI runs
+  them once, for 3.0.
+* The spare check on the routed 3.1 and 3.2 levels needs their full layouts.
 
 Version 3.1
 ===========
 
-Release 3.1 is release 3.0 with spare cells designed into both levels, so that a later fix can be made
-in the metal layers alone. RTL, netlists, floorplans, pins, pin order, outlines, feed points and flow
-settings are those of release 3.0, which the sign-off command's frozen check confirms against the 3.0
-layouts, so the chip takes it in place of 3.0. Both levels are new layouts, ``track_partition_31`` and
-``write_formatter_31``.
+Release 3.1 is release 3.0 with spare cells designed into both levels, so that a later fix can be made in
+the metal layers alone (the plan, Revision 3.1). RTL, netlists, floorplans, pins, pin order, outlines,
+feed points and flow settings are those of release 3.0, which the sign-off command's frozen check confirms
+against the 3.0 layouts, so the chip takes it in place of 3.0. Both levels are new layouts,
+``track_partition_31`` and ``write_formatter_31``, which ``make signoff`` builds from the 3.0 netlists
+with their spares. ``spares/`` holds the make include of release 3.1, whose spare cells
+``flow/spare_cells.tcl`` makes and places.
 
 Each cluster holds 19 spare cells for the kinds of change that the plan lists (a 20-bit compare with
 zero, gates and a mux into a next state, a toggle, a flop with reset, a hold or wire buffer) and seven
@@ -156,10 +410,12 @@ the top (plan 250 um). The spares are ``FIXED`` with ``dont_touch``, their input
 spare flops keep their clocks tied off and stay out of the scan chains.
 
 Release 3.1 is signed off by run R59 (``--record``) on the working build at commit ``43f56a2``: SIGNOFF
-PASS at both levels in ``band_a``, ``band_b`` and ``scan_shift``. The project's checks pass on it, and
-the spare-cell check (``make check-spares``) fails as it must on a partition with one cluster removed.
-The clean release run R67 at ``1efde81`` signs off both levels again with every other level, with the same
-layouts, and the release bars passed at both in R68 (record 033).
+PASS at both levels in ``band_a``, ``band_b`` and ``scan_shift`` (record 031). The project's checks pass
+on it, and the spare-cell check (``make check-spares``) fails as it must on a partition with one cluster
+removed. The clean release run R67 at ``1efde81`` signs off both levels again with every other level, with
+the same layouts, and the release bars passed at both in R68 (record 033). ``make doc-picture`` draws the
+routed top and partition of release 3.1 in ``doc/layout.png`` from the layouts of run R59, which release
+3.2 changes in wires alone.
 
 .. list-table:: Release 3.1 (run R59), with release 3.0 (run R54) in parentheses
    :header-rows: 1
@@ -179,7 +435,8 @@ layouts, and the release bars passed at both in R68 (record 033).
      - +0.296 ns, +0.024 ns (+0.451 ns, +0.052 ns)
    * - clock insertion, skew within a domain, skew across the tracks
      -
-     - 3.90 ns, 0.282 ns, 0.085 ns (3.73 ns, 0.335 ns, 0.056 ns)
+     - 3.90 ns write clock, 0.282 ns host clock, 0.085 ns (3.73 ns write clock, 0.335 ns host clock,
+       0.056 ns)
    * - power on the sustained workload, typical corner (estimate)
      - 14.45 mW (14.16 mW)
      - 73.47 mW in all (72.16 mW)
@@ -195,6 +452,27 @@ layouts, and the release bars passed at both in R68 (record 033).
    * - mutants caught, all modules and control logic
      - 29 of 30 and 20 of 20
      - 26 of 30 and 17 of 20
+   * - scan chains
+     - 5, the longest of 925 (the same)
+     - 25 in all (the same)
+   * - DRC and LVS
+     - clean
+     - clean
+   * - latency from the bit buffer to the pins
+     - 7 cycles (the same)
+     - 7 cycles (the same)
+   * - every crossing and asynchronous input bounded to 6.5 ns
+     - met
+     - met
+   * - throughput
+     - 32.0 cells a cycle (the same)
+     - 32.0 cells a cycle (the same)
+   * - band switch under sustained load
+     - passes on RTL and netlists
+     - passes on RTL and netlists
+   * - die area
+     - 1,404,491 um2 (the same)
+     - 6,618,008 um2 (the same)
 
 Known weaknesses
 ----------------
@@ -217,11 +495,14 @@ every crossing and asynchronous input is bounded to 6.5 ns. Pins, pin order, out
 those of release 2.0, which the sign-off command's frozen check confirms against the 2.0 layouts, so the
 chip takes it in the same place. Both levels are new layouts, ``track_partition_150`` and
 ``write_formatter_150``, built from the 2.0 sources with ``grade_150/rtl.patch`` and keeping the module
-names ``track_partition`` and ``write_formatter``.
+names ``track_partition`` and ``write_formatter``. Release 3.0 meets every target at 150 MHz.
 
-Timing release 2.0 at the new period (run R49) failed on one class of paths, the partition's table read,
-add and re-slot in one cycle. The re-slot now takes both of its cycles from registers, one added stage of
-18 registers a track and 288 over the block. Two figures that the chip sees change with it:
+Timing the 2.0 layouts under the new constraints (run R49) showed one failing class of paths, the
+partition's table read, add and re-slot in one cycle (-0.335 ns). The re-slot now takes both of its cycles
+from registers, one added stage of 18 registers a track and 288 over the block. This spends the cycle of
+latency that the plan kept in reserve, and both levels closed at the first build with the flow of release
+2.0 (record 029, and the plan's Revision 3.0). A review of the revision found no serious fault (design
+review, X1 to X5). Two figures that the chip sees change with it:
 
 * The latency from the bit buffer to the pins is 7 write-clock cycles, the specification's limit and
   equal on all tracks, instead of 6.
@@ -230,17 +511,21 @@ add and re-slot in one cycle. The re-slot now takes both of its cycles from regi
   a switch and its flush after a stop wait b + 8 = 10 cycles instead of 9, where b = 2 counts the
   broadcast registers between the sequencer and the grid.
 
+The chip's head-skew calibration and software must take the new latency and gap bounds (the integration
+notes).
+
 A ``CHANGE_STEP`` of 0 moves the ratio to its goal in one step at the end of the first interval. Every
 release does so. The plan and the interface used to say "at once", and now state what the logic does
 (design review, X5).
 
-Release 3.0 is signed off by run R54, the clean release run from commit ``cec1987``: ``make signoff`` from a clean clone, which
-rebuilds every level of releases 1.0 to 3.0 and runs the sign-off command and the project's checks on
-each. Its layouts and figures came first from run R51 on the working build, at commit ``346539f``. R51
-gave SIGNOFF PASS at both 3.0 levels in ``band_a``, ``band_b`` and ``scan_shift``, and every project check
-of release 3.0 passed. The hand-off check of release 3.0 matched sign-off at every port of both levels,
-in each mode and corner (18 of 18). Run R50 before it had synthesized both levels with write clock A
-unconstrained, because synthesis did not read the speed grade's constraint file.
+Release 3.0 is signed off by run R54, the clean release run from commit ``cec1987``: ``make signoff`` from
+a clean clone, which rebuilds every level of releases 1.0 to 3.0 and runs the sign-off command and the
+project's checks on each (record 030). Its layouts and figures came first from run R51 on the working
+build, at commit ``346539f``, and R54's figures equal them. R51 gave SIGNOFF PASS at both 3.0 levels in
+``band_a``, ``band_b`` and ``scan_shift``, and every project check of release 3.0 passed. The hand-off
+check of release 3.0 matched sign-off at every port of both levels, in each mode and corner (18 of 18).
+Run R50 before it had synthesized both levels with write clock A unconstrained, because synthesis did not
+read the speed grade's constraint file.
 
 Contents
 --------
@@ -259,7 +544,13 @@ Contents
   check-locked-bench-150``).
 * The extra testbench on the 3.0 sources and netlists (``make check-extra-150
   check-extra-mutants-150``), with a latency checker that holds every track at 7 cycles and a checker of
-  the step-0 jump on a running grid, both also run on release 2.0.
+  the step-0 jump on a running grid, both also run on release 2.0. It must fail on each mutant in
+  ``tests/mutants/``. ``make check-extra-150 check-extra-mutants-150 check-locked-bench-150`` takes about
+  two minutes. ``make signoff`` runs the locked testbench's function checks on 3.0.
+* CI runs the sign-off command's source, bench, coverage and mutant checks at both 3.0 levels, the
+  partition through detailed placement with its equivalence, the floorplan and scan check, the top's
+  synthesis and early sign-off checks, the extra testbench on the 3.0 sources and netlists with its
+  mutants, and the locked testbench on the 3.0 RTL and netlists.
 * Hand-off views of release 3.0 (``make handoff-3.0``) in ``build/handoff_3_0/``. ``make handoff`` still
   collects release 2.0.
 
@@ -320,6 +611,21 @@ All figures are from run R51. Release 2.0's (run R47) follow in parentheses wher
    * - DRC and LVS
      - clean
      - clean
+   * - scan chains
+     - 5, the longest of 925
+     - 25 in all
+   * - every crossing and asynchronous input bounded to 6.5 ns
+     - met
+     - met
+   * - band switch under sustained load
+     - passes on RTL and netlists
+     - passes on RTL and netlists
+   * - die area
+     - 1,404,491 um2
+     - 6,618,008 um2
+   * - spare cells
+     - none
+     - none
 
 Power rose by 10.2% for 9.1% more write-clock edges, and the partitions carry the 288 registers of the
 re-slot stage.
@@ -334,6 +640,10 @@ Known weaknesses
   only (design review, X4). The bench of release 3.0 carries its own bounds.
 * The top keeps no clock gate of its own, as in release 2.0.
 * Flat hold in scan shift keeps 52 ps at the fast corner, into a partition's write-pointer synchronizer.
+* In releases 2.0 and 3.0 a partition holds about 25,600 placed cells against the planned 18,000, and the
+  whole design about 111,000 against the specification's estimate of about 83,000, which its synthesized
+  logic meets. Repair, hold, tie, clock and port cells make the difference. Nothing was added or removed
+  to reach a size.
 * The survivors of the mutant draw are those of release 2.0, with no new one. Four survive at the top
   over all modules and three in control logic, and one at the partition. The extra testbench catches two
   of the top's, both in control logic (the testbench notes).
@@ -364,19 +674,25 @@ ran in a copy of the project without ``low_power/`` (record 028).
 Contents
 --------
 
-* The patch of revision 2.0 in ``low_power/rtl.patch``, applied by make to a copy of the 1.1 sources, and
-  the flow settings of both levels in ``flow/track_partition_low_power`` and
-  ``flow/write_formatter_low_power``. The 1.0 and 1.1 sources and layouts stay, and ``make signoff``
-  rebuilds them byte for byte.
+* The patch of revision 2.0 in ``low_power/rtl.patch``, applied by make to a copy of the 1.1 sources, with
+  the released pin lists and the make include of release 2.0 beside it, and the flow settings of both
+  levels in ``flow/track_partition_low_power`` and ``flow/write_formatter_low_power``. The 1.0 and 1.1
+  sources and layouts stay, and ``make signoff`` rebuilds them byte for byte.
 * Sign-off configurations ``signoff/track_partition_low_power.toml`` and
   ``signoff/write_formatter_low_power.toml``, with a ``[frozen]`` check of pins, pin order and outline
   against the layouts that they replace, and the top's goal ``power_mw`` of at most 68.2.
 * The equivalence of the 2.0 partition's netlist with release 1.1's (``make low-power-equivalence``), and
   the power breakdown (``scripts/power_breakdown.py``) that the plan's tables come from.
-* Hand-off views of release 2.0 (``make handoff``). Release 1.1's are ``make handoff-1.1``.
+* Hand-off views of release 2.0 (``make handoff``) in ``build/handoff/``. Release 1.1's are ``make
+  handoff-1.1``, in ``build/handoff_1_1/``. ``make signoff`` checks the 2.0 pin lists against the released
+  layouts.
 * An extra testbench in ``tests/`` with directed cases and checkers bound to the sequencer and the host
   registers, run on the 2.0 sources and netlists, and the mutants in ``tests/mutants`` that it must catch
-  (``make check-extra check-extra-mutants``).
+  (``make check-extra check-extra-mutants``, about two minutes).
+* CI runs the sign-off command's source, bench, coverage and mutant checks at both 2.0 levels, the
+  partition through detailed placement with its equivalence, also against release 1.1, the floorplan and
+  scan check, the top's synthesis and early sign-off checks, and the extra testbench on the 2.0 sources
+  and netlists with its mutants.
 * ``runs/layout_digests.txt``, the digests of R47's final DEF and GDS at all five levels, which ``make
   layout-digests`` compares with a build.
 
@@ -429,7 +745,8 @@ Known weaknesses
 
 * The partition's setup slack fell from +0.893 to +0.251 ns at the slow corner, on the table read and add
   that revision 2.0 leaves as they were. It keeps more than the +0.2 ns that the power work may spend.
-* The top keeps no clock gate of its own. Its gates cost about 1 ns of clock arrival, which broke the port
+* The top keeps no clock gate of its own, because the tree builder does not balance the trees behind a
+  gate against the others (record 027). Its gates cost about 1 ns of clock arrival, which broke the port
   skew, the domain skew or setup in four rounds, so the top draws what it drew in 1.1. The spine's beat
   registers gated would have saved another 0.9 mW in each partition.
 * A survivor of the mutant draw on the 2.0 RTL, bit 9 of the shadow grid's phase held at 1, is not
@@ -453,13 +770,13 @@ an ECO on the routed top of release 1.0, so the partitions, the floorplan, the p
 cell but 86 stay as they were signed off. It is signed off by run R42: ``make signoff`` from a clean
 checkout of commit ``8b4ca82``, which rebuilt release 1.0 as before and then the ECO, and gave SIGNOFF PASS for the partition,
 the 1.0 top and the ECO top in ``band_a``, ``band_b`` and ``scan_shift``, with every project check passing
-on the ECO's layout.
+on the ECO's layout. Runs R43 and R47 signed it off again.
 
 Contents
 --------
 
 * The RTL and testbench patches of revision 1.1 in ``eco/underflow_tracks``, applied by make to a copy of
-  the 1.0 sources, which stay as they are.
+  the 1.0 sources, which stay as they are, and the make include of its ECO in ``eco/``.
 * The functional ECO: the patch found between the released and the patched netlists
   (``scripts/eco_patch.py``), its layout stage (``flow/functional_eco.tcl``), and the sign-off
   configuration of the ECO top with a ``[frozen]`` table and goals on the ECO's size.
@@ -510,6 +827,7 @@ Known weaknesses
   stalls closer than a beat.
 * Flags on their way when either reset is asserted are lost, as an underflow event on its way is (design
   review V4).
+* Flat hold in scan shift keeps 8 ps, at a PHY slot port.
 * The open items of release 1.0 below still hold, except the hand-off check's allowance, which the
   per-port rule replaces: the flat scan-shift hold of 11 ps at a PHY slot port, the surviving mutants,
   metal density and the SRAMs' insides unchecked, and power and IR resting on the SRAM's typical view.
@@ -534,6 +852,11 @@ Contents
   the integration notes.
 * The sign-off configuration of both levels with the locked limits, and the project's own checks with a
   bad input for each.
+
+``make signoff`` builds both levels of release 1.0 with the partition's views, then the ECO of 1.1 on the
+routed 1.0 top. CI runs the sign-off command's source, bench, coverage and mutant checks at both 1.0
+levels and at the ECO top of 1.1, the 1.0 partition through detailed placement with its equivalence, the
+floorplan and scan check, and the top's synthesis and early sign-off checks.
 
 Figures
 -------
@@ -634,3 +957,53 @@ Not checked
   view alone.
 * Metal density: the sign-off deck ran without its density rules.
 * Silicon, and any corner beyond the kit's slow, typical and fast ones.
+
+Repository
+==========
+
+Every release is built from the sources below. A later release stands in patches and make includes
+beside the sources of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Path
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog of both levels, one module per file, with wrappers for the SRAM, clock gates and
+       synchronizers
+   * - ``tb/``
+     - the self-checking testbench and reference model (the testbench notes)
+   * - ``tests/``
+     - the project's own checks (reset state, scan shift), their bad inputs in ``tests/cases/``, and the
+       extra testbench with its checkers and mutants
+   * - ``constraints/``
+     - SDC of each level for ``band_a``, ``band_b`` and ``scan_shift``, and the figures of each speed grade
+   * - ``flow/``
+     - layout scripts, one per stage from the floorplan to the ECO and the final database, and each level's
+       floorplan, power grid and clock tree settings
+   * - ``scripts/``
+     - floorplan and scan check, flat timing and skew report, utilization, cell count, hand-off
+       constraints and their check, IR report, CI steps and the make includes of the checks
+   * - ``signoff/``
+     - sign-off configuration and limits of each level, and the top's feed points
+   * - ``designs/``
+     - the design descriptions that the sign-off configuration reads
+   * - ``doc/``
+     - the plan, interface, constraints, integration notes, design review and release notes
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
+   * - ``eco/``
+     - the RTL and testbench patches of revision 1.1 and the make include of its ECO, and the RTL patch,
+       net list and spare-cell patch of revision 3.2 with the make include of its metal-only ECO
+   * - ``low_power/``
+     - the RTL patch of revision 2.0, the released pin lists and the make include of release 2.0
+   * - ``grade_150/``
+     - the RTL patch of revision 3.0 (write clock A at 150 MHz) and the make include of release 3.0
+   * - ``spares/``
+     - the make include of release 3.1, whose spare cells ``flow/spare_cells.tcl`` makes and places
+   * - ``deep_fifo/``
+     - the RTL and testbench patches of revision 4.0 (512-word FIFOs) and the make include of its levels
+   * - ``tools/``
+     - everything that names the flow's tools

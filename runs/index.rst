@@ -949,6 +949,83 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 035
+   * - R82
+     - release 5.0, first floorplan, row channel of 113.4 um
+     - top
+     - global route fails (GRT-0116)
+     - n/r
+     - n/r
+     - n/r
+     - 541 nets against 363 tracks
+     - not routed
+     - n/r
+     - 036
+   * - R83
+     - release 5.0, row channel of 151.2 um, soft blockages
+     - top
+     - sign-off, every group but the record
+     - +0.335
+     - 0
+     - +0.111
+     - 0
+     - 0 (sign-off)
+     - 173,980
+     - 036
+   * - R84
+     - release 5.0, areas ended beyond their pins
+     - top
+     - SIGNOFF PASS (recorded)
+     - +0.099
+     - 0
+     - +0.115
+     - 0
+     - 0 (sign-off)
+     - 169,820
+     - 036
+   * - R85
+     - release 5.0, drivers at the far PHY pins
+     - top
+     - SIGNOFF PASS (recorded)
+     - +0.363
+     - 0
+     - +0.110
+     - 0
+     - 0 (sign-off)
+     - 175,290
+     - 036
+   * - R86
+     - release 5.0, near stages east, equal write H
+     - top
+     - sign-off fails port_buffers (host_rst_n)
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - n/r
+     - 036
+   * - R87
+     - release 5.0, raw resets keep their port buffers
+     - top
+     - SIGNOFF PASS (recorded)
+     - +0.516
+     - 0
+     - +0.103
+     - 0
+     - 0 (sign-off)
+     - 177,390
+     - 036
+   * - R88
+     - release 5.0, the project's checks
+     - both levels
+     - every check and case passes
+     - +0.367 (flat)
+     - 0
+     - +0.042 (flat)
+     - n/r
+     - n/r
+     - n/r
+     - 036
 
 Sources
 -------
@@ -1076,3 +1153,9 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``6d4736e``
    * - R81
      - ``06e2986``
+   * - R82 to R86
+     - the working copy from ``455cad1`` to ``5fcd1d9``
+   * - R87
+     - the working copy before ``07157ca``, which commits its scripts
+   * - R88
+     - ``2ec6413`` on the build of R87
