@@ -236,3 +236,15 @@ Every copy stays inside the partition's window of 0.1 ns. The spares miss the sh
 areas to reach (spine 1,912 um, column channel 2,862 um, two halves of the row channel of 1,266 um, strip
 2,099 um) take 27 clusters of the mix of release 3.1, and 3% of the top's cells (177,387 um2) allows 19. A lighter mix
 for the channel and strip clusters was not built.
+
+R89: CI with release 5.0
+------------------------
+
+``.ci/run`` from a clean clone of ``2ec6413`` with an empty HOME and nothing else running::
+
+  ci: 56 passed, 0 failed, 1150 s in the lanes
+  ci rc=0 in 1151 s
+
+The three new steps (the 5.0 top's synthesis, its early sign-off and its floorplan check on views of the
+placed 4.0 partition, with the check's bad inputs) took 35 s at the end of lane 5. The 1,151 s stay
+within the 20 minutes aimed at, by 49 s.

@@ -1026,6 +1026,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 036
+   * - R89
+     - CI with release 5.0, clean clone, quiet
+     - CI
+     - 56 of 56 steps passed in 1,151 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 036
 
 Sources
 -------
@@ -1159,3 +1170,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - the working copy before ``07157ca``, which commits its scripts
    * - R88
      - ``2ec6413`` on the build of R87
+   * - R89
+     - ``2ec6413``
