@@ -18,7 +18,8 @@ clean release run from commit ``cec1987``. The hand-off files of releases 3.1 an
 R67, ``make signoff`` from a clean clone of commit ``1efde81``, which signs off releases 1.0 to 3.2
 together (record 033), and those of release 4.0 are those of run R79, ``make signoff`` from a clean clone
 of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). The hand-off files of
-release 5.0 will be those of its clean ``make signoff``, which has not completed. Ports and registers are specified in the ports and registers document.
+release 5.0 are those of run R90, ``make signoff`` from a clean clone of commit ``2ec6413``, which signs off
+releases 1.0 to 5.0 together (record 036). Ports and registers are specified in the ports and registers document.
 
 Changes in release 5.0
 ======================
@@ -27,7 +28,8 @@ Release 5.0 is release 4.0 on a new outline, for a region at most 3,100 um tall.
 function, the registers and every rule, latency and gap are those of release 4.0, and the block holds the
 released 4.0 partition four times, unchanged, with the same views. Release 5.0 is not a drop-in for 4.0,
 since the outline, the place of every pin, the feed points and every view of the top are new. The figures in
-this section come from the routed top of the working build and its sign-off run.
+this section come from the routed top of run R87 and its sign-off run, whose layout run R90 rebuilt byte
+for byte.
 
 The die is 2,835.84 x 3,046.68 um (8,639,897 um2), against 1,453.92 x 5,900.58 um, with its origin at the
 lower left corner. The core is inset by 4.8 um on the west and east edges and by 3.78 um on the south and

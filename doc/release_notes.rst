@@ -36,9 +36,10 @@ Release 5.0 is not a drop-in for 4.0:
 * Spares: 27 clusters of 26 cells lie along the spine, the column channel, both halves of the row channel
   and the east strip, against 22 in the spine and strip of 4.0.
 
-Release 5.0 passes the sign-off command on the working build (run R87, recorded) and every project check
-with its bad inputs (run R88), at the code of ``2ec6413`` (record 036). Its clean ``make signoff`` of all
-thirteen levels has not completed, so it is not yet released.
+Release 5.0 is signed off by run R90, ``make signoff`` from a clean clone of ``2ec6413`` (record 036), which
+passed the sign-off command at all thirteen levels and every project check on releases 1.0 to 5.0, with the
+layouts of 1.0 to 4.0 equal to their digests. The release bars passed at the 5.0 top in run R91. The figures
+are those of runs R87 and R88 on the working build, whose layout R90 rebuilt byte for byte.
 
 Figures
 -------

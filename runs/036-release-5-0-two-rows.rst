@@ -248,3 +248,36 @@ R89: CI with release 5.0
 The three new steps (the 5.0 top's synthesis, its early sign-off and its floorplan check on views of the
 placed 4.0 partition, with the check's bad inputs) took 35 s at the end of lane 5. The 1,151 s stay
 within the 20 minutes aimed at, by 49 s.
+
+R90: make signoff from a clean clone
+------------------------------------
+
+``make signoff`` from a clean clone of ``2ec6413`` on an empty build folder, nothing else running, with the
+5.0 top signed off after both 4.0 levels in lane 5 and its checks in a sixth lane. It ended with status 0
+in 7,267 s (121 minutes, against 135 for the twelve levels of R79)::
+
+  SIGNOFF PASS track_partition_40: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS write_formatter_40: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS write_formatter_50: 31 passed; not applicable: frozen, rebuilt, faults
+
+The sign-off command passed at all thirteen levels, with the lock check passing, and every project check
+passed on releases 1.0 to 5.0 with every bad input failing as it must. The 5.0 top's figures equal those of
+R87 and R88, since its layout came out byte for byte the same. ``make layout-digests`` found the DEF and
+GDS of releases 1.0 to 4.0 equal to ``runs/layout_digests.txt`` and differed only in the two lines of the
+new top, which are now added::
+
+  > d4c1ec329b9b3a1b5f491deb4766a32845b1068cfbc7d0567c8e12de3177335e  write_formatter_50/final.def
+  > bc5c0751c211ce034aef48dd1c97be1d8284e750cbca1453c558d0c94cf5d197  write_formatter_50/final.gds
+
+Memory stood at 26 of 47 GB when sampled once during the partitions' sign-off; the peak was not recorded.
+
+R91: the release bars
+---------------------
+
+``signoff run signoff/write_formatter_50.toml --release`` on R90's build::
+
+  SIGNOFF PASS write_formatter_50: 31 passed; not applicable: frozen, rebuilt, faults
+
+The pending list is empty. The spare share of 4.25% is not a check of the sign-off command or of the
+project's spare check, which holds the distance; it stays a weakness of release 5.0, as the share of
+3.74% is of release 4.0.

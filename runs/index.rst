@@ -1037,6 +1037,28 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 036
+   * - R90
+     - make signoff from a clean clone, releases 1.0 to 5.0
+     - all thirteen levels
+     - SIGNOFF PASS at all thirteen, every check passes, 7,267 s
+     - +0.367, +0.516 (5.0)
+     - 0
+     - +0.048, +0.103 (5.0)
+     - 0
+     - 0 (sign-off)
+     - 478,073; 177,387 (5.0)
+     - 036
+   * - R91
+     - release 5.0, release bars
+     - 5.0 top
+     - SIGNOFF PASS with --release
+     - +0.516
+     - 0
+     - +0.103
+     - 0
+     - 0 (sign-off)
+     - 177,387
+     - 036
 
 Sources
 -------
@@ -1170,5 +1192,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - the working copy before ``07157ca``, which commits its scripts
    * - R88
      - ``2ec6413`` on the build of R87
-   * - R89
+   * - R89, R90, R91
      - ``2ec6413``

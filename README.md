@@ -20,7 +20,7 @@ hierarchy (`make check-timing`). Each cell gives the partition's figure, then th
 rest on the SRAM's typical Liberty alone, so they are estimates, and the SRAMs carry about 1.6 mW of
 either figure.
 
-| Target and limit | Release 1.0, R34 at `171f7e7` | Release 4.0, R79 at `6d4736e` | Release 5.0, R87 and R88 at `2ec6413` |
+| Target and limit | Release 1.0, R34 at `171f7e7` | Release 4.0, R79 at `6d4736e` | Release 5.0, R87, R88 and R90 at `2ec6413` |
 |---|---|---|---|
 | FIFO SRAMs, 16 two-port 256x32 in the specification | 16 of 256x32 | 16 of 512x32 | 16 of 512x32 (the 4.0 partition) |
 | Write clock A, 137.5 MHz in 1.0 and 150 MHz from 3.0 | 7.272 ns | 6.666 ns | 6.666 ns |
@@ -48,16 +48,16 @@ either figure.
 
 ## Status
 
-Releases 1.0 to 4.0 are signed off together by run R79, `make signoff` from a clean clone of `6d4736e`.
-The sign-off command passed at all twelve levels in every mode with the lock check passing (the 4.0 die
-goals included), every project check passed on releases 1.0 to 4.0 with every bad input failing as it
-must, and the layouts of releases 1.0 to 3.2 equal `runs/layout_digests.txt`. The release bars
-(`--release`) passed at both 4.0 levels in run R80 ([record 035](runs/035-release-4-0-closure.rst)).
-Before that, release 1.0 was signed off by run R34, 1.1 by R42, 2.0 by R47, 3.0 by R54, 3.1 and 3.2 by
-R59, and releases 1.0 to 3.2 together by R67. Release 5.0 passes the sign-off command on the working
-build (run R87, recorded) and every project check with its bad inputs (run R88), at the code of `2ec6413`
-([record 036](runs/036-release-5-0-two-rows.rst)). Its clean `make signoff` of all thirteen levels has not
-completed, so release 5.0 is not yet released.
+Releases 1.0 to 5.0 are signed off together by run R90, `make signoff` from a clean clone of `2ec6413`,
+which took 121 minutes. The sign-off command passed at all thirteen levels in every mode with the lock
+check passing, every project check passed on releases 1.0 to 5.0 with every bad input failing as it must,
+and the layouts of releases 1.0 to 4.0 equal `runs/layout_digests.txt`, to which R90 added the 5.0 top's.
+The release bars (`--release`) passed at the 5.0 top in run R91 ([record
+036](runs/036-release-5-0-two-rows.rst)). The 5.0 figures above are those of runs R87 and R88 on the
+working build, whose layout R90 rebuilt byte for byte. Release 4.0 was first signed off together with 1.0
+to 3.2 by run R79 from a clean clone of `6d4736e`, with its release bars in run R80 ([record
+035](runs/035-release-4-0-closure.rst)). Before that, release 1.0 was signed off by run R34, 1.1 by R42,
+2.0 by R47, 3.0 by R54, 3.1 and 3.2 by R59, and releases 1.0 to 3.2 together by R67.
 
 [The release notes](doc/release_notes.rst) give each release's changes, runs, figures and weaknesses.
 
@@ -107,7 +107,8 @@ runs the sign-off command on all thirteen levels in five lanes (1.0 and 1.1, 2.0
 and 5.0), then every check of the project's own on releases 1.0 to 5.0 in six lanes with the extra
 testbench and the spare check, collects the hand-off of releases 2.0 to 5.0 and draws the layout pictures. It fails at the end if any
 step failed, and is not part of CI. From a clean clone of `6d4736e`, with nothing else running, it took
-135 minutes for twelve levels (run R79). `make layout-digests` then compares the final DEF and GDS of every level with
+135 minutes for twelve levels (run R79), and from a clean clone of `2ec6413` 121 minutes for thirteen
+(run R90). `make layout-digests` then compares the final DEF and GDS of every level with
 `runs/layout_digests.txt`.
 
     make handoff-4.0 handoff-5.0
