@@ -4,6 +4,7 @@ module elastic_fifo_write
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    clear,               // reset of the write domain, on this clock
   input  logic                    flush_done,          // write-clock side out of reset, synchronized
   input  logic                    beat_valid,
   input  logic [31:0]             low_word,
@@ -59,6 +60,11 @@ module elastic_fifo_write
       write_gray_q <= '0;
       high_pending_q <= 1'b0;
       ready_q <= 1'b0;
+    end else if (clear) begin
+      write_count_q <= '0;
+      write_gray_q <= '0;
+      high_pending_q <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       write_count_q <= write_count_next;
       write_gray_q <= binary_to_gray(write_count_next);
@@ -71,7 +77,7 @@ module elastic_fifo_write
   assign write_pointer_gray = write_gray_q;
 
   // CHECKS
-  no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+  no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n || clear)
     write_enable |-> ((write_count_q - read_count) < POINTER_BITS'(wf_pkg::FIFO_DEPTH)));
 
 endmodule

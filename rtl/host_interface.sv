@@ -2,7 +2,8 @@
 module host_interface (
   input  logic         host_clk,
   input  logic         host_reset_n,
-  input  logic         host_any_reset_n,
+  input  logic         write_clear,
+  input  logic         ports_open,
   input  logic [63:0]  s_axis_tdata,
   input  logic [3:0]   s_axis_tdest,
   input  logic         s_axis_tuser,
@@ -50,8 +51,10 @@ module host_interface (
   // track has room, so that no beat is taken while a flush is under way.
   logic flushed_q;
 
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      flushed_q <= 1'b0;
+    end else if (write_clear) begin
       flushed_q <= 1'b0;
     end else if (&part_in_ready) begin
       flushed_q <= 1'b1;
@@ -60,6 +63,7 @@ module host_interface (
 
   // INGRESS SKID
   logic        head_valid;
+  logic        spare_valid;
   logic        head_take;
   logic [63:0] head_data;
   logic [3:0]  head_dest;
@@ -70,12 +74,14 @@ module host_interface (
     .WIDTH(BEAT_BITS)
   ) u_skid (
     .clk(host_clk),
-    .rst_n(host_any_reset_n),
-    .enable(flushed_q),
+    .rst_n(host_reset_n),
+    .enable(flushed_q && !write_clear),
+    .open(ports_open),
     .s_valid(s_axis_tvalid),
     .s_ready(s_axis_tready),
     .s_data({s_axis_tlast, s_axis_tuser, s_axis_tdest, s_axis_tdata}),
     .m_valid(head_valid),
+    .m_spare_valid(spare_valid),
     .m_ready(head_take),
     .m_data({head_last, head_user, head_dest, head_data})
   );
@@ -108,6 +114,29 @@ module host_interface (
                          && ((running && (trim_address || (table_address && (address[6] == band_in_use))))
                              || (changing && table_address));
 
+  // BEATS HELD THROUGH A RESET
+  // A reset of the write domain keeps the beats that the port took before it, in order, and the parser
+  // holds them until the flush is over. The configuration writes among them are then carried out, and
+  // the data beats, commands and reads are dropped.
+  logic [1:0] held_q;
+  logic       held;
+  logic       kept_beat;
+  logic       drop_beat;
+
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      held_q <= '0;
+    end else if (write_clear) begin
+      held_q <= 2'(head_valid) + 2'(spare_valid);
+    end else if (head_take && held) begin
+      held_q <= held_q - 1'b1;
+    end
+  end
+
+  assign held = held_q != '0;
+  assign kept_beat = head_user && is_write && !(is_global && (address == REG_COMMAND));
+  assign drop_beat = held && !kept_beat;
+
   // BEAT ACCEPTANCE
   // A data beat waits while a stop drains, until its track has room, and for one cycle after
   // a beat to the same track, because a partition takes one beat per track every second cycle.
@@ -129,21 +158,33 @@ module host_interface (
   assign command_wait = is_global && (address == REG_COMMAND) && command_settling;
   assign repeat_track = part_in_valid_q[head_partition] && (track_q == head_track);
   assign data_go = !stopping && part_in_ready[head_dest] && !repeat_track;
-  assign head_take = head_valid && (head_user ? (is_write ? !command_wait : !return_full) : data_go);
+  assign head_take = head_valid && flushed_q && !write_clear
+                     && (drop_beat || (head_user ? (is_write ? !command_wait : !return_full) : data_go));
 
-  assign send_data = head_take && !head_user;
-  assign send_config = head_take && head_user && !is_global && !track_refused;
-  assign global_write = head_take && head_user && is_global && is_write;
-  assign read_issue = head_take && head_user && !is_write;
+  assign send_data = head_take && !drop_beat && !head_user;
+  assign send_config = head_take && !drop_beat && head_user && !is_global && !track_refused;
+  assign global_write = head_take && !drop_beat && head_user && is_global && is_write;
+  assign read_issue = head_take && !drop_beat && head_user && !is_write;
 
   // PARTITION BUS
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  // A reset of the write domain clears the data beats in flight and lets the configuration writes land.
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
       part_in_valid_q <= '0;
-      part_cfg_valid_q <= '0;
+    end else if (write_clear) begin
+      part_in_valid_q <= '0;
     end else begin
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         part_in_valid_q[partition] <= send_data && (head_partition == 2'(partition));
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      part_cfg_valid_q <= '0;
+    end else begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
         part_cfg_valid_q[partition] <= send_config && (head_partition == 2'(partition));
       end
     end
@@ -172,11 +213,11 @@ module host_interface (
   host_registers u_registers (
     .host_clk(host_clk),
     .host_reset_n(host_reset_n),
-    .host_any_reset_n(host_any_reset_n),
+    .write_clear(write_clear),
     .write_valid(global_write),
     .write_address(address),
     .write_data(head_data[31:0]),
-    .track_write_refused(head_take && head_user && !is_global && track_refused),
+    .track_write_refused(head_take && !drop_beat && head_user && !is_global && track_refused),
     .read_address(data_q[CFG_ADDRESS_LSB +: 8]),
     .read_data(global_value),
     .running(running),
@@ -206,8 +247,10 @@ module host_interface (
   logic [VALUE_BITS-1:0] track_value;
   logic [REPLY_BITS-1:0] reply_data;
 
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      read_valid_q <= '0;
+    end else if (write_clear) begin
       read_valid_q <= '0;
     end else begin
       read_valid_q <= {read_valid_q[READ_STAGES-1:1], read_issue};
@@ -238,7 +281,9 @@ module host_interface (
     .WIDTH(REPLY_BITS)
   ) u_return (
     .clk(host_clk),
-    .rst_n(host_any_reset_n),
+    .rst_n(host_reset_n),
+    .clear(write_clear),
+    .open(ports_open),
     .reserve(read_issue),
     .full(return_full),
     .push(read_valid_q[READ_STAGES]),
@@ -254,7 +299,7 @@ module host_interface (
 
   // CHECKS
   // The tables and trims cross to the write clock as static values, which rests on this rule.
-  no_write_in_use : assert property (@(posedge host_clk) disable iff (!host_any_reset_n)
+  no_write_in_use : assert property (@(posedge host_clk) disable iff (!host_reset_n || write_clear)
     (send_config && is_write) |-> !((running && (trim_address || (table_address && (address[6] == band_in_use))))
                                     || (changing && table_address)));
 

@@ -1,8 +1,8 @@
 // Global registers, run flags and the host ends of the sequencer crossings.
 module host_registers (
   input  logic                          host_clk,
-  input  logic                          host_reset_n,       // host reset only
-  input  logic                          host_any_reset_n,   // either reset
+  input  logic                          host_reset_n,
+  input  logic                          write_clear,        // reset of the write domain, on this clock
   input  logic                          write_valid,
   input  logic [7:0]                    write_address,
   input  logic [31:0]                   write_data,
@@ -37,8 +37,12 @@ module host_registers (
   localparam logic [15:0] INTERVAL_RESET = 16'd1;
 
   // EVENTS FROM THE SEQUENCER
+  // A reset of the write domain empties the toggles there at any time in the host cycle. Each event is
+  // therefore taken one cycle after its edge and only outside the write clear, which starts no later
+  // than such an edge can arrive.
   logic [3:0] event_level;
   logic [3:0] event_seen_q;
+  logic [3:0] event_edge_q;
   logic [3:0] event_pulse;
   logic       stop_done;
   logic       change_done;
@@ -49,20 +53,22 @@ module host_registers (
     .WIDTH(4)
   ) u_event_sync (
     .clk(host_clk),
-    .rst_n(host_any_reset_n),
+    .rst_n(host_reset_n),
     .d(event_toggles_async),
     .q(event_level)
   );
 
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
       event_seen_q <= '0;
+      event_edge_q <= '0;
     end else begin
       event_seen_q <= event_level;
+      event_edge_q <= event_level ^ event_seen_q;
     end
   end
 
-  assign event_pulse = event_level ^ event_seen_q;
+  assign event_pulse = write_clear ? '0 : event_edge_q;
   assign stop_done = event_pulse[0];
   assign change_done = event_pulse[1];
   assign change_failed = event_pulse[2];
@@ -72,7 +78,7 @@ module host_registers (
     .WIDTH(1)
   ) u_band_sync (
     .clk(host_clk),
-    .rst_n(host_any_reset_n),
+    .rst_n(host_reset_n),
     .d(seq_band_async),
     .q(band_in_use)
   );
@@ -131,14 +137,20 @@ module host_registers (
   assign command_settling = settle_q != '0;
   assign ratios_valid = (target_q >= RATIO_HALF) && (switch_q >= RATIO_HALF) && (first_q >= RATIO_HALF);
   assign start_ok = (op == COMMAND_START) && !running && !busy;
-  assign stop_ok = (op == COMMAND_STOP) && running && !busy;
+  // A stop is taken during a change, and the sequencer carries it out once the ratio is at its goal.
+  assign stop_ok = (op == COMMAND_STOP) && running && !stopping && !command_settling;
   assign change_ok = (op == COMMAND_CHANGE) && !busy && ratios_valid;
   assign accept = command_write && (start_ok || stop_ok || change_ok);
   assign command_refused = command_write && (op != 2'd0) && !(start_ok || stop_ok || change_ok);
 
   // RUN FLAGS
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      running <= 1'b0;
+      stopping <= 1'b0;
+      changing <= 1'b0;
+      settle_q <= '0;
+    end else if (write_clear) begin
       running <= 1'b0;
       stopping <= 1'b0;
       changing <= 1'b0;
@@ -170,8 +182,10 @@ module host_registers (
   // COMMAND TO THE SEQUENCER
   // The change parameters are copied when a change is accepted, so register writes after it
   // never move data that the sequencer may still be sampling.
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      cmd_toggle <= 1'b0;
+    end else if (write_clear) begin
       cmd_toggle <= 1'b0;
     end else if (accept) begin
       cmd_toggle <= !cmd_toggle;

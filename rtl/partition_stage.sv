@@ -1,7 +1,8 @@
 // Register stage at the west edge of one partition, one register each way.
 module partition_stage (
   input  logic                          host_clk,
-  input  logic                          host_any_reset_n,
+  input  logic                          host_reset_n,
+  input  logic                          write_clear,
   input  logic                          parser_in_valid,
   input  logic [1:0]                    parser_in_track,
   input  logic [63:0]                   parser_in_data,
@@ -30,12 +31,21 @@ module partition_stage (
   logic [VALUE_BITS-1:0] rdata_q;
 
   // TOWARD THE PARTITION
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  // A reset of the write domain drops the data beat in flight and lets a configuration write land.
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
       in_valid_q <= 1'b0;
-      cfg_valid_q <= 1'b0;
+    end else if (write_clear) begin
+      in_valid_q <= 1'b0;
     end else begin
       in_valid_q <= parser_in_valid;
+    end
+  end
+
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      cfg_valid_q <= 1'b0;
+    end else begin
       cfg_valid_q <= parser_cfg_valid;
     end
   end
@@ -57,8 +67,10 @@ module partition_stage (
 
   // TOWARD THE PARSER
   // Track registers read back zero above their value bits, so only those are carried.
-  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-    if (!host_any_reset_n) begin
+  always_ff @(posedge host_clk or negedge host_reset_n) begin
+    if (!host_reset_n) begin
+      in_ready_q <= '0;
+    end else if (write_clear) begin
       in_ready_q <= '0;
     end else begin
       in_ready_q <= in_ready;

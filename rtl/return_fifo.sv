@@ -4,6 +4,8 @@ module return_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
+  input  logic             open,           // asynchronous gate of the valid toward the receiver
   input  logic             reserve,        // read accepted, reply follows later
   output logic             full,           // eight replies held or in flight
   input  logic             push,
@@ -40,7 +42,7 @@ module return_fifo #(
     return pointer + 1'b1;
   endfunction
 
-  assign taken = valid_q && m_axis_tready;
+  assign taken = valid_q && open && m_axis_tready;
   assign pop = (!valid_q || taken) && (count_q != '0);
 
   // CREDITS
@@ -48,6 +50,8 @@ module return_fifo #(
   // still in the read pipeline always find room.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      credits_q <= '0;
+    end else if (clear) begin
       credits_q <= '0;
     end else if (reserve && !taken) begin
       credits_q <= credits_q + 1'b1;
@@ -67,6 +71,10 @@ module return_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      count_q <= '0;
+    end else if (clear) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
@@ -101,6 +109,8 @@ module return_fifo #(
       valid_q <= 1'b0;
       last_q <= 1'b0;
       data_q <= '0;
+    end else if (clear) begin
+      valid_q <= 1'b0;
     end else begin
       valid_q <= pop || (valid_q && !taken);
       if (pop) begin
@@ -111,12 +121,12 @@ module return_fifo #(
 
   assign m_axis_tdata = data_q;
   assign m_axis_tlast = last_q;
-  assign m_axis_tvalid = valid_q;
+  assign m_axis_tvalid = valid_q && open;
 
   // CHECKS
-  no_reserve_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+  no_reserve_when_full : assert property (@(posedge clk) disable iff (!rst_n || clear)
     !(reserve && full));
-  no_push_without_room : assert property (@(posedge clk) disable iff (!rst_n)
+  no_push_without_room : assert property (@(posedge clk) disable iff (!rst_n || clear)
     !(push && !pop && (count_q == COUNT_BITS'(ENTRIES))));
 
 endmodule

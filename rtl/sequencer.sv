@@ -116,8 +116,13 @@ module sequencer (
   logic [RATIO_BITS-1:0] first_q;
   logic                  band_target_q;
 
-  // Commands come only in STEADY, since the host refuses them during a stop or a change.
+  // Starts and changes come only in STEADY, since the host refuses them during a stop or a change. A stop
+  // can come during a change and waits until the ramp is over.
+  logic stop_pending_q;
+  logic stop_request;
+
   assign cmd_accept = cmd_event && (state_q == STEADY);
+  assign stop_request = stop_pending_q || (cmd_event && (cmd_op == COMMAND_STOP));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,6 +197,7 @@ module sequencer (
   logic                  running_q;
   logic                  armed_q;
   logic                  steer_q;
+  logic                  steer_pending_q;
   logic                  stalled_q;
   logic                  select_q;
   logic [RATIO_BITS-1:0] seq_ratio_q;
@@ -202,6 +208,10 @@ module sequencer (
   logic                  running_next;
   logic                  armed_next;
   logic                  steer_next;
+  logic                  steer_pending_next;
+  logic                  stop_pending_next;
+  logic                  steering;
+  logic                  steer_over;
   logic                  band_pending_next;
   logic [RATIO_BITS-1:0] remaining_next;
   logic                  rising_next;
@@ -220,6 +230,8 @@ module sequencer (
     running_next = running_q;
     armed_next = armed_q;
     steer_next = steer_q;
+    steer_pending_next = steer_pending_q;
+    stop_pending_next = stop_request;
     band_pending_next = band_pending_q;
     remaining_next = remaining_q;
     rising_next = rising_q;
@@ -229,14 +241,32 @@ module sequencer (
     count_next = '0;
     event_flip = '0;
 
+    // The phase holds still at 0.5, so it is tested there; the first entry into the window
+    // at 0.5 + 1/256 sets 0.5 again. A stop taken while steering lets it go on through its fill and
+    // drain, which run without stalls, and the change is reported before the stop.
+    steering = (state_q == STEER) || steer_pending_q;
+    steer_over = 1'b0;
+    if (steering) begin
+      if (!steer_q && phase_in_window) begin
+        event_flip[1] = 1'b1;
+        steer_over = 1'b1;
+        steer_pending_next = 1'b0;
+      end else if (!steer_q) begin
+        steer_next = 1'b1;
+      end else if (phase_in_window) begin
+        steer_next = 1'b0;
+      end
+    end
+
     case (state_q)
       STEADY: begin
-        if (cmd_accept && cmd_op == COMMAND_START) begin
-          armed_next = 1'b1;
-        end else if (cmd_accept && cmd_op == COMMAND_STOP) begin
+        if (stop_request) begin
           running_next = 1'b1;
           armed_next = 1'b0;
+          stop_pending_next = 1'b0;
           state_next = STOP_SETTLE;
+        end else if (cmd_accept && cmd_op == COMMAND_START) begin
+          armed_next = 1'b1;
         end else if (cmd_accept && cmd_op == COMMAND_CHANGE) begin
           if (cmd_band != seq_band_q) begin
             band_pending_next = 1'b1;
@@ -268,10 +298,12 @@ module sequencer (
 
       STOP_DRAIN: begin
         count_next = count_q + 16'(shadow_cells);
-        if (count_next >= 16'(DRAIN_CELLS)) begin
+        if (count_next >= 16'(DRAIN_CELLS) && (!steer_pending_q || steer_over)) begin
           count_next = '0;
           running_next = 1'b0;
           state_next = STOP_FLUSH;
+        end else if (count_next >= 16'(DRAIN_CELLS)) begin
+          count_next = 16'(DRAIN_CELLS);
         end
       end
 
@@ -310,16 +342,13 @@ module sequencer (
         end
       end
 
-      // The phase holds still at 0.5, so it is tested there; the first entry into the window
-      // at 0.5 + 1/256 sets 0.5 again.
       STEER: begin
-        if (!steer_q && phase_in_window) begin
-          event_flip[1] = 1'b1;
+        if (steer_over) begin
           state_next = STEADY;
-        end else if (!steer_q) begin
-          steer_next = 1'b1;
-        end else if (phase_in_window) begin
-          steer_next = 1'b0;
+        end else if (stop_request) begin
+          steer_pending_next = 1'b1;
+          stop_pending_next = 1'b0;
+          state_next = STOP_SETTLE;
         end
       end
 
@@ -390,6 +419,8 @@ module sequencer (
       running_q <= 1'b0;
       armed_q <= 1'b0;
       steer_q <= 1'b0;
+      steer_pending_q <= 1'b0;
+      stop_pending_q <= 1'b0;
       band_pending_q <= 1'b0;
       select_q <= 1'b0;
       ratio_q <= RATIO_HALF;
@@ -406,6 +437,8 @@ module sequencer (
       running_q <= running_next;
       armed_q <= armed_next;
       steer_q <= steer_next;
+      steer_pending_q <= steer_pending_next;
+      stop_pending_q <= stop_pending_next;
       band_pending_q <= band_pending_next;
       select_q <= select_next;
       ratio_q <= ratio_next;

@@ -5,10 +5,12 @@ module skid_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             enable,         // sender may be accepted from the next cycle
+  input  logic             open,           // asynchronous gate of the sender's ready
   input  logic             s_valid,
   output logic             s_ready,
   input  logic [WIDTH-1:0] s_data,
   output logic             m_valid,
+  output logic             m_spare_valid,
   input  logic             m_ready,
   output logic [WIDTH-1:0] m_data
 );
@@ -22,7 +24,7 @@ module skid_buffer #(
   logic             head_free;
   logic             spare_valid_next;
 
-  assign accept = s_valid && ready_q;
+  assign accept = s_valid && ready_q && open;
   assign head_free = !head_valid_q || m_ready;
 
   // OCCUPANCY
@@ -53,8 +55,9 @@ module skid_buffer #(
     end
   end
 
-  assign s_ready = ready_q;
+  assign s_ready = ready_q && open;
   assign m_valid = head_valid_q;
+  assign m_spare_valid = spare_valid_q;
   assign m_data = head_data_q;
 
 endmodule

@@ -35,7 +35,7 @@ module track_partition #(
 
   logic        any_rst_n;
   logic        host_register_rst_n;
-  logic        host_fifo_rst_n;
+  logic        host_fifo_clear;
   logic        write_rst_n;
   logic        flush_done;
   logic [31:0] high_word_q;
@@ -46,7 +46,9 @@ module track_partition #(
   logic [TRACKS*2-1:0]                                      stream_take;
 
   // RESETS
-  // Either raw reset flushes the FIFOs, so both FIFO sides take their AND. Tables and trims see the host reset alone.
+  // Either raw reset flushes the FIFOs. The host side is cleared at once by the host reset and on its clock
+  // by the write reset, so that in_ready, which the top's parser takes on the host clock, never changes
+  // between two host edges. Tables and trims see the host reset alone.
   assign any_rst_n = host_rst_n & wclk_rst_n;
 
   reset_sync u_host_register_reset (
@@ -56,11 +58,11 @@ module track_partition #(
     .rst_n_out (host_register_rst_n)
   );
 
-  reset_sync u_host_fifo_reset (
-    .clk       (host_clk),
-    .rst_n_in  (any_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (host_fifo_rst_n)
+  write_reset_clear u_host_fifo_clear (
+    .clk         (host_clk),
+    .rst_n       (host_register_rst_n),
+    .write_rst_n (wclk_rst_n),
+    .clear       (host_fifo_clear)
   );
 
   reset_sync u_write_reset (
@@ -75,7 +77,7 @@ module track_partition #(
     .WIDTH (1)
   ) u_flush_sync (
     .clk   (host_clk),
-    .rst_n (host_fifo_rst_n),
+    .rst_n (host_register_rst_n),
     .d     (write_rst_n),
     .q     (flush_done)
   );
@@ -99,7 +101,8 @@ module track_partition #(
 
     elastic_fifo_write u_write (
       .clk                (host_clk),
-      .rst_n              (host_fifo_rst_n),
+      .rst_n              (host_register_rst_n),
+      .clear              (host_fifo_clear),
       .flush_done         (flush_done),
       .beat_valid         (in_valid & (in_track == t)),
       .low_word           (in_data[31:0]),

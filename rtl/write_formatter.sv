@@ -94,10 +94,14 @@ module write_formatter (
   );
 
   // RESETS
-  // Either reset clears the write domain, the mux sides and every crossing end on the host side.
+  // Either reset clears the write domain and the mux sides. The host side is cleared at once by its own
+  // reset alone, and on its clock by a reset of the write domain, so that the registers that the write
+  // reset keeps never take data or an enable from one that it clears at an arbitrary time. The watchdog
+  // crosses only toward the write domain and keeps the asynchronous clear of both resets.
   logic any_reset_n;
   logic host_reset_n;
   logic host_any_reset_n;
+  logic host_write_clear;
   logic write_reset_n;
 
   assign any_reset_n = host_rst_n && wclk_rst_n;
@@ -114,6 +118,13 @@ module write_formatter (
     .rst_n_in  (any_reset_n),
     .test_mode (test_mode),
     .rst_n_out (host_any_reset_n)
+  );
+
+  write_reset_clear u_host_write_clear (
+    .clk         (host_clock),
+    .rst_n       (host_reset_n),
+    .write_rst_n (wclk_rst_n),
+    .clear       (host_write_clear)
   );
 
   reset_sync u_write_reset_sync (
@@ -160,7 +171,8 @@ module write_formatter (
   host_interface u_host_interface (
     .host_clk            (host_clock),
     .host_reset_n        (host_reset_n),
-    .host_any_reset_n    (host_any_reset_n),
+    .write_clear         (host_write_clear),
+    .ports_open          (any_reset_n),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tdest        (s_axis_tdest),
     .s_axis_tuser        (s_axis_tuser),
@@ -257,7 +269,8 @@ module write_formatter (
 
   partition_stage u_partition_stage_0 (
     .host_clk         (host_clock),
-    .host_any_reset_n (host_any_reset_n),
+    .host_reset_n     (host_reset_n),
+    .write_clear      (host_write_clear),
     .parser_in_valid  (part_in_valid[0]),
     .parser_in_track  (part_in_track),
     .parser_in_data   (part_in_data),
@@ -321,7 +334,8 @@ module write_formatter (
 
   partition_stage u_partition_stage_1 (
     .host_clk         (host_clock),
-    .host_any_reset_n (host_any_reset_n),
+    .host_reset_n     (host_reset_n),
+    .write_clear      (host_write_clear),
     .parser_in_valid  (part_in_valid[1]),
     .parser_in_track  (part_in_track),
     .parser_in_data   (part_in_data),
@@ -385,7 +399,8 @@ module write_formatter (
 
   partition_stage u_partition_stage_2 (
     .host_clk         (host_clock),
-    .host_any_reset_n (host_any_reset_n),
+    .host_reset_n     (host_reset_n),
+    .write_clear      (host_write_clear),
     .parser_in_valid  (part_in_valid[2]),
     .parser_in_track  (part_in_track),
     .parser_in_data   (part_in_data),
@@ -449,7 +464,8 @@ module write_formatter (
 
   partition_stage u_partition_stage_3 (
     .host_clk         (host_clock),
-    .host_any_reset_n (host_any_reset_n),
+    .host_reset_n     (host_reset_n),
+    .write_clear      (host_write_clear),
     .parser_in_valid  (part_in_valid[3]),
     .parser_in_track  (part_in_track),
     .parser_in_data   (part_in_data),

@@ -1,6 +1,6 @@
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
-@@ -186,8 +186,9 @@
+@@ -191,8 +191,9 @@
    assign last_step = (remaining_q <= step_q) || (step_q == '0);
    assign ratio_stepped = rising_q ? ratio_q + step_q : ratio_q - step_q;
  

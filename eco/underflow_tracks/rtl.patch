@@ -1,6 +1,6 @@
 --- a/rtl/host_interface.sv
 +++ b/rtl/host_interface.sv
-@@ -33,7 +33,10 @@
+@@ -34,7 +34,10 @@
    output logic         cmd_band,
    input  logic         seq_band_async,
    input  logic         seq_run_async,
@@ -12,7 +12,7 @@
  );
  
    import wf_pkg::*;
-@@ -193,7 +196,10 @@
+@@ -234,7 +237,10 @@
      .cmd_first(cmd_first),
      .cmd_band(cmd_band),
      .seq_band_async(seq_band_async),
@@ -38,15 +38,17 @@
  );
  
    import wf_pkg::*;
-@@ -226,6 +229,48 @@
+@@ -240,6 +243,52 @@
      end
    end
  
 +  // UNDERFLOW TRACKS
 +  // The flags are held on the write side from the request's toggle until this acknowledge returns,
 +  // so they are still when read. The request takes one register more than the underflow event, so
-+  // that STATUS.underflow is set first even where the two crossings' delays differ by a cycle.
++  // that STATUS.underflow is set first even where the two crossings' delays differ by a cycle, and it
++  // is taken only outside the write clear, as the events are.
 +  logic              underflow_request;
++  logic              underflow_delay_q;
 +  logic              underflow_request_q;
 +  logic              underflow_seen_q;
 +  logic [TRACKS-1:0] underflow_tracks_q;
@@ -57,23 +59,25 @@
 +    .WIDTH(1)
 +  ) u_underflow_sync (
 +    .clk(host_clk),
-+    .rst_n(host_any_reset_n),
++    .rst_n(host_reset_n),
 +    .d(underflow_request_async),
 +    .q(underflow_request)
 +  );
 +
-+  always_ff @(posedge host_clk or negedge host_any_reset_n) begin
-+    if (!host_any_reset_n) begin
++  always_ff @(posedge host_clk or negedge host_reset_n) begin
++    if (!host_reset_n) begin
++      underflow_delay_q <= 1'b0;
 +      underflow_request_q <= 1'b0;
 +      underflow_seen_q <= 1'b0;
 +    end else begin
-+      underflow_request_q <= underflow_request;
++      underflow_delay_q <= underflow_request;
++      underflow_request_q <= underflow_delay_q;
 +      underflow_seen_q <= underflow_request_q;
 +    end
 +  end
 +
 +  assign underflow_acknowledge = underflow_seen_q;
-+  assign underflow_tracks_set = (underflow_request_q != underflow_seen_q) ? underflow_flags_async : '0;
++  assign underflow_tracks_set = ((underflow_request_q != underflow_seen_q) && !write_clear) ? underflow_flags_async : '0;
 +  assign underflow_tracks_clear = (write_valid && (write_address == REG_UNDERFLOW_TRACKS)) ? write_data[TRACKS-1:0] : '0;
 +
 +  always_ff @(posedge host_clk or negedge host_reset_n) begin
@@ -87,7 +91,7 @@
    // READ
    always_comb begin
      read_data = '0;
-@@ -237,6 +282,7 @@
+@@ -251,6 +300,7 @@
        REG_CHANGE_SWITCH: read_data = switch_q;
        REG_CHANGE_FIRST: read_data = first_q;
        REG_CHANGE_BAND: read_data[0] = band_q;
@@ -107,7 +111,7 @@
  );
  
    import wf_pkg::*;
-@@ -426,5 +427,6 @@
+@@ -459,5 +460,6 @@
    assign seq_band = seq_band_q;
    assign seq_run = seq_run_q;
    assign event_toggles = event_toggles_q;
@@ -182,7 +186,7 @@
    localparam logic [1:0] COMMAND_START = 2'd1;
 --- a/rtl/write_formatter.sv
 +++ b/rtl/write_formatter.sv
-@@ -156,6 +156,9 @@
+@@ -167,6 +167,9 @@
    logic                                sequencer_band;
    logic                                sequencer_run;
    logic [3:0]                          event_toggles;
@@ -192,7 +196,7 @@
  
    host_interface u_host_interface (
      .host_clk            (host_clock),
-@@ -191,7 +194,10 @@
+@@ -203,7 +206,10 @@
      .cmd_band            (cmd_band),
      .seq_band_async      (sequencer_band),
      .seq_run_async       (sequencer_run),
@@ -204,7 +208,7 @@
    );
  
    // SEQUENCER
-@@ -199,6 +205,7 @@
+@@ -211,6 +217,7 @@
    logic [TRACKS-1:0] track_low;
    logic              switch_done_toggle;
    logic              switch_failed_toggle;
@@ -212,7 +216,7 @@
  
    sequencer u_sequencer (
      .clk                        (write_clock),
-@@ -219,7 +226,18 @@
+@@ -231,7 +238,18 @@
      .seq_ratio                  (sequencer_ratio),
      .seq_band                   (sequencer_band),
      .seq_run                    (sequencer_run),
