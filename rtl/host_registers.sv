@@ -38,8 +38,8 @@ module host_registers (
 
   // EVENTS FROM THE SEQUENCER
   // A reset of the write domain empties the toggles there at any time in the host cycle. Each event is
-  // therefore taken one cycle after its edge and only outside the write clear, which starts no later
-  // than such an edge can arrive.
+  // therefore taken one cycle after its edge and only outside the write clear, which comes through a
+  // synchronizer of the same reset at most one cycle behind the edge.
   logic [3:0] event_level;
   logic [3:0] event_seen_q;
   logic [3:0] event_edge_q;

@@ -46,9 +46,9 @@ module track_partition #(
   logic [TRACKS*2-1:0]                                      stream_take;
 
   // RESETS
-  // Either raw reset flushes the FIFOs. The host side is cleared at once by the host reset and on its clock
-  // by the write reset, so that in_ready, which the top's parser takes on the host clock, never changes
-  // between two host edges. Tables and trims see the host reset alone.
+  // Either raw reset flushes the FIFOs. The host side is cleared at once by the host reset, and on its clock
+  // until the write side has left reset, so that in_ready, which the top's parser takes on the host clock,
+  // never changes between two host edges. Tables and trims see the host reset alone.
   assign any_rst_n = host_rst_n & wclk_rst_n;
 
   reset_sync u_host_register_reset (
@@ -56,13 +56,6 @@ module track_partition #(
     .rst_n_in  (host_rst_n),
     .test_mode (test_mode),
     .rst_n_out (host_register_rst_n)
-  );
-
-  write_reset_clear u_host_fifo_clear (
-    .clk         (host_clk),
-    .rst_n       (host_register_rst_n),
-    .write_rst_n (wclk_rst_n),
-    .clear       (host_fifo_clear)
   );
 
   reset_sync u_write_reset (
@@ -81,6 +74,8 @@ module track_partition #(
     .d     (write_rst_n),
     .q     (flush_done)
   );
+
+  assign host_fifo_clear = !flush_done;
 
   // INGRESS
   // One register holds the high word for every track, because at most one beat arrives per cycle.

@@ -95,12 +95,13 @@ module write_formatter (
 
   // RESETS
   // Either reset clears the write domain and the mux sides. The host side is cleared at once by its own
-  // reset alone, and on its clock by a reset of the write domain, so that the registers that the write
-  // reset keeps never take data or an enable from one that it clears at an arbitrary time. The watchdog
-  // crosses only toward the write domain and keeps the asynchronous clear of both resets.
+  // reset alone, and on its clock while the write domain is in reset, so that the registers that the
+  // write reset keeps never take data or an enable from one that it clears at an arbitrary time. The
+  // watchdog crosses only toward the write domain and keeps the asynchronous clear of both resets.
   logic any_reset_n;
   logic host_reset_n;
   logic host_any_reset_n;
+  logic host_write_ready;
   logic host_write_clear;
   logic write_reset_n;
 
@@ -120,19 +121,23 @@ module write_formatter (
     .rst_n_out (host_any_reset_n)
   );
 
-  write_reset_clear u_host_write_clear (
-    .clk         (host_clock),
-    .rst_n       (host_reset_n),
-    .write_rst_n (wclk_rst_n),
-    .clear       (host_write_clear)
-  );
-
   reset_sync u_write_reset_sync (
     .clk       (write_clock),
     .rst_n_in  (any_reset_n),
     .test_mode (test_mode),
     .rst_n_out (write_reset_n)
   );
+
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_host_write_sync (
+    .clk   (host_clock),
+    .rst_n (host_reset_n),
+    .d     (write_reset_n),
+    .q     (host_write_ready)
+  );
+
+  assign host_write_clear = !host_write_ready;
 
   reset_sync u_side_a_reset_sync (
     .clk       (source_a_clock),

@@ -99,6 +99,19 @@ modes = ["band_a", "band_b"]
 reason = "raw asynchronous resets passed to the partitions, which synchronize them to each of their clocks and are checked so at their own sign-off"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_write_reset_sync.stage2_q"]
+to = ["u_host_write_sync.stage1_q"]
+reason = "the write domain's reset, taken by a two-flop synchronizer on the host clock whose output clears the host side on that clock"
+
+[[crossing]]
+scheme = "other"
+from = ["host_rst_n", "wclk_rst_n"]
+to = ["u_host_interface.u_skid.*", "u_host_interface.u_return.*"]
+modes = ["band_a", "band_b"]
+reason = "raw resets gating the ingress ready and the return valid, so that both ports fall at once with either reset; the registers reached take only whether the beat or reply of that cycle passed the port, as the port showed it"
+
+[[crossing]]
 scheme = "reset"
 from = ["host_rst_n", "wclk_rst_n"]
 modes = ["band_a", "band_b"]

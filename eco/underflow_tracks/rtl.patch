@@ -186,7 +186,7 @@
    localparam logic [1:0] COMMAND_START = 2'd1;
 --- a/rtl/write_formatter.sv
 +++ b/rtl/write_formatter.sv
-@@ -167,6 +167,9 @@
+@@ -172,6 +172,9 @@
    logic                                sequencer_band;
    logic                                sequencer_run;
    logic [3:0]                          event_toggles;
@@ -196,7 +196,7 @@
  
    host_interface u_host_interface (
      .host_clk            (host_clock),
-@@ -203,7 +206,10 @@
+@@ -208,7 +211,10 @@
      .cmd_band            (cmd_band),
      .seq_band_async      (sequencer_band),
      .seq_run_async       (sequencer_run),
@@ -208,7 +208,7 @@
    );
  
    // SEQUENCER
-@@ -211,6 +217,7 @@
+@@ -216,6 +222,7 @@
    logic [TRACKS-1:0] track_low;
    logic              switch_done_toggle;
    logic              switch_failed_toggle;
@@ -216,7 +216,7 @@
  
    sequencer u_sequencer (
      .clk                        (write_clock),
-@@ -231,7 +238,18 @@
+@@ -236,7 +243,18 @@
      .seq_ratio                  (sequencer_ratio),
      .seq_band                   (sequencer_band),
      .seq_run                    (sequencer_run),
