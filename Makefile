@@ -80,8 +80,8 @@ help:
 	@echo "  handoff-1.1               the same of release 1.1 (the 1.0 partition and the ECO top) in $(BUILD)/handoff_1_1"
 	@echo "  handoff-collect           the same views of the build folder as it stands (release 1.0)"
 	@echo "  eco1-src, eco1-synth      the sources of revision 1.1 patched from eco/, and their synthesis"
-	@echo "  eco1-patch, eco1-route    the functional patch, and the released top with it routed in"
-	@echo "  eco1                      the ECO top through repair, final database, GDS and views"
+	@echo "  eco1-route                the 1.1 top through detailed routing"
+	@echo "  eco1                      the 1.1 top to its final database, GDS and views"
 	@echo "  eco1-signoff, eco1-checks the sign-off command and the project's checks on release 1.1"
 	@echo "  low-power-src, low-power  the sources of revision 2.0, and both levels of release 2.0 to GDS and views"
 	@echo "  low-power-signoff         the sign-off command on both levels of release 2.0"
@@ -117,6 +117,8 @@ help:
 	@echo "  equivalence               the placed partition netlist against its RTL"
 	@echo "  cell-count                placed cells of each level by class, and of the whole design"
 	@echo "  checks, check-cases       the project's own checks, and each on its bad input"
+	@echo "  check-reset-paths         kept registers of releases 1.0 to 4.0 against registers that the write reset clears"
+	@echo "  check-reset-paths-case    the check must fail on tests/cases/reset_paths/stage_write_reset.sed"
 	@echo "  check-extra               the extra testbench on the 2.0 RTL and synthesized netlists, and its"
 	@echo "                            checker in the locked bench's runs on the 2.0 RTL"
 	@echo "  check-extra-mutants       the extra testbench must fail on each mutant in tests/mutants"
@@ -337,3 +339,4 @@ FORCE:
 include tools/checks.mk
 include scripts/checks.mk
 include scripts/cells.mk
+include scripts/reset_paths.mk

@@ -1,6 +1,7 @@
-# ECO 1: UNDERFLOW_TRACKS on the routed top of release 1.0
+# Release 1.1: UNDERFLOW_TRACKS, the top of revision 1.1 laid out by the flow
+# of the 1.0 top
 # The patches in eco/underflow_tracks are applied to a copy of rtl/ and tb/,
-# which the ECO's synthesis and sign-off configuration read. The 1.0 sources
+# which the level's synthesis and sign-off configuration read. The 1.0 sources
 # and scripts are not touched, so the 1.0 databases rebuild as they were.
 ECO1 := $(TOP)_eco1
 ECO1_DIR := $(BUILD)/$(ECO1)
@@ -29,7 +30,6 @@ $(ECO1_SRC)/applied: $(ECO1_SRC).sum
 eco1-src: $(ECO1_SRC)/applied
 
 # SYNTHESIS OF THE PATCHED RTL
-# The reference for equivalence, and the netlist from which the patch is taken
 $(ECO1_DIR)/synth.sum: $(ECO1_SRC)/applied $(SDC_FILES_$(TOP)) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(ECO1_SRC)/rtl/*.sv $(SDC_FILES_$(TOP)) tools/synth.tcl tools/tools.mk,$(BLACKBOXES_$(TOP)) $(SDC_$(TOP)))
 
@@ -42,36 +42,13 @@ $(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.sum
 
 eco1-synth: $(ECO1_DIR)/synth.v
 
-# PATCH
-# Cells and connections that take the released top's netlist to the patched
-# one, found by function so that only new and changed logic is brought in
-$(ECO1_DIR)/patch.tcl: $(BUILD)/$(TOP)/synth.v $(ECO1_DIR)/synth.v scripts/eco_patch.py $(MACRO_LIBS_$(TOP)_slow)
-	@echo "patch of $(ECO1)"
-	@python3 scripts/eco_patch.py --old $(BUILD)/$(TOP)/synth.v --new $(ECO1_DIR)/synth.v \
-		--lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS_$(TOP)_slow)) --prefix eco1_ --out $@ \
-		> $(ECO1_DIR)/patch.log || { cat $(ECO1_DIR)/patch.log; exit 1; }
-	@cat $(ECO1_DIR)/patch.log
-
 # LAYOUT
-# The patch goes into the released routed database and is routed there. Its
-# result takes the place of the routed database for the flow's own ECO and
-# final stages, which repair every mode and corner and write the views.
-ECO1_FLOW_DIR := flow/$(ECO1)
+# Every stage of the 1.0 top's flow, with its settings, on the netlist of
+# revision 1.1. The functional ECO that once made this level on the routed 1.0
+# top (scripts/eco_patch.py, flow/functional_eco.tcl) is not part of the build.
 MACRO_LEFS_$(ECO1) := $(MACRO_LEFS_$(TOP))
-ECO1_START := $(BUILD)/$(TOP)/final.odb
 ECO1_ENV = LEVEL=$(TOP) BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_DIR)/synth.v SDC=$(SDC_$(TOP)) SHIFT_SDC=$(SHIFT_SDC_$(TOP)) \
 	$(call macro_env,$(TOP))
-
-$(ECO1_DIR)/detail_route.sum: $(ECO1_START) $(ECO1_DIR)/patch.tcl $(BUILD)/$(TOP)/reports/scan_chains.tsv flow/functional_eco.tcl \
-		$(wildcard $(ECO1_FLOW_DIR)/*.tcl) $(wildcard flow/$(TOP)/*.tcl) $(FLOW_COMMON) $(SDC_FILES_$(TOP)) $(MACRO_LEFS_$(TOP)) \
-		$(MACRO_LIBS_$(TOP)) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SDC_$(TOP)))
-
-$(ECO1_DIR)/detail_route.odb: $(ECO1_DIR)/detail_route.sum
-	@echo "functional eco of $(ECO1)"
-	@$(ECO1_ENV) ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1_DIR)/patch.tcl ECO_FLOW_DIR=$(ECO1_FLOW_DIR) \
-		ECO_SCAN_REPORT=$(BUILD)/$(TOP)/reports/scan_chains.tsv \
-		$(call run_stage,flow/functional_eco.tcl,$(ECO1_DIR)/functional_eco.log)
 
 define eco1_stage_rules
 $(ECO1_DIR)/$(1).sum: $(ECO1_DIR)/$(STAGE_INPUT_$(1)) flow/$(1).tcl $(wildcard flow/$(TOP)/*.tcl) $(FLOW_COMMON) $(SDC_FILES_$(TOP)) \
@@ -84,18 +61,17 @@ $(ECO1_DIR)/$(1).odb: $(ECO1_DIR)/$(1).sum
 
 eco1-$(1): $(ECO1_DIR)/$(1).odb
 endef
-$(foreach stage,eco final,$(eval $(call eco1_stage_rules,$(stage))))
+$(foreach stage,$(STAGES),$(eval $(call eco1_stage_rules,$(stage))))
 
 $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.odb flow/gds.py $(MACRO_GDS_$(TOP))
 	@echo "gds of $(ECO1)"
 	@$(call run_gds,$(ECO1_DIR)/final.def,$@,$(CELL_LEF) $(MACRO_LEFS_$(TOP)),$(CELL_GDS) $(MACRO_GDS_$(TOP)),$(ECO1_DIR)/gds.log)
 
-.PHONY: eco1-patch eco1-route eco1-gds eco1-eco eco1-final
-eco1-patch: $(ECO1_DIR)/patch.tcl
+.PHONY: eco1-route eco1-gds
 eco1-route: $(ECO1_DIR)/detail_route.odb
 eco1-gds: $(ECO1_DIR)/final.gds
 
-# VIEWS OF THE ECO TOP
+# VIEWS
 ECO1_LEF := $(ECO1_DIR)/$(TOP).lef
 ECO1_LIBS := $(foreach c,$(CORNERS),$(ECO1_DIR)/$(TOP)_$(c).lib)
 $(ECO1_DIR)/views.sum: $(ECO1_DIR)/final.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FILES_$(TOP)) FORCE

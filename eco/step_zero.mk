@@ -1,6 +1,6 @@
-# Release 3.2: a metal-only ECO on the routed top of release 3.1
+# Release 3.2: the top of revision 3.2 laid out by the flow of the 3.1 top
 # The patch in eco/step_zero is applied to a copy of the sources of revision
-# 3.0, which the ECO's synthesis, its sign-off configuration and the extra
+# 3.0, which the level's synthesis, its sign-off configuration and the extra
 # testbench read. Releases 3.0 and 3.1 keep their sources, so their databases
 # rebuild as they were.
 E32_TOP := $(TOP)_32
@@ -30,7 +30,7 @@ $(E32_SRC)/applied: $(E32_SRC).sum
 eco32-src: $(E32_SRC)/applied
 
 # SYNTHESIS OF THE PATCHED RTL
-# The reference for equivalence, at the speed grade of release 3.0
+# At the speed grade of release 3.0
 $(E32_DIR)/synth.sum: $(E32_SRC)/applied $(SDC_FILES_$(TOP)) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(E32_SRC)/rtl/*.sv $(SDC_FILES_$(TOP)) tools/synth.tcl tools/tools.mk,$(BLACKBOXES_$(TOP)) $(SDC_$(TOP)) grade $(G150_GRADE))
 
@@ -43,48 +43,33 @@ $(E32_DIR)/synth.v: $(E32_DIR)/synth.sum
 
 eco32-synth: $(E32_DIR)/synth.v
 
-# NETS THAT THE PATCH JOINS
-# Found by their function of the registers in the routed netlist of release 3.1
-E32_START := $(BUILD)/$(S31_TOP)/final
-E32_PATCH := eco/step_zero/spare_patch.tcl
-$(E32_DIR)/found_nets.tcl: $(E32_START).odb eco/step_zero/nets.txt scripts/find_nets.py $(MACRO_LIBS_$(S31_TOP)_slow)
-	@mkdir -p $(E32_DIR)
-	@echo "nets of $(E32_TOP)"
-	@python3 scripts/find_nets.py --netlist $(E32_START).v --lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS_$(S31_TOP)_slow)) \
-		--nets eco/step_zero/nets.txt --tcl $@ > $(E32_DIR)/found_nets.log || { cat $(E32_DIR)/found_nets.log; exit 1; }
-
 # LAYOUT
-# The patch takes spare cells of the routed 3.1 top and routes only the nets
-# that it touches. The flow's final stage then writes the database, netlist
-# and parasitics, with no repair between.
+# Every stage of the 3.1 top's flow, with its settings, spare clusters and the
+# pins of release 3.0, on the netlist of revision 3.2. The metal-only ECO that
+# once made this level on the routed 3.1 top (eco/step_zero/spare_patch.tcl,
+# flow/spare_eco.tcl, scripts/find_nets.py) is not part of the build.
 MACRO_LEFS_$(E32_TOP) := $(MACRO_LEFS_$(S31_TOP))
 MACRO_GDS_$(E32_TOP) := $(MACRO_GDS_$(S31_TOP))
 $(foreach c,$(CORNERS),$(eval MACRO_LIBS_$(E32_TOP)_$(c) := $(MACRO_LIBS_$(S31_TOP)_$(c))))
 MACRO_LIBS_$(E32_TOP) := $(MACRO_LIBS_$(S31_TOP))
 E32_ENV = SPEED_GRADE=$(G150_GRADE) LEVEL=$(TOP) FLOW_LEVEL=$(S31_TOP) BUILD_DIR=$(E32_DIR) NETLIST=$(E32_DIR)/synth.v \
-	SDC=$(SDC_$(TOP)) SHIFT_SDC=$(SHIFT_SDC_$(TOP)) $(call macro_env,$(S31_TOP))
+	RELEASED_PINS=$(G150_RELEASED_PINS_$(G150_TOP)) SDC=$(SDC_$(TOP)) SHIFT_SDC=$(SHIFT_SDC_$(TOP)) \
+	$(call macro_env,$(S31_TOP))
 
-$(E32_DIR)/eco.sum: $(E32_START).odb $(E32_DIR)/found_nets.tcl $(E32_PATCH) flow/spare_eco.tcl $(S31_FLOW) \
-		$(wildcard flow/$(S31_TOP)/*.tcl) $(wildcard flow/$(G150_TOP)/*.tcl) $(wildcard flow/$(TOP)/*.tcl) $(FLOW_COMMON) \
-		$(SDC_FILES_$(TOP)) $(MACRO_LEFS_$(E32_TOP)) $(MACRO_LIBS_$(E32_TOP)) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SDC_$(TOP)) grade $(G150_GRADE))
+define e32_stage_rules
+$(E32_DIR)/$(1).sum: $(E32_DIR)/$(STAGE_INPUT_$(1)) flow/$(1).tcl $(wildcard flow/$(S31_TOP)/*.tcl) \
+		$(wildcard flow/$(G150_TOP)/*.tcl) $(wildcard flow/$(TOP)/*.tcl) $(S31_FLOW) $(FLOW_COMMON) \
+		$(SDC_FILES_$(TOP)) $(MACRO_LEFS_$(E32_TOP)) $(MACRO_LIBS_$(E32_TOP)) \
+		$(if $(filter floorplan,$(1)),flow/released_pins.tcl $(G150_RELEASED_PINS_$(G150_TOP))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$(SDC_$(TOP)) grade $(G150_GRADE))
 
-$(E32_DIR)/eco.odb: $(E32_DIR)/eco.sum
-	@echo "spare eco of $(E32_TOP)"
-	@$(E32_ENV) ECO_START=$(E32_START).odb ECO_NETS=$(E32_DIR)/found_nets.tcl ECO_PATCH=$(E32_PATCH) \
-		$(call run_stage,flow/spare_eco.tcl,$(E32_DIR)/spare_eco.log)
+$(E32_DIR)/$(1).odb: $(E32_DIR)/$(1).sum
+	@echo "$(1) of $(E32_TOP)"
+	@$(E32_ENV) $$(call run_stage,flow/$(1).tcl,$(E32_DIR)/$(1).log)
 
-$(E32_DIR)/final.sum: $(E32_DIR)/eco.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES_$(TOP)) $(MACRO_LEFS_$(E32_TOP)) \
-		$(MACRO_LIBS_$(E32_TOP)) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SDC_$(TOP)) grade $(G150_GRADE))
-
-$(E32_DIR)/final.odb: $(E32_DIR)/final.sum
-	@echo "final of $(E32_TOP)"
-	@$(E32_ENV) $(call run_stage,flow/final.tcl,$(E32_DIR)/final.log)
-
-# What the ECO changed against the 3.1 top, from the two DEFs
-$(E32_DIR)/reports/spare_eco_changes.rpt: $(E32_DIR)/final.odb scripts/eco_changes.py
-	@python3 scripts/eco_changes.py --start $(E32_START).def --final $(E32_DIR)/final.def --lef $(TECH_LEF) --out $@
+eco32-$(1): $(E32_DIR)/$(1).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call e32_stage_rules,$(stage))))
 
 $(E32_DIR)/final.gds: $(E32_DIR)/final.odb flow/gds.py $(MACRO_GDS_$(E32_TOP))
 	@echo "gds of $(E32_TOP)"
@@ -103,15 +88,8 @@ $(E32_DIR)/$(TOP)_%.lib: $(E32_DIR)/views.sum
 	@echo "$* timing view of $(E32_TOP)"
 	@$(E32_ENV) VIEW_STAGE=final VIEW=$* VIEW_FILE=$@ $(call run_stage,flow/views.tcl,$(E32_DIR)/view_$*.log)
 
-.PHONY: eco32-locked-bench eco32-nets eco32-eco eco32-final eco32-gds eco32-views eco32 eco32-power eco32-release eco32-signoff eco32-checks \
+.PHONY: eco32-locked-bench eco32-gds eco32-views eco32 eco32-power eco32-release eco32-signoff eco32-checks \
 	handoff-3.2 $(E32_TOP) $(E32_TOP)-gds
-eco32-nets: $(E32_DIR)/found_nets.tcl
-eco32-eco: $(E32_DIR)/eco.odb
-# The scan chains are those of the 3.1 top, which the ECO leaves as they are.
-$(E32_DIR)/reports/scan_chains.tsv: $(BUILD)/$(S31_TOP)/reports/scan_chains.tsv $(E32_DIR)/eco.odb
-	@cp $< $@
-
-eco32-final: $(E32_DIR)/final.odb $(E32_DIR)/reports/spare_eco_changes.rpt $(E32_DIR)/reports/scan_chains.tsv
 eco32-gds: $(E32_DIR)/final.gds
 eco32-views: $(E32_DIR)/$(TOP).lef $(foreach c,$(CORNERS),$(E32_DIR)/$(TOP)_$(c).lib)
 eco32: eco32-gds eco32-final eco32-views eco32-synth

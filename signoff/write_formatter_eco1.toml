@@ -130,116 +130,10 @@ what = "constant_output"
 names = ["m_axis_tdata[20]", "m_axis_tdata[21]", "m_axis_tdata[22]", "m_axis_tdata[23]", "m_axis_tdata[24]", "m_axis_tdata[25]", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
 reason = "the widest register that reads back holds 20 bits (the ratios), so the upper bits of the 32-bit return stream are 0"
 
-# ECO ON THE RELEASED TOP
-# The ECO starts from the routed top of release 1.0, whose pins, their order,
-# the outline and the placement of every released cell must stay. The
-# exceptions are the 85 cells of the old read multiplexer that the patch left
-# unread and removed (the stage's report lists them), and one released repair
-# buffer that the ECO stage's legalizer moved when hold buffers went in.
+# PINS OF RELEASE 1.0
+# The 1.1 top is laid out by the flow of the 1.0 top and takes its place in
+# the chip, so its pins, their order and the outline are those of 1.0.
 [frozen]
 start = "build/write_formatter/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = [
-  "_04513_",
-  "_04516_",
-  "_04518_",
-  "_04519_",
-  "_04523_",
-  "_04526_",
-  "_04527_",
-  "_04528_",
-  "_04529_",
-  "_04530_",
-  "_04531_",
-  "_04532_",
-  "_04535_",
-  "_04536_",
-  "_04537_",
-  "_04538_",
-  "_04539_",
-  "_04540_",
-  "_04541_",
-  "_04542_",
-  "_04543_",
-  "_04546_",
-  "_04547_",
-  "_04550_",
-  "_04551_",
-  "_04554_",
-  "_04556_",
-  "_04558_",
-  "_04559_",
-  "_04560_",
-  "_04561_",
-  "_04562_",
-  "_04563_",
-  "_04564_",
-  "_04565_",
-  "_04566_",
-  "_04567_",
-  "_04568_",
-  "_04569_",
-  "_04570_",
-  "_04572_",
-  "_04573_",
-  "_04574_",
-  "_04575_",
-  "_04576_",
-  "_04577_",
-  "_04578_",
-  "_04579_",
-  "_04580_",
-  "_04581_",
-  "_04582_",
-  "_04583_",
-  "_04584_",
-  "_04585_",
-  "_04586_",
-  "_04587_",
-  "_04588_",
-  "_04589_",
-  "_04590_",
-  "_04591_",
-  "_04592_",
-  "_04593_",
-  "_04594_",
-  "_04595_",
-  "_04596_",
-  "_04597_",
-  "_04600_",
-  "_04602_",
-  "_04603_",
-  "_04604_",
-  "fanout3300",
-  "rebuffer1036",
-  "rebuffer1037",
-  "rebuffer1038",
-  "rebuffer1039",
-  "rebuffer1040",
-  "rebuffer1041",
-  "rebuffer1042",
-  "rebuffer1043",
-  "rebuffer1044",
-  "rebuffer1045",
-  "rebuffer1452",
-  "rebuffer1453",
-  "rebuffer1454",
-  "rebuffer980",
-  "rebuffer464"
-]
-reason = "a functional ECO on the signed-off top of release 1.0: the removed cells are the replaced read multiplexer, and the moved cell made room for hold buffers"
-
-# ECO size, derived in the run record from the patch: at most one repair cell
-# for every three new cells, only resized cells moved, and the nets of the
-# new cells with the neighbours that the router rips up
-[[goal]]
-figure = "cells_added"
-max = 450
-
-[[goal]]
-figure = "cells_moved"
-max = 10
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2000
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 replaces the top of release 1.0 in the chip"
