@@ -83,7 +83,7 @@ CASE_ROOT = $(CASE_DIR)/utilization/root
 .PHONY: check-cases check-reset-case check-scan-case check-timing-case check-utilization-case
 
 check-cases: check-reset-case check-scan-case check-timing-case check-utilization-case check-cells-case \
-	check-handoff-case check-handoff-ir-case
+	check-handoff-case check-handoff-ir-case check-reset-paths-case
 
 check-reset-case:
 	@rm -rf $(CASE_DIR)/reset
@@ -228,20 +228,21 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log $(BUILD)/signoff_lane_4.log \
 		$(BUILD)/signoff_lane_5.log; \
 	( s=0; $(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
-		$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png || s=1; exit $$s ) \
+		$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png check-reset-paths-1.0 \
+			check-reset-paths-1.1 || s=1; exit $$s ) \
 		> $(BUILD)/checks_lane_1.log 2>&1 & first=$$!; \
-	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) low-power-checks handoff check-extra check-extra-mutants \
+	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) low-power-checks handoff check-extra check-extra-mutants check-reset-paths-2.0 \
 		$(foreach l,$(LP_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_2.log 2>&1 & second=$$!; \
-	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) grade-150-checks handoff-3.0 check-extra-150 check-extra-mutants-150 \
+	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) grade-150-checks handoff-3.0 check-extra-150 check-extra-mutants-150 check-reset-paths-3.0 \
 		check-locked-bench-150 grade-150-locked-bench $(foreach l,$(G150_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_3.log 2>&1 & third=$$!; \
 	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) spares-checks eco32-checks handoff-3.1 handoff-3.2 check-spares check-spares-case \
-		check-extra-32 check-extra-mutants-32 check-locked-bench-32 eco32-locked-bench \
+		check-extra-32 check-extra-mutants-32 check-locked-bench-32 eco32-locked-bench check-reset-paths-3.2 \
 		$(foreach l,$(S31_LEVELS) $(E32_TOP),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_4.log 2>&1 & fourth=$$!; \
 	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) deep-fifo-checks deep-fifo-check-spares deep-fifo-spares-case deep-fifo-check-case \
-		deep-fifo-pin-window-case handoff-4.0 check-extra-40 check-extra-mutants-40 check-locked-bench-40 \
+		deep-fifo-pin-window-case handoff-4.0 check-extra-40 check-extra-mutants-40 check-locked-bench-40 check-reset-paths-4.0 \
 		deep-fifo-locked-bench $(foreach l,$(D40_LEVELS),$(BUILD)/$(l)/$(PICTURE_STAGE).png) \
 		> $(BUILD)/checks_lane_5.log 2>&1 & fifth=$$!; \
 	$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) two-rows-checks two-rows-pin-window-case two-rows-check-spares two-rows-spares-case \
@@ -264,7 +265,7 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 # the host registers' and the write pipeline's own signals, so they run on the
 # RTL alone, with the extra cases and with every run of the release's locked
 # bench.
-EXTRA_TESTS := steer_after_high steer_single_drift command_load step_zero_jump
+EXTRA_TESTS := steer_after_high steer_single_drift command_load step_zero_jump stop_while_steering reset_keeps_writes
 EXTRA_SEEDS ?= 1 2 3
 EXTRA_LOCKED_TESTS := workload band_switch ramp precompensation run_control configuration resets reset_sweep \
 	clock_failure burst_switch underflow_tracks underflow_resets
@@ -405,9 +406,8 @@ EXTRA_MUTANT_SHIFT_latency_one_more := 1
 # the step 0 rule on one ramp alone, by the model's window and the new clock's
 # cycle, the full-FIFO case catches the 3.2 RTL, whose in_ready falls at half
 # the level, and a write address that wraps at 256 words, and the reset
-# checker two survivors of the sign-off command's draw: one track's in_ready
-# that does not wait for the flush, and a host FIFO reset that asserts a cycle
-# late.
+# checker two faults of the flush: one track's in_ready that does not wait for
+# it, and a clear of the FIFO host sides that comes a host cycle late.
 EXTRA_MUTANT_TEST_step_zero_interval_only := ramp
 EXTRA_MUTANT_FAILURE_step_zero_interval_only := a change with step 0 has not reached ratio
 EXTRA_MUTANT_RELEASES_step_zero_interval_only := deep_fifo
@@ -425,7 +425,7 @@ EXTRA_MUTANT_TEST_flush_done_one_track := deep_resets
 EXTRA_MUTANT_FAILURE_flush_done_one_track := the tracks of a partition leave the flush apart
 EXTRA_MUTANT_RELEASES_flush_done_one_track := deep_fifo
 EXTRA_MUTANT_TEST_host_fifo_reset_late := deep_resets
-EXTRA_MUTANT_FAILURE_host_fifo_reset_late := is high during a reset
+EXTRA_MUTANT_FAILURE_host_fifo_reset_late := is high at host edge 4 of a reset of the write domain
 EXTRA_MUTANT_RELEASES_host_fifo_reset_late := deep_fifo
 # The capture of the two-cycle SRAM read one cycle early reads the same words
 # in a simulation without delays, so only the read side's assertion fails on

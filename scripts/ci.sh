@@ -159,8 +159,9 @@ lane_4() {
 # Each partition through detailed placement, with its netlist against its RTL
 # (the 2.0 netlist also against release 1.1's, which is the 1.0 partition's)
 # and its constraints before routing, then each top's synthesis and its
-# constraints. The netlist runs of the extra and
-# locked testbenches follow the netlists of their release.
+# constraints, and the reset paths of releases 1.0, 2.0 and 3.0 on those
+# netlists. The netlist runs of the extra and locked testbenches follow the
+# netlists of their release.
 lane_5() {
   local run=(make -s THREADS=$1 CHECK_THREADS=$1 "${shared_sources[@]}")
   local held=(-o build/track_partition_low_power/synth.sum -o build/track_partition_low_power/synth.v)
@@ -186,6 +187,7 @@ lane_5() {
   step grade_150_top_synthesis "${run[@]}" write_formatter_150-synth
   step early_write_formatter_150 signoff_step "$out/early_write_formatter_150.txt" signoff/write_formatter_150.toml \
     --early build/write_formatter_150/synth.v --out "$out/early_write_formatter_150"
+  step reset_paths "${run[@]}" check-reset-paths-1.0 check-reset-paths-2.0 check-reset-paths-3.0 check-reset-paths-case
   step documents bash -c 'for f in doc/*.rst runs/*.rst tools/README.rst tb/README.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
   step reset_state "${run[@]}" check-reset
   step extra_netlist "${run[@]}" "${held[@]}" check-extra-netlist
@@ -208,7 +210,7 @@ steps=(eco1_sources low_power_sources grade_150_sources eco32_sources deep_fifo_
   low_power_partition_place low_power_equivalence low_power_release_equivalence early_track_partition_low_power
   grade_150_partition_place grade_150_equivalence early_track_partition_150
   extra_rtl extra_mutants extra_rtl_150 extra_mutants_150
-  top_synthesis early_write_formatter low_power_top_synthesis grade_150_top_synthesis early_write_formatter_150
+  top_synthesis early_write_formatter low_power_top_synthesis grade_150_top_synthesis early_write_formatter_150 reset_paths
   extra_netlist extra_netlist_150 locked_bench_150 documents reset_state
   eco32_top_synthesis early_write_formatter_32 bench_write_formatter_32 extra_rtl_32 extra_mutants_32
   spares_partition_place spares_partition_check extra_netlist_32 locked_bench_32

@@ -48,6 +48,25 @@ package steering_bench;
   localparam int DEEP_RECORD_BEATS = 320;
   localparam int AFTER_RESET_BEATS = 20;
 
+  // STOP DURING STEERING
+  // The change to 0.5 is written once STEER_CHANGE_CELLS of each track are at the pins, 17 to 23 cells before
+  // the tracks of a record of 12 beats run low.
+  localparam int STEER_RECORD_LOW = 32'h0a3c0;
+  localparam int STEER_RECORD_HIGH = 32'h0a7bf;
+  localparam int STEER_RECORD_BEATS = 12;
+  localparam int STEER_TRIES = 8;
+  localparam int STEER_STALLED = 32'h0403;       // running, changing, underflow, band A
+  localparam int STEER_CHANGE_CELLS = 633;       // cells of each track at the pins when the change is written
+  localparam int STEER_HANG_CYCLES = 500;        // host cycles the stalled change is watched before the stop
+  localparam int STEER_STALL_US = 20;
+  localparam int STEER_STOP_US = 40;
+
+  // WRITES KEPT THROUGH A WRITE-CLOCK RESET
+  localparam int KEPT_TRACK = 15;
+  localparam int KEPT_TABLE_B_ENTRY = 8'h75;
+  localparam int KEPT_WRITES = 5;
+  localparam real KEPT_RESET_DELAYS_NS[2] = '{3.5, 7.7};   // from the host edge that took the last write
+
   // Set by the full_fifo case while the write clock stands, read by tests/fifo_level_check.sv
   bit fill_armed = 0;
   int fill_falls = 0;
@@ -480,6 +499,189 @@ package steering_bench;
       end
     endtask
 
+    // STOP DURING STEERING
+    // One record of STEER_RECORD_BEATS at the given ratio, sent whole before the start, with a jump to 0.5
+    // written close to its end. Returns the STATUS read once the tracks have run low and, when that shows
+    // the change still under way, again STEER_HANG_CYCLES later.
+    task steer_into_stall(int record_ratio, output int status, output int later);
+      record data;
+      longint cells_before;
+      realtime deadline;
+      jump_change(record_ratio, 1);
+      wait_changed();
+      clear_status();
+
+      data = make_record(STEER_RECORD_BEATS);
+      model.new_record(data);
+      feeding = data;
+      pace_ns = 0;
+      plan_round_robin(0, STEER_RECORD_BEATS);
+      wait_plan_sent();
+      cells_before = model.checked_cells;
+      start_run();
+      while (model.checked_cells - cells_before < longint'(STEER_CHANGE_CELLS) * TRACKS) fwd_wait(1);
+      jump_change(RATIO_HALF, 1);
+
+      deadline = $realtime + STEER_STALL_US * 1000.0;
+      do begin
+        read_status(status);
+      end while (!status[UNDERFLOW] && $realtime < deadline);
+      later = status;
+      if (status != STEER_STALLED) return;
+      host_wait(STEER_HANG_CYCLES);
+      read_status(later);
+    endtask
+
+    // A jump to 0.5 comes so close to the end of a record that the tracks run low while the phase is
+    // steered, and the grid stalls with the change under way. It never reaches the window, so only a stop
+    // can end the record: the stop must be taken, the steering must finish in its fill and drain, and the
+    // change must be reported before the stop. The phase at the jump moves by about 0.3 of the window's
+    // period with each cell, so whether a record ends this way depends on its ratio and on the cycle in
+    // which the jump comes. A record whose change is done before the stall ends with a plain stop, and
+    // the next one takes another ratio.
+    task test_stop_while_steering();
+      int record_ratio;
+      int status;
+      int later;
+      int tries;
+      int polls;
+      realtime deadline;
+
+      tries = 0;
+      do begin
+        tries++;
+        record_ratio = $urandom_range(STEER_RECORD_HIGH, STEER_RECORD_LOW);
+        steer_into_stall(record_ratio, status, later);
+        $display("stop_while_steering: record %0d at %05h, STATUS %04h as the tracks ran low, %04h %0d host cycles later",
+                 tries, record_ratio, status, later, STEER_HANG_CYCLES);
+        if (status == STEER_STALLED && later == STEER_STALLED) break;
+        if (!status[UNDERFLOW] || !later[CHANGE_DONE] || later[wf_bench::CHANGE_FAILED] || later[COMMAND_REFUSED]) begin
+          fail($sformatf("STATUS %04h after the change near the end of the record", later));
+          return;
+        end
+        wait_changed();
+        stop_run();
+        wait_stopped();
+        clear_status();
+      end while (tries < STEER_TRIES);
+      if (later != STEER_STALLED) begin
+        fail($sformatf("no record of %0d stalled with the change under way", STEER_TRIES));
+        return;
+      end
+
+      // The stop is taken, and the change is reported before it. STATUS is read back to back, and the model
+      // is told of the change as soon as it is seen, so that the record's last cells are held to the
+      // steered phase.
+      stop_run();
+      deadline = $realtime + STEER_STOP_US * 1000.0;
+      polls = 0;
+      forever begin
+        read_status(status);
+        polls++;
+        if (status[COMMAND_REFUSED]) begin
+          fail($sformatf("stop refused while a change steers (STATUS %04h)", status));
+          return;
+        end
+        if (status[STOP_DONE] && !status[CHANGE_DONE]) begin
+          fail($sformatf("stop_done before change_done (STATUS %04h)", status));
+          return;
+        end
+        if (status[CHANGE_DONE]) break;
+        if ($realtime > deadline) begin
+          fail($sformatf("no change_done %0d us after the stop (STATUS %04h)", STEER_STOP_US, status));
+          return;
+        end
+      end
+      $display("stop_while_steering: change_done in read %0d after the stop, stop_done %s", polls,
+               status[STOP_DONE] ? "in the same read" : "not yet");
+
+      // every cell of the record leaves the pins, and the next record finds empty FIFOs
+      wait_changed();
+      wait_stopped();
+      expect_status_bit(RUNNING, 0, "running after the stop");
+      clear_status();
+      run_record(make_record(STEER_RECORD_BEATS));
+    endtask
+
+    // WRITES KEPT THROUGH A WRITE-CLOCK RESET
+    // Five configuration writes go out in consecutive host cycles, and the write-clock reset falls a
+    // fraction of a cycle after the edge that took the last one, while the parser still holds some of
+    // them. Every one of them must be carried out.
+    task test_reset_keeps_writes();
+      for (int round = 0; round < 2; round++) begin
+        bit refused_write;
+        bit ok;
+        int entry_a;
+        int trim;
+        int code_a;
+        int code_b;
+        int target;
+        int step;
+        longint first_count;
+        realtime edge_time;
+        realtime taken_at[$];
+        real length_ns;
+        int expected[KEPT_WRITES];
+        string names[KEPT_WRITES];
+
+        entry_a = $urandom_range(entries - 1);
+        trim = (shadow_trim[KEPT_TRACK] + 1 + $urandom_range(30)) % 32;
+        code_a = (shadow_table[KEPT_TRACK][0][entry_a] + 1 + $urandom_range(30)) & 31;
+        code_b = (shadow_table[KEPT_TRACK][1][KEPT_TABLE_B_ENTRY - TABLE_B] + 1 + $urandom_range(30)) & 31;
+        target = shadow_change[REG_TARGET] + 32'h00400 * (1 + $urandom_range(16));
+        step = shadow_change[REG_STEP] ^ (32'h00010 << $urandom_range(12));
+
+        // five writes in consecutive host cycles
+        wait_ingress_empty();
+        host_wait(20);
+        first_count = beats_taken;
+        write_track(KEPT_TRACK, REG_TRIM, trim, refused_write);
+        write_track(KEPT_TRACK, entry_a, code_a, refused_write);
+        write_track(KEPT_TRACK, KEPT_TABLE_B_ENTRY, code_b, refused_write);
+        write_global(REG_TARGET, target);
+        write_global(REG_STEP, step);
+        while (beats_taken < first_count + KEPT_WRITES) begin
+          @(host_edge);
+          edge_time = $realtime;
+          #(0.01);
+          while (taken_at.size() < beats_taken - first_count) taken_at.push_back(edge_time);
+        end
+        if (taken_at[KEPT_WRITES-1] - taken_at[0] > (KEPT_WRITES - 0.5) * host_period) begin
+          fail($sformatf("the five writes were taken over %0.1f ns, not in consecutive host cycles",
+                         taken_at[KEPT_WRITES-1] - taken_at[0]));
+        end
+
+        // the write-clock reset, with the reads behind it
+        #(edge_time + KEPT_RESET_DELAYS_NS[round] - $realtime);
+        length_ns = 30.0 + $urandom_range(20);
+        apply_reset(0, 1, length_ns);
+        expected = '{trim, code_a, code_b, target, step};
+        names = '{$sformatf("trim of track %0d", KEPT_TRACK), $sformatf("band A entry %02h of track %0d", entry_a, KEPT_TRACK),
+                  $sformatf("band B entry %02h of track %0d", KEPT_TABLE_B_ENTRY, KEPT_TRACK), "CHANGE_TARGET", "CHANGE_STEP"};
+        ingress.push_back(config_beat(0, 0, KEPT_TRACK, REG_TRIM, 0));
+        ingress.push_back(config_beat(0, 0, KEPT_TRACK, entry_a, 0));
+        ingress.push_back(config_beat(0, 0, KEPT_TRACK, KEPT_TABLE_B_ENTRY, 0));
+        ingress.push_back(config_beat(0, 1, 0, REG_TARGET, 0));
+        ingress.push_back(config_beat(0, 1, 0, REG_STEP, 0));
+        wait_returned(KEPT_WRITES, ok);
+        if (!ok) return;
+        for (int i = 0; i < KEPT_WRITES; i++) begin
+          bit [32:0] word;
+          word = returned.pop_front();
+          if (word[31:0] != expected[i]) begin
+            fail($sformatf("%s reads %05h after a write-clock reset %0.1f ns behind its write, %05h was written",
+                           names[i], word[31:0], KEPT_RESET_DELAYS_NS[round], expected[i]));
+          end
+        end
+        $display("reset_keeps_writes: write-clock reset of %0.0f ns, %0.1f ns after the last of five writes",
+                 length_ns, KEPT_RESET_DELAYS_NS[round]);
+      end
+
+      // the trim and band A table in a record
+      clear_status();
+      run_record(make_record(STEER_RECORD_BEATS));
+    endtask
+
     task run_case();
       void'($urandom(seed));
       power_on();
@@ -491,6 +693,8 @@ package steering_bench;
         "step_zero_first_cycle": test_step_zero_first_cycle();
         "full_fifo": test_full_fifo();
         "deep_resets": test_deep_resets();
+        "stop_while_steering": test_stop_while_steering();
+        "reset_keeps_writes": test_reset_keeps_writes();
         // the bench's own runs with step 0, for the mutants of its rule in release 4.0
         "band_switch": test_band_switch();
         "ramp": test_ramp();
