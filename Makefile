@@ -172,14 +172,19 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call synth_rules,$(l))))
 
 # LAYOUT STAGES
+# Both levels keep the pins of their first layouts, as released with 1.0.
+RELEASED_PINS_$(PARTITION) := low_power/$(PARTITION).pins
+RELEASED_PINS_$(TOP) := low_power/$(TOP).pins
+
 define stage_rules
-$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(STAGE_INPUT_$(2)) flow/$(2).tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_COMMON) $(SDC_FILES_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+$(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(STAGE_INPUT_$(2)) flow/$(2).tcl $(wildcard flow/$(1)/*.tcl) $(FLOW_COMMON) $(SDC_FILES_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) \
+		$(if $(filter floorplan,$(2)),flow/released_pins.tcl $(RELEASED_PINS_$(1))) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(SDC_$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "$(2) of $(1)"
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$$(SDC_$(1)) SHIFT_SDC=$(SHIFT_SDC_$(1)) \
-		$(call macro_env,$(1)) \
+		RELEASED_PINS=$(RELEASED_PINS_$(1)) $(call macro_env,$(1)) \
 		$$(call run_stage,flow/$(2).tcl,$(BUILD)/$(1)/$(2).log)
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb

@@ -76,9 +76,15 @@ D40_SHIFT_SDC_$(D40_TOP) := $(SHIFT_SDC_$(TOP))
 D40_SDC_FILES_$(D40_PARTITION) := $(sort $(wildcard constraints/$(D40_PARTITION)/*.sdc)) $(SDC_FILES_$(PARTITION))
 D40_SDC_FILES_$(D40_TOP) := $(SDC_FILES_$(TOP))
 
+# The top keeps the pins of its first layout, released with 4.0, which its
+# placer would otherwise move with any change of the netlist. The partition
+# places every pin by its own rule.
+D40_RELEASED_PINS_$(D40_TOP) := deep_fifo/$(TOP).pins
+
 # $(call d40_env,LEVEL)
 d40_env = SPEED_GRADE=$(D40_GRADE) LEVEL=$(D40_MODULE_$(1)) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
-	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(D40_SDC_$(1)) SHIFT_SDC=$(D40_SHIFT_SDC_$(1)) $(D40_SRAM_VARS) $(call macro_env,$(1))
+	NETLIST=$(BUILD)/$(1)/synth.v SDC=$(D40_SDC_$(1)) SHIFT_SDC=$(D40_SHIFT_SDC_$(1)) $(D40_SRAM_VARS) \
+	$(if $(D40_RELEASED_PINS_$(1)),RELEASED_PINS=$(D40_RELEASED_PINS_$(1))) $(call macro_env,$(1))
 
 # SYNTHESIS
 define d40_synth_rules
@@ -104,7 +110,7 @@ D40_FLOW := flow/spare_cells.tcl
 define d40_stage_rules
 $(BUILD)/$(1)/$(2).sum: $(BUILD)/$(1)/$(STAGE_INPUT_$(2)) flow/$(2).tcl $(wildcard flow/$(1)/*.tcl) \
 		$(wildcard flow/$(D40_MODULE_$(1))/*.tcl) $(D40_FLOW) $(FLOW_COMMON) $(D40_SDC_FILES_$(1)) $(MACRO_LEFS_$(1)) \
-		$(MACRO_LIBS_$(1)) FORCE
+		$(MACRO_LIBS_$(1)) $(if $(filter floorplan,$(2)),$(if $(D40_RELEASED_PINS_$(1)),flow/released_pins.tcl $(D40_RELEASED_PINS_$(1)))) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(D40_SDC_$(1)) grade $(D40_GRADE) $(D40_SRAM))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum

@@ -43,16 +43,16 @@ $(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.sum
 eco1-synth: $(ECO1_DIR)/synth.v
 
 # LAYOUT
-# Every stage of the 1.0 top's flow, with its settings, on the netlist of
-# revision 1.1. The functional ECO that once made this level on the routed 1.0
+# Every stage of the 1.0 top's flow, with its settings and released pins, on
+# the netlist of revision 1.1. The functional ECO that once made this level on the routed 1.0
 # top (scripts/eco_patch.py, flow/functional_eco.tcl) is not part of the build.
 MACRO_LEFS_$(ECO1) := $(MACRO_LEFS_$(TOP))
 ECO1_ENV = LEVEL=$(TOP) BUILD_DIR=$(ECO1_DIR) NETLIST=$(ECO1_DIR)/synth.v SDC=$(SDC_$(TOP)) SHIFT_SDC=$(SHIFT_SDC_$(TOP)) \
-	$(call macro_env,$(TOP))
+	RELEASED_PINS=$(RELEASED_PINS_$(TOP)) $(call macro_env,$(TOP))
 
 define eco1_stage_rules
 $(ECO1_DIR)/$(1).sum: $(ECO1_DIR)/$(STAGE_INPUT_$(1)) flow/$(1).tcl $(wildcard flow/$(TOP)/*.tcl) $(FLOW_COMMON) $(SDC_FILES_$(TOP)) \
-		$(MACRO_LEFS_$(TOP)) $(MACRO_LIBS_$(TOP)) FORCE
+		$(MACRO_LEFS_$(TOP)) $(MACRO_LIBS_$(TOP)) $(if $(filter floorplan,$(1)),flow/released_pins.tcl $(RELEASED_PINS_$(TOP))) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(SDC_$(TOP)))
 
 $(ECO1_DIR)/$(1).odb: $(ECO1_DIR)/$(1).sum

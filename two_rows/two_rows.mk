@@ -6,6 +6,7 @@
 T50_TOP := $(TOP)_50
 T50_LEVELS := $(T50_TOP)
 D40_MODULE_$(T50_TOP) := $(TOP)
+D40_RELEASED_PINS_$(T50_TOP) := two_rows/$(TOP).pins
 
 .PHONY: two-rows two-rows-views doc-picture-50 $(T50_TOP) $(foreach s,synth $(STAGES) gds,$(T50_TOP)-$(s))
 

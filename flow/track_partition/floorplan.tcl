@@ -152,3 +152,9 @@ foreach name $srams {
 }
 place_pins -hor_layers $west_pin_layers -ver_layers {Metal2 Metal4} \
   -exclude top:* -exclude bottom:* -exclude right:* {*}$excluded
+
+# RELEASED PINS
+# A layout that takes the place of a released one keeps its pins.
+if {[info exists ::env(RELEASED_PINS)]} {
+  source flow/released_pins.tcl
+}

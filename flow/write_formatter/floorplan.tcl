@@ -155,3 +155,9 @@ set_io_pin_constraint -pin_names $west_ports \
   -region left:[expr {$middle - $west_pin_span / 2}]-[expr {$middle + $west_pin_span / 2}]
 place_pins -hor_layers $west_pin_layers -ver_layers {Metal2 Metal4} \
   -exclude top:* -exclude bottom:* -exclude right:*
+
+# RELEASED PINS
+# A layout that takes the place of a released one keeps its pins.
+if {[info exists ::env(RELEASED_PINS)]} {
+  source flow/released_pins.tcl
+}

@@ -55,3 +55,9 @@ source [file join $level_dir spares.tcl]
 set spine_clusters [spine_cluster_count]
 create_spares [expr {$spine_clusters + $groups}]
 puts "spares: $spine_clusters clusters along the spine and $groups beside the PHY groups"
+
+# RELEASED PINS
+# A layout that takes the place of a released one keeps its pins.
+if {[info exists ::env(RELEASED_PINS)]} {
+  source flow/released_pins.tcl
+}

@@ -295,3 +295,9 @@ foreach {name x0 x1 y0 y1} [spare_areas] {
 
 # SPARE CELLS
 create_spares [spare_cluster_count]
+
+# RELEASED PINS
+# A layout that takes the place of a released one keeps its pins.
+if {[info exists ::env(RELEASED_PINS)]} {
+  source flow/released_pins.tcl
+}
