@@ -215,6 +215,46 @@ set original_placement [placement]
 set original_pins [net_pins]
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS
+# Repair can take a port's buffer out as one that no path needs and leave the
+# input port on logic, which sign-off refuses. Such a port gets a buffer again
+# at its pin, ahead of every load but its antenna diode. The modes hold the
+# scan enable and test mode constant, so those have none, as at detailed
+# placement.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$port getName] in [list $scan_enable_port test_mode]} {
+    continue
+  }
+  set loads {}
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq [lindex $antenna_cell 0]} {
+      continue
+    }
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set location [list [expr {[$pin_box xCenter] / double([$block getDbUnitsPerMicron])}] \
+    [expr {[$pin_box yCenter] / double([$block getDbUnitsPerMicron])}]]
+  set name "port_[string map {[ _ ] {}} [$port getName]]"
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $loads] -location $location \
+    -buffer_name $name -net_name $name
+  note "port buffer: [$port getName] drives [llength $loads] loads through a new buffer"
+  incr port_buffers
+}
+note "port buffers: $port_buffers added"
+
 if {[electrical_figures] > 0} {
   repair_step "electrical" {repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin}
 }
