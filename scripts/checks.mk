@@ -265,7 +265,7 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 # the host registers' and the write pipeline's own signals, so they run on the
 # RTL alone, with the extra cases and with every run of the release's locked
 # bench.
-EXTRA_TESTS := steer_after_high steer_single_drift command_load step_zero_jump stop_while_steering reset_keeps_writes
+EXTRA_TESTS := steer_after_high steer_single_drift command_load step_zero_jump stop_while_steering reset_keeps_writes reset_drops_held
 EXTRA_SEEDS ?= 1 2 3
 EXTRA_LOCKED_TESTS := workload band_switch ramp precompensation run_control configuration resets reset_sweep \
 	clock_failure burst_switch underflow_tracks underflow_resets
@@ -370,6 +370,10 @@ EXTRA_MUTANT_TEST_held_command_load := command_load
 EXTRA_MUTANT_FAILURE_held_command_load := sequencer: held command changed outside an accepting cycle
 EXTRA_MUTANT_TEST_command_copy_load := command_load
 EXTRA_MUTANT_FAILURE_command_copy_load := host registers: command data changed without a toggle
+EXTRA_MUTANT_TEST_held_never := reset_drops_held
+EXTRA_MUTANT_FAILURE_held_never := a read taken before a write-clock reset was answered after it
+EXTRA_MUTANT_TEST_command_kept := reset_drops_held
+EXTRA_MUTANT_FAILURE_command_kept := a start taken before a write-clock reset was carried out after it
 EXTRA_MUTANT_TEST_step_zero_one_lsb := step_zero_jump
 EXTRA_MUTANT_FAILURE_step_zero_one_lsb := sequencer: a change with step 0 passed through ratio
 EXTRA_MUTANT_FAILURE_step_zero_one_lsb_eco32 := sequencer: a ramp within the band passed through ratio

@@ -67,6 +67,11 @@ package steering_bench;
   localparam int KEPT_WRITES = 5;
   localparam real KEPT_RESET_DELAYS_NS[2] = '{3.5, 7.7};   // from the host edge that took the last write
 
+  // BEATS DROPPED THROUGH A WRITE-CLOCK RESET
+  localparam int DROPPED_ROUNDS = 3;
+  localparam int ANSWER_WAIT_CYCLES = 10;       // host cycles that a second answer would take behind the first
+  localparam int PRIMED_WAIT_CYCLES = 100;      // host cycles that a grid started by the priming would run
+
   // Set by the full_fifo case while the write clock stands, read by tests/fifo_level_check.sv
   bit fill_armed = 0;
   int fill_falls = 0;
@@ -604,9 +609,23 @@ package steering_bench;
     endtask
 
     // WRITES KEPT THROUGH A WRITE-CLOCK RESET
+    // Returns once `count` beats from `first_count` on are taken, with the host edge that took the last one.
+    task wait_consecutive(longint first_count, int count, string what, output realtime edge_time);
+      realtime taken_at[$];
+      while (beats_taken < first_count + count) begin
+        @(host_edge);
+        edge_time = $realtime;
+        #(0.01);
+        while (taken_at.size() < beats_taken - first_count) taken_at.push_back(edge_time);
+      end
+      if (taken_at[count-1] - taken_at[0] > (count - 0.5) * host_period) begin
+        fail($sformatf("%s were taken over %0.1f ns, not in consecutive host cycles", what, taken_at[count-1] - taken_at[0]));
+      end
+    endtask
+
     // Five configuration writes go out in consecutive host cycles, and the write-clock reset falls a
-    // fraction of a cycle after the edge that took the last one, while the parser still holds some of
-    // them. Every one of them must be carried out.
+    // fraction of a cycle after the edge that took the last one, while the last of them are still on their
+    // way through the skid buffer, the partition bus and the stage. Every one of them must be carried out.
     task test_reset_keeps_writes();
       for (int round = 0; round < 2; round++) begin
         bit refused_write;
@@ -619,7 +638,6 @@ package steering_bench;
         int step;
         longint first_count;
         realtime edge_time;
-        realtime taken_at[$];
         real length_ns;
         int expected[KEPT_WRITES];
         string names[KEPT_WRITES];
@@ -640,16 +658,7 @@ package steering_bench;
         write_track(KEPT_TRACK, KEPT_TABLE_B_ENTRY, code_b, refused_write);
         write_global(REG_TARGET, target);
         write_global(REG_STEP, step);
-        while (beats_taken < first_count + KEPT_WRITES) begin
-          @(host_edge);
-          edge_time = $realtime;
-          #(0.01);
-          while (taken_at.size() < beats_taken - first_count) taken_at.push_back(edge_time);
-        end
-        if (taken_at[KEPT_WRITES-1] - taken_at[0] > (KEPT_WRITES - 0.5) * host_period) begin
-          fail($sformatf("the five writes were taken over %0.1f ns, not in consecutive host cycles",
-                         taken_at[KEPT_WRITES-1] - taken_at[0]));
-        end
+        wait_consecutive(first_count, KEPT_WRITES, "the five writes", edge_time);
 
         // the write-clock reset, with the reads behind it
         #(edge_time + KEPT_RESET_DELAYS_NS[round] - $realtime);
@@ -682,6 +691,121 @@ package steering_bench;
       run_record(make_record(STEER_RECORD_BEATS));
     endtask
 
+    // BEATS DROPPED THROUGH A WRITE-CLOCK RESET
+    // A data beat, a read, a start and a trim write go out in consecutive host cycles right behind a change.
+    // The change's settling holds the start at the head of the ingress, and the beat behind it in the skid
+    // buffer, when the write-clock reset falls a fraction of a cycle after the edge that took the last beat.
+    // Both are held through the reset, and each round puts another kind behind the start. The trim must
+    // land, while the read, the start and the data beat must be dropped, which the answers, STATUS and a
+    // record after each reset show.
+    task test_reset_drops_held();
+      for (int round = 0; round < DROPPED_ROUNDS; round++) begin
+        beat_t data_beat;
+        beat_t read_beat;
+        beat_t start_beat;
+        bit refused_write;
+        bit ok;
+        bit [32:0] word;
+        int track;
+        int trim;
+        int status;
+        int count;
+        longint first_count;
+        longint cells_before;
+        realtime edge_time;
+        real length_ns;
+        string behind;
+        record data;
+
+        track = $urandom_range(TRACKS - 1);
+        trim = (shadow_trim[track] + 1 + $urandom_range(30)) % 32;
+        data_beat = '{data: {$urandom, $urandom}, dest: 4'($urandom_range(TRACKS - 1)), user: 1'b0, last: 1'b0};
+        read_beat = config_beat(0, 1, 0, REG_TARGET, 0);
+        start_beat = config_beat(1, 1, 0, REG_COMMAND, START);
+
+        // the change and the four beats, the one of the round last
+        wait_ingress_empty();
+        host_wait(20);
+        first_count = beats_taken;
+        speed_change(RATIO_HALF, 32'h00800, 1, 0);
+        case (round)
+          0: begin
+            behind = "read";
+            ingress.push_back(data_beat);
+            write_track(track, REG_TRIM, trim, refused_write);
+            ingress.push_back(start_beat);
+            ingress.push_back(read_beat);
+          end
+          1: begin
+            behind = "trim write";
+            ingress.push_back(data_beat);
+            ingress.push_back(read_beat);
+            ingress.push_back(start_beat);
+            write_track(track, REG_TRIM, trim, refused_write);
+          end
+          default: begin
+            behind = "data beat";
+            ingress.push_back(read_beat);
+            write_track(track, REG_TRIM, trim, refused_write);
+            ingress.push_back(start_beat);
+            ingress.push_back(data_beat);
+          end
+        endcase
+        count = ingress.size();
+        wait_consecutive(first_count, count, "the change and the four beats", edge_time);
+
+        // the write-clock reset
+        #(edge_time + KEPT_RESET_DELAYS_NS[round % 2] - $realtime);
+        length_ns = 30.0 + $urandom_range(20);
+        apply_reset(0, 1, length_ns);
+
+        // The trim is read back behind the held beats, so an answer to the held read would come first.
+        ingress.push_back(config_beat(0, 0, track, REG_TRIM, 0));
+        wait_returned(1, ok);
+        if (!ok) return;
+        host_wait(ANSWER_WAIT_CYCLES);
+        if (returned.size() > 1) begin
+          fail($sformatf("a read taken before a write-clock reset was answered after it (%0d answers to one read, round %0d)",
+                         returned.size(), round));
+        end
+        word = returned.pop_back();
+        returned.delete();
+        if (word[31:0] != trim) begin
+          fail($sformatf("trim of track %0d reads %0d after a write-clock reset, %0d was written before it (round %0d)",
+                         track, word[31:0], trim, round));
+        end
+        read_status(status);
+        if (status[RUNNING]) begin
+          fail($sformatf("a start taken before a write-clock reset was carried out after it (STATUS %04h, round %0d)",
+                         status, round));
+          return;
+        end
+        clear_status();
+
+        // primed tracks without a start leave the grid standing, and the record shows no stale beat
+        data = make_record(STEER_RECORD_BEATS);
+        model.new_record(data);
+        feeding = data;
+        pace_ns = 0;
+        cells_before = model.checked_cells;
+        plan_round_robin(0, PRIMED_BEATS);
+        wait_plan_sent();
+        host_wait(PRIMED_WAIT_CYCLES);
+        read_status(status);
+        if (status[RUNNING] || model.checked_cells != cells_before) begin
+          fail($sformatf("the grid started on primed tracks without a start (STATUS %04h, round %0d)", status, round));
+          return;
+        end
+        start_run();
+        plan_round_robin(PRIMED_BEATS, STEER_RECORD_BEATS);
+        wait_plan_sent();
+        stop_run();
+        wait_stopped();
+        $display("reset_drops_held: round %0d, %s behind the start, write-clock reset of %0.0f ns %0.1f ns after the last beat",
+                 round, behind, length_ns, KEPT_RESET_DELAYS_NS[round % 2]);
+      end
+    endtask
+
     task run_case();
       void'($urandom(seed));
       power_on();
@@ -695,6 +819,7 @@ package steering_bench;
         "deep_resets": test_deep_resets();
         "stop_while_steering": test_stop_while_steering();
         "reset_keeps_writes": test_reset_keeps_writes();
+        "reset_drops_held": test_reset_drops_held();
         // the bench's own runs with step 0, for the mutants of its rule in release 4.0
         "band_switch": test_band_switch();
         "ramp": test_ramp();
