@@ -10,7 +10,7 @@ views of release 1.1 (``make handoff`` in run R41) unless it names another run. 
 partition of release 4.0 in two rows of two on a new outline, with the same pin names and function, and is
 not a drop-in for 4.0. Release 4.0 follows release 3.2 with FIFOs twice as deep, but is not a drop-in,
 since its outline and pins are new. Release 3.2 takes the place of release 3.1 with one rule of the
-sequencer changed in the metal layers, release 3.1 that of release 3.0 with spare cells, release 3.0 that
+sequencer changed, release 3.1 that of release 3.0 with spare cells, release 3.0 that
 of release 2.0 with write clock A at 150 MHz, and release 2.0 that of release 1.1 with less power. The
 changes are listed first, the newest first. The hand-off files of release 2.0 are those of run R47,
 ``make signoff`` from a clean clone of commit ``1065c90``, and those of release 3.0 come from run R54, the
@@ -20,6 +20,27 @@ together (record 033), and those of release 4.0 are those of run R79, ``make sig
 of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). The hand-off files of
 release 5.0 are those of run R90, ``make signoff`` from a clean clone of commit ``2ec6413``, which signs off
 releases 1.0 to 5.0 together (record 036). Ports and registers are specified in the ports and registers document.
+
+Changes in every release: write-domain reset and stop during a change
+=====================================================================
+
+Every release from 1.0 to 5.0 is built again from RTL in which two rules of the host side changed. Pins,
+pin order, outlines, clocks and every other rule, latency and gap are those of the release as it was, but
+every layout and every view is new, so the chip takes them all again.
+
+* A reset of the write domain alone (``wclk_rst_n``) keeps every configuration write that the port took
+  before it, where a write still in the ingress used to be lost. The block holds those writes through the
+  reset and the flush and then carries them out in stream order. Data beats, commands and reads that the
+  port took before the reset are dropped. The sticky status bits and ``UNDERFLOW_TRACKS`` are never
+  disturbed by such a reset, whenever in the host cycle it falls.
+* A stop is accepted during a speed change, where it used to be refused. The change goes on to its goal and
+  the stop follows. A change to 0.5 that is still steering the phase goes on steering through the stop's
+  drain, so a change made near the end of a record no longer hangs. ``change_done`` comes before
+  ``stop_done``, and every cell of the record is written.
+* Sequencer events reach ``STATUS`` one host cycle later than before, and a partition's ``in_ready``
+  falls at the third or fourth host edge of a write-domain reset. ``s_axis_tready`` and ``m_axis_tvalid``
+  still fall at once with either reset, and ``s_axis_tready`` rises within 13 host cycles of the later
+  release.
 
 Changes in release 5.0
 ======================
@@ -257,7 +278,8 @@ The host sees these changes:
   beats instead of 125. A stream that breaks either rule can still hang the ingress until a reset.
 * With nothing read and the write clock stopped, a full track takes 255 beats when they come at least
   four host cycles apart and 256 when they come closer (127 and 128 in release 3.2), and one beat more
-  with the write clock running.
+  with the write clock running. These are counted as beats written to the track; the port takes two beats
+  more, which wait in the two-entry skid buffer.
 
 Every other rule, latency and gap is that of release 3.2. The latency from the bit buffer to the pins is
 still 7 write-clock cycles plus the track's trim, equal on every track, although each SRAM read now takes
@@ -281,18 +303,19 @@ The chip must also expect:
 Changes in release 3.2
 ======================
 
-Release 3.2 is release 3.1 with one rule changed as a metal-only ECO of the top. The partition, the base
-layers of the top (every cell, its place and the fill), the clock tree, the pins, pin order, outline and
-feed points are those of release 3.1, which the sign-off command's frozen check confirms against the
-routed 3.1 top. The masks that change are Metal1 to Metal5 and Via1 to Via4, so a chip that has taken
-release 3.1 keeps its base masks.
+Release 3.2 is release 3.1 with one rule of the sequencer changed. The partition, the ports, pins, pin
+order, outline and feed points are those of release 3.1, which the sign-off command's frozen check
+confirms against the routed 3.1 top. The top is laid out from its own netlist by the flow of 3.1, with its
+spare clusters, so every mask of the top is new.
 
 The host sees one change. A speed change with ``CHANGE_STEP`` of 0 now moves the ratio to its goal in the
 first write-clock cycle of each ramp, and ``CHANGE_INTERVAL`` is not read: the grid takes the goal in the
 same cycles as a change with an interval of 1 did before. Software that used a step of 0 with a long
 interval as a timed wait must wait by itself, and in a band change with step 0 the grid runs at
 ``CHANGE_SWITCH`` and at ``CHANGE_FIRST`` for one or two cycles only. A step at or above the distance to
-the goal gives the earlier timing. Every other rule, latency and gap is that of release 3.0.
+the goal gives the earlier timing. A goal equal to the ratio in use takes no step, in every release: the
+ramp ends in its first cycle, whatever ``CHANGE_STEP`` and ``CHANGE_INTERVAL``. Every other rule, latency
+and gap is that of release 3.0.
 
 The chip takes three more changes:
 
@@ -455,7 +478,7 @@ Changes in release 1.1
 
 Release 1.1 adds one global register, ``UNDERFLOW_TRACKS`` at ``0x08``, which shows the tracks whose low
 FIFO stalled the grid. Firmware reads it after ``STATUS.underflow`` and clears it by writing ones. The
-change was made as an ECO on the routed top of release 1.0.
+1.1 top is laid out by the flow of the 1.0 top, with its pins.
 
 * Pins: none changed. Names, order, shapes, layers and the outline are those of 1.0, which the sign-off
   command's frozen check confirms, so the chip's floorplan and routing to the block stay.
@@ -624,10 +647,12 @@ can be asserted alone, at any time, and they may be released in either order.
 
 * Each reset must be held low for at least 30 ns. A shorter pulse, a glitch included, is not allowed.
 * ``host_rst_n`` resets the whole block. ``wclk_rst_n`` alone resets the write path and keeps the
-  precompensation tables, trims and change registers.
+  precompensation tables, trims, change registers, sticky status bits and ``UNDERFLOW_TRACKS``. Of the
+  beats that the port took before it, the configuration writes are carried out after the flush, and data
+  beats, commands and reads are dropped.
 * The host domain leaves reset two ``host_clk`` edges after release, and the write domain about 47 ns after
   release, once the muxed clock runs again on ``wclk_a``. The host waits for ``s_axis_tready`` before the
-  first beat.
+  first beat, which rises within 13 ``host_clk`` cycles of the later release.
 * Every slot's valid bit is low during a reset, and the forwarded clocks may lose one pulse.
 * In test mode the reset synchronizers are bypassed.
 
@@ -686,7 +711,7 @@ Hand-off files
 
 ``make handoff-3.0`` writes ``build/handoff_3_0/`` for release 3.0. ``make handoff`` writes
 ``build/handoff/`` for release 2.0, and ``make handoff-1.1`` writes ``build/handoff_1_1/`` for release
-1.1: the partition of release 1.0 and the ECO top. ``release.txt`` in each names the commit. Release 3.0
+1.1: the partition of release 1.0 and the 1.1 top. ``release.txt`` in each names the commit. Release 3.0
 is built and signed off in run R54, the clean release run from commit ``cec1987``, from the sources of release 2.0 with the patch
 of revision 3.0, and its files keep the level names ``track_partition`` and ``write_formatter``, which
 are its modules' names. Release 2.0 was built and signed off from a clean clone of commit ``1065c90`` in
@@ -747,6 +772,6 @@ than sign-off, by up to 0.174 ns (``s_axis_tdata[42]``, band A, slow corner):
      - 0.781 ns
      - 0.648 ns
 
-For release 1.1 the make target presents the 1.0 partition and the ECO top under the usual level names,
+For release 1.1 the make target presents the 1.0 partition and the 1.1 top under the usual level names,
 so that the same rules write and check its files. ``HANDOFF_TOP_FROM`` and ``HANDOFF_TOP_SIGNOFF`` name a
 top's databases and sign-off run directly, where another layout of the top is to be handed off.

@@ -450,8 +450,9 @@ A command of 0 does nothing and is never refused.
      - running, or changing
      - sets running. The grid starts once every track is primed.
    * - stop
-     - not running, stopping, or changing
+     - not running, or stopping
      - sets stopping and holds data beats. The grid drains, and ``stop_done`` clears running and stopping.
+       During a change the stop is carried out once the ratio is at its goal (Requests that meet).
    * - speed change
      - changing, stopping, or any of ``CHANGE_TARGET``, ``CHANGE_SWITCH`` and ``CHANGE_FIRST`` is below
        ``0x08000``
@@ -463,10 +464,13 @@ A change whose ``CHANGE_BAND`` equals the band in use ramps within the band, and
 revision 3.2 the step comes in the first write-clock cycle of each ramp, and ``CHANGE_INTERVAL`` is not
 read: ``seq_ratio`` carries the goal from the third write-clock cycle after the one in which the
 sequencer accepts the change, and the partitions' ``seq_ratio`` from the fourth. In a band change the ramp
-on the new clock counts from the first cycle that broadcasts the new band with ``CHANGE_FIRST``, and the
-target follows two cycles after it. In earlier releases the step comes at the end of the first interval,
-from cycle max(``CHANGE_INTERVAL``, 1) + 2. A step at or above the distance to the goal keeps the earlier timing in
-every release. While the grid has not
+on the new clock counts from the first cycle that broadcasts the new band with ``CHANGE_FIRST``, as its
+cycle 1, and the target follows two cycles after it. In earlier releases the step comes at the end of the
+first interval, from cycle max(``CHANGE_INTERVAL``, 1) + 2, and on the new clock ``CHANGE_FIRST`` is
+broadcast for 1 + max(``CHANGE_INTERVAL``, 1) cycles before the first step. A step at or above the
+distance to the goal keeps the earlier timing in every release. A goal equal to the ratio in use takes no
+step, in every release: the ramp ends in its first cycle, whatever ``CHANGE_STEP`` and
+``CHANGE_INTERVAL``. While the grid has not
 started (not running, or a start still waiting for every track to be primed) the ratio and band are set at
 once and the mux still switches. The start uses the ratio at which the last change ended, 0.5 after either
 reset.
@@ -541,10 +545,21 @@ Requests that meet
        wait until ``m_axis`` takes one.
    * - a speed change during a change or a stop
      - refused, ``command_refused`` set, the running change or stop carries on
+   * - a stop during a change
+     - accepted. The ramp goes on to its goal, and the stop starts there. A change that steers the phase at
+       0.5 goes on steering through the stop's drain, which runs without stalls, so it ends even when the
+       record's last words are below the low-water level. ``change_done`` comes before ``stop_done``, and
+       every cell of the record is written.
    * - a speed change and a reset
-     - a reset drops a command in progress and never replays it. Changing clears, and the write domain
-       comes out of reset in band A at ratio 0.5 with the grid stopped. A command taken in the first cycle
-       after the reset is carried out once the write domain has left reset.
+     - a reset drops a command in progress and never replays it, including a command that the port took
+       before a reset of the write domain and that still waits in the ingress. Changing clears, and the
+       write domain comes out of reset in band A at ratio 0.5 with the grid stopped. A command taken in the
+       first cycle after the reset is carried out once the write domain has left reset.
+   * - beats that the port took before a reset of the write domain alone
+     - held at the ingress through the reset and the flush. The configuration writes among them (track
+       writes, and global writes other than ``COMMAND``) are then carried out in stream order and judged
+       as usual. Data beats, commands and reads among them are dropped, as is the data that the flush
+       empties.
    * - a start while a track is not primed
      - accepted and running set. The grid starts when every track is primed, and trim writes are refused
        from the start's acceptance.
@@ -559,7 +574,9 @@ Requests that meet
        beats in releases 1.0 to 3.2 and 255 in release 4.0 when its beats come at least four host cycles
        apart with the write clock stopped, and one more when they come two or three cycles apart, which
        fills its SRAM (256 and 512 words). With the write clock running and no start, the read side holds
-       two words in the bit buffer, so the track takes one beat more in each case.
+       two words in the bit buffer, so the track takes one beat more in each case. These are counted as
+       beats written to the track; the port takes two beats more, which wait in the two-entry skid
+       buffer.
    * - a configuration beat during a stop
      - taken if it comes before the first held data beat, otherwise it waits until ``stop_done``
    * - a beat offered during either reset
@@ -578,7 +595,10 @@ Requests that meet
 Resets at the ports
 ===================
 
-While either reset lasts, ``s_axis_tready`` and ``m_axis_tvalid`` are low, every ``in_ready`` bit is low,
-and every slot's valid bit is low. The forwarded clock may lose one pulse when the mux is reset. The first
+While either reset lasts, ``s_axis_tready`` and ``m_axis_tvalid`` are low and every slot's valid bit is
+low. Every ``in_ready`` bit is low while the host reset lasts, and from the third or fourth host edge after
+a reset of the write domain alone falls (the third in a simulation without delays) until its flush is over.
+A reset of the write domain alone keeps the configuration writes that the port took before it (Requests
+that meet). The forwarded clock may lose one pulse when the mux is reset. The first
 beat after a reset may be offered in the first cycle after ``s_axis_tready`` rises. Minimum lengths and
 release times are in the plan, section Resets.

@@ -2,6 +2,34 @@
 Release notes
 =============
 
+Host-side reset and stop during a change, every release
+=======================================================
+
+Every release from 1.0 to 5.0 is built again from sources in which two faults are mended. Pins, pin order,
+outlines, clocks, modes and every other rule are those of the release as it was, but every layout and
+every view is new. The mend is made in the 1.0 sources and carried into each later release's patch.
+
+* A reset of the write domain alone cleared the host side's skid buffer, partition bus and stage registers
+  at once, so configuration writes that the port had taken were lost, and it cleared the registers that
+  write the tables, trims, change registers, sticky bits and ``UNDERFLOW_TRACKS`` at an arbitrary time in
+  the host cycle, so those could take a wrong value. The host side is now cleared asynchronously by the
+  host reset alone, and on the host clock, from a synchronizer of the write domain's own reset, while the
+  write domain is in reset. The parser holds the beats that the port took before the reset and carries out
+  the configuration writes among them after the flush, and drops the data beats, commands and reads.
+* A change that ended at 0.5 near the end of a record could never end, because steering moves the phase
+  only with cells and the grid had stalled on the last words, and a stop was refused while changing. A
+  stop is now accepted during a change. The sequencer holds it until the ramp is at its goal, and a change
+  that still steers goes on steering through the stop's drain, so ``change_done`` comes before
+  ``stop_done`` and every cell of the record is written.
+
+Two levels are laid out differently. The 1.1 top is laid out from its own netlist by the flow of the 1.0
+top, because the functional ECO that made it on the routed 1.0 top no longer finds a gate that it joins.
+The 3.2 top is laid out from its own netlist by the flow of the 3.1 top, because no net of the new 3.1
+netlist carries the interval compare alone, so release 3.2 is no longer a metal-only change of 3.1. The
+scripts and patches of both ECOs stay in the tree, outside the build and CI, and run at ``aa7150e``. The
+1.0 levels, the 1.1 top and the 4.0 and 5.0 tops now take the pins of their released layouts from files,
+because their pin placer had moved the west pins with the new netlists.
+
 Version 5.0
 ===========
 
