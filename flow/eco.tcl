@@ -221,12 +221,18 @@ global_route -start_incremental
 # input port on logic, which sign-off refuses. Such a port gets a buffer again
 # at its pin, ahead of every load but its antenna diode. The modes hold the
 # scan enable and test mode constant, so those have none, as at detailed
-# placement.
+# placement, and a clock's port is the root of its tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set port_buffers 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
-      || [$port getName] in [list $scan_enable_port test_mode]} {
+      || [$port getName] in [concat $clock_ports [list $scan_enable_port test_mode]]} {
     continue
   }
   set loads {}
