@@ -99,19 +99,19 @@ write_formatter,wire_length_um,1.02589e+06
 write_formatter_150,bench_bit_cell_rate,32
 write_formatter_150,bench_window_end_ns,21427
 write_formatter_150,bench_window_start_ns,8095
-write_formatter_150,cell_area_um2,155697
+write_formatter_150,cell_area_um2,155676
 write_formatter_150,core_area_um2,6.56315e+06
 write_formatter_150,die_area_um2,6.61801e+06
 write_formatter_150,excepted_endpoints,1146
 write_formatter_150,exceptions,29
-write_formatter_150,hold_slack_ns,0.097898
+write_formatter_150,hold_slack_ns,0.098163
 write_formatter_150,max_delays_ns,6.5
 write_formatter_150,period_ns,8
-write_formatter_150,power_mw,72.6858
-write_formatter_150,setup_slack_ns,0.576454
+write_formatter_150,power_mw,72.668
+write_formatter_150,setup_slack_ns,0.576441
 write_formatter_150,synth_cells,5124
 write_formatter_150,timed_endpoints,12360
-write_formatter_150,wire_length_um,1.05634e+06
+write_formatter_150,wire_length_um,1.05553e+06
 write_formatter_31,bench_bit_cell_rate,32
 write_formatter_31,bench_window_end_ns,21427
 write_formatter_31,bench_window_start_ns,8095
