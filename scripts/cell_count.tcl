@@ -90,7 +90,7 @@ set rules {
   tie          {$kind eq "CORE" && $tie && ![regexp {^spare_c[0-9]+_} $name]}
   spare        {$kind eq "CORE" && $source eq "NONE" && [regexp {^spare_c[0-9]+_} $name]}
   port         {$kind eq "CORE" && $repeater && (($source eq "TIMING" && [regexp {^(input|output)[0-9]+$|_port[0-9]+$} $name])
-                || ($source eq "NONE" && [regexp {^far_driver_} $name]))}
+                || ($source eq "NONE" && [regexp {^far_driver_} $name]) || [regexp {^port_\w+$} $name])}
   antenna      {$kind eq "CORE_ANTENNACELL"}
   tap          {$kind eq "CORE_WELLTAP"}
   fill         {$kind eq "CORE_SPACER" && [string match $::fill_cells $master]}
