@@ -1059,6 +1059,116 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - 177,387
      - 036
+   * - R92
+     - the host-side reset and stop mend in simulation
+     - RTL
+     - locked bench and new cases pass, reset paths none
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 037
+   * - R93
+     - host clear from the raw write reset
+     - partitions
+     - global placement: unconstrained endpoint
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 037
+   * - R94
+     - functional ECO of 1.1, metal-only ECO of 3.2
+     - 1.1 and 3.2 tops
+     - both ECOs find nothing to join
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 037
+   * - R95
+     - make signoff, pins placed by the netlist
+     - all
+     - stopped: released pins differ
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 037
+   * - R96
+     - sign-off recorded at each level
+     - all thirteen levels
+     - SIGNOFF PASS after the port buffer and a rerun
+     - +0.104, +0.520 (5.0)
+     - 0
+     - +0.023, +0.097 (5.0)
+     - 0
+     - 0 (sign-off)
+     - 479,343; 179,234 (5.0)
+     - 037
+   * - R97
+     - 3.0 top without clock-port buffers
+     - 3.0 top
+     - SIGNOFF PASS (recorded)
+     - +0.576
+     - 0
+     - +0.098
+     - 0
+     - 0 (sign-off)
+     - 155,676
+     - 037
+   * - R98
+     - make signoff on the working build
+     - all thirteen levels
+     - SIGNOFF PASS at all; flat hold 1.0 and 1.1, hand-off and a count fail
+     - +0.104, +0.520 (5.0)
+     - 0
+     - -0.029 (1.0 flat), +0.036 (5.0 flat)
+     - 0
+     - 0 (sign-off)
+     - 479,343; 179,234 (5.0)
+     - 037
+   * - R99
+     - cell count of 3.0 with port buffers
+     - 3.0 levels
+     - passes
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 037
+   * - R100
+     - CI, clean clone, quiet
+     - CI
+     - 57 of 57 steps passed in 898 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 037
+   * - R101
+     - shift-only delay of the write clock at the 1.0 and 1.1 tops
+     - 1.0 and 1.1 tops
+     - no cell inserted, taken back
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 037
 
 Sources
 -------
@@ -1194,3 +1304,21 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``2ec6413`` on the build of R87
    * - R89, R90, R91
      - ``2ec6413``
+   * - R92
+     - ``4196a73`` and ``b5efb77``, with the sources of ``aa7150e`` for the failing runs
+   * - R93
+     - ``1d0f2a1`` on the working build
+   * - R94
+     - ``28a01d0`` on the working build
+   * - R95
+     - ``4196a73`` on the working build
+   * - R96
+     - ``9f9e1d9`` to ``47da49f`` on the working build
+   * - R97
+     - ``e96a97f`` on the working build
+   * - R98, R99
+     - ``c0eaf3b`` on the working build, the cell count of R99 with ``afb34ce``
+   * - R100
+     - ``89cc0c7``
+   * - R101
+     - the working copy of ``89cc0c7`` with a change to ``flow/write_formatter/shift_hold.tcl``, on the working build
