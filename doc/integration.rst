@@ -19,7 +19,12 @@ R67, ``make signoff`` from a clean clone of commit ``1efde81``, which signs off 
 together (record 033), and those of release 4.0 are those of run R79, ``make signoff`` from a clean clone
 of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). The hand-off files of
 release 5.0 are those of run R90, ``make signoff`` from a clean clone of commit ``2ec6413``, which signs off
-releases 1.0 to 5.0 together (record 036). Ports and registers are specified in the ports and registers document.
+releases 1.0 to 5.0 together (record 036). Those runs hold the layouts before the change below. The layouts
+of every release with it, and their hand-off files, are those of run R98, ``make signoff`` on the working
+build at commit ``c0eaf3b`` (record 037). Its hand-off check fails at four port checks of every top, on the
+raw resets' paths to ``s_axis_tready``, ``m_axis_tvalid`` and the registers behind them, where the
+stand-alone constraints in a plain timer give about 2 ns more slack than sign-off, so the chip should time
+those paths with its own margin. Ports and registers are specified in the ports and registers document.
 
 Changes in every release: write-domain reset and stop during a change
 =====================================================================
@@ -319,11 +324,10 @@ and gap is that of release 3.0.
 
 The chip takes three more changes:
 
-* Timing views: the top's views are new. Its own setup slack is +0.262 ns (+0.514 ns in 3.1), in the
-  sequencer, and the hand-off check matched sign-off at every port. The chip must take the new views.
-* Test: ten spare cells now join the sequencer's logic, so the chip's scan test patterns must be
-  generated again. The scan chains and their lengths are those of 3.1.
-* Power: 73.47 mW on the sustained workload at the typical corner, as in 3.1.
+* Timing views: the top's views are new. Its own setup slack is +0.768 ns (+0.535 ns in 3.1) in run R96
+  (record 037). The chip must take the new views.
+* Test: the top's netlist and chains are new, so the chip's scan test patterns must be generated again.
+* Power: 71.76 mW on the sustained workload at the typical corner (71.65 mW in 3.1).
 
 Changes in release 3.1
 ======================

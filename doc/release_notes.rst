@@ -30,6 +30,71 @@ scripts and patches of both ECOs stay in the tree, outside the build and CI, and
 1.0 levels, the 1.1 top and the 4.0 and 5.0 tops now take the pins of their released layouts from files,
 because their pin placer had moved the west pins with the new netlists.
 
+Run R98, ``make signoff`` on the working build at ``c0eaf3b`` (record 037), passed the sign-off command at
+all thirteen levels in every mode, with the figures recorded in runs R96 and R97. It did not pass every
+project check: flat timing misses hold in scan shift at the 1.0 and 1.1 tops (-0.029 ns and -0.038 ns), the
+hand-off check fails at four port checks of every top, and the 3.0 partition's cell count refused a new
+port buffer, which the count's classes now take (run R99). CI passed 57 of 57 steps in 898 s (run R100).
+
+.. list-table:: Sign-off of the mended levels, worst over modes and corners
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Setup (ns)
+     - Hold (ns)
+     - Power, typical (mW)
+   * - 1.0 partition, top
+     - +0.883, +1.135
+     - +0.038, +0.092
+     - 16.18, 79.13
+   * - 1.1 top
+     - +0.746
+     - +0.112
+     - 80.04
+   * - 2.0 partition, top
+     - +0.506, +1.191
+     - +0.058, +0.093
+     - 12.44, 64.72
+   * - 3.0 partition, top
+     - +0.303, +0.576
+     - +0.059, +0.098
+     - 14.30, 72.67
+   * - 3.1 partition, top
+     - +0.211, +0.535
+     - +0.062, +0.088
+     - 14.04, 71.65
+   * - 3.2 top
+     - +0.768
+     - +0.097
+     - 71.76
+   * - 4.0 partition, top
+     - +0.104, +0.538
+     - +0.023, +0.122
+     - 14.70, 74.71
+   * - 5.0 top
+     - +0.520
+     - +0.097
+     - 75.98
+
+Known weaknesses of the mend:
+
+* The drain's wait for steering to end never binds in the tests, since steering needs at most about 62
+  cycles and the drain about 64, and a copy of the RTL without the wait passes them.
+* The model of the locked bench keeps stopped grid histories once a record's last transitions have passed,
+  so the steered phase of a change reported during a stop is checked only through the record's last cells
+  and the bench's own steering rules.
+* The raw resets gate ``s_axis_tready`` and ``m_axis_tvalid``, so a beat or reply offered at the instant a
+  reset falls is taken or not as the port shows it, and the registers behind decide it at that edge. The
+  reset-path check lists these paths apart, since no register lies between.
+* ``reset_keeps_writes`` holds none of its writes at the ingress, since all five land before the clear; the
+  held writes are tested by ``reset_drops_held`` alone, which relies on the commands' settling of 8 host
+  cycles to hold a beat.
+* The reset checker's bound of four host edges is judged only where a write reset lasts to that edge, one
+  or two times a seed.
+* The 4.0 partition's setup fell to +0.104 ns and its hold to +0.023 ns on paths that the mend does not
+  touch.
+
 Version 5.0
 ===========
 
