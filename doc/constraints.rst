@@ -396,7 +396,8 @@ Exceptions
      - The clocks are asynchronous and every crossing is synchronized or static.
    * - ``set_max_delay 7.0``, ``set_false_path -hold`` from ``host_rst_n``, ``wclk_rst_n``
      - bands
-     - Raw resets are asynchronous and reach only reset synchronizers.
+     - Raw resets are asynchronous. They reach the reset synchronizers and, unsynchronized, the gating of
+       ``s_axis_tready`` and ``m_axis_tvalid`` and the skid buffer's and return FIFO's registers behind it.
    * - ``set_case_analysis 0`` on ``scan_in``
      - bands
      - Scan flops ignore their scan input while ``scan_en`` is low, so only checks that cannot matter are
@@ -438,7 +439,11 @@ Flow notes
   clock pin, with the late arrival at the sign-off run's reference register added to a ``-max`` input
   budget and the early one to a ``-min`` budget, and taken from an output budget in the same way. Each
   number is rounded away from the kind side, to 0.1 ps, so the hand-off times every port as sign-off
-  does or slightly harsher.
+  does or slightly harsher. A bound that leaves out clock latency (``-ignore_clock_latency``) meets an
+  output's budget as the committed file gives it, from the reference pin. Where such a bound reaches an
+  output whose budget is so resolved, as the raw resets' gating of ``s_axis_tready`` and
+  ``m_axis_tvalid`` does, the hand-off adds the same bound from the same start to that output, less the
+  same late arrival, so the time from the reset port to the output stays that of sign-off.
 - The timer lists each forwarded-clock port as an unconstrained endpoint, before the tree and after it,
   since the port is the end of a clock path. Sign-off passes over clock sources, and a check of the flow
   for unconstrained endpoints must pass over ``phy_fwd_clk`` and ``phyK_fwd_clk`` in the same way.

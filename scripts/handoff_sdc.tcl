@@ -231,12 +231,80 @@ proc resolve {command words} {
   set arrival [expr {$late_side ? $late - $source_late : $early - $source_early}]
   set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
   set exact [expr "$budget $sign $arrival"]
+  if {$command eq "set_output_delay" && $late_side} {
+    dict set ::late_outputs $objects $arrival
+  }
   if {$late_side} {
     set value [format %.4f [expr {ceil($exact * 1e4 - 1e-6) / 1e4}]]
   } else {
     set value [format %.4f [expr {floor($exact * 1e4 + 1e-6) / 1e4}]]
   }
   return [list [list -clock $clock {*}$flags $value $objects] "$budget $sign [format %.4f $arrival]"]
+}
+
+# BOUNDS TO OUTPUTS WITH RESOLVED BUDGETS
+# A set_max_delay -ignore_clock_latency leaves out every clock latency, so the
+# sign-off timer holds a path under it that ends at an output, such as a raw
+# reset's gating of a handshake output, to the bound less the output's budget
+# as the committed SDC gives it, from the reference register. The hand-off
+# gives that budget from the clock pin, less the register's late arrival, so
+# for each output that such a path reaches, the same bound from the same
+# start is written less the same arrival, which keeps the time that the path
+# is given. Rounded down, away from the kind side.
+set late_outputs [dict create]
+proc bounds_to_resolved_outputs {words} {
+  set ignore 0
+  set from ""
+  set others 0
+  set values {}
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {$word eq "-ignore_clock_latency"} {
+      set ignore 1
+    } elseif {$word eq "-from"} {
+      set from [lindex $words [incr index]]
+    } elseif {[regexp {^-[a-z]} $word]} {
+      set others 1
+    } else {
+      lappend values $word
+    }
+  }
+  if {!$ignore || $from eq "" || $others} {
+    return {}
+  }
+  if {[llength $values] != 1 || ![string is double -strict [lindex $values 0]]} {
+    fail "set_max_delay $words: no single bound"
+  }
+  set bound [lindex $values 0]
+  set lines {}
+  dict for {objects arrival} $::late_outputs {
+    # The search times paths between clocks with no common period, of which
+    # the timer warns; any other message fails.
+    sta::redirect_string_begin
+    set status [catch {find_timing_paths -from $from -to $objects -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1} ends]
+    set report [sta::redirect_string_end]
+    if {$status} {
+      fail "paths under set_max_delay $words: $ends"
+    }
+    foreach message [split [string trim $report] \n] {
+      if {$message ne "" && ![regexp {^Warning 1010: No common period was found between clocks } $message]} {
+        fail "paths under set_max_delay $words: $message"
+      }
+    }
+    set reached {}
+    foreach end $ends {
+      if {[$end is_path_delay]} {
+        lappend reached [get_full_name [$end pin]]
+      }
+    }
+    if {[llength $reached]} {
+      set value [format %.4f [expr {floor(($bound - $arrival) * 1e4 + 1e-6) / 1e4}]]
+      lappend lines [format "set_max_delay %s -ignore_clock_latency -from %s -to \[get_ports %s\] ;# %s - %.4f" \
+        $value [written $from] [list [lsort -dictionary -unique $reached]] $bound $arrival]
+    }
+  }
+  return $lines
 }
 
 proc written {argument} {
@@ -269,6 +337,12 @@ proc comments {lines first last} {
 }
 
 set references [dict create]
+foreach record $records {
+  lassign $record file line command words
+  if {$command eq "set_output_delay"} {
+    resolve $command $words
+  }
+}
 set text {}
 set read_to [dict create]
 foreach record $records {
@@ -306,6 +380,16 @@ foreach record $records {
     append line_text " ;# $note"
   }
   lappend text $line_text
+  if {$command eq "set_max_delay"} {
+    set bounds [bounds_to_resolved_outputs $words]
+    if {[llength $bounds]} {
+      lappend text \
+        "# The bound above leaves out clock latency, so it meets an output's budget as given from the reference" \
+        "# register. That budget stands here from the clock pin, so the bound to each output that it reaches is" \
+        "# given less the same arrival:" \
+        {*}$bounds
+    }
+  }
 }
 
 set header [list \

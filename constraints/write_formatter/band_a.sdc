@@ -68,8 +68,10 @@ foreach partition {0 1 2 3} {
 }
 
 # RESETS
-# Raw resets are asynchronous and reach only reset synchronizers, here and in the partitions, so they are
-# bounded instead of timed.
+# Raw resets are asynchronous. They reach the reset synchronizers, here and in the partitions, and, unsynchronized,
+# the gating of s_axis_tready and m_axis_tvalid and through it the skid buffer's and the return FIFO's
+# registers, so that both handshakes are low from a reset's first edge. Every path from them is bounded instead of
+# timed, those to the two outputs with the outputs' budgets.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {host_rst_n wclk_rst_n}]
 set_false_path -hold -from [get_ports {host_rst_n wclk_rst_n}]
 
