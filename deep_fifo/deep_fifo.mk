@@ -183,11 +183,8 @@ deep-fifo-signoff: deep-fifo deep-fifo-src deep-fifo-power
 	tail -1 $(BUILD)/signoff_$(D40_TOP).log; \
 	exit $$status
 
-# Flat timing reads the partition's two-cycle SRAM read in the bands, and in
-# scan shift holds each copy's clock pins to the window of arrivals that the
-# partition's scan-shift constraints allow.
+# Flat timing reads the partition's two-cycle SRAM read in the bands.
 D40_FLAT_EXCEPTIONS := band_a:constraints/$(D40_PARTITION)/sram_read.sdc band_b:constraints/$(D40_PARTITION)/sram_read.sdc
-D40_PIN_WINDOW := 0.1
 
 # The release's checks read the constraints at its grade, its SRAM's views,
 # and keep their hand-off files in its own folder. The partition's SDC is
@@ -196,7 +193,7 @@ D40_PIN_WINDOW := 0.1
 D40_CHECK_VARS = SPEED_GRADE=$(D40_GRADE) BUILD=$(D40_RELEASE) RTL_FILES="$(D40_RTL_FILES)" $(D40_SRAM_VARS) \
 	'SDC_$(PARTITION)=constraints/$(D40_PARTITION)/$$(MODE).sdc' SDC_FILES_$(PARTITION)="$(D40_SDC_FILES_$(D40_PARTITION))" \
 	SHIFT_SDC_$(PARTITION)=$(D40_SHIFT_SDC_$(D40_PARTITION)) \
-	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" SHIFT_PIN_WINDOW=$(D40_PIN_WINDOW) \
+	FLAT_EXCEPTIONS="$(D40_FLAT_EXCEPTIONS)" \
 	HANDOFF_FEED_POINTS_$(TOP)=signoff/$(D40_TOP).power.toml HANDOFF_FEED_MARGIN_$(TOP)=$(D40_FEED_MARGIN) \
 	HANDOFF_FROM=$(D40_RELEASE)/. HANDOFF=$(D40_RELEASE)/handoff
 

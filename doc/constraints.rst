@@ -423,6 +423,13 @@ the bands are then timed as paths of one clock. The west ports and the scan port
 against ``scan_clk``, and the slots keep their window against the forwarded clock. No exception is needed
 beyond the case analysis.
 
+The top brings ``scan_clk`` to the two clock pins of each partition through two test muxes and two trunks,
+so the pins see it at different times. The partition's file therefore gives ``scan_clk`` a source latency
+of 0 ns early and 0.1 ns late, set after the port budgets. Paths between the partition's two trees are
+timed with either pin up to 0.1 ns late, and the layout's hold repair meets them so. Paths within one tree
+share the latency and keep it as reconvergence credit. The project's flat timing holds every copy's pins at
+every top to that window.
+
 Flow notes
 ----------
 

@@ -39,6 +39,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
 
 # FLAT TIMING AND CLOCK TARGETS
+# Every partition's scan-shift constraints give the scan clock a window of
+# 0.1 ns at its two clock pins (CLOCK PIN ARRIVALS), and flat timing in scan
+# shift holds each copy's pins to it.
+SHIFT_PIN_WINDOW ?= 0.1
+export SHIFT_PIN_WINDOW
 # By default the netlists and parasitics of the sign-off runs of both levels;
 # FLAT_FROM=STAGE takes a database of the flow instead, extracted when routed
 # and estimated when placed.

@@ -65,3 +65,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_output_delay -clock scan_clk -clock_fall -max 1.8 $slots
     set_output_delay -clock scan_clk -clock_fall -min -1.0 $slots
 }
+
+# CLOCK PIN ARRIVALS
+# The top brings the scan clock to wclk up to 0.1 ns before or after host_clk, through two test muxes and two
+# trunks. The window is the clock's source latency, so paths between the partition's two trees are timed with
+# either port up to 0.1 ns late, while paths within one tree keep it as reconvergence credit. It is set last, so
+# that the port budgets above count from the arrival without it.
+set_clock_latency -source -early 0.0 [get_clocks scan_clk]
+set_clock_latency -source -late 0.100 [get_clocks scan_clk]
