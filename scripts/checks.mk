@@ -195,17 +195,18 @@ signoff-power: $(BUILD)/$(TOP)/final.odb
 		{ echo "signoff/$(TOP).power.toml differs from the routed straps: copy $(BUILD)/$(TOP)/power.toml"; exit 1; }
 
 # Every check runs, and the target fails at the end if any of them failed.
-# Releases 1.0 and 1.1 go in one lane, release 2.0 in another, release 3.0
-# in a third, releases 3.1 and 3.2 in a fourth and releases 4.0 and 5.0 in a
-# fifth, since the 5.0 top's sign-off reads the report of the 4.0 partition.
-# The checks of each release run after the levels it holds, in the same five
-# lanes and a sixth for release 5.0. Each lane's output is kept in a log of
-# its own and shown when all are done.
+# The sign-off runs go in four lanes, each partition ahead of its tops, since
+# a top's sign-off reads its partition's report: releases 1.0 and 1.1 in one,
+# releases 2.0, 4.0 and 5.0 in another, release 3.0 in a third and releases
+# 3.1 and 3.2 in a fourth. Five partition runs side by side took 48 of the
+# 47 GB, and the kernel ended one (run R104), so no more than four run at
+# once. The project's checks then run in six lanes, one for each of releases
+# 1.0 and 1.1, 2.0, 3.0, 3.1 and 3.2, 4.0 and 5.0. Each lane's output is kept
+# in a log of its own and shown when all are done.
 SIGNOFF_LANE_1 := $(PARTITION) $(TOP) $(ECO1)
-SIGNOFF_LANE_2 := $(LP_PARTITION) $(LP_TOP)
+SIGNOFF_LANE_2 := $(LP_PARTITION) $(D40_PARTITION) $(LP_TOP) $(D40_TOP) $(T50_LEVELS)
 SIGNOFF_LANE_3 := $(G150_LEVELS)
 SIGNOFF_LANE_4 := $(S31_LEVELS) $(E32_TOP)
-SIGNOFF_LANE_5 := $(D40_LEVELS) $(T50_LEVELS)
 signoff_lane = s=0; for name in $(1); do \
 		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1 || s=1; \
 		tail -1 $(BUILD)/signoff_$$name.log; \
@@ -224,14 +225,11 @@ signoff: route views signoff-power eco1 eco1-src low-power low-power-src low-pow
 	( $(call signoff_lane,$(SIGNOFF_LANE_2)) ) > $(BUILD)/signoff_lane_2.log 2>&1 & second=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_3)) ) > $(BUILD)/signoff_lane_3.log 2>&1 & third=$$!; \
 	( $(call signoff_lane,$(SIGNOFF_LANE_4)) ) > $(BUILD)/signoff_lane_4.log 2>&1 & fourth=$$!; \
-	( $(call signoff_lane,$(SIGNOFF_LANE_5)) ) > $(BUILD)/signoff_lane_5.log 2>&1 & fifth=$$!; \
 	wait $$first || status=1; \
 	wait $$second || status=1; \
 	wait $$third || status=1; \
 	wait $$fourth || status=1; \
-	wait $$fifth || status=1; \
-	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log $(BUILD)/signoff_lane_4.log \
-		$(BUILD)/signoff_lane_5.log; \
+	cat $(BUILD)/signoff_lane_1.log $(BUILD)/signoff_lane_2.log $(BUILD)/signoff_lane_3.log $(BUILD)/signoff_lane_4.log; \
 	( s=0; $(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) HANDOFF=$(BUILD)/handoff_1_0 checks check-cases pictures || s=1; \
 		$(MAKE) -s -k $(SIGNOFF_HELD_SOURCES) eco1-checks $(ECO1_DIR)/$(PICTURE_STAGE).png check-reset-paths-1.0 \
 			check-reset-paths-1.1 || s=1; exit $$s ) \
