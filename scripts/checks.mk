@@ -207,8 +207,21 @@ SIGNOFF_LANE_1 := $(PARTITION) $(TOP) $(ECO1)
 SIGNOFF_LANE_2 := $(LP_PARTITION) $(D40_PARTITION) $(LP_TOP) $(D40_TOP) $(T50_LEVELS)
 SIGNOFF_LANE_3 := $(G150_LEVELS)
 SIGNOFF_LANE_4 := $(S31_LEVELS) $(E32_TOP)
+# The sign-off command now and then fails to start one of its benches, with
+# 'prlimit: failed to execute ... Text file busy' (the 1.1 top in run R102,
+# the 1.0 partition in R105). Only a run that failed with that message is
+# made once more; its first log is kept beside the second, and the lane says
+# so. Every other failure stands.
+SIGNOFF_START_FAULT := did not start: prlimit: failed to execute .*: Text file busy
 signoff_lane = s=0; for name in $(1); do \
-		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1 || s=1; \
+		signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1; status=$$?; \
+		if [ $$status != 0 ] && grep -q '$(SIGNOFF_START_FAULT)' $(BUILD)/signoff_$$name.log; then \
+			mv $(BUILD)/signoff_$$name.log $(BUILD)/signoff_$$name.first.log; \
+			echo "$$name: the sign-off command did not start a bench (Text file busy), so it runs again;" \
+				"the first log is $(BUILD)/signoff_$$name.first.log"; \
+			signoff run signoff/$$name.toml > $(BUILD)/signoff_$$name.log 2>&1; status=$$?; \
+		fi; \
+		[ $$status = 0 ] || s=1; \
 		tail -1 $(BUILD)/signoff_$$name.log; \
 	done; exit $$s
 
