@@ -1169,6 +1169,72 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 037
+   * - R102
+     - scan-clock window in every partition, sign-off recorded
+     - all thirteen levels
+     - SIGNOFF PASS at all, after the 3.2 spare stop and the 3.1 ECO margin
+     - +0.092 (3.1), +0.520 (5.0)
+     - 0
+     - +0.023 (4.0), +0.073 (3.1 top)
+     - 0
+     - 0 (sign-off)
+     - 477,559 (3.1); 179,234 (5.0)
+     - 038
+   * - R103
+     - the project's checks on R102's build
+     - releases 1.0 to 5.0
+     - every check run passes (3.1 and 3.2 lane stopped early); flat hold +0.051 (1.0), +0.048 (1.1)
+     - +0.091 (3.1 flat)
+     - 0
+     - +0.036 (4.0 flat)
+     - n/r
+     - n/r
+     - n/r
+     - 038
+   * - R104
+     - make signoff, clean clone, five sign-off lanes
+     - all
+     - stopped: the kernel ended the 4.0 partition's run (out of memory)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 038
+   * - R105
+     - make signoff, clean clone, four sign-off lanes
+     - all
+     - stopped: a bench of the 1.0 partition's sign-off did not start (Text file busy)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 038
+   * - R106
+     - make signoff, clean clone, a level run again after that fault
+     - all thirteen levels
+     - SIGNOFF PASS at all; one project check fails: 3.2 top spare distance
+     - +0.092 (3.1), +0.520 (5.0)
+     - 0
+     - +0.023 (4.0), +0.036 (4.0 flat)
+     - 0
+     - 0 (sign-off)
+     - 477,559 (3.1); 179,234 (5.0)
+     - 038
+   * - R107
+     - CI, clean clone, quiet
+     - CI
+     - 57 of 57 steps passed in 1,322 s, beside R106's checks
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 038
 
 Sources
 -------
@@ -1322,3 +1388,15 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``89cc0c7``
    * - R101
      - the working copy of ``89cc0c7`` with a change to ``flow/write_formatter/shift_hold.tcl``, on the working build
+   * - R102
+     - ``bb586dc`` to ``637e530`` on the working build, the records in clones of ``0cecdd5`` and ``637e530``
+   * - R103
+     - ``c7a8cb7`` on the working build
+   * - R104
+     - ``c7a8cb7``
+   * - R105
+     - ``24b924f``
+   * - R106
+     - ``66e2208``
+   * - R107
+     - ``66e2208``
