@@ -20,11 +20,10 @@ together (record 033), and those of release 4.0 are those of run R79, ``make sig
 of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). The hand-off files of
 release 5.0 are those of run R90, ``make signoff`` from a clean clone of commit ``2ec6413``, which signs off
 releases 1.0 to 5.0 together (record 036). Those runs hold the layouts before the change below. The layouts
-of every release with it, and their hand-off files, are those of run R98, ``make signoff`` on the working
-build at commit ``c0eaf3b`` (record 037). Its hand-off check fails at four port checks of every top, on the
-raw resets' paths to ``s_axis_tready``, ``m_axis_tvalid`` and the registers behind them, where the
-stand-alone constraints in a plain timer give about 2 ns more slack than sign-off, so the chip should time
-those paths with its own margin. Ports and registers are specified in the ports and registers document.
+of every release with it, and their hand-off files, are those of run R106, ``make signoff`` from a clean
+clone of commit ``66e2208``, in which every level passed the sign-off command and every project check
+passed but the 3.2 top's spare distance (record 038). Ports and registers
+are specified in the ports and registers document.
 
 Changes in every release: write-domain reset and stop during a change
 =====================================================================
@@ -46,6 +45,8 @@ every layout and every view is new, so the chip takes them all again.
   falls at the third or fourth host edge of a write-domain reset. ``s_axis_tready`` and ``m_axis_tvalid``
   still fall at once with either reset, and ``s_axis_tready`` rises within 13 host cycles of the later
   release.
+* The hand-off constraints of every top bound the reset ports' paths to ``s_axis_tready`` and
+  ``m_axis_tvalid`` apart, as sign-off times them (see Hand-off files).
 
 Changes in release 5.0
 ======================
@@ -747,6 +748,14 @@ release 1.0's. For each level, ``write_formatter`` and ``track_partition``:
      - worst static drop per rail, where it lies, and the feed points assumed
 
 ``skew_report.txt`` holds the flat insertion delay and skew of both levels together.
+
+The raw resets gate ``s_axis_tready`` and ``m_axis_tvalid`` with no register between, so each reset port
+has a path to both outputs. The bound on the reset ports leaves out clock latency, and sign-off holds that
+path to the bound less the outputs' budget counted from the reference register. Each file therefore bounds
+the reset ports to those two outputs apart, at the reset bound less the same late arrival that the output
+budget gives up, for example ``set_max_delay 4.1095 -ignore_clock_latency -from [get_ports {host_rst_n
+wclk_rst_n}] -to [get_ports {m_axis_tvalid s_axis_tready}]`` at the 1.0 top in ``band_a`` at the slow
+corner. The chip times these paths as it times the other ports.
 
 The hand-off times every port as sign-off did. ``make check-handoff`` reads only these files in a plain
 timer session and takes the worst setup and hold slack of every port. It holds each against the same port

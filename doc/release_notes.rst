@@ -30,13 +30,20 @@ scripts and patches of both ECOs stay in the tree, outside the build and CI, and
 1.0 levels, the 1.1 top and the 4.0 and 5.0 tops now take the pins of their released layouts from files,
 because their pin placer had moved the west pins with the new netlists.
 
-Run R98, ``make signoff`` on the working build at ``c0eaf3b`` (record 037), passed the sign-off command at
-all thirteen levels in every mode, with the figures recorded in runs R96 and R97. It did not pass every
-project check: flat timing misses hold in scan shift at the 1.0 and 1.1 tops (-0.029 ns and -0.038 ns), the
-hand-off check fails at four port checks of every top, and the 3.0 partition's cell count refused a new
-port buffer, which the count's classes now take (run R99). CI passed 57 of 57 steps in 898 s (run R100).
+Every partition of releases 1.0 to 3.2 is laid out again with the scan clock's window of 0 to 0.1 ns
+between its two clock pins in scan shift, which release 4.0 had, so that flat hold between a partition's
+two trees holds at every top. The hand-off constraints of every top bound the raw resets' paths to
+``s_axis_tready`` and ``m_axis_tvalid`` apart, as sign-off times them (record 038). The 4.0 and 5.0
+layouts are unchanged.
 
-.. list-table:: Sign-off of the mended levels, worst over modes and corners
+Run R106, ``make signoff`` from a clean clone of ``66e2208`` (record 038), passed the sign-off command at
+all thirteen levels in every mode, with the lock check and the figures recorded in run R102, and every
+project check on releases 1.0 to 5.0 but one, flat timing and the hand-off check included. The spare check
+of the 3.2 top found two cells beyond the plan's 250 um, 1,392 um at most, which the repair after the clock
+tree had moved into the east strip, so the releases are not signed off together. CI passed 57 of 57 steps
+in 1,322 s beside R106's checks (run R107).
+
+.. list-table:: Sign-off of the mended levels, worst over modes and corners (run R106)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -45,29 +52,29 @@ port buffer, which the count's classes now take (run R99). CI passed 57 of 57 st
      - Hold (ns)
      - Power, typical (mW)
    * - 1.0 partition, top
-     - +0.883, +1.135
-     - +0.038, +0.092
-     - 16.18, 79.13
+     - +0.351, +0.853
+     - +0.039, +0.115
+     - 16.22, 79.48
    * - 1.1 top
-     - +0.746
-     - +0.112
-     - 80.04
+     - +0.643
+     - +0.099
+     - 80.07
    * - 2.0 partition, top
-     - +0.506, +1.191
-     - +0.058, +0.093
-     - 12.44, 64.72
+     - +0.621, +1.086
+     - +0.056, +0.101
+     - 12.43, 64.83
    * - 3.0 partition, top
-     - +0.303, +0.576
-     - +0.059, +0.098
-     - 14.30, 72.67
+     - +0.103, +0.613
+     - +0.063, +0.085
+     - 14.33, 72.67
    * - 3.1 partition, top
-     - +0.211, +0.535
-     - +0.062, +0.088
-     - 14.04, 71.65
+     - +0.092, +0.702
+     - +0.048, +0.073
+     - 14.06, 71.90
    * - 3.2 top
-     - +0.768
-     - +0.097
-     - 71.76
+     - +0.662
+     - +0.078
+     - 72.24
    * - 4.0 partition, top
      - +0.104, +0.538
      - +0.023, +0.122
@@ -92,8 +99,12 @@ Known weaknesses of the mend:
   cycles to hold a beat.
 * The reset checker's bound of four host edges is judged only where a write reset lasts to that edge, one
   or two times a seed.
-* The 4.0 partition's setup fell to +0.104 ns and its hold to +0.023 ns on paths that the mend does not
-  touch.
+* The scan clock's window raises the hold requirement of a partition's input ports in shift, so shift
+  hold repair pads ``cfg_address``, and the configuration read from it loses setup in the bands: the 1.0
+  partition keeps +0.351 ns (+0.883 ns before) and the 4.0 partition +0.104 ns. The 3.0 and 3.1
+  partitions keep +0.103 ns and +0.092 ns on precompensation paths.
+* Flat timing holds each partition's two clock pins to the window by their late arrivals, which leaves
+  out the top's own derating of its two trunks; flat hold is the check that binds.
 
 Version 5.0
 ===========
