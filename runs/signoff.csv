@@ -115,35 +115,35 @@ write_formatter_150,wire_length_um,1.04866e+06
 write_formatter_31,bench_bit_cell_rate,32
 write_formatter_31,bench_window_end_ns,21427
 write_formatter_31,bench_window_start_ns,8095
-write_formatter_31,cell_area_um2,159377
+write_formatter_31,cell_area_um2,158130
 write_formatter_31,core_area_um2,6.56315e+06
 write_formatter_31,die_area_um2,6.61801e+06
 write_formatter_31,excepted_endpoints,1146
 write_formatter_31,exceptions,29
-write_formatter_31,hold_slack_ns,0.072815
+write_formatter_31,hold_slack_ns,0.071236
 write_formatter_31,max_delays_ns,6.5
 write_formatter_31,period_ns,8
-write_formatter_31,power_mw,71.9002
-write_formatter_31,setup_slack_ns,0.702236
+write_formatter_31,power_mw,71.8702
+write_formatter_31,setup_slack_ns,0.525285
 write_formatter_31,synth_cells,5124
 write_formatter_31,timed_endpoints,12360
-write_formatter_31,wire_length_um,1.06391e+06
+write_formatter_31,wire_length_um,1.06361e+06
 write_formatter_32,bench_bit_cell_rate,32
 write_formatter_32,bench_window_end_ns,21427
 write_formatter_32,bench_window_start_ns,8095
-write_formatter_32,cell_area_um2,161418
+write_formatter_32,cell_area_um2,161861
 write_formatter_32,core_area_um2,6.56315e+06
 write_formatter_32,die_area_um2,6.61801e+06
 write_formatter_32,excepted_endpoints,1146
 write_formatter_32,exceptions,29
-write_formatter_32,hold_slack_ns,0.077674
+write_formatter_32,hold_slack_ns,0.072824
 write_formatter_32,max_delays_ns,6.5
 write_formatter_32,period_ns,8
-write_formatter_32,power_mw,72.2363
-write_formatter_32,setup_slack_ns,0.661987
+write_formatter_32,power_mw,72.2576
+write_formatter_32,setup_slack_ns,0.457135
 write_formatter_32,synth_cells,5111
 write_formatter_32,timed_endpoints,12360
-write_formatter_32,wire_length_um,1.19614e+06
+write_formatter_32,wire_length_um,1.20052e+06
 write_formatter_40,bench_bit_cell_rate,32
 write_formatter_40,bench_window_end_ns,21427
 write_formatter_40,bench_window_start_ns,8095
