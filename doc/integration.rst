@@ -20,9 +20,9 @@ together (record 033), and those of release 4.0 are those of run R79, ``make sig
 of commit ``6d4736e``, which signs off releases 1.0 to 4.0 together (record 035). The hand-off files of
 release 5.0 are those of run R90, ``make signoff`` from a clean clone of commit ``2ec6413``, which signs off
 releases 1.0 to 5.0 together (record 036). Those runs hold the layouts before the change below. The layouts
-of every release with it, and their hand-off files, are those of run R106, ``make signoff`` from a clean
-clone of commit ``66e2208``, in which every level passed the sign-off command and every project check
-passed but the 3.2 top's spare distance (record 038). Ports and registers
+of every release with it, and their hand-off files, are those of run R109, ``make signoff`` from a clean
+clone of commit ``b39bea8``, in which every level passed the sign-off command and every project check
+(record 039). Ports and registers
 are specified in the ports and registers document.
 
 Changes in every release: write-domain reset and stop during a change

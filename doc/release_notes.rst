@@ -36,14 +36,18 @@ two trees holds at every top. The hand-off constraints of every top bound the ra
 ``s_axis_tready`` and ``m_axis_tvalid`` apart, as sign-off times them (record 038). The 4.0 and 5.0
 layouts are unchanged.
 
-Run R106, ``make signoff`` from a clean clone of ``66e2208`` (record 038), passed the sign-off command at
-all thirteen levels in every mode, with the lock check and the figures recorded in run R102, and every
-project check on releases 1.0 to 5.0 but one, flat timing and the hand-off check included. The spare check
-of the 3.2 top found two cells beyond the plan's 250 um, 1,392 um at most, which the repair after the clock
-tree had moved into the east strip, so the releases are not signed off together. CI passed 57 of 57 steps
-in 1,322 s beside R106's checks (run R107).
+At the 3.1 and 3.2 tops, every cell that global placement leaves over the partition column is moved to the
+spine's east edge at its own height before legalization, so that none is legalized into the port buffer
+strip beyond the spare clusters' reach (record 039). The spare check finds 224.5 um at the 3.1 top and
+227.3 um at the 3.2 top, against the plan's 250 um. Pins, outlines and partitions of both tops are
+unchanged, but both layouts are new.
 
-.. list-table:: Sign-off of the mended levels, worst over modes and corners (run R106)
+Run R109, ``make signoff`` from a clean clone of ``b39bea8`` (record 039), passed the sign-off command at
+all thirteen levels in every mode, with the lock check and the figures recorded in runs R102 and R108, and
+every project check on releases 1.0 to 5.0, flat timing, the hand-off check and the spare check included.
+The release bars passed at all thirteen levels on its build (run R110).
+
+.. list-table:: Sign-off of the mended levels, worst over modes and corners (run R109)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -68,13 +72,13 @@ in 1,322 s beside R106's checks (run R107).
      - +0.063, +0.085
      - 14.33, 72.67
    * - 3.1 partition, top
-     - +0.092, +0.702
-     - +0.048, +0.073
-     - 14.06, 71.90
+     - +0.092, +0.525
+     - +0.048, +0.071
+     - 14.06, 71.87
    * - 3.2 top
-     - +0.662
-     - +0.078
-     - 72.24
+     - +0.457
+     - +0.073
+     - 72.26
    * - 4.0 partition, top
      - +0.104, +0.538
      - +0.023, +0.122
@@ -105,6 +109,10 @@ Known weaknesses of the mend:
   partitions keep +0.103 ns and +0.092 ns on precompensation paths.
 * Flat timing holds each partition's two clock pins to the window by their late arrivals, which leaves
   out the top's own derating of its two trunks; flat hold is the check that binds.
+* The 3.1 and 3.2 tops keep +0.525 ns and +0.457 ns of setup, about 0.2 ns less than their layouts of run
+  R106. The 3.2 top binds on the sequencer's ratio path, most of whose cells global placement leaves over
+  the partition column and the flow packs at the spine's east edge; the 3.1 top binds on the write reset's
+  release to partition 0's stage registers, through about 40 repair buffers up the spine.
 
 Version 5.0
 ===========
@@ -519,8 +527,7 @@ PASS at both levels in ``band_a``, ``band_b`` and ``scan_shift`` (record 031). T
 on it, and the spare-cell check (``make check-spares``) fails as it must on a partition with one cluster
 removed. The clean release run R67 at ``1efde81`` signs off both levels again with every other level, with
 the same layouts, and the release bars passed at both in R68 (record 033). ``make doc-picture`` draws the
-routed top and partition of release 3.1 in ``doc/layout.png`` from the layouts of run R59, which release
-3.2 changes in wires alone.
+routed top and partition of release 3.1 in ``doc/layout.png``, now from the layouts of run R109.
 
 .. list-table:: Release 3.1 (run R59), with release 3.0 (run R54) in parentheses
    :header-rows: 1

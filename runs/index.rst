@@ -1235,6 +1235,39 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - n/r
      - n/r
      - 038
+   * - R108
+     - 3.1 and 3.2 tops, stray cells moved to the spine; sign-off recorded; the lane's checks
+     - 3.1 and 3.2 tops
+     - SIGNOFF PASS at both; spare check 224.5 and 227.3 um; every check of the lane passes
+     - +0.525, +0.457
+     - 0
+     - +0.071, +0.073
+     - 0
+     - 0 (sign-off)
+     - 158,130; 161,861
+     - 039
+   * - R109
+     - make signoff, clean clone
+     - all thirteen levels
+     - SIGNOFF PASS at all; every project check passes
+     - +0.092 (3.1), +0.457 (3.2 top)
+     - 0
+     - +0.023 (4.0), +0.036 (4.0 flat)
+     - 0
+     - 0 (sign-off)
+     - 477,559 (3.1); 179,234 (5.0)
+     - 039
+   * - R110
+     - release bars on R109's build
+     - all thirteen levels
+     - SIGNOFF PASS at all thirteen with ``--release``
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0 (sign-off)
+     - n/r
+     - 039
 
 Sources
 -------
@@ -1400,3 +1433,9 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``66e2208``
    * - R107
      - ``66e2208``
+   * - R108
+     - ``c019b77`` on the working build, the records in two clones of it
+   * - R109
+     - ``b39bea8``
+   * - R110
+     - ``b39bea8``, on R109's build

@@ -20,7 +20,7 @@ hierarchy (`make check-timing`). Each cell gives the partition's figure, then th
 rest on the SRAM's typical Liberty alone, so they are estimates, and the SRAMs carry about 1.6 mW of
 either figure.
 
-| Target and limit | Release 1.0, R106 at `66e2208` | Release 4.0, R106 at `66e2208` | Release 5.0, R106 at `66e2208` |
+| Target and limit | Release 1.0, R109 at `b39bea8` | Release 4.0, R109 at `b39bea8` | Release 5.0, R109 at `b39bea8` |
 |---|---|---|---|
 | FIFO SRAMs, 16 two-port 256x32 in the specification | 16 of 256x32 | 16 of 512x32 | 16 of 512x32 (the 4.0 partition) |
 | Write clock A, 137.5 MHz in 1.0 and 150 MHz from 3.0 | 7.272 ns | 6.666 ns | 6.666 ns |
@@ -48,36 +48,31 @@ either figure.
 ## Status
 
 Releases 1.0 to 5.0 are built from sources in which the host side's reset and a stop during a change are
-mended ([record 037](runs/037-host-reset-and-stop.rst)). Run R106, `make signoff` from a clean clone of
-`66e2208` with an empty build folder, passed the sign-off command at all thirteen levels in band_a, band_b
-and scan_shift, with the lock check and the figures recorded in run R102, and every bad input failed as it
-must ([record 038](runs/038-mended-releases-signed-off.rst)). It ended with status 2 on one project check,
-so the releases are not signed off together:
+mended ([record 037](runs/037-host-reset-and-stop.rst)), and they are signed off together. Run R109,
+`make signoff` from a clean clone of `b39bea8` with an empty build folder, passed the sign-off command at
+all thirteen levels in band_a, band_b and scan_shift, with the lock check and the record check against runs
+R102 and R108, and every project check on releases 1.0 to 5.0: flat timing, the hand-off check and its
+case at every top, cell count, reset paths, spares and their case, and both testbenches, and every bad
+input failed as it must. It ended with status 0 after 111 minutes. `signoff/pending` is empty. The release
+bars (`--release`) passed at all thirteen levels on its build (run R110), and
+`runs/layout_digests.txt` holds its layouts ([record 039](runs/039-spare-reach-at-the-3-1-top.rst)).
 
-- The spare check of the 3.2 top finds two cells beyond the spare plan's 250 um, the farthest
-  `_05763_` (`sg13g2_inv_8`) at (1417.0, 2296.3) um, 1,392 um from its nearest cluster, in the east strip
-  beside the channel between partitions 1 and 2. Global placement had left it among 62 cells over
-  partition 1, detailed placement brought it back to the spine, and the repair after the clock tree moved
-  it 1,280 um east, after the clusters had been placed. It stands in `signoff/pending`.
+The layouts carry these rules of the flow and constraints:
 
-Every other project check passed on releases 1.0 to 5.0: flat timing, with hold in scan shift at +0.051 ns
-at the 1.0 top and +0.048 ns at the 1.1 top, the hand-off check and its case at every top, cell count,
-reset paths, spares elsewhere and both testbenches. `runs/layout_digests.txt` holds R106's layouts, which
-equal those of run R102 byte for byte.
+- Every partition's scan-shift constraints give the scan clock a source latency of 0 to 0.1 ns, so each
+  partition is laid out and signed off with either clock pin up to 0.1 ns late on paths between its
+  write-clock and host-clock trees, and flat timing holds every copy's pins at every top to that window.
+- The hand-off constraints bound the raw resets' paths to `s_axis_tready` and `m_axis_tvalid` apart, less
+  the outputs' budget as sign-off takes it, since the reset ports' bound leaves out clock latency while
+  the hand-off gives the outputs' budget from the clock pin.
+- At the 3.1 and 3.2 tops, every cell that global placement leaves over the partition column is moved to
+  the spine's east edge at its own height before legalization, so that none is legalized into the port
+  buffer strip beyond the spare clusters' reach, and the flow fails if one is left there. The spare check
+  finds 224.5 um at the 3.1 top and 227.3 um at the 3.2 top, against the plan's 250 um.
 
-Two causes of R98's failed checks were mended for this:
-
-- Flat hold in scan shift, between a partition's write-clock and host-clock trees, missed at the 1.0 and
-  1.1 tops. Every partition's scan-shift constraints now give the scan clock a source latency of 0 to
-  0.1 ns, as release 4.0 did, so each partition is laid out and signed off with either clock pin up to
-  0.1 ns late, and flat timing holds every copy's pins at every top to that window.
-- The hand-off constraints gave the raw resets' paths to `s_axis_tready` and `m_axis_tvalid` about 2.9 ns
-  more than sign-off, because their bound leaves out clock latency while the outputs' budget is given
-  from the clock pin. The hand-off now bounds those paths apart, less the same arrival.
-
-Release 3.2 is no longer a metal-only change of 3.1, and release 1.1 is no longer a functional ECO on the
-routed 1.0 top: both are laid out from their own netlists. Their ECO scripts and patches
-(`scripts/eco_patch.py`, `flow/functional_eco.tcl`, `flow/write_formatter_eco1/`,
+Releases 1.1 and 3.2 are laid out from their own netlists by the flows of the 1.0 and 3.1 tops. The
+scripts and patches of the functional ECO on the routed 1.0 top and the metal-only ECO on the routed 3.1
+top that once made them (`scripts/eco_patch.py`, `flow/functional_eco.tcl`, `flow/write_formatter_eco1/`,
 `eco/step_zero/spare_patch.tcl`, `eco/step_zero/nets.txt`, `flow/spare_eco.tcl`, `scripts/find_nets.py`,
 `scripts/eco_changes.py`) stay in the tree outside the build and CI, and run at commit `aa7150e`.
 
@@ -96,8 +91,12 @@ Open weaknesses:
   window covers an early launch at one pin against a late capture at the other. The top's own derating
   of its two trunks, about 0.08 ns at the fast corner at the 1.0 top, is therefore left out of that
   measure, and flat hold is the check that binds.
-- At the 3.1 and 3.2 tops global placement can leave cells over a partition, which legalization moves
-  back to the spine, up to 649 um at the 3.2 top, before the spare clusters are placed.
+- The 3.1 and 3.2 tops keep +0.525 ns and +0.457 ns of setup, about 0.2 ns less than their layouts of run
+  R106. The 3.2 top binds on the sequencer's ratio path, most of whose cells global placement leaves over
+  the partition column (97 cells, up to 636 um in) and the flow then packs at the spine's east edge. The
+  3.1 top binds on the write reset's release to partition 0's stage registers, through about 40 repair
+  buffers up the spine. Both figures move by about 0.2 ns with small changes of placement. Ending
+  placement at an overflow of 0.03 left 81 cells over the column, up to 1,286 um in.
 - 5.0: the top's spares take 4.21% of its cell area, beyond the spare plan's 1 to 3%. A lighter mix for
   the channels was not built.
 - 5.0: each far forwarded clock runs about 2.1 mm on one wire while its slots pass repair cells, and the
@@ -138,8 +137,8 @@ runs the sign-off command on all thirteen levels in four lanes (1.0 and 1.1; 2.0
 check of the project's own on releases 1.0 to 5.0 in six lanes with the extra testbench, the spare check
 and the reset-path check, collects the hand-off of releases 2.0 to 5.0 and draws the layout pictures. It
 fails at the end if any step failed, and is not part of CI. A level whose sign-off run could not start a
-bench runs once more (see Tools). From a clean clone of `66e2208` it took
-112 minutes (run R106). `make layout-digests` then compares the final DEF and GDS of every level with
+bench runs once more (see Tools). From a clean clone of `b39bea8` it took
+111 minutes (run R109). `make layout-digests` then compares the final DEF and GDS of every level with
 `runs/layout_digests.txt`.
 
     make handoff-4.0 handoff-5.0
