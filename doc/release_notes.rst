@@ -45,7 +45,8 @@ unchanged, but both layouts are new.
 Run R109, ``make signoff`` from a clean clone of ``b39bea8`` (record 039), passed the sign-off command at
 all thirteen levels in every mode, with the lock check and the figures recorded in runs R102 and R108, and
 every project check on releases 1.0 to 5.0, flat timing, the hand-off check and the spare check included.
-The release bars passed at all thirteen levels on its build (run R110).
+The release bars passed at all thirteen levels on its build (run R110). CI passed 57 of 57 steps in 898 s
+from a clean clone of ``8eb5797`` (run R111).
 
 .. list-table:: Sign-off of the mended levels, worst over modes and corners (run R109)
    :header-rows: 1

@@ -145,3 +145,10 @@ own, in the four lanes of ``make signoff`` (about 60 minutes)::
 ``signoff/pending`` is empty. The spare shares of the 4.0 and 5.0 tops (3.73% and 4.21%, beyond the plan's
 1 to 3%) are not a check of the sign-off command or of the project's spare check, and stay weaknesses of
 those releases.
+
+R111: CI
+--------
+
+``.ci/run`` from a clean clone of ``8eb5797`` with an empty HOME, and only PATH, HOME and PDK_ROOT in the
+environment, on a quiet machine: 57 of 57 steps passed in 898 s, as in R100. The commit after it adds this
+run to the documents.

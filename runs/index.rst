@@ -1268,6 +1268,17 @@ Area is the standard-cell area. "n/r" marks a figure that the run did not record
      - 0 (sign-off)
      - n/r
      - 039
+   * - R111
+     - CI, clean clone, quiet
+     - CI
+     - 57 of 57 steps passed in 898 s
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 039
 
 Sources
 -------
@@ -1439,3 +1450,5 @@ tree. Flow changes that came out of R2 to R10 landed in ``1857c8e``, and those o
      - ``b39bea8``
    * - R110
      - ``b39bea8``, on R109's build
+   * - R111
+     - ``8eb5797``

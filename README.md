@@ -124,9 +124,8 @@ testbenches, and the 5.0 top's floorplan check on views of the placed 4.0 partit
 four-state reset simulation and a check that every document parses. The
 steps run in five lanes side by side, each on three cores of its own at a pinned thread count, and each
 step's log and verdict stay in `build/ci/`. It also runs the reset-path check of releases 1.0, 2.0 and 3.0
-with its bad input. 57 steps passed in 1,322 s from a clean clone of `66e2208` with an empty HOME (run
-R107), while R106's project checks ran beside it, so that time is over the 20 minutes aimed at. On a quiet
-machine, 57 steps took 898 s at `89cc0c7` (run R100).
+with its bad input. 57 steps passed in 898 s from a clean clone of `8eb5797` with an empty HOME and only
+PATH, HOME and PDK_ROOT in the environment, on a quiet machine (run R111).
 
     make signoff
 
